@@ -179,8 +179,9 @@ the end of cycle ``tc + 3``, within the 5 cycles that the specification
 allows.
 
 Credit returns take the same path, also with a latency of 3 cycles from the
-cycle in which the destination frees the entries to the cycle in which the
-source adds them to its counter.
+cycle in which the destination frees the entries to the cycle in which they
+are in the source's input register. The source adds them to its counter at
+the end of that cycle, so commits can use them from the next cycle on.
 
 3.3 Stall arbitration
 ---------------------
