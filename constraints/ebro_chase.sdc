@@ -1,0 +1,88 @@
+# ============================================================================
+# ebro_chase.sdc : Chase partition constraints for both modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Port budgets (ps from the mean clock arrival)
+# ----------------------------------------------------------------------------
+
+set chase_soft_in        260
+set chase_stall_in       275
+set chase_reset_in       200
+set chase_result_out     105
+set chase_stat_out       300
+set chase_scan           [dict get {func 410 shift 2175} $sdc_mode]
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+
+set core_period          [dict get {func 941 shift 8000} $sdc_mode]
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The SRAM banks have a typical view only, so they take twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+set scan_level           [dict get {func 0 shift 1} $sdc_mode]
+
+# Scan enable is 0 in functional mode and 1 through every shift cycle.
+set_case_analysis $scan_level [get_ports scan_en]
+# Test mode holds the same level as scan enable in each mode.
+set_case_analysis $scan_level [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Abstracts are written without the clock driver, which would otherwise be
+# counted into every arc of the view.
+if {![info exists sdc_abstract] || !$sdc_abstract} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port delays
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set inputs [dict create \
+  soft_*     $chase_soft_in \
+  stall_*    $chase_stall_in \
+  rst_n      $chase_reset_in \
+  scan_in    $chase_scan]
+
+dict for {pattern budget} $inputs {
+  set_input_delay {*}$core -max $budget [get_ports $pattern]
+  set_input_delay {*}$core -min 0 [get_ports $pattern]
+}
+
+set outputs [dict create \
+  chase_*    $chase_result_out \
+  stat_*     $chase_stat_out \
+  scan_out   $chase_scan]
+
+dict for {pattern budget} $outputs {
+  set_output_delay {*}$core -max $budget [get_ports $pattern]
+  set_output_delay {*}$core -min 0 [get_ports $pattern]
+}

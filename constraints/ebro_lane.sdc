@@ -1,0 +1,98 @@
+# ============================================================================
+# ebro_lane.sdc : lane partition constraints for both modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Port budgets (ps from the mean clock arrival)
+# ----------------------------------------------------------------------------
+
+# One set for all four instances, taken at the instance farthest from the
+# register that drives or captures each group.
+set lane_soft_in         235
+set lane_spine_in        175
+set lane_result_in       445
+set lane_config_in       225
+set lane_dec_out         165
+set lane_spine_out       125
+set lane_stall_out       245
+set lane_stat_out        275
+set lane_scan            [dict get {func 385 shift 2150} $sdc_mode]
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+
+set core_period          [dict get {func 941 shift 8000} $sdc_mode]
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The register file has a typical view only, so it takes twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+set scan_level           [dict get {func 0 shift 1} $sdc_mode]
+
+# Scan enable is 0 in functional mode and 1 through every shift cycle.
+set_case_analysis $scan_level [get_ports scan_en]
+# Test mode holds the same level as scan enable in each mode.
+set_case_analysis $scan_level [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Abstracts are written without the clock driver, which would otherwise be
+# counted into every arc of the view.
+if {![info exists sdc_abstract] || !$sdc_abstract} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port delays
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set inputs [dict create \
+  soft_*     $lane_soft_in \
+  flip_in_*  $lane_spine_in \
+  rst_n      $lane_spine_in \
+  chase_*    $lane_result_in \
+  cfg_*      $lane_config_in \
+  lane_id    $lane_config_in \
+  scan_in    $lane_scan]
+
+dict for {pattern budget} $inputs {
+  set_input_delay {*}$core -max $budget [get_ports $pattern]
+  set_input_delay {*}$core -min 0 [get_ports $pattern]
+}
+
+set outputs [dict create \
+  dec_*      $lane_dec_out \
+  flip_out_* $lane_spine_out \
+  stall_*    $lane_stall_out \
+  stat_*     $lane_stat_out \
+  scan_out   $lane_scan]
+
+dict for {pattern budget} $outputs {
+  set_output_delay {*}$core -max $budget [get_ports $pattern]
+  set_output_delay {*}$core -min 0 [get_ports $pattern]
+}
