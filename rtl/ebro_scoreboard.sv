@@ -24,19 +24,15 @@ module ebro_scoreboard
   output logic        result_dropped
 );
 
-  logic [4:0]  period;
-  logic        held_valid;
-  logic [1:0]  held_lane;
-  logic [4:0]  held_chunk;
-  logic [2:0]  held_row;
-  logic [5:0]  held_flip_valid;
-  logic [47:0] held_flip_pos;
-  logic [4:0]  position;
-  logic        in_reach;
+  logic [4:0] period;
+  logic [4:0] frame;
+  logic [4:0] position;
+  logic       in_reach;
 
   // ---- lane chunk period ---------------------------------------------------
-  // Beat 0 at I2 starts the lanes' period two cycles later, when the result
-  // held here reaches the lane, so this register gives that cycle's frame.
+  // Beat 0 at I2 starts the lanes' new period two cycles later, which is
+  // when a result registered at the coming edge sits in the lane's input
+  // register. The result is therefore judged in the frame of that beat.
   always_ff @(posedge clk) begin
     if (!rst_n)
       period <= '0;
@@ -44,35 +40,31 @@ module ebro_scoreboard
       period <= soft_chunk;
   end
 
-  // ---- result register -----------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      held_valid <= 1'b0;
-    else
-      held_valid <= result_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    held_lane       <= result_lane;
-    held_chunk      <= result_chunk;
-    held_row        <= result_row;
-    held_flip_valid <= result_flip_valid;
-    held_flip_pos   <= result_flip_pos;
-  end
+  assign frame = (soft_valid && soft_beat == 4'd0) ? soft_chunk : period;
 
   // ---- window position -----------------------------------------------------
-  assign position = held_chunk - period + 5'(WINDOW);
+  // The check sits ahead of the register, next to the Chase partition, so
+  // the long wires to the lanes start at flops.
+  assign position = result_chunk - frame + 5'(WINDOW);
   assign in_reach = (position >= 5'd1) && (position < 5'(WINDOW));
 
-  // ---- routing to the row's lane -------------------------------------------
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign chase_valid[lane] = held_valid && in_reach && (held_lane == 2'(lane));
+  // ---- result register, routed to the row's lane ----------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chase_valid    <= '0;
+      result_dropped <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++)
+        chase_valid[lane] <= result_valid && in_reach && (result_lane == 2'(lane));
+      result_dropped <= result_valid && !in_reach;
+    end
   end
 
-  assign chase_chunk      = held_chunk;
-  assign chase_row        = held_row;
-  assign chase_flip_valid = held_flip_valid;
-  assign chase_flip_pos   = held_flip_pos;
-  assign result_dropped   = held_valid && !in_reach;
+  always_ff @(posedge clk) begin
+    chase_chunk      <= result_chunk;
+    chase_row        <= result_row;
+    chase_flip_valid <= result_flip_valid;
+    chase_flip_pos   <= result_flip_pos;
+  end
 
 endmodule
