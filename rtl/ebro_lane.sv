@@ -1,0 +1,446 @@
+// ============================================================================
+// ebro_lane.sv : lane partition, eight rows of every chunk
+// ============================================================================
+
+module ebro_lane
+  import ebro_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   lane_id,
+
+  input  logic         soft_valid,
+  input  logic [3:0]   soft_beat,
+  input  logic [4:0]   soft_chunk,
+  input  logic         soft_complete,
+  input  logic [255:0] soft_sign,
+
+  output logic         dec_valid,
+  output logic [127:0] dec_data,
+
+  output logic [7:0]   flip_out_valid,
+  output logic [127:0] flip_out_record,
+  input  logic [7:0]   flip_in_valid,
+  input  logic [127:0] flip_in_record,
+  output logic [11:0]  flip_out_credit,
+  input  logic [11:0]  flip_in_credit,
+
+  output logic         stall_valid,
+  output logic [4:0]   stall_chunk,
+  output logic [2:0]   stall_row,
+  output logic [16:0]  stall_syndrome,
+
+  input  logic         chase_valid,
+  input  logic [4:0]   chase_chunk,
+  input  logic [2:0]   chase_row,
+  input  logic [5:0]   chase_flip_valid,
+  input  logic [47:0]  chase_flip_pos,
+
+  input  logic         cfg_decode_enable,
+  input  logic         cfg_chase_enable,
+
+  output logic [3:0]   stat_corrected,
+  output logic [2:0]   stat_uncorrectable,
+  output logic [2:0]   stat_held,
+  output logic [3:0]   stat_race_drop,
+  output logic [3:0]   stat_late_flip,
+  output logic         stat_chase_commit,
+  output logic         stat_chase_drop,
+  output logic [5:0]   stat_chase_cycles,
+
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  localparam int WINDOW_ROWS = 8 * WINDOW;
+  localparam int INDEX_BITS  = $clog2(ARRAY_ROWS);
+  localparam int WROW_BITS   = $clog2(WINDOW_ROWS);
+  localparam int SLOT_BITS   = $clog2(SLOTS);
+
+  // ==========================================================================
+  // Edge registers
+  // ==========================================================================
+
+  logic         reset_n;
+  logic [1:0]   lane;
+  logic         decode_enable;
+  logic         chase_enable;
+
+  logic         a_valid;
+  logic [3:0]   a_beat;
+  logic [4:0]   a_chunk;
+  logic         a_complete;
+  logic [255:0] a_sign;
+
+  logic [7:0]   in_valid;
+  record_t [7:0] in_record;
+  logic [11:0]  in_credit;
+
+  logic         chase_result_valid;
+  logic [4:0]   chase_result_chunk;
+  logic [2:0]   chase_result_row;
+  logic [5:0]   chase_result_flip_valid;
+  logic [47:0]  chase_result_flip_pos;
+
+  always_ff @(posedge clk) begin
+    reset_n                 <= rst_n;
+    lane                    <= lane_id;
+    decode_enable           <= cfg_decode_enable;
+    chase_enable            <= cfg_chase_enable;
+    a_valid                 <= soft_valid;
+    a_beat                  <= soft_beat;
+    a_chunk                 <= soft_chunk;
+    a_complete              <= soft_complete;
+    a_sign                  <= soft_sign;
+    in_valid                <= flip_in_valid;
+    in_record               <= flip_in_record;
+    in_credit               <= flip_in_credit;
+    chase_result_valid      <= chase_valid;
+    chase_result_chunk      <= chase_chunk;
+    chase_result_row        <= chase_row;
+    chase_result_flip_valid <= chase_flip_valid;
+    chase_result_flip_pos   <= chase_flip_pos;
+  end
+
+  // Chains are stitched by the layout flow, which takes the tie off scan_out.
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Chunk period frame
+  // ==========================================================================
+
+  // The period of a beat starts when its beat 0 is at stage B, so the frame
+  // registers load from stage A and hold the frame of the current update.
+  logic         b_valid;
+  logic         b_complete;
+  logic         b_first;
+  logic         b_even;
+  logic         c_valid;
+  logic [3:0]   b_beat;
+  logic [3:0]   c_beat;
+  logic [4:0]   period_chunk;
+  logic [2:0]   phase;
+  logic [4:0]   update_base;
+  logic [4:0]   read_base;
+  logic         period_start;
+  logic         rotate;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      b_valid      <= 1'b0;
+      c_valid      <= 1'b0;
+      period_chunk <= '0;
+      phase        <= '0;
+      read_base    <= '0;
+    end else begin
+      b_valid   <= a_valid;
+      c_valid   <= b_valid;
+      read_base <= update_base;
+      if (a_valid && a_beat == 4'd0)
+        period_chunk <= a_chunk;
+      if (a_valid)
+        phase <= a_beat[3:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_beat     <= a_beat;
+    b_complete <= a_complete;
+    c_beat     <= b_beat;
+  end
+
+  assign b_first      = (b_beat == 4'd0);
+  assign b_even       = !b_beat[0];
+  assign period_start = b_valid && b_first;
+  assign rotate       = b_valid && b_even;
+  assign update_base  = period_chunk - 5'(WINDOW);
+
+  // ---- complete flags of the window ---------------------------------------
+  logic [WINDOW-1:0] window_complete;
+  logic              arriving_complete;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_complete   <= '0;
+      arriving_complete <= 1'b0;
+    end else begin
+      if (period_start)
+        window_complete <= {arriving_complete, window_complete[WINDOW-1:1]};
+      if (b_valid)
+        arriving_complete <= b_complete;
+    end
+  end
+
+  // ---- buffer slot of the chunk at stage A --------------------------------
+  // Chunk 0 after a reset is the one beat 0 without a whole virtual half at
+  // chunk number 0, so the counter restarts there and needs no reset.
+  logic [SLOT_BITS-1:0] chunk_slot;
+  logic [SLOT_BITS-1:0] next_slot;
+  logic [SLOT_BITS-1:0] own_slot;
+
+  assign next_slot = (chunk_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : chunk_slot + 1'b1;
+
+  always_comb begin
+    own_slot = chunk_slot;
+    if (a_beat == 4'd0)
+      own_slot = (a_chunk == 5'd0 && !a_complete) ? '0 : next_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid)
+      chunk_slot <= own_slot;
+  end
+
+  // ---- own row of the beat ------------------------------------------------
+  logic         own_valid;
+  logic [2:0]   own_row;
+  logic [127:0] own_bits;
+
+  assign own_valid = a_valid && (a_beat[0] == lane[1]);
+  assign own_row   = a_beat[3:1];
+  assign own_bits  = lane[0] ? a_sign[255:128] : a_sign[127:0];
+
+  // ==========================================================================
+  // Arrival
+  // ==========================================================================
+
+  logic [7:0][7:0][16:0] arrival_update;
+
+  ebro_lane_arrival u_arrival (
+    .clk       (clk),
+    .lane      (lane),
+    .valid     (a_valid),
+    .parity    (a_beat[0]),
+    .own_valid (own_valid),
+    .own_bits  (own_bits),
+    .sign      (a_sign),
+    .update    (arrival_update)
+  );
+
+  // ==========================================================================
+  // Records from the flip network
+  // ==========================================================================
+
+  logic [7:0]                       race_discard;
+  logic [7:0]                       record_live;
+  logic [7:0]                       record_apply;
+  logic [7:0][INDEX_BITS-1:0]       record_index;
+  logic [7:0][16:0]                 record_value;
+  logic [7:0]                       record_in_array;
+  logic [7:0]                       net_flip_valid;
+
+  ebro_race_filter u_race_filter (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
+    .lane        (lane),
+    .in_valid    (in_valid),
+    .in_record   (in_record),
+    .out_valid   (flip_out_valid),
+    .out_record  (flip_out_record),
+    .discard     (race_discard)
+  );
+
+  assign record_live    = in_valid & ~race_discard;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      net_flip_valid[k] = record_live[k] && in_record[k].pos[7];
+  end
+
+  ebro_record_merge u_record_merge (
+    .live      (record_live),
+    .records   (in_record),
+    .base      (update_base),
+    .phase     (phase),
+    .apply     (record_apply),
+    .index     (record_index),
+    .value     (record_value),
+    .in_array  (record_in_array)
+  );
+
+  // ==========================================================================
+  // Syndrome array
+  // ==========================================================================
+
+  logic [DECODERS:0]                  clear_valid;
+  logic [DECODERS:0][WROW_BITS-1:0]   clear_index;
+  logic [DECODERS:0][7:0]             clear_address;
+  logic [DECODERS-1:0][16:0]          read_syndrome;
+  logic [WINDOW_ROWS-1:0]             record_hit;
+
+  ebro_syndrome_array u_array (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .period_start   (period_start),
+    .rotate         (rotate),
+    .base           (update_base),
+    .phase          (phase),
+    .arrival_update (arrival_update),
+    .record_apply   (record_apply),
+    .record_index   (record_index),
+    .record_value   (record_value),
+    .records        (in_record),
+    .clear_valid    (clear_valid),
+    .clear_index    (clear_index),
+    .clear_address  (clear_address),
+    .read_beat      (c_beat),
+    .read_syndrome  (read_syndrome),
+    .record_hit     (record_hit)
+  );
+
+  // ==========================================================================
+  // Decoders and commits
+  // ==========================================================================
+
+  logic [3:0]        local_flip_valid;
+  record_t [3:0]     local_flip;
+  logic [3:0]        corrected_count;
+  logic [2:0]        uncorrectable_count;
+  logic [2:0]        held_count;
+  logic              chase_commit;
+  logic              chase_drop;
+  logic [5:0]        chase_cycles;
+
+  ebro_lane_commit u_commit (
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .scan_en             (scan_en),
+    .lane                (lane),
+    .decode_enable       (decode_enable),
+    .chase_enable        (chase_enable),
+    .read_valid          (c_valid),
+    .read_beat           (c_beat),
+    .read_base           (read_base),
+    .window_complete     (window_complete),
+    .read_syndrome       (read_syndrome),
+    .period_start        (period_start),
+    .period_chunk        (period_chunk),
+    .record_live         (record_live),
+    .records             (in_record),
+    .record_hit          (record_hit),
+    .chase_valid         (chase_result_valid),
+    .chase_chunk         (chase_result_chunk),
+    .chase_row           (chase_result_row),
+    .chase_flip_valid    (chase_result_flip_valid),
+    .chase_flip_pos      (chase_result_flip_pos),
+    .credit_return       (in_credit),
+    .clear_valid         (clear_valid),
+    .clear_index         (clear_index),
+    .clear_address       (clear_address),
+    .flip_out_valid      (flip_out_valid),
+    .flip_out_record     (flip_out_record),
+    .local_flip_valid    (local_flip_valid),
+    .local_flip          (local_flip),
+    .stall_valid         (stall_valid),
+    .stall_chunk         (stall_chunk),
+    .stall_row           (stall_row),
+    .stall_syndrome      (stall_syndrome),
+    .corrected_count     (corrected_count),
+    .uncorrectable_count (uncorrectable_count),
+    .held_count          (held_count),
+    .chase_commit        (chase_commit),
+    .chase_drop          (chase_drop),
+    .chase_cycles        (chase_cycles)
+  );
+
+  // ==========================================================================
+  // Hard-bit buffer
+  // ==========================================================================
+
+  logic [11:0] credit_free;
+  logic [3:0]  late_count;
+
+  ebro_lane_buffer u_buffer (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .lane_id          (lane),
+    .own_valid        (own_valid),
+    .own_chunk        (a_chunk),
+    .own_slot         (4'(own_slot)),
+    .own_row          (own_row),
+    .own_bits         (own_bits),
+    .dec_valid        (dec_valid),
+    .dec_data         (dec_data),
+    .net_flip_valid   (net_flip_valid),
+    .net_flip         (in_record),
+    .local_flip_valid (local_flip_valid),
+    .local_flip       (local_flip),
+    .credit_free      (credit_free),
+    .late_count       (late_count)
+  );
+
+  // ==========================================================================
+  // Credits and counters
+  // ==========================================================================
+
+  // A flip record discarded as a race never enters the queue, so its credit
+  // goes back to the source in its arrival cycle.
+  logic [3:0][2:0] race_credit;
+  logic [3:0]      race_count;
+
+  always_comb begin
+    race_count = '0;
+    for (int k = 0; k < 8; k++)
+      race_count = race_count + 4'(race_discard[k]);
+    for (int source = 0; source < 4; source++)
+      race_credit[source] = 3'(in_valid[2*source] && race_discard[2*source]
+                               && in_record[2*source].pos[7])
+                          + 3'(in_valid[2*source+1] && race_discard[2*source+1]
+                               && in_record[2*source+1].pos[7]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flip_out_credit    <= '0;
+      stat_corrected     <= '0;
+      stat_uncorrectable <= '0;
+      stat_held          <= '0;
+      stat_race_drop     <= '0;
+      stat_late_flip     <= '0;
+      stat_chase_commit  <= 1'b0;
+      stat_chase_drop    <= 1'b0;
+      stat_chase_cycles  <= '0;
+    end else begin
+      for (int source = 0; source < 4; source++)
+        flip_out_credit[3*source +: 3] <= credit_free[3*source +: 3] + race_credit[source];
+      stat_corrected     <= corrected_count;
+      stat_uncorrectable <= uncorrectable_count;
+      stat_held          <= held_count;
+      stat_race_drop     <= race_count;
+      stat_late_flip     <= late_count;
+      stat_chase_commit  <= chase_commit;
+      stat_chase_drop    <= chase_drop;
+      stat_chase_cycles  <= chase_cycles;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Every live record inside the array changes its row in its own cycle,
+  // alone or merged into an earlier record for the same row.
+  for (genvar k = 0; k < 8; k++) begin : g_absorb
+    logic merged;
+
+    always_comb begin
+      merged = 1'b0;
+      for (int first = 0; first <= k; first++)
+        merged = merged || (record_apply[first] && record_index[first] == record_index[k]);
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+      record_live[k] && record_in_array[k] |-> merged);
+  end
+
+  // Commits never reach the row of chunk t + 7.
+  for (genvar k = 0; k < 8; k++) begin : g_reach
+    assert property (@(posedge clk) disable iff (!reset_n)
+      record_live[k] |-> (in_record[k].chunk - update_base) != 5'(SLOTS - 1));
+  end
+
+endmodule
