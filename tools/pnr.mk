@@ -1,0 +1,117 @@
+# ==========================================================================
+# pnr.mk : layout stages run by laypnr
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Tools and folders
+# --------------------------------------------------------------------------
+LAYPNR         ?= laypnr
+OPENROAD       ?= openroad
+PNR_THREADS    ?= 4
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PNR_ROOT       ?= build/pnr
+PNR_STAGES     := floorplan macros pins pdn scan_swap place
+PNR_LEVELS     := ebro_lane ebro_chase ebro_fec
+PARTITIONS     := ebro_lane ebro_chase
+
+# --------------------------------------------------------------------------
+# Inputs of each level
+# --------------------------------------------------------------------------
+SYNTH_NETLIST_ebro_lane  ?= build/synth/ebro_lane/netlist.v
+SYNTH_NETLIST_ebro_chase ?= build/synth/ebro_chase/netlist.v
+SYNTH_NETLIST_ebro_fec   ?= build/synth/ebro_fec/netlist.v
+SDC_ebro_lane            ?= constraints/ebro_lane.func.sdc
+SDC_ebro_chase           ?= constraints/ebro_chase.func.sdc
+SDC_ebro_fec             ?= constraints/ebro_fec.func.sdc
+
+ABSTRACTS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p).lef)
+BLOCK_LIBS      = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p)_$(1).lib)
+FLOW_COMMON     = flow/common.tcl
+
+# --------------------------------------------------------------------------
+# Stage rule
+# --------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs changes: the stamp
+# holds the sum of the scripts, the netlist, the constraints and the stamp
+# of the stage before.
+pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) \
+  RESULTS_DIR=$(abspath $(PNR_ROOT)/$(1)) \
+  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
+  BLOCK_LEFS="$(if $(filter ebro_fec,$(1)),$(abspath $(ABSTRACTS)))" \
+  BLOCK_LIBS_SS="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,SS)))"
+
+pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
+  $(if $(filter ebro_fec,$(1)),$(ABSTRACTS) $(call BLOCK_LIBS,SS))
+
+define pnr_stage
+$(PNR_ROOT)/$(1)/$(2).stamp: $(3) FORCE
+	@mkdir -p $(PNR_ROOT)/$(1)
+	@sum=$$$$(cat $(call pnr_inputs,$(1),$(2)) $(3) | sha256sum | cut -c1-64); \
+	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then \
+	  echo "pnr: $(1) $(2)"; \
+	  cd $(PNR_ROOT)/$(1) && env $(call pnr_env,$(1)) \
+	    $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(2).log \
+	    $(abspath flow/$(2).tcl) > $(2).out 2>&1 || { tail -20 $(2).out; exit 1; }; \
+	  cd $(CURDIR) && echo $$$$sum > $$@; \
+	fi
+endef
+
+$(foreach level,$(PNR_LEVELS),\
+  $(eval $(call pnr_stage,$(level),floorplan,)) \
+  $(eval $(call pnr_stage,$(level),macros,$(PNR_ROOT)/$(level)/floorplan.stamp)) \
+  $(eval $(call pnr_stage,$(level),pins,$(PNR_ROOT)/$(level)/macros.stamp)) \
+  $(eval $(call pnr_stage,$(level),pdn,$(PNR_ROOT)/$(level)/pins.stamp)) \
+  $(eval $(call pnr_stage,$(level),scan_swap,$(PNR_ROOT)/$(level)/pdn.stamp)) \
+  $(eval $(call pnr_stage,$(level),place,$(PNR_ROOT)/$(level)/scan_swap.stamp)))
+
+# --------------------------------------------------------------------------
+# Abstracts, one session a corner
+# --------------------------------------------------------------------------
+define pnr_abstract
+$(PNR_ROOT)/$(1)/abstract/$(1).lef: $(PNR_ROOT)/$(1)/place.stamp flow/abstract.tcl
+	@mkdir -p $(PNR_ROOT)/$(1)/abstract
+	cd $(PNR_ROOT)/$(1) && env $(call pnr_env,$(1)) ABSTRACT_VIEW=lef \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log abstract_lef.log \
+	  $(abspath flow/abstract.tcl) > abstract_lef.out 2>&1
+$(PNR_ROOT)/$(1)/abstract/$(1)_%.lib: $(PNR_ROOT)/$(1)/place.stamp flow/abstract.tcl
+	@mkdir -p $(PNR_ROOT)/$(1)/abstract
+	cd $(PNR_ROOT)/$(1) && env $(call pnr_env,$(1)) ABSTRACT_VIEW=$$* \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log abstract_$$*.log \
+	  $(abspath flow/abstract.tcl) > abstract_$$*.out 2>&1
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call pnr_abstract,$(p))))
+
+# --------------------------------------------------------------------------
+# Checks and pictures
+# --------------------------------------------------------------------------
+pnr-check-%: $(PNR_ROOT)/%/place.stamp
+	cd $(PNR_ROOT)/$* && env $(call pnr_env,$*) \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log check.log \
+	  $(abspath flow/check_floorplan.tcl) > check.out 2>&1 || { cat check.out | grep -v '^read' | tail -30; exit 1; }
+	@grep '^check' $(PNR_ROOT)/$*/check.out
+
+# The check must fail on a lane with a turned macro, a pin on the wrong
+# edge and a cut chain; this target passes only when it does.
+pnr-check-faults: $(PNR_ROOT)/ebro_lane/place.stamp
+	@mkdir -p $(PNR_ROOT)/faults
+	cd $(PNR_ROOT)/faults && env $(call pnr_env,ebro_lane) RESULTS_DIR=$(abspath $(PNR_ROOT)/faults) \
+	  FLOW_DIR=$(abspath flow) GOOD_DIR=$(abspath $(PNR_ROOT)/ebro_lane) \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(abspath tests/cases/floorplan_faults.tcl) > faults.out 2>&1
+	cd $(PNR_ROOT)/faults && ! env $(call pnr_env,ebro_lane) RESULTS_DIR=$(abspath $(PNR_ROOT)/faults) \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(abspath flow/check_floorplan.tcl) > check.out 2>&1
+	@grep '^check' $(PNR_ROOT)/faults/check.out
+
+pnr-image-%: $(PNR_ROOT)/%/place.stamp
+	cd $(PNR_ROOT)/$* && QT_QPA_PLATFORM=offscreen env $(call pnr_env,$*) \
+	  IMAGE_FILE=$(abspath doc/images/$*_place.png) \
+	  $(OPENROAD) -no_splash -exit $(abspath flow/image.tcl) > image.out 2>&1
+
+# --------------------------------------------------------------------------
+# Entry points
+# --------------------------------------------------------------------------
+.PHONY: pnr pnr-partitions pnr-abstracts pnr-check-faults FORCE $(addprefix pnr-,$(PNR_LEVELS))
+$(foreach level,$(PNR_LEVELS),$(eval pnr-$(level): $(PNR_ROOT)/$(level)/place.stamp))
+pnr-abstracts: $(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,FF)
+pnr-partitions: pnr-ebro_lane pnr-ebro_chase
+pnr: pnr-partitions pnr-abstracts pnr-ebro_fec
+FORCE:
