@@ -1,0 +1,210 @@
+.. ==========================================================================
+.. floorplan.rst : die, partition sizes, channels, pins and grid
+.. ==========================================================================
+
+==================
+Ebro-FEC floorplan
+==================
+
+1. Die
+======
+
+The die is a stack of full-width partitions between a west and an east
+strip, 1.6 times as high as it is wide. From the north it holds the north
+strip with the monitor's keep-out, the Chase partition, lanes 0 and 1, the
+spine channel, lanes 2 and 3 and the south strip. Every partition is
+188.136 um wide and spans from the west strip to the east strip. The
+layout scripts in ``flow/`` compute each size below from the synthesized
+netlist, so the numbers move with every synthesis.
+
+The stack of the first placement is given below. Its partition netlists
+were stand-ins of the right ports and size (section 7), so the heights
+are estimates.
+
+.. table:: Stack, north to south (first placement)
+
+   ===============  ==========  ==========  ==============================
+   Region           Height um   South y um  Contents
+   ===============  ==========  ==========  ==============================
+   north strip      32.40       325.62      keep-out, top cells beside it
+   ``u_chase``      144.18      181.44      R0
+   channel          4.32        177.12
+   ``u_lane0``      34.02       143.10      R0
+   channel          4.32        138.78
+   ``u_lane1``      34.02       104.76      R0
+   channel          4.32        100.44
+   spine            12.96       87.48       flip network, scoreboard, O1
+   ``u_lane2``      34.02       53.46       MX
+   channel          4.32        49.14
+   ``u_lane3``      34.02       15.12       MX
+   channel          4.32        10.80
+   south strip      10.80       0           register block, resets, test
+   ===============  ==========  ==========  ==============================
+
+The die is then 223.776 um by 358.020 um (ratio 1.600). The west strip is
+21.384 um and the east strip 14.256 um wide.
+
+2. Sizes
+========
+
+2.1 Partitions
+--------------
+
+A partition's core is 185.976 um wide (3,444 sites) inside a margin of
+1.08 um. Its height is the smallest even number of rows whose area holds
+the netlist's cells and SRAMs at the target utilization. Plain flops are
+counted at the area of their scan twin (DFFHQNx1 0.2916 um2, SDFHx1
+0.3645 um2), because the swap comes after the die is fixed. Buffers, taps
+and the clock tree come on top.
+
+The table below gives the sizing of the first placement.
+
+.. table:: Partition sizing
+
+   ==============  ========  ===========  ===========  ========  ==========
+   Partition       Target    Cells um2    SRAMs um2    Rows      Sized
+   ==============  ========  ===========  ===========  ========  ==========
+   ``ebro_lane``   54 %      2,600.7      561.8        118       53.37 %
+   ``ebro_chase``  52 %      2,457.1      11,235.8     526       51.84 %
+   ==============  ========  ===========  ===========  ========  ==========
+
+2.2 Partition width
+-------------------
+
+The width was chosen from the estimates of the plan (lane 21,000 cells,
+Chase 19,000, about 0.12 um2 a cell). At the targets a lane then needs a
+core of 5,707 um2 and the Chase partition 25,992 um2, 48,820 um2 for the
+five. With core width ``w``, strips of 36 um in all, a north strip of
+32.4 um, a spine of 12.96 um, a south strip of 10.8 um and six channels of
+4.32 um, the die is ``w + 38.2`` wide and ``82.1 + 48,820 / w`` high.
+A ratio of 1.6 gives ``w`` = 182 um. The core was set at 185.976 um, and
+the strips take up what the counted cells leave over, so that the
+partitions keep one width at every synthesis.
+
+2.3 Strips and channels
+-----------------------
+
+The west strip holds the input registers I1 and I2 (2,050 flops, about
+750 um2 as scan flops) and the vertical run of the soft bus. The 256 sign
+bits reach four lanes, so up to 512 wires cross a cut beside lanes 0 and 1.
+M3, M5 and M7 give about 64 vertical tracks a micron, and at half of them
+that run takes 16 um, hence the 21.384 um of the strip. The east strip
+holds O2 (257 flops) and the 256 ``dec_`` wires of two lanes on their way
+to O1 in the spine, which take 8 um of it.
+
+Channels between stacked partitions are 4.32 um, within the 12 um that the
+specification allows. Lane 0 and the Chase partition face their spine
+edge toward the partition below them. Their spine wires rise to M7 in the
+channel and cross the partitions below, which needs about 540 of the 2,580
+free M7 tracks over a partition.
+
+2.4 Keep-out
+------------
+
+The keep-out is a 30 um square on the north edge whose west edge stands at
+a third of the die width (74.574 um). It is a hard placement blockage with
+routing obstructions on M1 to M5, and the rows are cut around it before
+the taps go in. M6 and above may cross it.
+
+3. Macros
+=========
+
+The two register files of a lane are turned by 90 degrees (R90) and stand
+side by side, 4.32 um apart, centred on the north edge of the lane. The
+lane is then one SRAM high (8.36 um) and their pins face the logic to the
+south. The eight banks of the Chase partition stand upright in one row on
+its north edge, in pairs whose pin edges face each other across a
+10.854 um channel of logic (MY then R0), with the pairs back to back
+2.16 um apart. Every macro has a row halo of 1.08 um and is placed FIRM.
+
+4. Pins
+=======
+
+One lane LEF serves all four lanes. Its spine pins are on the south edge,
+and lanes 2 and 3 are placed mirrored about the x axis (MX), so that their
+spine edge faces the spine from the south. The pin sides are given below.
+
+.. table:: Pin sides
+
+   ==============  ======  =================================================
+   Level           Edge    Ports
+   ==============  ======  =================================================
+   ``ebro_lane``   west    ``soft_*``
+   ``ebro_lane``   east    ``dec_*``
+   ``ebro_lane``   south   ``flip_*``, ``stall_*``, ``chase_*``, ``stat_*``,
+                           ``cfg_*``, ``clk``, ``rst_n``, ``lane_id``,
+                           ``test_mode``, ``scan_*``
+   ``ebro_chase``  west    ``soft_*``
+   ``ebro_chase``  south   ``stall_*``, ``chase_*``, ``stat_*``, ``clk``,
+                           ``rst_n``, ``test_mode``, ``scan_*``
+   ``ebro_fec``    west    ``soft_*``
+   ``ebro_fec``    east    ``dec_*``
+   ``ebro_fec``    south   ``ahb_*``, ``scan_*``, ``test_mode``, ``clk``,
+                           ``rst_n``
+   ==============  ======  =================================================
+
+Partition pins are on M4 and M6 on the west and east edges and on M5 on
+the south edge. Top pins are on M4 and M6, and on M5 and M7.
+
+5. Power grid
+=============
+
+The grid of each level is given below. Partitions bring their supplies
+out as M6 pins, and the top reaches them from its M7 straps.
+
+.. table:: Power grid
+
+   =========  =======  ========  =========  ===================================
+   Level      Layer    Width um  Pitch um   Use
+   =========  =======  ========  =========  ===================================
+   all        M1, M2   0.018     0.54       rails along the rows
+   all        M5       0.12      5.4        straps over the logic
+   all        M6       0.288     5.4        straps, partition supply pins
+   top        M7       0.544     10.8       straps, also over the partitions
+   top        M8       1.6       21.6       straps
+   top        M9       1.6       21.6       straps
+   lane       M5       0.12      6.144      on the register files' M4 rails
+   Chase      M5       0.12      5.4        across the banks' M4 rails
+   =========  =======  ========  =========  ===================================
+
+A register file turned by 90 degrees has its M4 rails north to south,
+parallel to the M5 straps, so its own grid lays M5 straps right on every
+eighth pair of its rails (via arrays 142 cuts long). The cut pitch is 0.078 um between
+M6 and M7 and 0.114 um between M8 and M9.
+
+6. Scan
+=======
+
+Every DFFHQN flop is replaced by the SDFH of the same drive after the
+grid is built. SDFH has only QN, so the shift data inverts at every stage.
+After global placement the flops of each clock domain are split by x into
+the domain's chains and ordered in a serpentine through bands of ten rows.
+A chain never ends on the first stage of a synchronizer, and ``scan_en``
+gets a buffer tree from the repair that follows.
+
+.. table:: Scan chains
+
+   ==============  ==========  =======================  ===================
+   Level           Chains      Domain                   Flops a chain
+   ==============  ==========  =======================  ===================
+   ``ebro_lane``   0 to 7      core_clk                 326 to 329
+   ``ebro_chase``  0 to 7      core_clk                 349
+   ``ebro_fec``    40 to 42    core_clk                 1,264 to 1,266
+   ``ebro_fec``    43          fabric_clk               52
+   ==============  ==========  =======================  ===================
+
+7. Status
+=========
+
+The first placement used stand-in partition netlists with the ports of the
+interface document, two register files or eight banks, and logic of about
+the planned size, because the partition RTL was not yet synthesized. The
+top was the top RTL synthesized with the stand-ins' placed views. Sizes,
+pictures and slacks of that run are estimates, and are recorded in
+``runs/``. Routing has not been run, so pin access under the register
+files' M5 straps and the M7 demand over the lanes are unchecked.
+
+.. figure:: images/ebro_fec_place.png
+   :width: 40%
+
+   Placed top with the partition abstracts and the keep-out.

@@ -1,0 +1,132 @@
+# ==========================================================================
+# common.tcl : kit files, shared sizes and the stage loader
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Kit files
+# --------------------------------------------------------------------------
+set platform     $::env(PLATFORM_DIR)
+set lib_folder   $platform/lib/NLDM
+set vt_tags      {R L SL}
+set macro_cells  {fakeregfile_128x64 fakeram_256x128}
+
+set tech_lef     $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs    {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+proc corner_libs {corner} {
+  global lib_folder vt_tags macro_cells
+  set files {}
+  foreach tag $vt_tags {
+    set vt [expr {$tag eq "R" ? "RVT" : "${tag}VT"}]
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [glob $lib_folder/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] 0]
+    }
+    lappend files $lib_folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # The macros come with one typical view, which stands for every corner.
+  foreach cell $macro_cells {
+    lappend files $lib_folder/$cell.lib
+  }
+  return $files
+}
+
+# --------------------------------------------------------------------------
+# Shared floorplan sizes (um)
+# --------------------------------------------------------------------------
+set site_width        0.054
+set row_height        0.270
+set partition_width   188.136
+set partition_margin  1.08
+
+# --------------------------------------------------------------------------
+# Supplies and layers
+# --------------------------------------------------------------------------
+set power_net         VDD
+set ground_net        VSS
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# --------------------------------------------------------------------------
+# Stage loader
+# --------------------------------------------------------------------------
+proc read_libraries {corner} {
+  global tech_lef cell_lefs platform macro_cells
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach cell $macro_cells {
+    read_lef $platform/lef/$cell.lef
+  }
+  foreach lef [partition_lefs] {
+    read_lef $lef
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  foreach lib [partition_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+proc partition_lefs {} {
+  if {![info exists ::env(BLOCK_LEFS)]} { return {} }
+  return $::env(BLOCK_LEFS)
+}
+
+proc partition_libs {corner} {
+  set name BLOCK_LIBS_[string toupper $corner]
+  if {![info exists ::env($name)]} { return {} }
+  return $::env($name)
+}
+
+proc load_stage {stage {corner SS}} {
+  read_libraries $corner
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {stage} {
+  write_db  $::env(RESULTS_DIR)/$stage.odb
+  write_def $::env(RESULTS_DIR)/$stage.def
+}
+
+# --------------------------------------------------------------------------
+# Clock port of a flop
+# --------------------------------------------------------------------------
+# The walk goes back through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}

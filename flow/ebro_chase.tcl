@@ -1,0 +1,46 @@
+# ==========================================================================
+# ebro_chase.tcl : Chase partition settings
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+set level_kind          partition
+set target_utilization  0.52
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+# The eight banks stand upright in one row along the north edge, in pairs
+# whose pin edges face each other across a channel of logic. Pairs stand
+# back to back, one halo apart.
+set macro_orientation   {MY R0 MY R0 MY R0 MY R0}
+set macro_halo          1.08
+set macro_grid_halo     0.3
+set pair_channel        10.854
+set pair_gap            [expr {2 * $macro_halo}]
+set macro_gap           [list $pair_channel $pair_gap $pair_channel $pair_gap \
+                              $pair_channel $pair_gap $pair_channel]
+set macro_strap_pitch   5.4
+set macro_strap_spacing 0.072
+set macro_strap_offset  1.0
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+set pin_edges {
+  left    {soft_*}
+  bottom  {stall_* chase_* stat_* clk rst_n test_mode scan_*}
+}
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5}
+
+# --------------------------------------------------------------------------
+# Routing and scan
+# --------------------------------------------------------------------------
+set signal_layers       M1-M6
+set clock_layers        M4-M6
+set scan_domains        {clk {0 1 2 3 4 5 6 7}}
+set scan_band           2.7
+set sync_first_stage    *.stage1*
+set place_density       0.62

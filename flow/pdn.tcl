@@ -1,0 +1,71 @@
+# ==========================================================================
+# pdn.tcl : supply connections and power grid
+# ==========================================================================
+
+source [file dirname [info script]]/common.tcl
+load_stage pins
+source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+add_global_connection -net $power_net  -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# --------------------------------------------------------------------------
+# Partition grid, M1 to M6, pins on M6
+# --------------------------------------------------------------------------
+if {$level_kind eq "partition"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
+    -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Each macro grid lays M5 straps over its own M4 rails. Once a macro is
+  # turned by 90 degrees these rails run north to south, so the straps are
+  # laid right on top of them at a wide pitch that keeps most pins free.
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
+    -halo [lrepeat 4 $macro_grid_halo]
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing $macro_strap_spacing \
+    -pitch $macro_strap_pitch -offset $macro_strap_offset -starts_with POWER
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
+
+# --------------------------------------------------------------------------
+# Top grid: M8 and M9 over the die, M7 down to the partitions' M6 pins
+# --------------------------------------------------------------------------
+# pdngen's default cuts between M6 and M7 stand closer than the V6 rule
+# allows, so the connections between M6 and M9 get cut pitches.
+if {$level_kind eq "top"} {
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ebro_lane ebro_chase} \
+    -halo [lrepeat 4 0.0]
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partitions -layers {M7 M8}
+}
+
+pdngen
+save_stage pdn

@@ -1,0 +1,151 @@
+# ==========================================================================
+# place.tcl : global placement, scan stitching and legal placement
+# ==========================================================================
+
+source [file dirname [info script]]/common.tcl
+load_stage scan_swap
+source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# --------------------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density -random_seed 1
+save_stage global_place
+
+# --------------------------------------------------------------------------
+# Scan chains by location
+# --------------------------------------------------------------------------
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set flops_by_root [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend flops_by_root [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+
+foreach {root chains} $scan_domains {
+  set flops [dict get $flops_by_root $root]
+  set count [llength $chains]
+  puts "scan: [llength $flops] flops on $root in $count chains"
+
+  set located {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend located [list $x $y $inst]
+  }
+  set located [lsort -real -index 0 $located]
+  set size    [expr {int(ceil(double([llength $located]) / $count))}]
+  set band    [expr {round($scan_band * $dbu)}]
+
+  foreach chain $chains {
+    set group [lrange $located 0 [expr {$size - 1}]]
+    set located [lrange $located $size end]
+
+    # serpentine through bands of rows
+    set ordered {}
+    foreach item $group {
+      lassign $item x y inst
+      set row [expr {$y / $band}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend ordered [list $row $key $inst]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set order {}
+    foreach item $ordered {
+      lappend order [lindex $item 2]
+    }
+
+    # No chain ends on the first stage of a synchronizer.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [string match $sync_first_stage [[lindex $order $last] getName]]} {
+      incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+      set tail  [lindex $order $last]
+      set order [concat [lreplace $order $last $last] [list $tail]]
+    }
+
+    set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $net
+    }
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [net_of [$inst findITerm QN] "scan_q_[$inst getName]"]
+    }
+
+    set tie [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    # the tie cell that held the port low goes with its net
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+      set drivers {}
+      foreach iterm [$tie getITerms] {
+        lappend drivers [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie
+      foreach inst $drivers {
+        odb::dbInst_destroy $inst
+      }
+    }
+    puts "scan: chain $chain has [llength $order] flops, ends at [[lindex $order end] getName]"
+  }
+}
+
+# --------------------------------------------------------------------------
+# Buffering and legal placement
+# --------------------------------------------------------------------------
+# Functional constraints hold scan_en constant, and repair leaves a constant
+# net alone. It is freed while the buffers go in, so that it gets a tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+set cells 0
+set area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts [format "place: wns_ps %.1f tns_ps %.1f hold_ps %.1f area_um2 %.1f cells %d scan_en_port_loads %d" \
+  [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min] $area $cells $enable_loads]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage place
