@@ -7,6 +7,7 @@ module ebro_ahb_regs
 (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -64,6 +65,7 @@ module ebro_ahb_regs
   logic        core_lost;
   logic        raise;
   logic        answered;
+  logic        read_clk;
 
   // ---- crossings from the core ---------------------------------------------
   ebro_sync u_core_sync (
@@ -157,13 +159,20 @@ module ebro_ahb_regs
       request_clear <= clear_write && hwdata[0];
   end
 
-  always_ff @(posedge hclk) begin
+  ebro_clock_gate u_read_gate (
+    .clk       (hclk),
+    .enable    (take_local || core_lost || answered),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (take_local)
       read_data <= handshake ? 32'd0 : local_data;
-    else if (core_lost)
-      read_data <= '0;
     else if (answered)
       read_data <= holding;
+    else
+      read_data <= '0;
   end
 
   // Held low from the first cycle of the block's reset, so no transfer ends

@@ -7,6 +7,7 @@ module ebro_core_status
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [1:0]      ctrl,
   output logic            cfg_decode_enable,
   output logic            cfg_chase_enable,
@@ -61,6 +62,7 @@ module ebro_core_status
   logic                      capture;
   logic                      clear;
   logic [31:0]               selected;
+  logic                      holding_clk;
 
   // ---- settings ------------------------------------------------------------
   ebro_sync #(
@@ -165,12 +167,22 @@ module ebro_core_status
       selected = count[request_index - 4'd4];
   end
 
-  always_ff @(posedge clk) begin
-    if (capture)
-      holding <= selected;
+  ebro_clock_gate u_holding_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding <= selected;
   end
 
   // ---- checks --------------------------------------------------------------
+  // The fabric side samples holding at any time while acknowledge is high.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    acknowledge |=> $stable(holding));
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
       chase_commit[lane] |-> chase_cycles[lane] <= 6'(CHASE_LIMIT));

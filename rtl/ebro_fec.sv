@@ -348,6 +348,7 @@ module ebro_fec
   ebro_flip_network u_flip_network (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .out_valid  (flip_out_valid),
     .out_record (flip_out_record),
     .out_credit (flip_out_credit),
@@ -359,6 +360,7 @@ module ebro_fec
   ebro_stall_arbiter u_stall_arbiter (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .offer_valid    (offer_valid),
     .offer_chunk    (offer_chunk),
     .offer_row      (offer_row),
@@ -373,6 +375,7 @@ module ebro_fec
   ebro_scoreboard u_scoreboard (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .soft_valid        (beat_valid),
     .soft_beat         (soft_beat),
     .soft_chunk        (soft_chunk),
@@ -411,6 +414,7 @@ module ebro_fec
   ebro_ahb_regs u_ahb_regs (
     .hclk          (ahb_hclk),
     .rst_n         (fabric_rst_n),
+    .scan_en       (scan_en),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
     .htrans        (ahb_htrans),
@@ -433,6 +437,7 @@ module ebro_fec
   ebro_core_status u_core_status (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .ctrl               (ctrl),
     .cfg_decode_enable  (cfg_decode_enable),
     .cfg_chase_enable   (cfg_chase_enable),

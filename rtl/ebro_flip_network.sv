@@ -7,6 +7,7 @@ module ebro_flip_network
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic [3:0][7:0]                  out_valid,
   input  logic [3:0][7:0][RECORD_BITS-1:0] out_record,
   input  logic [3:0][3:0][2:0]             out_credit,
@@ -18,6 +19,17 @@ module ebro_flip_network
   // Slot 2 d + i of source s becomes slot 2 s + i of destination d, and the
   // credits that lane d frees for source s return in field d at lane s.
   for (genvar source = 0; source < 4; source++) begin : g_source
+    logic record_clk;
+
+    // Records are sparse, so a source's eight payloads load only in cycles
+    // in which it sends one.
+    ebro_clock_gate u_record_gate (
+      .clk       (clk),
+      .enable    (|out_valid[source]),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
     for (genvar dest = 0; dest < 4; dest++) begin : g_dest
 
       // credit return
@@ -38,7 +50,7 @@ module ebro_flip_network
             in_valid[dest][2*source+i] <= out_valid[source][2*dest+i];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge record_clk) begin
           in_record[dest][2*source+i] <= out_record[source][2*dest+i];
         end
 

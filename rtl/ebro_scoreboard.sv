@@ -7,6 +7,7 @@ module ebro_scoreboard
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        soft_valid,
   input  logic [3:0]  soft_beat,
   input  logic [4:0]  soft_chunk,
@@ -28,6 +29,7 @@ module ebro_scoreboard
   logic [4:0] frame;
   logic [4:0] position;
   logic       in_reach;
+  logic       result_clk;
 
   // ---- lane chunk period ---------------------------------------------------
   // Beat 0 at I2 starts the lanes' new period two cycles later, which is
@@ -60,7 +62,14 @@ module ebro_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  ebro_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     chase_chunk      <= result_chunk;
     chase_row        <= result_row;
     chase_flip_valid <= result_flip_valid;

@@ -5,6 +5,7 @@
 module ebro_stall_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       offer_valid,
   input  logic [3:0][4:0]  offer_chunk,
   input  logic [3:0][2:0]  offer_row,
@@ -23,6 +24,7 @@ module ebro_stall_arbiter (
   logic [1:0]       last_lane;
   logic [1:0]       chosen_lane;
   logic             chosen_valid;
+  logic             offer_clk;
 
   // ---- offer registers -----------------------------------------------------
   always_ff @(posedge clk) begin
@@ -32,7 +34,14 @@ module ebro_stall_arbiter (
       held_valid <= offer_valid;
   end
 
-  always_ff @(posedge clk) begin
+  ebro_clock_gate u_offer_gate (
+    .clk       (clk),
+    .enable    (|offer_valid),
+    .scan_en   (scan_en),
+    .gated_clk (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
     held_chunk    <= offer_chunk;
     held_row      <= offer_row;
     held_syndrome <= offer_syndrome;
