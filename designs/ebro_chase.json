@@ -1,0 +1,81 @@
+{
+  "top": "ebro_chase",
+  "files": [
+    "rtl/ebro_pkg.sv",
+    "rtl/ebro_clock_gate.sv",
+    "rtl/ebro_mag_ram.sv",
+    "rtl/ebro_bch_decode.sv",
+    "rtl/ebro_mag_store.sv",
+    "rtl/ebro_chase_select.sv",
+    "rtl/ebro_chase_engine.sv",
+    "rtl/ebro_chase.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ebro_fec_tb",
+    "files": [
+      "rtl/ebro_hard_ram.sv",
+      "rtl/ebro_lane_arrival.sv",
+      "rtl/ebro_syndrome_array.sv",
+      "rtl/ebro_record_merge.sv",
+      "rtl/ebro_race_filter.sv",
+      "rtl/ebro_stall_table.sv",
+      "rtl/ebro_lane_commit.sv",
+      "rtl/ebro_lane_buffer.sv",
+      "rtl/ebro_lane.sv",
+      "rtl/ebro_sync.sv",
+      "rtl/ebro_reset_sync.sv",
+      "rtl/ebro_reset_control.sv",
+      "rtl/ebro_input_stage.sv",
+      "rtl/ebro_flip_network.sv",
+      "rtl/ebro_stall_arbiter.sv",
+      "rtl/ebro_scoreboard.sv",
+      "rtl/ebro_output_assembly.sv",
+      "rtl/ebro_ahb_regs.sv",
+      "rtl/ebro_core_status.sv",
+      "rtl/ebro_fec.sv",
+      "tb/ebro_fec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_chase",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ebro.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ebro_chase.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,95 @@
+{
+  "top": "ebro_fec",
+  "files": [
+    "rtl/ebro_pkg.sv",
+    "rtl/ebro_clock_gate.sv",
+    "rtl/ebro_hard_ram.sv",
+    "rtl/ebro_bch_decode.sv",
+    "rtl/ebro_lane_arrival.sv",
+    "rtl/ebro_syndrome_array.sv",
+    "rtl/ebro_record_merge.sv",
+    "rtl/ebro_race_filter.sv",
+    "rtl/ebro_stall_table.sv",
+    "rtl/ebro_lane_commit.sv",
+    "rtl/ebro_lane_buffer.sv",
+    "rtl/ebro_lane.sv",
+    "rtl/ebro_mag_ram.sv",
+    "rtl/ebro_mag_store.sv",
+    "rtl/ebro_chase_select.sv",
+    "rtl/ebro_chase_engine.sv",
+    "rtl/ebro_chase.sv",
+    "rtl/ebro_sync.sv",
+    "rtl/ebro_reset_sync.sv",
+    "rtl/ebro_reset_control.sv",
+    "rtl/ebro_input_stage.sv",
+    "rtl/ebro_flip_network.sv",
+    "rtl/ebro_stall_arbiter.sv",
+    "rtl/ebro_scoreboard.sv",
+    "rtl/ebro_output_assembly.sv",
+    "rtl/ebro_ahb_regs.sv",
+    "rtl/ebro_core_status.sv",
+    "rtl/ebro_fec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ahb_hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ebro_fec_tb",
+    "files": [
+      "tb/ebro_fec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ebro.py",
+  "macros": [
+    "ebro_lane",
+    "ebro_chase",
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ebro_fec.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_bits_per_cycle",
+    "claimed": 256
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
