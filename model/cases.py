@@ -4,12 +4,17 @@
 # ==========================================================================
 
 import argparse
+import io
 import os
 import sys
 
-from channel import sigma_for_error_rate
-from stream import (DRAIN_CYCLES, REGISTER_NAMES, RESET_CYCLES, Line, Stream, decoded_errors,
-                    run, write_case)
+import numpy as np
+
+import zipper
+from channel import InjectionChannel, sigma_for_error_rate
+from ebro import chase_search
+from stream import (DRAIN_CYCLES, REGISTER_NAMES, RELEASE_IDLE, RESET_CYCLES, Line, Stream,
+                    decoded_errors, run, write_case)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASE_DIRECTORY = os.path.join(HERE, "..", "tests", "cases")
@@ -33,9 +38,206 @@ def workload_d3():
     return workload(decoders=3)
 
 
+def gaps():
+    line = Line(seed=12, sigma=sigma_for_error_rate(0.006))
+    stream = Stream(seed=12)
+    stream.reset(RESET_CYCLES)
+    for count in (20, 1, 29):
+        stream.chunks(line, count, gap_probability=0.25, junk=True)
+        stream.idle(23, junk=True)
+    stream.idle(DRAIN_CYCLES)
+    return stream, 0x3, 4
+
+
+def high_error():
+    line = Line(seed=13, sigma=sigma_for_error_rate(0.012))
+    stream = Stream(seed=13)
+    stream.reset(RESET_CYCLES)
+    stream.chunks(line, 44)
+    stream.idle(DRAIN_CYCLES)
+    return stream, 0x3, 4
+
+
+def core_reset():
+    """Traffic stops seven cycles before the reset, so no output is in flight."""
+    line = Line(seed=14, sigma=sigma_for_error_rate(0.006))
+    stream = Stream(seed=14)
+    stream.reset(RESET_CYCLES)
+    stream.chunks(line, 20)
+    chunk = line.next_chunk()
+    for index in range(7):
+        stream.beat(line, chunk, index)
+    stream.idle(7)
+    line.next_chunk()
+    stream.reset(16)
+    assert (len(stream) - RESET_CYCLES - RELEASE_IDLE) % 16 == 0, "restart off the line chunks"
+    stream.chunks(line, 40)
+    stream.idle(DRAIN_CYCLES)
+    return stream, 0x3, 4
+
+
+# --------------------------------------------------------------------------
+# Directed cases
+# --------------------------------------------------------------------------
+
+class ErrorGraph:
+    """Injected errors and the rows that see them."""
+
+    def __init__(self):
+        self.injection = InjectionChannel()
+        self.rows = {}
+
+    def stored(self, chunk, row, column, magnitude=None):
+        self.injection.flip(chunk, row, column, magnitude)
+        partner = zipper.partner_of_real(chunk, row, column)
+        for key, position in (((chunk, row), zipper.HALF + column), (partner[:2], column)):
+            self.rows.setdefault(key, set()).symmetric_difference_update({position})
+
+    def virtual(self, chunk, row, column, magnitude=None):
+        source = zipper.virtual_source(chunk, row, column)
+        self.stored(*source, magnitude=magnitude)
+
+    def degree(self, chunk, row):
+        return len(self.rows.get((chunk, row), ()))
+
+    def expect(self, degrees):
+        for (chunk, row), count in degrees.items():
+            assert self.degree(chunk, row) == count, (chunk, row, self.rows.get((chunk, row)))
+            if count > 2:
+                syndrome = zipper.syndrome_of_positions(self.rows[(chunk, row)])
+                assert zipper.decode(syndrome) is zipper.FAILURE, (chunk, row)
+
+
+def quiet_chase(graph, chunk, row, rng):
+    """Low magnitudes on four real bits so that the Chase finds no candidate."""
+    syndrome = zipper.syndrome_of_positions(graph.rows[(chunk, row)])
+    for _ in range(4000):
+        columns = [int(column) for column in rng.choice(zipper.HALF, size=4, replace=False)]
+        magnitudes = np.full(zipper.HALF, 7, dtype=np.uint8)
+        for rank, column in enumerate(columns):
+            magnitudes[column] = rank
+        if chase_search(syndrome, magnitudes) is None:
+            for rank, column in enumerate(columns):
+                graph.injection.set_magnitude(chunk, row, column, rank)
+            return columns
+    raise AssertionError("no quiet magnitudes for row %d of chunk %d" % (row, chunk))
+
+
+def directed_stream(graph, chunks, gap_before=None, ctrl=0x3):
+    line = Line(seed=20, injection=graph.injection)
+    stream = Stream(seed=20)
+    stream.reset(RESET_CYCLES)
+    for chunk in range(chunks):
+        if gap_before and chunk in gap_before:
+            stream.idle(gap_before[chunk])
+        stream.chunks(line, 1)
+    stream.idle(DRAIN_CYCLES)
+    return stream, ctrl, 4
+
+
+def r1_below_array():
+    """Rows of chunk 7 correct a d = 1 virtual bit in their last pass (w = 0).
+
+    The gap before chunk 15 lets the first-pass fix from chunk 13 arrive
+    before the w = 0 read. The Chase is off because the rows stall at w = 2.
+    """
+    graph = ErrorGraph()
+    for row, virtual_near, virtual_far, real in ((5, 9, 120, 100), (22, 20, 115, 104)):
+        graph.virtual(7, row, virtual_near)
+        graph.virtual(7, row, virtual_far)
+        graph.stored(7, row, real)
+        graph.expect({(7, row): 3, (13, (row - real) % 32): 1})
+    return directed_stream(graph, 40, gap_before={15: 8}, ctrl=0x1)
+
+
+def r2_late():
+    """Flips close to their outgoing read, and Chase results at the window edge.
+
+    Eight rows of chunk 7, two in each lane, correct in their last pass
+    (w = 0, period 15) a d = 7 virtual bit stored in row 4m of chunk 0, all in
+    SRAM 1 of lane 0. Chunk 0 is read in period 16, so the read-modify-write
+    engine cannot write them all and the outgoing read merges the rest. The
+    gap before chunk 15 and the first-pass fixes from chunk 13 are as in
+    r1_below_array. The rows stall at w = 2 with magnitudes that leave the
+    Chase without a candidate.
+
+    Rows 1 and 18 of chunk 9 stall at w = 2 on beats 4 and 5 of period 15.
+    The first result commits at w = 1 with a d = 7 virtual flip. The second
+    waits three cycles in the holding register and reaches the scoreboard at
+    w = 0.
+    """
+    graph = ErrorGraph()
+    rng = np.random.default_rng(22)
+    late_rows = ((4, 6), (20, 4), (5, 7), (21, 5), (6, 0), (22, 3), (7, 1), (23, 2))
+    for row, target in late_rows:
+        far = 96 + (4 * target - row) % 32
+        assert far >= 112
+        graph.virtual(7, row, far)
+        graph.virtual(7, row, (3 * target + 1) % 32)
+        graph.stored(7, row, 96 + 2 * target)
+    for row, target in late_rows:
+        graph.expect({(7, row): 3, (13, (row - 96 - 2 * target) % 32): 1})
+        quiet_chase(graph, 7, row, rng)
+
+    graph.stored(9, 1, 100, magnitude=0)
+    graph.stored(9, 1, 110, magnitude=1)
+    graph.virtual(9, 1, 115, magnitude=0)
+    graph.stored(9, 1, 127, magnitude=0)
+    graph.stored(9, 18, 97, magnitude=0)
+    graph.stored(9, 18, 105, magnitude=1)
+    graph.stored(9, 18, 122, magnitude=2)
+    graph.expect({(9, 1): 4, (9, 18): 3})
+    return directed_stream(graph, 34, gap_before={15: 8})
+
+
+def r3_shared_bit():
+    """Rows of chunks 10 and 11 correct their shared bit one beat apart.
+
+    Each row first has three errors. Row A loses one through a first-pass
+    fix from chunk 11, row B through row G of chunk 7, whose own third error
+    goes at the first pass of chunk 11. Both then decode in period 13, A at
+    beat 11 and B at beat 12. One pair is in two lanes, the other in one.
+    """
+    graph = ErrorGraph()
+    for row_a, shared, fix_a, far_a, far_b, via_g, fix_g, far_g in (
+            (25, 14, 3, 113, 117, 70, 66, 121),
+            (20, 8, 29, 118, 112, 72, 78, 126)):
+        row_b = (row_a - shared) % 32
+        row_g = (row_b + via_g) % 32
+        graph.stored(10, row_a, shared)
+        graph.stored(10, row_a, fix_a)
+        graph.virtual(10, row_a, far_a)
+        graph.virtual(11, row_b, via_g)
+        graph.virtual(11, row_b, far_b)
+        graph.stored(7, row_g, fix_g)
+        graph.virtual(7, row_g, far_g)
+        graph.expect({(10, row_a): 3, (11, row_b): 3, (7, row_g): 3,
+                      (11, (row_a - fix_a) % 32): 1, (11, (row_g - fix_g) % 32): 1})
+    return directed_stream(graph, 30)
+
+
+def r4_queue_stress():
+    """Every stored row of lane 1 in chunks 8 to 23 gets four errors."""
+    graph = ErrorGraph()
+    rng = np.random.default_rng(24)
+    for chunk in range(8, 24):
+        for local in range(8):
+            row = zipper.global_row(1, local)
+            for column in rng.choice(zipper.HALF, size=4, replace=False):
+                graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
+    return directed_stream(graph, 42)
+
+
 CASES = {
     "workload": workload,
     "workload_d3": workload_d3,
+    "gaps": gaps,
+    "high_error": high_error,
+    "core_reset": core_reset,
+    "r1_below_array": r1_below_array,
+    "r2_late": r2_late,
+    "r3_shared_bit": r3_shared_bit,
+    "r4_queue_stress": r4_queue_stress,
 }
 
 
@@ -43,7 +245,7 @@ CASES = {
 # Main
 # --------------------------------------------------------------------------
 
-def build(name, directory, trace_directory=None):
+def build(name, directory, trace_directory=None, verbose=False, quiet=False):
     stream, ctrl, decoders = CASES[name]()
     trace = None
     if trace_directory is not None:
@@ -55,17 +257,25 @@ def build(name, directory, trace_directory=None):
     assert model.registers() == registers, "%s: activity after the end of the stream" % name
     write_case(directory, name, stream, outputs, registers, ctrl)
 
+    if quiet:
+        return
     errors, compared = decoded_errors(stream, outputs, model.slots)
     valid = sum(valid for valid, _ in outputs)
     counters = " ".join("%s=%d" % item for item in zip(REGISTER_NAMES[3:13], registers[3:13]))
     print("%-16s %5d cycles %5d outputs  errors %d/%d  %s" % (
         name, len(stream), valid, errors, compared, counters))
+    if verbose:
+        statistics = {key: value for key, value in model.statistics.items()
+                      if not isinstance(value, dict)}
+        statistics["flip_margin"] = model.flip_margin()
+        print("%-16s %s" % ("", " ".join("%s=%s" % item for item in statistics.items())))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     parser.add_argument("--directory", default=CASE_DIRECTORY)
+    parser.add_argument("--verbose", action="store_true", help="print model statistics")
     parser.add_argument("--trace", metavar="DIRECTORY",
                         help="also write NAME.trace of commits, records and flips")
     arguments = parser.parse_args()
@@ -73,7 +283,7 @@ def main():
     names = arguments.names or list(CASES)
     os.makedirs(arguments.directory, exist_ok=True)
     for name in names:
-        build(name, arguments.directory, arguments.trace)
+        build(name, arguments.directory, arguments.trace, arguments.verbose)
     return 0
 
 

@@ -7,7 +7,7 @@ from collections import deque
 import numpy as np
 
 import zipper
-from zipper import DELAY, H, HALF, LANES, ROWS, decode, own_row_beat, sizes
+from zipper import H, HALF, LANES, ROWS, decode, own_row_beat, sizes
 
 RECORD_LATENCY = 3
 DECODER_DEPTH = 3
@@ -25,6 +25,7 @@ CHASE_POSITIONS = 4
 VIRTUAL_COST = 8
 COMPLETE_CHUNK = 7
 NEVER = -(1 << 40)
+DELAY = [int(value) for value in zipper.DELAY]
 
 COUNTERS = ("CHASE_MAX", "CORRECTED", "UNCORRECTABLE", "HELD", "STALLS",
             "CHASE_COMMITS", "CHASE_DROPS", "RACE_DROPS", "LATE_FLIPS", "BEATS")
@@ -260,7 +261,9 @@ class Lane:
             if entry.chunk == chunk and entry.local == local:
                 merged ^= 1 << entry.column
                 self.leave_queue(cycle, index, "merge")
+                self.top.statistics["outgoing_merges"] += 1
         self.last_read = beat.chunk * 8 + local
+        self.top.statistics["row_reads"][(self.lane_id, chunk, local)] = cycle
         self.outgoing[cycle] = value ^ merged
 
         row = np.packbits(beat.signs[self.lane_id % 2][::-1]).tobytes()
@@ -281,6 +284,12 @@ class Lane:
         for index in share:
             if self.queue[index] is None:
                 self.queue[index] = QueueEntry(chunk, local, column, source, cycle)
+                statistics = self.top.statistics
+                statistics["flip_entries"].setdefault((self.lane_id, chunk, local), cycle)
+                statistics["queue_peak"] = max(statistics["queue_peak"],
+                                               sum(item is not None for item in self.queue))
+                statistics["share_peak"] = max(statistics["share_peak"], sum(
+                    self.queue[item] is not None for item in share))
                 self.top.trace(cycle, "L%d queue e%d c%d r%d col%d src%d" % (
                     self.lane_id, index, chunk, local, column, source))
                 return
@@ -308,6 +317,10 @@ class Lane:
             if self.in_array(chunk):
                 self.syndrome[self.position(chunk), local] ^= H[position]
                 self.mark_update(chunk, local, cycle)
+            else:
+                self.top.statistics["outside_array"] += 1
+                self.top.trace(cycle, "L%d outside array c%d r%d p%d" % (
+                    self.lane_id, chunk, local, position))
             if position < HALF:
                 continue
             column = position - HALF
@@ -331,14 +344,14 @@ class Lane:
         credits = list(self.credits)
         sent_per_destination = [0] * LANES
 
-        def fits(claim):
+        def shortage(claim):
             if any(claim.per_destination[lane] > record_slots[lane] for lane in range(LANES)):
-                return False
+                return "slots"
             if len(claim.local_flips) > local_slots[0]:
-                return False
+                return "local"
             if any(claim.flips[lane] > credits[lane] for lane in range(LANES)):
-                return False
-            return True
+                return "credits"
+            return None
 
         def apply(claim, chunk, local, label):
             self.syndrome[self.position(chunk), local] = 0
@@ -367,7 +380,7 @@ class Lane:
             if entry_index is not None:
                 entry = self.stall_table[entry_index]
                 claim = Claim(self.lane_id, entry.chunk, entry.local, chase_result.flips)
-                if not entry.flag and fits(claim) and decode_enable:
+                if not entry.flag and shortage(claim) is None and decode_enable:
                     apply(claim, entry.chunk, entry.local, "chase %s" % (chase_result.flips,))
                     age = cycle - entry.offer_cycle
                     self.top.count("CORRECTED", len(chase_result.flips))
@@ -396,10 +409,12 @@ class Lane:
             if not item.result or not fresh:
                 continue
             claim = Claim(self.lane_id, item.chunk, item.local, item.result)
-            if not fits(claim):
+            reason = shortage(claim)
+            if reason is not None:
                 self.top.count("HELD")
-                self.top.trace(cycle, "L%d held d%d c%d r%d" % (
-                    self.lane_id, item.decoder, item.chunk, item.local))
+                self.top.statistics["held_" + reason] += 1
+                self.top.trace(cycle, "L%d held %s d%d c%d r%d" % (
+                    self.lane_id, reason, item.decoder, item.chunk, item.local))
                 continue
             if not decode_enable:
                 continue
@@ -460,6 +475,7 @@ class Lane:
                     self.leave_queue(cycle, index, "rmw%d" % ram)
             value = self.hard_ram[ram][word] ^ mask
             self.ram_writes.append((cycle + 2, ram, word, value))
+            self.top.statistics["rmw_starts"] += 1
             recent.append((cycle, word))
 
     def write_rams(self, cycle):
@@ -570,6 +586,8 @@ class Chase:
         self.top.trace(cycle, "chase start L%d c%d r%d -> %s" % (lane, chunk, local, flips))
         if flips is not None:
             self.results[cycle + CHASE_LATENCY] = ChaseResult(lane, chunk % 32, local, flips)
+        else:
+            self.top.statistics["chase_no_candidate"] += 1
 
     def cycle(self, cycle, request):
         can_start = cycle >= self.last_start + CHASE_INTERVAL
@@ -587,6 +605,7 @@ class Chase:
                 self.holding = request
                 self.top.count("STALLS")
             else:
+                self.top.statistics["requests_dropped"] += 1
                 self.top.trace(cycle, "chase request dropped L%d c%d r%d" % request[:3])
         return self.results.pop(cycle, None)
 
@@ -606,6 +625,10 @@ class EbroFec:
         self.trace_file = trace
         self.cycle_index = -1
         self.decode_counts = {}
+        self.statistics = {"outgoing_merges": 0, "scoreboard_drops": 0, "outside_array": 0,
+                           "queue_peak": 0, "share_peak": 0, "held_slots": 0,
+                           "held_local": 0, "held_credits": 0, "chase_no_candidate": 0,
+                           "requests_dropped": 0, "rmw_starts": 0, "flip_entries": {}, "row_reads": {}}
         self.hard_rams = [[[0] * 128, [0] * 128] for _ in range(LANES)]
         self.magnitude_store = {}
         self.reset_core()
@@ -732,6 +755,7 @@ class EbroFec:
                 self.lane_results.setdefault(cycle + 1, {})[checked.lane] = checked
             else:
                 self.count("CHASE_DROPS")
+                self.statistics["scoreboard_drops"] += 1
                 self.trace(cycle, "scoreboard drop L%d c%d r%d w%d" % (
                     checked.lane, checked.chunk, checked.local, window))
 
@@ -748,6 +772,13 @@ class EbroFec:
         if beat.chunk < self.slots:
             return 0, 0
         return 1, rows[0] | (rows[1] << HALF)
+
+    def flip_margin(self):
+        """Fewest cycles seen from a row's first queued flip to its outgoing read."""
+        reads = self.statistics["row_reads"]
+        margins = [reads[key] - entered for key, entered in self.statistics["flip_entries"].items()
+                   if key in reads]
+        return min(margins) if margins else None
 
     def registers(self):
         status = (self.decoders << 16) | (0 if self.in_reset else 1)

@@ -9,6 +9,9 @@ import sys
 
 import numpy as np
 
+import os
+import tempfile
+
 import zipper
 from encoder import ZipperEncoder
 
@@ -105,6 +108,62 @@ def test_encoder():
 
 
 # --------------------------------------------------------------------------
+# Cycle model
+# --------------------------------------------------------------------------
+
+def test_noiseless():
+    from stream import Line, Stream, decoded_errors, run
+    for decoders in (4, 3):
+        line = Line(seed=5)
+        stream = Stream(seed=5)
+        stream.reset(48)
+        stream.chunks(line, 30, gap_probability=0.1)
+        stream.idle(48)
+        model, outputs, registers = run(stream, decoders=decoders)
+        errors, compared = decoded_errors(stream, outputs, model.slots, first_chunk=0)
+        check("noiseless output equals the data, D=%d" % decoders,
+              errors == 0 and compared > 0, "(%d of %d bits)" % (errors, compared))
+        quiet = all(value == 0 for value in registers[3:12])
+        check("noiseless run moves only BEATS, D=%d" % decoders,
+              quiet and registers[12] == 30 * 16, "(%s)" % registers[3:13])
+
+        window = 2 * decoders
+        passes = {count for (chunk, _), count in model.decode_counts.items()
+                  if 7 <= chunk <= 30 - window - 1}
+        rows = sum(1 for (chunk, _) in model.decode_counts if 7 <= chunk <= 30 - window - 1)
+        check("every row is decoded W times, D=%d" % decoders,
+              passes == {window} and rows == 32 * (30 - window - 7), "(%s)" % sorted(passes))
+
+
+def test_directed():
+    import cases
+    from stream import run
+    expected = {
+        "r1_below_array": lambda m, r: m.statistics["outside_array"] >= 4 and r[4] == 6,
+        "r2_late": lambda m, r: (m.statistics["outgoing_merges"] >= 1 and r[8] == 1
+                                 and m.statistics["scoreboard_drops"] == 1
+                                 and m.statistics["chase_no_candidate"] == 2),
+        "r3_shared_bit": lambda m, r: r[10] == 4,
+        "r4_queue_stress": lambda m, r: m.statistics["share_peak"] == 4 and r[6] > 0,
+    }
+    for name, condition in expected.items():
+        stream, ctrl, decoders = cases.CASES[name]()
+        model, _, registers = run(stream, decoders=decoders, ctrl=ctrl)
+        check("%s reaches its condition" % name, condition(model, registers))
+
+
+def test_case_files():
+    import cases
+    from stream import read_case
+    with tempfile.TemporaryDirectory() as directory:
+        for name in cases.CASES:
+            cases.build(name, directory, quiet=True)
+            fresh = read_case(directory, name)
+            committed = read_case(cases.CASE_DIRECTORY, name)
+            check("%s case files are current" % name, fresh == committed)
+
+
+# --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
 
@@ -112,6 +171,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corrupt-h", action="store_true",
                         help="damage h(200) to show that the checks fail")
+    parser.add_argument("--quick", action="store_true",
+                        help="leave out the regeneration of the case files")
     arguments = parser.parse_args()
 
     if arguments.corrupt_h:
@@ -124,6 +185,10 @@ def main():
     test_decoder(rng)
     test_interleaver()
     test_encoder()
+    test_noiseless()
+    test_directed()
+    if not arguments.quick:
+        test_case_files()
 
     passed = sum(RESULTS)
     failed = len(RESULTS) - passed
