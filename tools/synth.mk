@@ -17,6 +17,10 @@ PLATFORM_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_GROUPS    := AO INVBUF OA SEQ SIMPLE
 SYNTH_VTS      ?= RVT LVT
 
+# The Chase engine missed the clock by 227 ps on RVT and LVT alone at its
+# first synthesis, so its level also reads SLVT (13 to 15% of its cells).
+SYNTH_VTS_ebro_chase ?= RVT LVT SLVT
+
 cell_libs = $(foreach vt,$(or $(SYNTH_VTS_$1),$(SYNTH_VTS)),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 # A partition's slow view replaces its box at the top once the layout flow
@@ -28,7 +32,7 @@ macro_libs_ebro_chase := $(PLATFORM_LIB)/fakeram_256x128.lib
 macro_libs_ebro_fec   := $(call abstract_lib,ebro_lane) $(call abstract_lib,ebro_chase)
 
 boxes_ebro_fec        := $(if $(call abstract_lib,ebro_lane),,ebro_lane) $(if $(call abstract_lib,ebro_chase),,ebro_chase)
-kept_ebro_fec         := ebro_reset_sync
+kept_ebro_fec         := u_reset
 resets_ebro_lane      := rst_n
 resets_ebro_chase     := rst_n
 clocks_ebro_lane      := clk

@@ -55,12 +55,7 @@ if {[llength $resets]} {
 }
 
 # Units stay as groups in the flat netlist, for cell counts by module.
-# Modules named in kept keep their borders, so that a test bypass stays one
-# cell that case analysis can cut.
 set_keep_hierarchy -all -across
-if {[llength $kept]} {
-  set_keep_hierarchy -ports {*}$kept
-}
 
 # A synchronous reset clears an unknown value in a four-state gate run.
 set_reset_gates -where_needed
@@ -70,6 +65,12 @@ set_reset_gates -where_needed
 # ----------------------------------------------------------------------------
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# Instances named in kept are not merged with their neighbours, so that the
+# test bypass of each reset stays beside its synchronizer.
+foreach instance $kept {
+  set_dont_touch [get_cells $instance]
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
