@@ -31,11 +31,12 @@ module ebro_chase (
 
   localparam int SLOTS = ebro_pkg::SLOTS;
 
-  // Chains are stitched after synthesis, and the reset bypass is in the top.
-  assign scan_out = scan_in;
+  // Chains are stitched by the layout flow, which takes the tie off scan_out.
+  // The reset bypass of test mode is in the top.
+  assign scan_out = '0;
 
-  logic unused_test_mode;
-  assign unused_test_mode = test_mode;
+  logic unused_test_inputs;
+  assign unused_test_inputs = ^{test_mode, scan_in};
 
   // ==========================================================================
   // Input register

@@ -60,9 +60,12 @@ module ebro_chase_engine (
 
   // Pattern 4k + d flips picks 0 and 1 by the bits of d and picks 2 and 3
   // by the bits of k, so decoder d always takes the same pair of low picks.
-  logic [16:0] pair_base;
-  logic [16:0] first_pick;
-  logic [16:0] second_pick;
+  // The pick of the current pass goes in by the last XOR, which keeps the
+  // selection path short.
+  logic [16:0] early_base;
+  logic [16:0] early_pattern [4];
+  logic [16:0] late_pick;
+  logic [3:0]  late_used;
   logic [16:0] pattern [4];
   logic [16:0] pattern_q [4];
   logic [16:0] last_group_base_q;
@@ -70,21 +73,19 @@ module ebro_chase_engine (
   logic        pattern_clk;
   logic        base_clk;
 
-  assign first_pick  = {1'b1, early_syndrome_q[0]};
-  assign second_pick = {1'b1, phase[6] ? pick_syndrome : early_syndrome_q[1]};
+  assign early_base = phase[9] ? last_group_base_q : syndrome;
+  assign late_pick  = {1'b1, pick_syndrome};
+  assign late_used  = phase[6] ? 4'b1100 : ((phase[7] || phase[8]) ? 4'b1111 : 4'b0000);
 
   always_comb begin
-    if (phase[9])
-      pair_base = last_group_base_q;
-    else if (phase[7] || phase[8])
-      pair_base = syndrome ^ {1'b1, pick_syndrome};
-    else
-      pair_base = syndrome;
-  end
-
-  always_comb begin
-    for (int d = 0; d < 4; d++)
-      pattern[d] = pair_base ^ (d[0] ? first_pick : 17'd0) ^ (d[1] ? second_pick : 17'd0);
+    for (int d = 0; d < 4; d++) begin
+      early_pattern[d] = early_base;
+      if (d[0])
+        early_pattern[d] = early_pattern[d] ^ {1'b1, early_syndrome_q[0]};
+      if (d[1] && !phase[6])
+        early_pattern[d] = early_pattern[d] ^ {1'b1, early_syndrome_q[1]};
+      pattern[d] = early_pattern[d] ^ (late_used[d] ? late_pick : 17'd0);
+    end
   end
 
   assign pattern_load = phase[6] || phase[7] || phase[8] || phase[9];

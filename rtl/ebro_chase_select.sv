@@ -64,24 +64,57 @@ module ebro_chase_select (
   // Lowest level that still has a position
   // ==========================================================================
 
-  logic [127:0] level_mask [8];
-  logic [7:0]   level_used;
-  logic [2:0]   lowest_level;
+  // The level of each pass is registered ahead of it, so a pass starts from
+  // the level and not from the eight level masks. The first level comes
+  // from the fetched row, and a pass keeps its level for the next one if a
+  // second position is left there. Picks are removed in level order, so the
+  // levels above the current one are those of the whole row.
+  function automatic logic [7:0] levels_present(input logic [383:0] row);
+    logic [7:0] present;
+    present = '0;
+    for (int c = 0; c < 128; c++)
+      present[row[3*c +: 3]] = 1'b1;
+    return present;
+  endfunction
+
+  function automatic logic [7:0] lowest_of(input logic [7:0] present);
+    logic [7:0] level;
+    logic       lower;
+    lower = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      level[i] = present[i] && !lower;
+      lower = lower || present[i];
+    end
+    return level;
+  endfunction
+
+  logic [7:0] row_levels;
+  logic [7:0] present_q;
+  logic [7:0] level_q;
+  logic [7:0] above_level;
+  logic       level_kept;
+  logic [7:0] next_level;
+
+  assign row_levels = levels_present(row_magnitude);
 
   always_comb begin
-    for (int level = 0; level < 8; level++) begin
-      for (int c = 0; c < 128; c++)
-        level_mask[level][c] = (magnitude[3*c +: 3] == 3'(level)) && !removed_q[c];
-      level_used[level] = |level_mask[level];
+    logic lower;
+    lower = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      above_level[i] = lower;
+      lower = lower || level_q[i];
     end
   end
 
-  always_comb begin
-    lowest_level = 3'd7;
-    for (int level = 6; level >= 0; level--) begin
-      if (level_used[level])
-        lowest_level = 3'(level);
-    end
+  assign next_level = level_kept ? level_q : lowest_of(present_q & above_level);
+
+  always_ff @(posedge row_clk) begin
+    present_q <= row_levels;
+  end
+
+  // one-hot level of the pass
+  always_ff @(posedge removed_clk) begin
+    level_q <= load ? lowest_of(row_levels) : next_level;
   end
 
   // ==========================================================================
@@ -96,7 +129,7 @@ module ebro_chase_select (
 
   always_comb begin
     for (int c = 0; c < 128; c++)
-      candidate[c] = (magnitude[3*c +: 3] == lowest_level) && !removed_q[c];
+      candidate[c] = level_q[magnitude[3*c +: 3]] && !removed_q[c];
   end
 
   always_comb begin
@@ -125,21 +158,46 @@ module ebro_chase_select (
       chosen[c] = first_group[c / 8] && first_in_group[c];
   end
 
+  assign level_kept = |(candidate & ~chosen);
+
   // ==========================================================================
   // Pick outputs from the one-hot choice
   // ==========================================================================
 
+  // Each group forms its own column and syndrome ahead of the group choice.
+  logic [2:0]  group_column   [16];
+  logic [15:0] group_syndrome [16];
+
   always_comb begin
-    pick_column = '0;
-    pick_syndrome = '0;
-    for (int c = 0; c < 128; c++) begin
-      if (chosen[c]) begin
-        pick_column = pick_column | 7'(c);
-        pick_syndrome = pick_syndrome | REAL_SYNDROME[16*c +: 16];
+    for (int g = 0; g < 16; g++) begin
+      group_column[g] = '0;
+      group_syndrome[g] = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (first_in_group[8*g + i]) begin
+          group_column[g] = group_column[g] | 3'(i);
+          group_syndrome[g] = group_syndrome[g] | REAL_SYNDROME[16*(8*g + i) +: 16];
+        end
       end
     end
   end
 
-  assign pick_magnitude = lowest_level;
+  always_comb begin
+    pick_column = '0;
+    pick_syndrome = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (first_group[g]) begin
+        pick_column = pick_column | {4'(g), group_column[g]};
+        pick_syndrome = pick_syndrome | group_syndrome[g];
+      end
+    end
+  end
+
+  always_comb begin
+    pick_magnitude = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (level_q[i])
+        pick_magnitude = pick_magnitude | 3'(i);
+    end
+  end
 
 endmodule
