@@ -387,7 +387,16 @@ class Lane:
                     self.top.count("CHASE_COMMITS")
                     self.top.chase_time(age)
                     committed = True
+                elif entry.flag:
+                    self.top.statistics["drop_flag"] += 1
+                elif (len(claim.local_flips) > LOCAL_FLIP_SLOTS
+                      or max(claim.per_destination) > RECORD_SLOTS):
+                    self.top.statistics["drop_oversize"] += 1
+                else:
+                    self.top.statistics["drop_rules"] += 1
                 self.stall_table[entry_index] = None
+            else:
+                self.top.statistics["drop_no_entry"] += 1
             if not committed:
                 self.top.count("CHASE_DROPS")
                 self.top.trace(cycle, "L%d chase drop c%d r%d" % (
@@ -628,7 +637,8 @@ class EbroFec:
         self.statistics = {"outgoing_merges": 0, "scoreboard_drops": 0, "outside_array": 0,
                            "queue_peak": 0, "share_peak": 0, "held_slots": 0,
                            "held_local": 0, "held_credits": 0, "chase_no_candidate": 0,
-                           "requests_dropped": 0, "rmw_starts": 0, "flip_entries": {}, "row_reads": {}}
+                           "requests_dropped": 0, "rmw_starts": 0, "drop_no_entry": 0,
+                           "drop_flag": 0, "drop_rules": 0, "drop_oversize": 0, "flip_entries": {}, "row_reads": {}}
         self.hard_rams = [[[0] * 128, [0] * 128] for _ in range(LANES)]
         self.magnitude_store = {}
         self.reset_core()
