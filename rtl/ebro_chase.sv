@@ -42,9 +42,13 @@ module ebro_chase (
   // Input register
   // ==========================================================================
 
-  logic         soft_valid_q;
-  logic [3:0]   soft_beat_q;
-  logic [4:0]   soft_chunk_q;
+  // The chunk number matters only through the slot, and at 16 slots the slot
+  // is its low four bits.
+  localparam int CHUNK_KEPT = (SLOTS == 16) ? 4 : 5;
+
+  logic                  soft_valid_q;
+  logic [3:0]            soft_beat_q;
+  logic [CHUNK_KEPT-1:0] soft_chunk_q;
   logic [767:0] soft_mag_q;
   logic         stall_valid_q;
   logic [1:0]   stall_lane_q;
@@ -81,7 +85,7 @@ module ebro_chase (
 
   always_ff @(posedge soft_clk) begin
     soft_beat_q  <= soft_beat;
-    soft_chunk_q <= soft_chunk;
+    soft_chunk_q <= soft_chunk[CHUNK_KEPT-1:0];
     soft_mag_q   <= soft_mag;
   end
 
@@ -103,7 +107,7 @@ module ebro_chase (
     logic unused_chunk_bit;
     assign beat_slot    = soft_chunk_q[3:0];
     assign request_slot = stall_chunk_q[3:0];
-    assign unused_chunk_bit = soft_chunk_q[4];
+    assign unused_chunk_bit = soft_chunk[4];
   end
   else begin : g_slot_count
     // Chunk numbers wrap at 32, which is no multiple of SLOTS, so the beat's
@@ -120,7 +124,7 @@ module ebro_chase (
       end
       else if (soft_valid_q) begin
         last_slot_q  <= beat_slot;
-        last_chunk_q <= soft_chunk_q;
+        last_chunk_q <= soft_chunk_q[4:0];
       end
     end
 
@@ -139,7 +143,7 @@ module ebro_chase (
         request_slot = 4'(5'(last_slot_q) + 5'(SLOTS) - distance);
     end
 
-    request_in_buffer : assert property (@(posedge clk) disable iff (!rst_n)
+    request_in_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       stall_valid_q |-> distance < 5'(SLOTS));
   end
 
@@ -380,7 +384,7 @@ module ebro_chase (
   // ==========================================================================
 
   // Every start ends 16 cycles later, as a result or as no candidate.
-  result_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    (chase_valid || stat_no_candidate) == $past($past(start, 8), 8));
+  result_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (chase_valid || stat_no_candidate) == $past($past(start, ebro_pkg::CHASE_LAT / 2), ebro_pkg::CHASE_LAT / 2));
 
 endmodule

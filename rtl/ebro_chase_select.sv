@@ -89,7 +89,7 @@ module ebro_chase_select (
   endfunction
 
   logic [7:0] row_levels;
-  logic [7:0] present_q;
+  logic [7:1] present_q;
   logic [7:0] level_q;
   logic [7:0] above_level;
   logic       level_kept;
@@ -106,10 +106,11 @@ module ebro_chase_select (
     end
   end
 
-  assign next_level = level_kept ? level_q : lowest_of(present_q & above_level);
+  // Level 0 is never above the current level.
+  assign next_level = level_kept ? level_q : lowest_of({present_q, 1'b0} & above_level);
 
   always_ff @(posedge row_clk) begin
-    present_q <= row_levels;
+    present_q <= row_levels[7:1];
   end
 
   // one-hot level of the pass

@@ -166,19 +166,10 @@ module ebro_mag_store (
   // Assertions
   // ==========================================================================
 
-  logic [2:0] fetch_age_q;
+  fetch_complete : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(fetch_start, 3) |-> (pending & ~word_read) == 3'b000);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fetch_age_q <= '0;
-    else
-      fetch_age_q <= {fetch_age_q[1:0], fetch_start};
-  end
-
-  fetch_complete : assert property (@(posedge clk) disable iff (!rst_n)
-    fetch_age_q[2] |-> (pending & ~word_read) == 3'b000);
-
-  fetch_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-    fetch_start |-> fetch_age_q == 3'b000);
+  fetch_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fetch_start |-> !$past(fetch_start, 1) && !$past(fetch_start, 2) && !$past(fetch_start, 3));
 
 endmodule
