@@ -248,11 +248,13 @@ CASES = {
 def build(name, directory, trace_directory=None, verbose=False, quiet=False):
     stream, ctrl, decoders = CASES[name]()
     trace = None
-    if trace_directory is not None:
+    if trace_directory == "-":
+        trace = sys.stdout
+    elif trace_directory is not None:
         trace = open(os.path.join(trace_directory, name + ".trace"), "w")
     model, outputs, registers = run(stream, decoders=decoders, ctrl=ctrl, trace=trace,
                                     extra=SETTLE_CYCLES)
-    if trace is not None:
+    if trace is not None and trace is not sys.stdout:
         trace.close()
     assert model.registers() == registers, "%s: activity after the end of the stream" % name
     write_case(directory, name, stream, outputs, registers, ctrl)
@@ -277,7 +279,8 @@ def main():
     parser.add_argument("--directory", default=CASE_DIRECTORY)
     parser.add_argument("--verbose", action="store_true", help="print model statistics")
     parser.add_argument("--trace", metavar="DIRECTORY",
-                        help="also write NAME.trace of commits, records and flips")
+                        help="also write NAME.trace of commits, records and flips "
+                             "(- for standard output)")
     arguments = parser.parse_args()
 
     names = arguments.names or list(CASES)

@@ -408,6 +408,7 @@ class Lane:
         offer = None
         rotation = sorted(due, key=lambda item: (item.decoder - item.rotation) % self.decoders)
         for item in rotation:
+            assert 0 <= self.position(item.chunk) < self.window
             fresh = int(self.updated[self.position(item.chunk), item.local]) < item.read_cycle
             if item.result is zipper.FAILURE:
                 self.top.count("UNCORRECTABLE")
