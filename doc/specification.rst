@@ -411,9 +411,10 @@ first moves is at or a little above that figure.
 -------------------
 
 Eight single-port 256 x 128 SRAMs (``fakeram_256x128``) hold the 3-bit
-magnitudes of all ``SLOTS`` chunks. A row's 128 magnitudes fill three words,
-column ``c`` at bits ``3(c mod 42)+2:3(c mod 42)`` of word
-``floor(c / 42)`` (word 2 holds columns 84 to 127). A beat's six words
+magnitudes of all ``SLOTS`` chunks. A row's 128 magnitudes fill three words
+as one 384-bit field, column ``c`` at bits ``3c+2:3c`` of
+``{word 2, word 1, word 0}``, so word ``v`` of row ``e`` is
+``soft_mag[384e + 128v + 127 : 384e + 128v]``. A beat's six words
 ``u = 3e + v`` (row ``e``, word ``v``) go to banks
 ``(2 (n mod 4) + 2 + u) mod 8``, so the two banks ``2 (n mod 4)`` and
 ``2 (n mod 4) + 1`` are free in that beat and every bank is written in three
