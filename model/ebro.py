@@ -25,6 +25,7 @@ CHASE_POSITIONS = 4
 VIRTUAL_COST = 8
 COMPLETE_CHUNK = 7
 NEVER = -(1 << 40)
+RACE_FILTER = True
 DELAY = [int(value) for value in zipper.DELAY]
 
 COUNTERS = ("CHASE_MAX", "CORRECTED", "UNCORRECTABLE", "HELD", "STALLS",
@@ -303,9 +304,9 @@ class Lane:
             partner_lane = partner[1] % LANES
             assert partner_lane == source
             key = (partner[0], partner[1] // LANES, partner[2])
-            race = any(sent_cycle >= cycle - HISTORY_CYCLES and destination == source
-                       and sent == key
-                       for sent_cycle, destination, sent in self.history)
+            race = RACE_FILTER and any(sent_cycle >= cycle - HISTORY_CYCLES
+                                       and destination == source and sent == key
+                                       for sent_cycle, destination, sent in self.history)
             if race:
                 self.top.count("RACE_DROPS")
                 self.top.trace(cycle, "L%d race drop src%d %s" % (self.lane_id, source, record))

@@ -152,6 +152,46 @@ def test_directed():
         check("%s reaches its condition" % name, condition(model, registers))
 
 
+def stored_bit(model, chunk, row, column):
+    lane = model.lanes[zipper.lane_of(row)]
+    local = zipper.local_row(row)
+    word = (chunk % model.slots) * 8 + local
+    value = lane.hard_ram[0][word] | (lane.hard_ram[1][word] << 64)
+    for entry in lane.queue:
+        if entry is not None and entry.chunk == chunk and entry.local == local:
+            value ^= 1 << entry.column
+    return (value >> column) & 1
+
+
+def test_consistency(corrupt_ram):
+    import cases
+    from stream import run
+    for name in ("high_error", "r3_shared_bit"):
+        stream, ctrl, decoders = cases.CASES[name]()
+        model, _, _ = run(stream, decoders=decoders, ctrl=ctrl, extra=100)
+        frame = model.lanes[0].frame
+        if corrupt_ram:
+            word = ((frame - 3) % model.slots) * 8 + 5
+            model.lanes[2].hard_ram[1][word] ^= 1 << 9
+        wrong = 0
+        for position in range(model.window + 1):
+            chunk = frame - model.window + position
+            if chunk < 7:
+                continue
+            for row in range(zipper.ROWS):
+                syndrome = 0
+                for column in range(zipper.HALF):
+                    if stored_bit(model, chunk, row, column):
+                        syndrome ^= zipper.H[zipper.HALF + column]
+                    source = zipper.virtual_source(chunk, row, column)
+                    if stored_bit(model, *source):
+                        syndrome ^= zipper.H[column]
+                lane = model.lanes[zipper.lane_of(row)]
+                if syndrome != int(lane.syndrome[position, zipper.local_row(row)]):
+                    wrong += 1
+        check("%s array agrees with the stored bits" % name, wrong == 0, "(%d rows differ)" % wrong)
+
+
 def test_case_files():
     import cases
     from stream import read_case
@@ -171,6 +211,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corrupt-h", action="store_true",
                         help="damage h(200) to show that the checks fail")
+    parser.add_argument("--corrupt-ram", action="store_true",
+                        help="flip one stored bit before the array is compared with the buffer")
+    parser.add_argument("--no-race-filter", action="store_true",
+                        help="switch the model's race filter off to show that the checks fail")
     parser.add_argument("--quick", action="store_true",
                         help="leave out the regeneration of the case files")
     arguments = parser.parse_args()
@@ -179,6 +223,9 @@ def main():
         table = list(zipper.H)
         table[200] ^= 0x01
         zipper.set_h_table(table)
+    if arguments.no_race_filter:
+        import ebro
+        ebro.RACE_FILTER = False
 
     rng = random.Random(3)
     test_field()
@@ -187,6 +234,7 @@ def main():
     test_encoder()
     test_noiseless()
     test_directed()
+    test_consistency(arguments.corrupt_ram)
     if not arguments.quick:
         test_case_files()
 
