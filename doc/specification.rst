@@ -31,7 +31,7 @@ per lane (3 or 4). The derived sizes are given in the table below.
    ``SLOTS``              W + 8               16         14
    syndrome rows a lane   8 x SLOTS           128        112
    output delay (chunks)  SLOTS               16         14
-   stall pass (``w``)     2                   2          2
+   stall pass (``w``)     W - 3               5          3
    =====================  ==================  =========  =========
 
 
@@ -347,7 +347,8 @@ counted and do not count as updates for section 4.6.
 4.8 Stall requests and Chase results
 ------------------------------------
 
-A decode at window position ``w = 2`` that finds its row uncorrectable offers
+A decode in the row's third pass (window position ``w = W - 3``) that finds
+its row uncorrectable offers
 ``{chunk, local row, syndrome}`` to the Chase partition, if stalls are
 enabled (``cfg_chase_enable``) and the lane's stall table has a free entry.
 Of several in one cycle the lowest decoder offers. The stall table has four

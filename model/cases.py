@@ -139,7 +139,7 @@ def r1_below_array():
     """Rows of chunk 7 correct a d = 1 virtual bit in their last pass (w = 0).
 
     The gap before chunk 15 lets the first-pass fix from chunk 13 arrive
-    before the w = 0 read. The Chase is off because the rows stall at w = 2.
+    before the w = 0 read. The Chase is off because the rows stall in their third pass.
     """
     graph = ErrorGraph()
     for row, virtual_near, virtual_far, real in ((5, 9, 120, 100), (22, 20, 115, 104)):
@@ -158,13 +158,14 @@ def r2_late():
     SRAM 1 of lane 0. Chunk 0 is read in period 16, so the read-modify-write
     engine cannot write them all and the outgoing read merges the rest. The
     gap before chunk 15 and the first-pass fixes from chunk 13 are as in
-    r1_below_array. The rows stall at w = 2 with magnitudes that leave the
+    r1_below_array. The rows stall in their third pass with magnitudes that leave the
     Chase without a candidate.
 
-    Rows 1 and 18 of chunk 9 stall at w = 2 on beats 4 and 5 of period 15.
-    The first result commits at w = 1 with a d = 7 virtual flip. The second
-    waits three cycles in the holding register and reaches the scoreboard at
-    w = 0.
+    Rows 1 and 18 of chunk 9 stall in their third pass on beats 4 and 5. The
+    first result commits with a d = 7 virtual flip. The second waits three
+    cycles in the holding register. Since the stall moved to the third pass,
+    neither reaches the scoreboard at w = 0, which no legal stream reaches at
+    four decoders.
     """
     graph = ErrorGraph()
     rng = np.random.default_rng(22)

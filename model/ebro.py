@@ -17,7 +17,7 @@ RECORD_SLOTS = 2
 LOCAL_FLIP_SLOTS = 4
 STALL_ENTRIES = 4
 STALL_AGE_LIMIT = 40
-STALL_PASS = 2
+STALL_PASSES_BEFORE = 2
 QUEUE_SHARE = 4
 CHASE_INTERVAL = 4
 CHASE_LATENCY = 16
@@ -413,7 +413,7 @@ class Lane:
             fresh = int(self.updated[self.position(item.chunk), item.local]) < item.read_cycle
             if item.result is zipper.FAILURE:
                 self.top.count("UNCORRECTABLE")
-                if (fresh and item.window == STALL_PASS and chase_enable and free_entries
+                if (fresh and item.window == self.window - 1 - STALL_PASSES_BEFORE and chase_enable and free_entries
                         and (offer is None or item.decoder < offer.decoder)):
                     offer = item
                 continue

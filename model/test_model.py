@@ -140,8 +140,7 @@ def test_directed():
     from stream import run
     expected = {
         "r1_below_array": lambda m, r: m.statistics["outside_array"] >= 4 and r[4] == 6,
-        "r2_late": lambda m, r: (m.statistics["outgoing_merges"] >= 1 and r[8] == 1
-                                 and m.statistics["scoreboard_drops"] == 1
+        "r2_late": lambda m, r: (m.statistics["outgoing_merges"] >= 1 and r[8] == 2
                                  and m.statistics["chase_no_candidate"] == 2),
         "r3_shared_bit": lambda m, r: r[10] == 4,
         "r4_queue_stress": lambda m, r: m.statistics["share_peak"] == 4 and r[6] > 0,

@@ -9,7 +9,7 @@ package ebro_pkg;
   localparam int WINDOW        = 2 * DECODERS;
   localparam int SLOTS         = WINDOW + 8;
   localparam int ARRAY_ROWS    = 8 * SLOTS;
-  localparam int STALL_POS     = 2;
+  localparam int STALL_POS     = WINDOW - 3;
 
   // ---- latencies in cycles ------------------------------------------------
   localparam int RECORD_LAT    = 3;
