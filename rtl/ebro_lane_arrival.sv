@@ -40,6 +40,29 @@ module ebro_lane_arrival
     return 32 * (delay / 2) + 4 * group + low;
   endfunction
 
+  // Column of each (delay, row, half, combination), with bit 7 set where
+  // there is none.
+  typedef logic [7:0][7:0][1:0][7:0][7:0] column_table_t;
+
+  function automatic column_table_t column_table();
+    column_table = '1;
+    for (int delay = 1; delay < 8; delay++)
+      for (int row = 0; row < 8; row++)
+        for (int e = 0; e < 2; e++)
+          for (int combo = 0; combo < 8; combo++)
+            if (virtual_column(delay, row, e, combo / 4, combo % 4) >= 0)
+              column_table[delay][row][e][combo] = 8'(virtual_column(delay, row, e, combo / 4,
+                                                                    combo % 4));
+  endfunction
+
+  function automatic logic [255:0][16:0] syndrome_table();
+    for (int p = 0; p < 256; p++)
+      syndrome_table[p] = position_syndrome(p);
+  endfunction
+
+  localparam column_table_t         COLUMN   = column_table();
+  localparam logic [255:0][16:0]    SYNDROME = syndrome_table();
+
   function automatic bit reachable(input int delay, input int row);
     for (int combo = 0; combo < 16; combo++) begin
       if (virtual_column(delay, row, combo / 8, (combo / 4) % 2, combo % 4) >= 0)
@@ -66,7 +89,7 @@ module ebro_lane_arrival
     real_sum = '0;
     for (int c = 0; c < 128; c++) begin
       if (own_bits[c])
-        real_sum = real_sum ^ position_syndrome(128 + c);
+        real_sum = real_sum ^ SYNDROME[128 + c];
     end
     if (!own_valid)
       real_sum = '0;
@@ -95,9 +118,9 @@ module ebro_lane_arrival
           for (int e = 0; e < 2; e++) begin
             half_sum[e] = '0;
             for (int combo = 0; combo < 8; combo++) begin
-              automatic int column = virtual_column(delay, row, e, combo / 4, combo % 4);
-              if (column >= 0 && combo_hit[combo] && sign[128 * e + column])
-                half_sum[e] = half_sum[e] | position_syndrome(column);
+              if (!COLUMN[delay][row][e][combo][7] && combo_hit[combo]
+                  && sign[128 * e + int'(COLUMN[delay][row][e][combo])])
+                half_sum[e] = half_sum[e] | SYNDROME[COLUMN[delay][row][e][combo]];
             end
           end
         end

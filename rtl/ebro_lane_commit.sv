@@ -70,7 +70,6 @@ module ebro_lane_commit
   logic [WINDOW_ROWS-1:0] chase_clear_row;
   logic [WINDOW_ROWS-1:0] landing_clear_row;
   logic [WINDOW_ROWS-1:0] row_changed;
-  logic [WINDOW_ROWS-1:0] row_touched;
   logic [TRACK_BITS-1:0]  chase_index;
 
   always_comb begin
@@ -84,7 +83,6 @@ module ebro_lane_commit
   end
 
   assign row_changed = record_hit | chase_clear_row | landing_clear_row;
-  assign row_touched = record_hit | landing_clear_row;
 
   // ==========================================================================
   // Decode pipeline
@@ -177,6 +175,8 @@ module ebro_lane_commit
   logic [5:0]                          chase_age;
   logic                                chase_hit;
 
+  // Records of the commit cycle are compared by address, which is quicker
+  // than the row selects of the array.
   always_comb begin
     chase_hit = 1'b0;
     for (int k = 0; k < 8; k++)
@@ -184,7 +184,7 @@ module ebro_lane_commit
                                 && records[k].row == chase_row);
     for (int d = 0; d < DECODERS; d++) begin
       commit_index[d] = current_index[3][d];
-      clean[d]        = !stage_dirty[3][d] && !row_touched[commit_index[d]];
+      clean[d]        = !stage_dirty[3][d] && !landing_clear_row[commit_index[d]];
       for (int k = 0; k < 8; k++) begin
         if (record_live[k] && records[k].chunk == stage_chunk[3][d]
             && records[k].row == stage_row[3][d])
