@@ -18,16 +18,18 @@ module ebro_fec
   input  logic [1:0]    ahb_htrans,
   input  logic          ahb_hwrite,
   input  logic [2:0]    ahb_hsize,
-  // Only CTRL and CLEAR bits are written, and scan_in[43:40] is stitched
-  // after synthesis.
+  // Only the CTRL and CLEAR bits are written.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]   ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic          ahb_hready,
   output logic          ahb_hreadyout,
   output logic          ahb_hresp,
   output logic [31:0]   ahb_hrdata,
   input  logic          test_mode,
   input  logic          scan_en,
+  // Chains 40 to 43 are stitched after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [43:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [43:0]   scan_out

@@ -19,7 +19,8 @@ module ebro_flip_network
   // Slot 2 d + i of source s becomes slot 2 s + i of destination d, and the
   // credits that lane d frees for source s return in field d at lane s.
   for (genvar source = 0; source < 4; source++) begin : g_source
-    logic record_clk;
+    logic                             record_clk;
+    logic [3:0][1:0][RECORD_BITS-1:0] payload;
 
     // Records are sparse, so a source's eight payloads load only in cycles
     // in which it sends one.
@@ -51,8 +52,10 @@ module ebro_flip_network
         end
 
         always_ff @(posedge record_clk) begin
-          in_record[dest][2*source+i] <= out_record[source][2*dest+i];
+          payload[dest][i] <= out_record[source][2*dest+i];
         end
+
+        assign in_record[dest][2*source+i] = payload[dest][i];
 
       end
     end

@@ -26,15 +26,14 @@ module ebro_scoreboard
 );
 
   logic [4:0] period;
-  logic [4:0] frame;
   logic [4:0] position;
   logic       in_reach;
   logic       result_clk;
 
   // ---- lane chunk period ---------------------------------------------------
-  // Beat 0 at I2 starts the lanes' new period two cycles later, which is
-  // when a result registered at the coming edge sits in the lane's input
-  // register. The result is therefore judged in the frame of that beat.
+  // A result is judged in the lanes' period of the cycle in which it sits in
+  // the result register. Beat 0 at I2 starts that period two cycles later,
+  // so a beat at I2 now does not count for a result that arrives now.
   always_ff @(posedge clk) begin
     if (!rst_n)
       period <= '0;
@@ -42,12 +41,10 @@ module ebro_scoreboard
       period <= soft_chunk;
   end
 
-  assign frame = (soft_valid && soft_beat == 4'd0) ? soft_chunk : period;
-
   // ---- window position -----------------------------------------------------
   // The check sits ahead of the register, next to the Chase partition, so
   // the long wires to the lanes start at flops.
-  assign position = result_chunk - frame + 5'(WINDOW);
+  assign position = result_chunk - period + 5'(WINDOW);
   assign in_reach = (position >= 5'd1) && (position < 5'(WINDOW));
 
   // ---- result register, routed to the row's lane ----------------------------
