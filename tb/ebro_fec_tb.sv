@@ -110,6 +110,7 @@ module ebro_fec_tb;
   real   core_drive;
   real   fabric_drive;
   int    failures;
+  int    messages;
   int    data_reports;
   int    watchdog_cycles;
 
@@ -174,7 +175,8 @@ module ebro_fec_tb;
 
   task automatic fail(input string message);
     failures++;
-    if (failures <= 60)
+    messages++;
+    if (messages <= 60)
       $display("ERROR %0.3f ns: %s", $realtime, message);
   endtask
 
@@ -1419,6 +1421,7 @@ module ebro_fec_tb;
 
     // every bench variable is set before the clocks start
     failures              = 0;
+    messages              = 0;
     data_reports          = 0;
     core_edges            = 0;
     last_fall             = 0;
