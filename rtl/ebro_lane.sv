@@ -193,6 +193,35 @@ module ebro_lane
       chunk_slot <= own_slot;
   end
 
+  // ---- decoder rotation of the chunk at stage A ---------------------------
+  // The first claimant among the decoders is the chunk number modulo
+  // DECODERS, counted from reset because 32 is no multiple of three.
+  localparam int ROTATION_BITS = $clog2(DECODERS);
+
+  logic [ROTATION_BITS-1:0] chunk_rotation;
+  logic [ROTATION_BITS-1:0] own_rotation;
+  logic [ROTATION_BITS-1:0] b_rotation;
+  logic [ROTATION_BITS-1:0] c_rotation;
+
+  always_comb begin
+    own_rotation = chunk_rotation;
+    if (a_beat == 4'd0) begin
+      if (a_chunk == 5'd0 && !a_complete)
+        own_rotation = '0;
+      else if (chunk_rotation == ROTATION_BITS'(DECODERS - 1))
+        own_rotation = '0;
+      else
+        own_rotation = chunk_rotation + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid)
+      chunk_rotation <= own_rotation;
+    b_rotation <= own_rotation;
+    c_rotation <= b_rotation;
+  end
+
   // ---- own row of the beat ------------------------------------------------
   logic         own_valid;
   logic [2:0]   own_row;
@@ -313,11 +342,11 @@ module ebro_lane
     .chase_enable        (chase_enable),
     .read_valid          (c_valid),
     .read_beat           (c_beat),
+    .read_rotation       (c_rotation),
     .read_base           (read_base),
     .window_complete     (window_complete),
     .read_syndrome       (read_syndrome),
     .period_start        (period_start),
-    .period_chunk        (period_chunk),
     .record_live         (record_live),
     .records             (in_record),
     .record_hit          (record_hit),
@@ -433,13 +462,13 @@ module ebro_lane
         merged = merged || (record_apply[first] && record_index[first] == record_index[k]);
     end
 
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       record_live[k] && record_in_array[k] |-> merged);
   end
 
   // Commits never reach the row of chunk t + 7.
   for (genvar k = 0; k < 8; k++) begin : g_reach
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       record_live[k] |-> (in_record[k].chunk - update_base) != 5'(SLOTS - 1));
   end
 

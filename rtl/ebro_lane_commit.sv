@@ -21,11 +21,11 @@ module ebro_lane_commit
 
   input  logic                                read_valid,
   input  logic [3:0]                          read_beat,
+  input  logic [$clog2(DECODERS)-1:0]         read_rotation,
   input  logic [4:0]                          read_base,
   input  logic [WINDOW-1:0]                   window_complete,
   input  logic [DECODERS-1:0][16:0]           read_syndrome,
   input  logic                                period_start,
-  input  logic [4:0]                          period_chunk,
 
   input  logic [7:0]                          record_live,
   input  record_t [7:0]                       records,
@@ -66,7 +66,8 @@ module ebro_lane_commit
   // ==========================================================================
 
   // A clear lands one cycle after its commit. The row cannot change in
-  // between, and a read of it in the landing cycle counts as updated.
+  // between, so a read in the landing cycle takes zero, as it would have
+  // read after a clear in the commit cycle.
   logic [WINDOW_ROWS-1:0] chase_clear_row;
   logic [WINDOW_ROWS-1:0] landing_clear_row;
   logic [WINDOW_ROWS-1:0] row_changed;
@@ -82,7 +83,7 @@ module ebro_lane_commit
     end
   end
 
-  assign row_changed = record_hit | chase_clear_row | landing_clear_row;
+  assign row_changed = record_hit | chase_clear_row;
 
   // ==========================================================================
   // Decode pipeline
@@ -115,6 +116,7 @@ module ebro_lane_commit
   logic [3:1][DECODERS-1:0]                  stage_dirty;
   logic [3:1][DECODERS-1:0][16:0]            stage_syndrome;
   logic [3:1][DECODERS-1:0][WROW_BITS-1:0]   current_index;
+  logic [3:1][$clog2(DECODERS)-1:0]          stage_first;
 
   always_comb begin
     for (int s = 1; s <= 3; s++) begin
@@ -131,6 +133,14 @@ module ebro_lane_commit
       stage_valid <= {stage_valid[2:1], start};
   end
 
+  // The decoders of one beat commit together, in an order that starts at
+  // the period of their read.
+  always_ff @(posedge clk) begin
+    stage_first[1] <= read_rotation;
+    stage_first[2] <= stage_first[1];
+    stage_first[3] <= stage_first[2];
+  end
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < DECODERS; d++) begin
       stage_index[1][d]    <= start_index[d];
@@ -138,7 +148,7 @@ module ebro_lane_commit
       stage_row[1][d]      <= 3'(DECODERS * read_beat + d);
       stage_offer[1][d]    <= start_offer[d];
       stage_dirty[1][d]    <= start_dirty[d];
-      stage_syndrome[1][d] <= read_syndrome[d];
+      stage_syndrome[1][d] <= landing_clear_row[start_index[d]] ? '0 : read_syndrome[d];
       for (int s = 2; s <= 3; s++) begin
         stage_index[s][d]    <= current_index[s-1][d];
         stage_chunk[s][d]    <= stage_chunk[s-1][d];
@@ -184,7 +194,7 @@ module ebro_lane_commit
                                 && records[k].row == chase_row);
     for (int d = 0; d < DECODERS; d++) begin
       commit_index[d] = current_index[3][d];
-      clean[d]        = !stage_dirty[3][d] && !landing_clear_row[commit_index[d]];
+      clean[d]        = !stage_dirty[3][d];
       for (int k = 0; k < 8; k++) begin
         if (record_live[k] && records[k].chunk == stage_chunk[3][d]
             && records[k].row == stage_row[3][d])
@@ -225,7 +235,7 @@ module ebro_lane_commit
       position[0][i] = chase_flip_pos[8*i +: 8];
     for (int d = 0; d < DECODERS; d++) begin
       decoder_eligible[d]    = stage_valid[3][d] && clean[d] && !chase_same_row[d] && !decode_fail[d]
-                               && decode_count[d] != 2'd0 && decode_enable;
+                               && decode_count[d] != 2'd0;
       claim_chunk[1+d]       = stage_chunk[3][d];
       claim_row[1+d]         = stage_row[3][d];
       position_valid[1+d]    = '0;
@@ -306,7 +316,7 @@ module ebro_lane_commit
   logic [CLAIMANTS-1:0][2:0]      local_base;
   logic [$clog2(DECODERS)-1:0]    first_decoder;
 
-  assign first_decoder = $clog2(DECODERS)'(period_chunk % 5'(DECODERS));
+  assign first_decoder = stage_first[3];
 
   // The Chase result claims first, from the full set of slots and credits.
   logic chase_fits;
@@ -345,7 +355,7 @@ module ebro_lane_commit
             || credit_need[1+d][dest] > credit_left[dest])
           fits = 1'b0;
       end
-      decoder_commit[d] = decoder_eligible[d] && fits;
+      decoder_commit[d] = decoder_eligible[d] && fits && decode_enable;
       held[1+d]         = decoder_eligible[d] && !fits;
       local_base[1+d]   = 3'(LOCAL_FLIPS) - local_left;
       for (int dest = 0; dest < 4; dest++)
@@ -483,7 +493,7 @@ module ebro_lane_commit
     offer_syndrome = '0;
     for (int d = DECODERS - 1; d >= 0; d--) begin
       offer_candidate[d] = stage_valid[3][d] && clean[d] && !chase_same_row[d] && decode_fail[d] && stage_offer[3][d]
-                           && decode_enable && chase_enable && table_free;
+                           && chase_enable && table_free;
       if (offer_candidate[d]) begin
         offer          = 1'b1;
         offer_chunk    = stage_chunk[3][d];
@@ -548,26 +558,25 @@ module ebro_lane_commit
       held_count = held_count + 3'(held[j]);
     end
     for (int d = 0; d < DECODERS; d++)
-      uncorrectable_count = uncorrectable_count
-                          + 3'(stage_valid[3][d] && clean[d] && decode_fail[d]);
+      uncorrectable_count = uncorrectable_count + 3'(stage_valid[3][d] && decode_fail[d]);
   end
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     chase_commit |-> chase_age <= 6'(CHASE_LIMIT));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid && period_start |-> read_beat == 4'd15);
 
   for (genvar dest = 0; dest < 4; dest++) begin : g_credit
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit[dest] <= 3'(QUEUE_SHARE));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     offer |-> offer_index >= TRACK_BITS'(8));
 
 endmodule

@@ -116,7 +116,7 @@ module ebro_race_filter
   // ==========================================================================
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_partner
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       out_valid[slot] |-> partner_lane[slot] == lane);
   end
 

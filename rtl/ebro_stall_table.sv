@@ -30,8 +30,10 @@ module ebro_stall_table
 
   // An entry follows its row through the window by its row number, which
   // drops by 8 at each period start. A row that has left the window can
-  // no longer commit, so its entry is marked stale.
+  // no longer commit, so its entry is marked stale. An entry is free again
+  // in the cycle in which its age reaches the limit.
   logic [ENTRIES-1:0]                 valid;
+  logic [ENTRIES-1:0]                 alive;
   logic [ENTRIES-1:0]                 flag;
   logic [ENTRIES-1:0]                 gone;
   logic [ENTRIES-1:0][TRACK_BITS-1:0] index;
@@ -50,6 +52,7 @@ module ebro_stall_table
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      alive[e]         = valid[e] && age[e] != 6'(CHASE_LIMIT);
       current_gone[e]  = gone[e] || (period_start && index[e] < TRACK_BITS'(8));
       current_index[e] = period_start ? index[e] - TRACK_BITS'(8) : index[e];
     end
@@ -58,12 +61,12 @@ module ebro_stall_table
   always_comb begin
     allocate = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
+      if (!alive[e]) begin
         allocate    = '0;
         allocate[e] = offer;
       end
     end
-    free = !(&valid);
+    free = !(&alive);
   end
 
   always_comb begin
@@ -72,7 +75,7 @@ module ebro_stall_table
     found_index = '0;
     found_age   = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      match[e] = lookup && valid[e] && chunk[e] == lookup_chunk && row[e] == lookup_row;
+      match[e] = lookup && alive[e] && chunk[e] == lookup_chunk && row[e] == lookup_row;
       if (match[e]) begin
         found       = 1'b1;
         stale       = flag[e] || current_gone[e];
@@ -106,7 +109,7 @@ module ebro_stall_table
         entry_index <= offer_index;
         entry_age   <= 6'd1;
       end else if (entry_valid) begin
-        if (match[e] || entry_age == 6'(CHASE_LIMIT))
+        if (match[e] || !alive[e])
           entry_valid <= 1'b0;
         entry_flag  <= entry_flag || (!current_gone[e] && row_update[current_index[e]]);
         entry_gone  <= current_gone[e];
@@ -141,13 +144,13 @@ module ebro_stall_table
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    found |-> found_age <= 6'(CHASE_LIMIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    found |-> found_age < 6'(CHASE_LIMIT));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     offer |-> free);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(match));
 
 endmodule

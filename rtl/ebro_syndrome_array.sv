@@ -161,14 +161,14 @@ module ebro_syndrome_array
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_record_tag
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       record_apply[k] && known_moved[record_index[k] / 8][record_index[k] % 8]
       |-> tag_moved[record_index[k] / 8][record_index[k] % 8]
           == {records[k].chunk, records[k].row});
   end
 
   for (genvar j = 0; j <= DECODERS; j++) begin : g_clear_tag
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       clear_valid[j] && known_moved[clear_index[j] / 8][clear_index[j] % 8]
       |-> tag_moved[clear_index[j] / 8][clear_index[j] % 8] == clear_address[j]);
   end
@@ -182,20 +182,20 @@ module ebro_syndrome_array
   for (genvar d = 0; d < DECODERS; d++) begin : g_read_tag
     logic [WROW_BITS-1:0] read_index;
     assign read_index = WROW_BITS'(DECODERS * read_beat + d);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       tag_known[read_index / 8][read_index % 8]
       |-> tag[read_index / 8][read_index % 8] == {base_at_read + 5'(read_index / 8),
                                                   3'(read_index % 8)});
   end
 
   // Rotated rows are back in order when they enter the window.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     period_start |-> phase == 3'd0);
 
   // Two applied records never share a row, so each row takes one update.
   for (genvar k = 0; k < 8; k++) begin : g_one_update
     for (genvar other = k + 1; other < 8; other++) begin : g_other
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         record_apply[k] && record_apply[other] |-> record_index[k] != record_index[other]);
     end
   end
