@@ -18,7 +18,7 @@ CELL_GROUPS    := AO INVBUF OA SEQ SIMPLE
 SYNTH_VTS      ?= RVT LVT
 
 # The Chase engine missed the clock by 227 ps on RVT and LVT alone at its
-# first synthesis, so its level also reads SLVT (13 to 15% of its cells).
+# first synthesis, so its level also reads SLVT (17% of its cells then).
 SYNTH_VTS_ebro_chase ?= RVT LVT SLVT
 
 cell_libs = $(foreach vt,$(or $(SYNTH_VTS_$1),$(SYNTH_VTS)),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
@@ -105,6 +105,10 @@ quoted_list    = $(subst $(space),$(comma)$(space),$(foreach word,$1,'$(word)'))
 quoted_libs    = $(call quoted_list,$(call cell_libs,$1) $(macro_libs_$1))
 quoted_clocks  = $(call quoted_list,$(clocks_$1))
 
+# Where the reference holds an x, from a read past the end of a vector or an
+# open case, the netlist may take any value there, as the RTL allows.
+golden_x       = $(if $(shell grep -sE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$1/ref_findings.txt),dont_care,free)
+
 define eqcheck_level
 $(SYNTH_DIR)/$1/eqcheck.sha256: $(SYNTH_DIR)/$1/netlist.v FORCE
 	$$(call write_stamp,$$@,tools/eqcheck/job.yaml.in $(SYNTH_DIR)/$1/netlist.v $(SYNTH_DIR)/$1/ref.v,$(EQCHECK_WALL) $$(shell $(EQCHECK) --version))
@@ -115,7 +119,7 @@ $(SYNTH_DIR)/$1/eqcheck.pass: $(SYNTH_DIR)/$1/eqcheck.sha256
 	cp $(SYNTH_DIR)/$1/ref.v $(SYNTH_DIR)/$1/ref.v.boxes $(SYNTH_DIR)/$1/netlist.v $$(call eqcheck_dir,$1)/in/
 	cp -r $(SYNTH_DIR)/$1/stages $$(call eqcheck_dir,$1)/in/stages
 	sed -e "s|@TOP@|$1|" -e "s|@LIBS@|$$(call quoted_libs,$1)|" -e "s|@CLOCKS@|$$(call quoted_clocks,$1)|" \
-	    -e "s|@WALL@|$(EQCHECK_WALL)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    -e "s|@WALL@|$(EQCHECK_WALL)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" -e "s|@GOLDEN_X@|$$(call golden_x,$1)|" \
 	    tools/eqcheck/job.yaml.in > $$(call eqcheck_dir,$1)/job.yaml
 	cd $$(call eqcheck_dir,$1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$$$?; grep -h 'Verdict' eqcheck.log; exit $$$$status
