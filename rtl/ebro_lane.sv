@@ -113,10 +113,10 @@ module ebro_lane
 
   // The period of a beat starts when its beat 0 is at stage B, so the frame
   // registers load from stage A and hold the frame of the current update.
+  // The array takes its own copies of the shift and rotate controls, whose
+  // load is some 2,000 multiplexers.
   logic         b_valid;
   logic         b_complete;
-  logic         b_first;
-  logic         b_even;
   logic         c_valid;
   logic [3:0]   b_beat;
   logic [3:0]   c_beat;
@@ -125,7 +125,8 @@ module ebro_lane
   logic [4:0]   update_base;
   logic [4:0]   read_base;
   logic         period_start;
-  logic         rotate;
+  logic         array_shift;
+  logic         array_rotate;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -134,8 +135,14 @@ module ebro_lane
       period_chunk <= '0;
       phase        <= '0;
       read_base    <= '0;
+      period_start <= 1'b0;
+      array_shift  <= 1'b0;
+      array_rotate <= 1'b0;
     end else begin
-      b_valid   <= a_valid;
+      b_valid      <= a_valid;
+      period_start <= a_valid && a_beat == 4'd0;
+      array_shift  <= a_valid && a_beat == 4'd0;
+      array_rotate <= a_valid && !a_beat[0];
       c_valid   <= b_valid;
       read_base <= update_base;
       if (a_valid && a_beat == 4'd0)
@@ -151,11 +158,7 @@ module ebro_lane
     c_beat     <= b_beat;
   end
 
-  assign b_first      = (b_beat == 4'd0);
-  assign b_even       = !b_beat[0];
-  assign period_start = b_valid && b_first;
-  assign rotate       = b_valid && b_even;
-  assign update_base  = period_chunk - 5'(WINDOW);
+  assign update_base = period_chunk - 5'(WINDOW);
 
   // ---- complete flags of the window ---------------------------------------
   logic [WINDOW-1:0] window_complete;
@@ -252,6 +255,7 @@ module ebro_lane
   // Records from the flip network
   // ==========================================================================
 
+  record_t [7:0]                    flip_out_partner;
   logic [7:0]                       race_discard;
   logic [7:0]                       record_live;
   logic [7:0]                       record_apply;
@@ -269,6 +273,7 @@ module ebro_lane
     .in_record   (in_record),
     .out_valid   (flip_out_valid),
     .out_record  (flip_out_record),
+    .out_partner (flip_out_partner),
     .discard     (race_discard)
   );
 
@@ -303,8 +308,8 @@ module ebro_lane
   ebro_syndrome_array u_array (
     .clk            (clk),
     .rst_n          (reset_n),
-    .period_start   (period_start),
-    .rotate         (rotate),
+    .period_start   (array_shift),
+    .rotate         (array_rotate),
     .base           (update_base),
     .phase          (phase),
     .arrival_update (arrival_update),
@@ -361,6 +366,7 @@ module ebro_lane
     .clear_address       (clear_address),
     .flip_out_valid      (flip_out_valid),
     .flip_out_record     (flip_out_record),
+    .flip_out_partner    (flip_out_partner),
     .local_flip_valid    (local_flip_valid),
     .local_flip          (local_flip),
     .stall_valid         (stall_valid),

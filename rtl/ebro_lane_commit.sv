@@ -45,6 +45,7 @@ module ebro_lane_commit
 
   output logic [7:0]                          flip_out_valid,
   output record_t [7:0]                       flip_out_record,
+  output record_t [7:0]                       flip_out_partner,
   output logic [3:0]                          local_flip_valid,
   output record_t [3:0]                       local_flip,
 
@@ -208,8 +209,7 @@ module ebro_lane_commit
 
   always_comb begin
     for (int d = 0; d < DECODERS; d++)
-      chase_same_row[d] = chase_commit && chase_chunk == stage_chunk[3][d]
-                          && chase_row == stage_row[3][d];
+      chase_same_row[d] = chase_chunk == stage_chunk[3][d] && chase_row == stage_row[3][d];
   end
 
   // ==========================================================================
@@ -234,7 +234,7 @@ module ebro_lane_commit
     for (int i = 0; i < POSITIONS; i++)
       position[0][i] = chase_flip_pos[8*i +: 8];
     for (int d = 0; d < DECODERS; d++) begin
-      decoder_eligible[d]    = stage_valid[3][d] && clean[d] && !chase_same_row[d] && !decode_fail[d]
+      decoder_eligible[d]    = stage_valid[3][d] && clean[d] && !decode_fail[d]
                                && decode_count[d] != 2'd0;
       claim_chunk[1+d]       = stage_chunk[3][d];
       claim_row[1+d]         = stage_row[3][d];
@@ -332,41 +332,66 @@ module ebro_lane_commit
 
   assign chase_commit = chase_eligible && chase_fits;
 
+  // The decoders are ordered for both outcomes of the Chase claim at once,
+  // so that the Chase decision only selects between the two.
+  logic [1:0][3:0][2:0]                credit_after;
+  logic [1:0][DECODERS-1:0]            outcome_commit;
+  logic [1:0][DECODERS-1:0]            outcome_held;
+  logic [1:0][DECODERS-1:0][3:0][1:0]  outcome_slot_base;
+  logic [1:0][DECODERS-1:0][2:0]       outcome_local_base;
+
   always_comb begin
-    automatic logic [3:0][1:0] slots_left = {4{2'd2}};
-    automatic logic [2:0]      local_left = 3'(LOCAL_FLIPS);
-    credit_left    = credit;
-    decoder_commit = '0;
+    for (int chase_took = 0; chase_took < 2; chase_took++) begin
+      automatic logic [3:0][1:0] slots_left = {4{2'd2}};
+      automatic logic [2:0]      local_left = 3'(LOCAL_FLIPS);
+      automatic logic [3:0][2:0] credit_now = credit;
+      outcome_commit[chase_took]     = '0;
+      outcome_held[chase_took]       = '0;
+      outcome_slot_base[chase_took]  = '0;
+      outcome_local_base[chase_took] = '0;
+      if (chase_took == 1) begin
+        local_left = local_left - local_need[0];
+        for (int dest = 0; dest < 4; dest++) begin
+          slots_left[dest] = slots_left[dest] - 2'(record_need[0][dest]);
+          credit_now[dest] = credit_now[dest] - credit_need[0][dest];
+        end
+      end
+      for (int order = 0; order < DECODERS; order++) begin
+        automatic int d     = (int'(first_decoder) + order) % DECODERS;
+        automatic bit ready = decoder_eligible[d] && !(chase_took == 1 && chase_same_row[d]);
+        automatic bit fits  = (local_need[1+d] <= local_left);
+        for (int dest = 0; dest < 4; dest++) begin
+          if (record_need[1+d][dest] > 3'(slots_left[dest])
+              || credit_need[1+d][dest] > credit_now[dest])
+            fits = 1'b0;
+        end
+        outcome_commit[chase_took][d]     = ready && fits && decode_enable;
+        outcome_held[chase_took][d]       = ready && !fits;
+        outcome_local_base[chase_took][d] = 3'(LOCAL_FLIPS) - local_left;
+        for (int dest = 0; dest < 4; dest++)
+          outcome_slot_base[chase_took][d][dest] = 2'd2 - slots_left[dest];
+        if (ready && fits && decode_enable) begin
+          local_left = local_left - local_need[1+d];
+          for (int dest = 0; dest < 4; dest++) begin
+            slots_left[dest] = slots_left[dest] - 2'(record_need[1+d][dest]);
+            credit_now[dest] = credit_now[dest] - credit_need[1+d][dest];
+          end
+        end
+      end
+      credit_after[chase_took] = credit_now;
+    end
+  end
+
+  always_comb begin
+    decoder_commit = outcome_commit[chase_commit];
+    credit_left    = credit_after[chase_commit];
     held           = '0;
     slot_base      = '0;
     local_base     = '0;
-    if (chase_commit) begin
-      local_left = local_left - local_need[0];
-      for (int dest = 0; dest < 4; dest++) begin
-        slots_left[dest]  = slots_left[dest] - 2'(record_need[0][dest]);
-        credit_left[dest] = credit_left[dest] - credit_need[0][dest];
-      end
-    end
-    for (int order = 0; order < DECODERS; order++) begin
-      automatic int d    = (int'(first_decoder) + order) % DECODERS;
-      automatic bit fits = (local_need[1+d] <= local_left);
-      for (int dest = 0; dest < 4; dest++) begin
-        if (record_need[1+d][dest] > 3'(slots_left[dest])
-            || credit_need[1+d][dest] > credit_left[dest])
-          fits = 1'b0;
-      end
-      decoder_commit[d] = decoder_eligible[d] && fits && decode_enable;
-      held[1+d]         = decoder_eligible[d] && !fits;
-      local_base[1+d]   = 3'(LOCAL_FLIPS) - local_left;
-      for (int dest = 0; dest < 4; dest++)
-        slot_base[1+d][dest] = 2'd2 - slots_left[dest];
-      if (decoder_commit[d]) begin
-        local_left = local_left - local_need[1+d];
-        for (int dest = 0; dest < 4; dest++) begin
-          slots_left[dest]  = slots_left[dest] - 2'(record_need[1+d][dest]);
-          credit_left[dest] = credit_left[dest] - credit_need[1+d][dest];
-        end
-      end
+    for (int d = 0; d < DECODERS; d++) begin
+      held[1+d]       = outcome_held[chase_commit][d];
+      slot_base[1+d]  = outcome_slot_base[chase_commit][d];
+      local_base[1+d] = outcome_local_base[chase_commit][d];
     end
   end
 
@@ -394,6 +419,7 @@ module ebro_lane_commit
   logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] local_slot;
   logic [7:0]                               out_valid_next;
   record_t [7:0]                            out_record_next;
+  record_t [7:0]                            out_partner_next;
 
   always_comb begin
     for (int j = 0; j < CLAIMANTS; j++) begin
@@ -413,6 +439,7 @@ module ebro_lane_commit
   always_comb begin
     out_valid_next   = '0;
     out_record_next  = '0;
+    out_partner_next = '0;
     local_flip_valid = '0;
     local_flip       = '0;
     for (int j = 0; j < CLAIMANTS; j++) begin
@@ -420,7 +447,9 @@ module ebro_lane_commit
         for (int slot = 0; slot < 8; slot++) begin
           if (commit[j] && position_valid[j][i] && out_slot[j][i] == 3'(slot)) begin
             out_valid_next[slot]  = 1'b1;
-            out_record_next[slot] = out_record_next[slot] | outgoing[j][i];
+            out_record_next[slot]  = out_record_next[slot] | outgoing[j][i];
+            out_partner_next[slot] = out_partner_next[slot]
+                                   | {claim_chunk[j], claim_row[j], position[j][i]};
           end
         end
         for (int slot = 0; slot < LOCAL_FLIPS; slot++) begin
@@ -440,7 +469,8 @@ module ebro_lane_commit
       flip_out_valid <= '0;
     else
       flip_out_valid <= out_valid_next;
-    flip_out_record <= out_record_next;
+    flip_out_record  <= out_record_next;
+    flip_out_partner <= out_partner_next;
   end
 
   // ==========================================================================
@@ -492,7 +522,8 @@ module ebro_lane_commit
     offer_index    = '0;
     offer_syndrome = '0;
     for (int d = DECODERS - 1; d >= 0; d--) begin
-      offer_candidate[d] = stage_valid[3][d] && clean[d] && !chase_same_row[d] && decode_fail[d] && stage_offer[3][d]
+      offer_candidate[d] = stage_valid[3][d] && clean[d] && !(chase_commit && chase_same_row[d])
+                           && decode_fail[d] && stage_offer[3][d]
                            && chase_enable && table_free;
       if (offer_candidate[d]) begin
         offer          = 1'b1;
@@ -504,12 +535,27 @@ module ebro_lane_commit
     end
   end
 
+  // Decoder commits reach the stall table one cycle late, through a
+  // register, and count there from that cycle as if already in the flags.
+  logic [DECODERS-1:0]                 event_valid;
+  logic [DECODERS-1:0][WROW_BITS-1:0]  event_index;
+  logic [TRACK_ROWS-1:0]               row_commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      event_valid <= '0;
+    else
+      event_valid <= decoder_commit;
+    event_index <= commit_index;
+  end
+
   always_comb begin
     row_update = record_hit[TRACK_ROWS-1:0];
+    row_commit = '0;
     for (int d = 0; d < DECODERS; d++) begin
       for (int r = 0; r < TRACK_ROWS; r++) begin
-        if (commit[1+d] && commit_index[d] == WROW_BITS'(r))
-          row_update[r] = 1'b1;
+        if (event_valid[d] && event_index[d] == (period_start ? WROW_BITS'(r + 8) : WROW_BITS'(r)))
+          row_commit[r] = 1'b1;
       end
     end
   end
@@ -525,6 +571,7 @@ module ebro_lane_commit
     .offer_row    (offer_row),
     .offer_index  (offer_index),
     .row_update   (row_update),
+    .row_commit   (row_commit),
     .lookup       (chase_valid),
     .lookup_chunk (chase_chunk),
     .lookup_row   (chase_row),

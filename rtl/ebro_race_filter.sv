@@ -13,11 +13,13 @@ module ebro_race_filter
   input  record_t [7:0] in_record,
   input  logic [7:0]    out_valid,
   input  record_t [7:0] out_record,
+  input  record_t [7:0] out_partner,
   output logic [7:0]    discard
 );
 
-  // History stage 0 is the output register itself, which holds the commits
-  // of the previous cycle. Stages 1 to H - 2 hold the older ones.
+  // History stage 0 is the partner register beside the output register,
+  // which holds the commits of the previous cycle. Stages 1 to H - 2 hold
+  // the older ones.
   localparam int STAGES = RACE_WINDOW - 1;
 
   // ==========================================================================
@@ -25,7 +27,9 @@ module ebro_race_filter
   // ==========================================================================
 
   // The partner is the committing row's own {chunk, row, position}, which is
-  // what the destination sends back when it corrects the same bit.
+  // what the destination sends back when it corrects the same bit. The
+  // commit unit registers it, and the form derived here from the record
+  // serves the assertion that both agree.
   function automatic logic [2:0] delay(input logic [2:0] group);
     delay = (group < 3'd2) ? 3'd1 : group;
   endfunction
@@ -68,7 +72,7 @@ module ebro_race_filter
   end
 
   assign history_valid = {older_valid, out_valid};
-  assign history[0]    = partner;
+  assign history[0]    = out_partner;
 
   // Records of one destination move on only behind a valid entry.
   for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
@@ -117,7 +121,7 @@ module ebro_race_filter
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_partner
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      out_valid[slot] |-> partner_lane[slot] == lane);
+      out_valid[slot] |-> partner_lane[slot] == lane && partner[slot] == out_partner[slot]);
   end
 
 endmodule

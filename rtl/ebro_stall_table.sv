@@ -19,6 +19,7 @@ module ebro_stall_table
   input  logic [2:0]            offer_row,
   input  logic [TRACK_BITS-1:0] offer_index,
   input  logic [TRACK_ROWS-1:0] row_update,
+  input  logic [TRACK_ROWS-1:0] row_commit,
   input  logic                  lookup,
   input  logic [4:0]            lookup_chunk,
   input  logic [2:0]            lookup_row,
@@ -78,7 +79,7 @@ module ebro_stall_table
       match[e] = lookup && alive[e] && chunk[e] == lookup_chunk && row[e] == lookup_row;
       if (match[e]) begin
         found       = 1'b1;
-        stale       = flag[e] || current_gone[e];
+        stale       = flag[e] || current_gone[e] || row_commit[current_index[e]];
         found_index = current_index[e];
         found_age   = age[e];
       end
@@ -111,7 +112,8 @@ module ebro_stall_table
       end else if (entry_valid) begin
         if (match[e] || !alive[e])
           entry_valid <= 1'b0;
-        entry_flag  <= entry_flag || (!current_gone[e] && row_update[current_index[e]]);
+        entry_flag  <= entry_flag || (!current_gone[e] && (row_update[current_index[e]]
+                                                           || row_commit[current_index[e]]));
         entry_gone  <= current_gone[e];
         entry_index <= current_index[e];
         entry_age   <= entry_age + 6'd1;

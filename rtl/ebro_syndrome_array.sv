@@ -39,13 +39,22 @@ module ebro_syndrome_array
   // Selects
   // ==========================================================================
 
+  // The merge leaves at most one record for a row, so each row ORs the
+  // values of its selects. The window position and the row are decoded
+  // apart and joined at each row.
+  logic [7:0][SLOTS-1:0]      position_hot;
+  logic [7:0][7:0]            row_hot;
   logic [7:0][ARRAY_ROWS-1:0] record_select;
   logic [WINDOW_ROWS-1:0]     clear_row;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
+      for (int q = 0; q < SLOTS; q++)
+        position_hot[k][q] = record_apply[k] && record_index[k][INDEX_BITS-1:3] == (INDEX_BITS-3)'(q);
+      for (int p = 0; p < 8; p++)
+        row_hot[k][p] = record_index[k][2:0] == 3'(p);
       for (int r = 0; r < ARRAY_ROWS; r++)
-        record_select[k][r] = record_apply[k] && record_index[k] == INDEX_BITS'(r);
+        record_select[k][r] = position_hot[k][r / 8] && row_hot[k][r % 8];
     end
     for (int r = 0; r < WINDOW_ROWS; r++) begin
       clear_row[r]  = 1'b0;
@@ -80,20 +89,23 @@ module ebro_syndrome_array
     end
   end
 
+  logic [SLOTS-1:0][7:0][16:0] record_update;
+
   always_comb begin
     for (int q = 0; q < SLOTS; q++) begin
       for (int p = 0; p < 8; p++) begin
+        record_update[q][p] = '0;
+        if (q < SLOTS - 1) begin
+          for (int k = 0; k < 8; k++)
+            record_update[q][p] = record_update[q][p]
+                                | ({17{record_select[k][8 * q + p]}} & record_value[k]);
+        end
         rows_next[q][p] = moved[q][p];
         if (q < WINDOW && clear_row[8 * q + p])
           rows_next[q][p] = '0;
         if (q >= WINDOW)
           rows_next[q][p] = rows_next[q][p] ^ arrival_update[q - WINDOW][p];
-        if (q < SLOTS - 1) begin
-          for (int k = 0; k < 8; k++) begin
-            if (record_select[k][8 * q + p])
-              rows_next[q][p] = rows_next[q][p] ^ record_value[k];
-          end
-        end
+        rows_next[q][p] = rows_next[q][p] ^ record_update[q][p];
       end
     end
   end
