@@ -321,6 +321,7 @@ module ebro_lane
     .clear_index    (clear_index),
     .clear_address  (clear_address),
     .read_beat      (c_beat),
+    .read_base      (read_base),
     .read_syndrome  (read_syndrome),
     .record_hit     (record_hit)
   );

@@ -333,7 +333,48 @@ module ebro_lane_commit
   assign chase_commit = chase_eligible && chase_fits;
 
   // The decoders are ordered for both outcomes of the Chase claim at once,
-  // so that the Chase decision only selects between the two.
+  // so that the Chase decision only selects between the two. Resources and
+  // a decoder's needs of at most two are held as thermometer codes (bit k
+  // set for k + 1 or more), which keeps each step of the order to a few
+  // gates.
+  typedef struct packed {
+    logic [3:0][1:0] slots;
+    logic [3:0][3:0] credits;
+    logic [3:0]      locals;
+  } resource_t;
+
+  logic [DECODERS-1:0][3:0] slot_one;
+  logic [DECODERS-1:0][3:0] slot_two;
+  logic [DECODERS-1:0][3:0] credit_one;
+  logic [DECODERS-1:0][3:0] credit_two;
+  logic [DECODERS-1:0]      local_one;
+  logic [DECODERS-1:0]      local_two;
+
+  always_comb begin
+    for (int d = 0; d < DECODERS; d++) begin
+      automatic logic low_local  = position_valid[1+d][0] && is_local[1+d][0];
+      automatic logic high_local = position_valid[1+d][1] && is_local[1+d][1];
+      for (int dest = 0; dest < 4; dest++) begin
+        automatic logic low_slot    = position_valid[1+d][0] && dest_lane[1+d][0] == 2'(dest);
+        automatic logic high_slot   = position_valid[1+d][1] && dest_lane[1+d][1] == 2'(dest);
+        automatic logic low_credit  = position_valid[1+d][0] && credit_lane[1+d][0] == 2'(dest);
+        automatic logic high_credit = position_valid[1+d][1] && credit_lane[1+d][1] == 2'(dest);
+        slot_one[d][dest]   = low_slot || high_slot;
+        slot_two[d][dest]   = low_slot && high_slot;
+        credit_one[d][dest] = low_credit || high_credit;
+        credit_two[d][dest] = low_credit && high_credit;
+      end
+      local_one[d] = low_local || high_local;
+      local_two[d] = low_local && high_local;
+    end
+  end
+
+  function automatic logic [3:0] thermometer(input logic [2:0] count);
+    for (int k = 0; k < 4; k++)
+      thermometer[k] = count > 3'(k);
+  endfunction
+
+  resource_t [1:0]                     outcome_start;
   logic [1:0][3:0][2:0]                credit_after;
   logic [1:0][DECODERS-1:0]            outcome_commit;
   logic [1:0][DECODERS-1:0]            outcome_held;
@@ -341,44 +382,59 @@ module ebro_lane_commit
   logic [1:0][DECODERS-1:0][2:0]       outcome_local_base;
 
   always_comb begin
+    for (int dest = 0; dest < 4; dest++) begin
+      outcome_start[0].slots[dest]   = 2'b11;
+      outcome_start[0].credits[dest] = thermometer(credit[dest]);
+      outcome_start[1].slots[dest]   = {record_need[0][dest] == 3'd0, record_need[0][dest] <= 3'd1};
+      outcome_start[1].credits[dest] = thermometer(credit[dest] - credit_need[0][dest]);
+    end
+    outcome_start[0].locals = 4'b1111;
+    outcome_start[1].locals = thermometer(3'(LOCAL_FLIPS) - local_need[0]);
+  end
+
+  always_comb begin
     for (int chase_took = 0; chase_took < 2; chase_took++) begin
-      automatic logic [3:0][1:0] slots_left = {4{2'd2}};
-      automatic logic [2:0]      local_left = 3'(LOCAL_FLIPS);
-      automatic logic [3:0][2:0] credit_now = credit;
+      automatic resource_t left = outcome_start[chase_took];
       outcome_commit[chase_took]     = '0;
       outcome_held[chase_took]       = '0;
       outcome_slot_base[chase_took]  = '0;
       outcome_local_base[chase_took] = '0;
-      if (chase_took == 1) begin
-        local_left = local_left - local_need[0];
-        for (int dest = 0; dest < 4; dest++) begin
-          slots_left[dest] = slots_left[dest] - 2'(record_need[0][dest]);
-          credit_now[dest] = credit_now[dest] - credit_need[0][dest];
-        end
-      end
       for (int order = 0; order < DECODERS; order++) begin
         automatic int d     = (int'(first_decoder) + order) % DECODERS;
         automatic bit ready = decoder_eligible[d] && !(chase_took == 1 && chase_same_row[d]);
-        automatic bit fits  = (local_need[1+d] <= local_left);
+        automatic bit fits  = (!local_one[d] || left.locals[0]) && (!local_two[d] || left.locals[1]);
         for (int dest = 0; dest < 4; dest++) begin
-          if (record_need[1+d][dest] > 3'(slots_left[dest])
-              || credit_need[1+d][dest] > credit_now[dest])
+          if ((slot_one[d][dest] && !left.slots[dest][0]) || (slot_two[d][dest] && !left.slots[dest][1])
+              || (credit_one[d][dest] && !left.credits[dest][0])
+              || (credit_two[d][dest] && !left.credits[dest][1]))
             fits = 1'b0;
         end
-        outcome_commit[chase_took][d]     = ready && fits && decode_enable;
-        outcome_held[chase_took][d]       = ready && !fits;
-        outcome_local_base[chase_took][d] = 3'(LOCAL_FLIPS) - local_left;
+        outcome_commit[chase_took][d] = ready && fits && decode_enable;
+        outcome_held[chase_took][d]   = ready && !fits;
         for (int dest = 0; dest < 4; dest++)
-          outcome_slot_base[chase_took][d][dest] = 2'd2 - slots_left[dest];
+          outcome_slot_base[chase_took][d][dest] = {1'b0, !left.slots[dest][1]};
+        outcome_local_base[chase_took][d] = !left.locals[0] ? 3'd4 : !left.locals[1] ? 3'd3
+                                          : !left.locals[2] ? 3'd2 : !left.locals[3] ? 3'd1 : 3'd0;
         if (ready && fits && decode_enable) begin
-          local_left = local_left - local_need[1+d];
           for (int dest = 0; dest < 4; dest++) begin
-            slots_left[dest] = slots_left[dest] - 2'(record_need[1+d][dest]);
-            credit_now[dest] = credit_now[dest] - credit_need[1+d][dest];
+            if (slot_two[d][dest])
+              left.slots[dest] = 2'b00;
+            else if (slot_one[d][dest])
+              left.slots[dest] = {1'b0, left.slots[dest][1]};
+            if (credit_two[d][dest])
+              left.credits[dest] = {2'b00, left.credits[dest][3:2]};
+            else if (credit_one[d][dest])
+              left.credits[dest] = {1'b0, left.credits[dest][3:1]};
           end
+          if (local_two[d])
+            left.locals = {2'b00, left.locals[3:2]};
+          else if (local_one[d])
+            left.locals = {1'b0, left.locals[3:1]};
         end
       end
-      credit_after[chase_took] = credit_now;
+      for (int dest = 0; dest < 4; dest++)
+        credit_after[chase_took][dest] = 3'(left.credits[dest][0]) + 3'(left.credits[dest][1])
+                                       + 3'(left.credits[dest][2]) + 3'(left.credits[dest][3]);
     end
   end
 

@@ -24,6 +24,7 @@ module ebro_syndrome_array
   input  logic [DECODERS:0][WROW_BITS-1:0]     clear_index,
   input  logic [DECODERS:0][7:0]               clear_address,
   input  logic [3:0]                           read_beat,
+  input  logic [4:0]                           read_base,
   output logic [DECODERS-1:0][16:0]            read_syndrome,
   output logic [WINDOW_ROWS-1:0]               record_hit
 );
@@ -185,18 +186,12 @@ module ebro_syndrome_array
       |-> tag_moved[clear_index[j] / 8][clear_index[j] % 8] == clear_address[j]);
   end
 
-  logic [4:0] base_at_read;
-
-  always_ff @(posedge clk) begin
-    base_at_read <= base;
-  end
-
   for (genvar d = 0; d < DECODERS; d++) begin : g_read_tag
     logic [WROW_BITS-1:0] read_index;
     assign read_index = WROW_BITS'(DECODERS * read_beat + d);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       tag_known[read_index / 8][read_index % 8]
-      |-> tag[read_index / 8][read_index % 8] == {base_at_read + 5'(read_index / 8),
+      |-> tag[read_index / 8][read_index % 8] == {read_base + 5'(read_index / 8),
                                                   3'(read_index % 8)});
   end
 
