@@ -31,7 +31,7 @@ module ebro_lane_buffer (
   localparam int REQUESTS = 2 + LOCAL_FLIPS;
 
   typedef struct packed {
-    logic [4:0] chunk;
+    logic [3:0] slot;
     logic [2:0] row;
     logic [6:0] column;
   } entry_t;
@@ -45,6 +45,7 @@ module ebro_lane_buffer (
   logic [4:0] out_chunk;
   logic [2:0] out_row;
   logic [3:0] out_slot;
+  logic       advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,39 +64,28 @@ module ebro_lane_buffer (
     end
   end
 
-  // ==========================================================================
-  // Queue state
-  // ==========================================================================
-
-  logic [ENTRIES-1:0]          entry_valid;
-  entry_t [ENTRIES-1:0]        entry;
-  logic [ENTRIES-1:0]          entry_half;
-  logic [ENTRIES-1:0][4:0]     entry_age;
-  logic [SLOTS-1:0][ENTRIES-1:0] age_match;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_half[e] = entry[e].column[6];
-      entry_age[e]  = entry[e].chunk - out_chunk;
-    end
-    for (int a = 0; a < SLOTS; a++) begin
-      for (int e = 0; e < ENTRIES; e++)
-        age_match[a][e] = (entry_age[e] == 5'(a));
-    end
-  end
+  // Ages count chunks from the next outgoing one, so every age drops by one
+  // when the outgoing read leaves row 7.
+  assign advance = own_valid && own_row == 3'd7;
 
   // ==========================================================================
   // Arrivals and late discard
   // ==========================================================================
 
-  // A flip for a chunk at SLOTS or more past the next outgoing one, or for a
-  // row of the outgoing chunk at or before the outgoing read, is late.
+  // A flip is late when its age from the next outgoing chunk is SLOTS or
+  // more, or when its row of the outgoing chunk is read now or was read
+  // before. Ages wrap modulo 32, so an age of SLOTS or more is an output
+  // chunk. The chunk that is arriving also has age SLOTS once its row 0 is
+  // in, and is taken as late because no flip can reach it that early.
   record_t [INPUTS-1:0]        arrival;
   logic [INPUTS-1:0]           arrival_valid;
   logic [INPUTS-1:0][4:0]      arrival_age;
   logic [INPUTS-1:0]           arrival_late;
   logic [INPUTS-1:0]           arrival_accept;
   logic [INPUTS-1:0]           arrival_discard;
+  logic [INPUTS-1:0][4:0]      arrival_slot_sum;
+  entry_t [INPUTS-1:0]         arrival_entry;
+  logic [INPUTS-1:0][3:0]      arrival_next_age;
 
   assign arrival       = {local_flip, net_flip};
   assign arrival_valid = {local_flip_valid, net_flip_valid};
@@ -109,6 +99,15 @@ module ebro_lane_buffer (
                                 || (arrival[k].row == out_row && own_valid)));
       arrival_accept[k]  = arrival_valid[k] && !arrival_late[k];
       arrival_discard[k] = arrival_valid[k] && arrival_late[k];
+
+      arrival_slot_sum[k]     = 5'(out_slot) + arrival_age[k];
+      arrival_entry[k].row    = arrival[k].row;
+      arrival_entry[k].column = arrival[k].pos[6:0];
+      if (arrival_slot_sum[k] >= 5'(SLOTS))
+        arrival_entry[k].slot = 4'(arrival_slot_sum[k] - 5'(SLOTS));
+      else
+        arrival_entry[k].slot = 4'(arrival_slot_sum[k]);
+      arrival_next_age[k] = 4'(arrival_age[k]) - 4'(advance);
     end
   end
 
@@ -118,47 +117,93 @@ module ebro_lane_buffer (
 
   // Share s takes network slots 2s and 2s+1, then the local flips when s is
   // this lane.
-  logic [SOURCES-1:0][REQUESTS-1:0] request_valid;
-  entry_t [SOURCES-1:0][REQUESTS-1:0] request_entry;
+  logic [SOURCES-1:0][REQUESTS-1:0]      request_valid;
+  logic [SOURCES-1:0][REQUESTS-1:0][3:0] request_input;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       for (int i = 0; i < 2; i++) begin
-        request_valid[s][i] = arrival_accept[2 * s + i];
-        request_entry[s][i] = {arrival[2 * s + i].chunk, arrival[2 * s + i].row, arrival[2 * s + i].pos[6:0]};
+        request_valid[s][i] = arrival_valid[2 * s + i];
+        request_input[s][i] = 4'(2 * s + i);
       end
       for (int j = 0; j < LOCAL_FLIPS; j++) begin
-        request_valid[s][2 + j] = arrival_accept[8 + j] && (lane_id == 2'(s));
-        request_entry[s][2 + j] = {local_flip[j].chunk, local_flip[j].row, local_flip[j].pos[6:0]};
+        request_valid[s][2 + j] = arrival_valid[8 + j] && (lane_id == 2'(s));
+        request_input[s][2 + j] = 4'(8 + j);
       end
     end
   end
 
-  // Each request takes the lowest entry of its share still open
-  logic [ENTRIES-1:0]          insert;
-  entry_t [ENTRIES-1:0]        insert_entry;
-  logic [SOURCES-1:0]          share_overflow;
+  // Request i of a share loads the n-th open entry, n being the number of
+  // requests ahead of it. Late flips are given an entry too and leave it
+  // open, so the grants do not wait for the late check. Credits cover every
+  // flip until its arrival cycle, so the open entries always suffice.
+  logic [ENTRIES-1:0]                       entry_valid;
+  logic [SOURCES-1:0][SHARE-1:0][SHARE-1:0] open_entry;
+  logic [SOURCES-1:0][2:0]                  open_count;
+  logic [ENTRIES-1:0]                       load;
+  logic [ENTRIES-1:0]                       insert;
+  entry_t [ENTRIES-1:0]                     load_entry;
+  logic [ENTRIES-1:0][3:0]                  load_age;
+  logic [SOURCES-1:0]                       share_overflow;
 
   always_comb begin : allocate
     logic [SHARE-1:0] open;
     logic [SHARE-1:0] grant;
+    logic [2:0]       ahead;
+    for (int s = 0; s < SOURCES; s++) begin
+      open          = ~entry_valid[SHARE * s +: SHARE];
+      open_count[s] = '0;
+      for (int n = 0; n < SHARE; n++) begin
+        open_entry[s][n] = open & (~open + SHARE'(1));
+        open_count[s]    = open_count[s] + 3'(!entry_valid[SHARE * s + n]);
+        open             = open & ~open_entry[s][n];
+      end
+    end
+
+    load           = '0;
     insert         = '0;
-    insert_entry   = '0;
+    load_entry     = '0;
+    load_age       = '0;
     share_overflow = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      open = ~entry_valid[SHARE * s +: SHARE];
       for (int i = 0; i < REQUESTS; i++) begin
-        grant = open & (~open + SHARE'(1));
+        ahead = '0;
+        for (int j = 0; j < i; j++)
+          ahead = ahead + 3'(request_valid[s][j]);
+        grant = '0;
+        for (int n = 0; n < SHARE; n++) begin
+          if (ahead == 3'(n))
+            grant = open_entry[s][n];
+        end
         if (!request_valid[s][i])
           grant = '0;
-        if (request_valid[s][i] && open == '0)
+        if (request_valid[s][i] && ahead >= open_count[s])
           share_overflow[s] = 1'b1;
         for (int e = 0; e < SHARE; e++) begin
-          insert[SHARE * s + e]       = insert[SHARE * s + e] | grant[e];
-          insert_entry[SHARE * s + e] = insert_entry[SHARE * s + e] | ({$bits(entry_t){grant[e]}} & request_entry[s][i]);
+          load[SHARE * s + e]       = load[SHARE * s + e] | grant[e];
+          insert[SHARE * s + e]     = insert[SHARE * s + e] | (grant[e] & arrival_accept[request_input[s][i]]);
+          load_entry[SHARE * s + e] = load_entry[SHARE * s + e]
+                                    | ({$bits(entry_t){grant[e]}} & arrival_entry[request_input[s][i]]);
+          load_age[SHARE * s + e]   = load_age[SHARE * s + e]
+                                    | ({4{grant[e]}} & arrival_next_age[request_input[s][i]]);
         end
-        open = open & ~grant;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Queue state
+  // ==========================================================================
+
+  entry_t [ENTRIES-1:0]        entry;
+  logic [ENTRIES-1:0][3:0]     entry_age;
+  logic [ENTRIES-1:0]          entry_half;
+  logic [ENTRIES-1:0][6:0]     entry_word;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_half[e] = entry[e].column[6];
+      entry_word[e] = {entry[e].slot, entry[e].row};
     end
   end
 
@@ -171,69 +216,61 @@ module ebro_lane_buffer (
   logic [1:0]                  rmw_q2;
   logic [1:0][6:0]             addr_q1;
   logic [1:0][6:0]             addr_q2;
-  logic [1:0][4:0]             rmw_chunk_q1;
-  logic [1:0][4:0]             rmw_chunk_q2;
 
   logic [ENTRIES-1:0]          next_word;
   logic [ENTRIES-1:0]          blocked;
-  logic [ENTRIES-1:0]          eligible;
+  logic [ENTRIES-1:0]          candidate;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      next_word[e] = age_match[0][e] && (entry[e].row == out_row);
-      blocked[e]   = (rmw_q1[entry_half[e]]
-                      && rmw_chunk_q1[entry_half[e]] == entry[e].chunk
-                      && addr_q1[entry_half[e]][2:0] == entry[e].row)
-                  || (rmw_q2[entry_half[e]]
-                      && rmw_chunk_q2[entry_half[e]] == entry[e].chunk
-                      && addr_q2[entry_half[e]][2:0] == entry[e].row);
-      eligible[e]  = entry_valid[e] && !next_word[e] && !blocked[e];
+      next_word[e] = entry_age[e] == 4'd0 && entry[e].row == out_row;
+      blocked[e]   = (rmw_q1[entry_half[e]] && addr_q1[entry_half[e]] == entry_word[e])
+                  || (rmw_q2[entry_half[e]] && addr_q2[entry_half[e]] == entry_word[e]);
+      candidate[e] = entry_valid[e] && !next_word[e] && !blocked[e];
     end
   end
 
-  // Oldest chunk first, then the lowest entry of that chunk names the word
-  logic [1:0][ENTRIES-1:0]     candidate;
-  logic [1:0][SLOTS-1:0]       present;
-  logic [1:0][SLOTS-1:0]       oldest;
-  logic [1:0][ENTRIES-1:0]     contender;
-  logic [1:0][ENTRIES-1:0]     winner;
-  logic [1:0][ENTRIES-1:0]     take;
-  logic [1:0][4:0]             pick_age;
-  logic [1:0][2:0]             pick_row;
-  logic [1:0][4:0]             pick_chunk;
-  logic [1:0][4:0]             slot_sum;
-  logic [1:0][3:0]             pick_slot;
+  // An entry wins its half when no other candidate of that half has an
+  // older chunk, or the same chunk and a lower index. The pairwise compare
+  // keeps the pick shallow.
+  logic [ENTRIES-1:0][ENTRIES-1:0] ahead_of;
+  logic [ENTRIES-1:0]          winner;
+  logic [1:0]                  found;
+  logic [1:0][6:0]             pick_word;
+  logic [ENTRIES-1:0]          take;
   logic [1:0]                  rmw_start;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      candidate[h] = eligible & (h == 1 ? entry_half : ~entry_half);
-      for (int a = 0; a < SLOTS; a++)
-        present[h][a] = |(candidate[h] & age_match[a]);
-      oldest[h] = present[h] & (~present[h] + SLOTS'(1));
-
-      contender[h] = '0;
-      pick_age[h]  = '0;
-      for (int a = 0; a < SLOTS; a++) begin
-        contender[h] = contender[h] | (candidate[h] & age_match[a] & {ENTRIES{oldest[h][a]}});
-        pick_age[h]  = pick_age[h] | (5'(a) & {5{oldest[h][a]}});
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (e < f)
+          ahead_of[e][f] = entry_age[e] <= entry_age[f];
+        else if (e > f)
+          ahead_of[e][f] = entry_age[e] < entry_age[f];
+        else
+          ahead_of[e][f] = 1'b1;
       end
-      winner[h] = contender[h] & (~contender[h] + ENTRIES'(1));
-
-      pick_row[h] = '0;
-      for (int e = 0; e < ENTRIES; e++)
-        pick_row[h] = pick_row[h] | (entry[e].row & {3{winner[h][e]}});
-      for (int e = 0; e < ENTRIES; e++)
-        take[h][e] = contender[h][e] && (entry[e].row == pick_row[h]);
-
-      pick_chunk[h] = out_chunk + pick_age[h];
-      slot_sum[h]   = 5'(out_slot) + pick_age[h];
-      if (slot_sum[h] >= 5'(SLOTS))
-        pick_slot[h] = 4'(slot_sum[h] - 5'(SLOTS));
-      else
-        pick_slot[h] = 4'(slot_sum[h]);
-      rmw_start[h] = |present[h] && !own_valid;
     end
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      winner[e] = candidate[e];
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (f != e && candidate[f] && entry_half[f] == entry_half[e] && !ahead_of[e][f])
+          winner[e] = 1'b0;
+      end
+    end
+
+    found     = '0;
+    pick_word = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      found[entry_half[e]]     = found[entry_half[e]] | winner[e];
+      pick_word[entry_half[e]] = pick_word[entry_half[e]] | ({7{winner[e]}} & entry_word[e]);
+    end
+
+    for (int e = 0; e < ENTRIES; e++)
+      take[e] = candidate[e] && found[entry_half[e]] && entry_word[e] == pick_word[entry_half[e]];
+
+    rmw_start = own_valid ? 2'b00 : found;
   end
 
   // ==========================================================================
@@ -243,7 +280,7 @@ module ebro_lane_buffer (
   // An outgoing read and a read-modify-write start never share a cycle
   logic [ENTRIES-1:0]          leave;
 
-  assign leave = own_valid ? (entry_valid & next_word) : (take[0] | take[1]);
+  assign leave = own_valid ? (entry_valid & next_word) : take;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -252,19 +289,26 @@ module ebro_lane_buffer (
       entry_valid <= (entry_valid & ~leave) | insert;
   end
 
+  // Ages run every cycle, the other fields change only on a load. A flip
+  // that arrives with the advance is never of age 0, because that one is late.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++)
+      entry_age[e] <= load[e] ? load_age[e] : entry_age[e] - 4'(advance);
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic   entry_clk;
     entry_t stored;
 
     ebro_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (insert[e]),
+      .enable    (load[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk)
-      stored <= insert_entry[e];
+      stored <= load_entry[e];
 
     assign entry[e] = stored;
   end
@@ -306,7 +350,7 @@ module ebro_lane_buffer (
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       read_enable[h]  = own_valid || rmw_start[h];
-      read_addr[h]    = own_valid ? {own_slot, own_row} : {pick_slot[h], pick_row[h]};
+      read_addr[h]    = own_valid ? {own_slot, own_row} : pick_word[h];
       write_enable[h] = own_q2 || rmw_q2[h];
       write_data[h]   = own_q2 ? own_hold[64 * h +: 64] : merged_q[64 * h +: 64];
     end
@@ -340,10 +384,8 @@ module ebro_lane_buffer (
   end
 
   always_ff @(posedge clk) begin
-    addr_q1      <= read_addr;
-    addr_q2      <= addr_q1;
-    rmw_chunk_q1 <= pick_chunk;
-    rmw_chunk_q2 <= rmw_chunk_q1;
+    addr_q1 <= read_addr;
+    addr_q2 <= addr_q1;
   end
 
   // ==========================================================================
@@ -363,10 +405,8 @@ module ebro_lane_buffer (
 
   always_comb begin
     flip_mask = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int c = 0; c < 128; c++)
-        flip_mask[c] = flip_mask[c] ^ (leave_q[e] && entry[e].column == 7'(c));
-    end
+    for (int e = 0; e < ENTRIES; e++)
+      flip_mask = flip_mask ^ (leave_q[e] ? 128'd1 << entry[e].column : 128'd0);
   end
 
   assign merge_enable = own_q1 || (|rmw_q1);
@@ -419,21 +459,31 @@ module ebro_lane_buffer (
     (net_flip_valid & ~{net_flip[7].pos[7], net_flip[6].pos[7], net_flip[5].pos[7], net_flip[4].pos[7],
                         net_flip[3].pos[7], net_flip[2].pos[7], net_flip[1].pos[7], net_flip[0].pos[7]}) == '0);
 
-  // ---- queue (R4) ----------------------------------------------------------
+  // ---- queue ---------------------------------------------------------------
   a_share_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     share_overflow == '0);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
     a_entry_age : assert property (@(posedge clk) disable iff (!rst_n)
-      entry_valid[e] |-> entry_age[e] < 5'(SLOTS) && !(entry_age[e] == 5'd0 && entry[e].row < out_row));
+      entry_valid[e] |-> 5'(entry_age[e]) < 5'(SLOTS) && !(entry_age[e] == 4'd0 && entry[e].row < out_row));
+
+    a_entry_slot : assert property (@(posedge clk) disable iff (!rst_n)
+      entry_valid[e] |-> 5'(entry[e].slot) == (5'(out_slot) + 5'(entry_age[e])) % 5'(SLOTS));
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half_check
+    // ---- one word a pick ---------------------------------------------------
+    a_single_winner : assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(winner & (h == 1 ? entry_half : ~entry_half)));
+
+    a_rmw_takes : assert property (@(posedge clk) disable iff (!rst_n)
+      rmw_start[h] |-> (take & (h == 1 ? entry_half : ~entry_half)) != '0);
+
     // ---- one word, one read-modify-write at a time -------------------------
     a_rmw_overlap : assert property (@(posedge clk) disable iff (!rst_n)
       rmw_start[h] |-> !(rmw_q1[h] && addr_q1[h] == read_addr[h]) && !(rmw_q2[h] && addr_q2[h] == read_addr[h]));
 
-    // ---- read-modify-write stays in its chunk (R2) -------------------------
+    // ---- read-modify-write stays in its chunk ------------------------------
     a_rmw_chunk : assert property (@(posedge clk) disable iff (!rst_n)
       rmw_q2[h] |-> !(own_q1 && addr_q1[h] == addr_q2[h])
                  && !(own_valid && {own_slot, own_row} == addr_q2[h])
