@@ -157,8 +157,9 @@ result macros [expr {[llength $wrong] == 0 && [llength $expected] > 0}] \
 # --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
-# A chain is followed from its scan_in port through buffers to each SI, and
-# from each QN on, until it reaches its scan_out port.
+# A chain is followed from its scan_in port to each SI, and from each QN on,
+# until it reaches its scan_out port. The walk passes buffers and inverters,
+# since repair puts in both.
 proc next_stage {net} {
   set queue [list $net]
   set seen  {}
@@ -181,7 +182,7 @@ proc next_stage {net} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst getFirstOutput] getNet]
       }
     }

@@ -42,8 +42,10 @@ if {$level_kind eq "partition"} {
   set core_west  [expr {double([$core xMin]) / $dbu}]
   set core_east  [expr {double([$core xMax]) / $dbu}]
   set core_north [expr {double([$core yMax]) / $dbu}]
+  # Every macro starts on a site column, so that the rows beside it end
+  # on whole sites.
   set x [expr {($core_west + $core_east - $row_width) / 2}]
-  set x [expr {round($x / $site_width) * $site_width}]
+  set x [expr {$core_west + round(($x - $core_west) / $site_width) * $site_width}]
 
   foreach name $macros orientation $macro_orientation gap [concat $macro_gap 0] size $sizes {
     lassign $size width height
@@ -51,6 +53,7 @@ if {$level_kind eq "partition"} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     puts [format "macros: %-16s %-4s at %8.3f %8.3f" $name $orientation $x $y]
     set x [expr {$x + $width + $gap}]
+    set x [expr {$core_west + ceil(($x - $core_west) / $site_width - 1e-6) * $site_width}]
   }
 }
 

@@ -9,7 +9,9 @@ source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# SDFL is the falling-edge scan flop. SDFH stays usable, so that repair can
+# size the swapped flops.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # --------------------------------------------------------------------------
 # Global placement
@@ -54,19 +56,24 @@ foreach {root chains} $scan_domains {
     set group [lrange $located 0 [expr {$size - 1}]]
     set located [lrange $located $size end]
 
-    # serpentine through bands of rows
-    set ordered {}
-    foreach item $group {
-      lassign $item x y inst
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend ordered [list $row $key $inst]
-    }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
+    # Serpentine up through the west half of the slice and down through the
+    # east half, so that both ends of a chain lie at the south edge with the
+    # scan ports.
+    set half  [expr {[llength $group] / 2}]
     set order {}
-    foreach item $ordered {
-      lappend order [lindex $item 2]
+    foreach part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] direction {1 -1} {
+      set ordered {}
+      foreach item $part {
+        lassign $item x y inst
+        set row [expr {$direction * ($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend ordered [list $row $key $inst]
+      }
+      set ordered [lsort -integer -index 1 $ordered]
+      set ordered [lsort -integer -index 0 $ordered]
+      foreach item $ordered {
+        lappend order [lindex $item 2]
+      }
     }
 
     # No chain ends on the first stage of a synchronizer.
@@ -110,6 +117,16 @@ foreach {root chains} $scan_domains {
 }
 
 # --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+# A partition drives every output and takes every input through a buffer of
+# its own beside the pin, so that its views hold under the long wires of the
+# top. This comes after stitching, so that scan_out gets one as well.
+if {$level_kind eq "partition"} {
+  buffer_ports
+}
+
+# --------------------------------------------------------------------------
 # Buffering and legal placement
 # --------------------------------------------------------------------------
 # Functional constraints hold scan_en constant, and repair leaves a constant
@@ -118,6 +135,13 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Setup repair on placed wires
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# floorplan_faults.tcl : placed lane with faults the floorplan check must see
+# floorplan_faults.tcl : placed lane with faults the checks must see
 # ==========================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -8,8 +8,15 @@ read_db $::env(GOOD_DIR)/place.odb
 
 set block [ord::get_db_block]
 
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+lassign $macros ram other
+
 # macro turned upright
-set ram [$block findInst u_ram0.u_ram]
 $ram setPlacementStatus PLACED
 $ram setOrient R0
 $ram setPlacementStatus FIRM
@@ -33,5 +40,28 @@ foreach inst [$block getInsts] {
 }
 [$cut findITerm SI] disconnect
 puts "faults: cut the chain at [$cut getName]"
+
+# second register file laid over the first
+$other setPlacementStatus PLACED
+$other setLocation {*}[$ram getLocation]
+$other setPlacementStatus FIRM
+
+# one cell without its power pin
+foreach inst [$block getInsts] {
+  if {[string match NAND2* [[$inst getMaster] getName]]} {
+    [$inst findITerm VDD] disconnect
+    puts "faults: [$inst getName] lost VDD"
+    break
+  }
+}
+
+# one flop without its clock
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ne $cut} {
+    [$inst findITerm CLK] disconnect
+    puts "faults: [$inst getName] lost its clock"
+    break
+  }
+}
 
 write_db $::env(RESULTS_DIR)/place.odb
