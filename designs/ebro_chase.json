@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_chase",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=high_error",
+      "+test=core_reset",
+      "+test=fabric_reset +case=gaps",
+      "+test=both_resets +case=core_reset",
+      "+test=regs +case=gaps",
+      "+test=handshake",
+      "+test=r1_below_array",
+      "+test=r2_late",
+      "+test=r3_shared_bit",
+      "+test=r4_queue_stress"
     ]
   },
   "spec": "doc/specification.rst",

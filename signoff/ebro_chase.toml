@@ -27,3 +27,75 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the layout flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets of this level, as constraints/ebro_chase.sdc sets them
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "soft_*"
+modes    = ["func"]
+input_ns = [0.0, 0.26]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "stall_*"
+modes    = ["func"]
+input_ns = [0.0, 0.275]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.2]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "chase_*"
+modes    = ["func"]
+output_ns = [0.0, 0.105]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "stat_*"
+modes    = ["func"]
+output_ns = [0.0, 0.3]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 0.41]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_out"
+modes    = ["func"]
+output_ns = [0.0, 0.41]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["shift"]
+input_ns = [0.0, 2.175]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_out"
+modes    = ["shift"]
+output_ns = [0.0, 2.175]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "*"
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4

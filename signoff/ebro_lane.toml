@@ -27,3 +27,110 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the layout flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets of this level, as constraints/ebro_lane.sdc sets them
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "soft_*"
+modes    = ["func"]
+input_ns = [0.0, 0.235]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "flip_in_*"
+modes    = ["func"]
+input_ns = [0.0, 0.175]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.175]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "chase_*"
+modes    = ["func"]
+input_ns = [0.0, 0.445]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "cfg_*"
+modes    = ["func"]
+input_ns = [0.0, 0.225]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "lane_id"
+modes    = ["func"]
+input_ns = [0.0, 0.225]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "dec_*"
+modes    = ["func"]
+output_ns = [0.0, 0.165]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "flip_out_*"
+modes    = ["func"]
+output_ns = [0.0, 0.125]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "stall_*"
+modes    = ["func"]
+output_ns = [0.0, 0.245]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "stat_*"
+modes    = ["func"]
+output_ns = [0.0, 0.275]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 0.385]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_out"
+modes    = ["func"]
+output_ns = [0.0, 0.385]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["shift"]
+input_ns = [0.0, 2.15]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "scan_out"
+modes    = ["shift"]
+output_ns = [0.0, 2.15]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = "*"
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4
