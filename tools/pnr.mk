@@ -44,7 +44,7 @@ pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(SYNTH_NETLIST_$(1)) $(
   $(if $(filter ebro_fec,$(1)),$(ABSTRACTS) $(call BLOCK_LIBS,SS))
 
 define pnr_stage
-$(PNR_ROOT)/$(1)/$(2).stamp: $(3) FORCE
+$(PNR_ROOT)/$(1)/$(2).stamp: $(3) $(4) FORCE
 	@mkdir -p $(PNR_ROOT)/$(1)
 	@sum=$$$$(cat $(call pnr_inputs,$(1),$(2)) $(3) | sha256sum | cut -c1-64); \
 	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then \
@@ -57,7 +57,7 @@ $(PNR_ROOT)/$(1)/$(2).stamp: $(3) FORCE
 endef
 
 $(foreach level,$(PNR_LEVELS),\
-  $(eval $(call pnr_stage,$(level),floorplan,)) \
+  $(eval $(call pnr_stage,$(level),floorplan,,$(SYNTH_NETLIST_$(level)))) \
   $(eval $(call pnr_stage,$(level),macros,$(PNR_ROOT)/$(level)/floorplan.stamp)) \
   $(eval $(call pnr_stage,$(level),pins,$(PNR_ROOT)/$(level)/macros.stamp)) \
   $(eval $(call pnr_stage,$(level),pdn,$(PNR_ROOT)/$(level)/pins.stamp)) \
@@ -90,8 +90,10 @@ pnr-check-%: $(PNR_ROOT)/%/place.stamp
 	  $(abspath flow/check_floorplan.tcl) > check.out 2>&1 || { cat check.out | grep -v '^read' | tail -30; exit 1; }
 	@grep '^check' $(PNR_ROOT)/$*/check.out
 
-# The check must fail on a lane with a turned macro, a pin on the wrong
-# edge and a cut chain; this target passes only when it does.
+# The checks must fail on a lane with a turned macro, a pin on the wrong
+# edge, a cut chain, two macros on top of each other, a cell without power
+# and a flop without clock, and on constraints with one that matches
+# nothing. This target passes only when every one of them fails.
 pnr-check-faults: $(PNR_ROOT)/ebro_lane/place.stamp
 	@mkdir -p $(PNR_ROOT)/faults
 	cd $(PNR_ROOT)/faults && env $(call pnr_env,ebro_lane) RESULTS_DIR=$(abspath $(PNR_ROOT)/faults) \
@@ -99,7 +101,19 @@ pnr-check-faults: $(PNR_ROOT)/ebro_lane/place.stamp
 	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(abspath tests/cases/floorplan_faults.tcl) > faults.out 2>&1
 	cd $(PNR_ROOT)/faults && ! env $(call pnr_env,ebro_lane) RESULTS_DIR=$(abspath $(PNR_ROOT)/faults) \
 	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(abspath flow/check_floorplan.tcl) > check.out 2>&1
-	@grep '^check' $(PNR_ROOT)/faults/check.out
+	cd $(PNR_ROOT)/faults && ! env $(call pnr_env,ebro_lane) RESULTS_DIR=$(abspath $(PNR_ROOT)/faults) FLOW_DIR=$(abspath flow) \
+	  $(LAYPNR) --no-guess -threads $(PNR_THREADS) -no_splash -exit $(abspath tools/pnr_check.tcl) > check_place.out 2>&1
+	cd $(PNR_ROOT)/faults && ! env $(call pnr_env,ebro_lane) SDC_FILE=$(abspath tests/cases/unmatched.sdc) FLOW_DIR=$(abspath flow) \
+	  $(LAYPNR) --no-guess -threads $(PNR_THREADS) -no_splash -exit $(abspath tools/pnr_check.tcl) > check_sdc.out 2>&1
+	@grep -h '^check\|no-guess' $(PNR_ROOT)/faults/check.out $(PNR_ROOT)/faults/check_place.out $(PNR_ROOT)/faults/check_sdc.out
+
+# Under --no-guess laypnr stops where a command drops or guesses, so an SDC
+# command that matches nothing fails the check.
+pnr-check-place-%: $(PNR_ROOT)/%/place.stamp
+	cd $(PNR_ROOT)/$* && env $(call pnr_env,$*) FLOW_DIR=$(abspath flow) \
+	  $(LAYPNR) --no-guess -threads $(PNR_THREADS) -no_splash -exit -log check_place.log \
+	  $(abspath tools/pnr_check.tcl) > check_place.out 2>&1 || { grep -v '^read' check_place.out | tail -30; exit 1; }
+	@grep '^check' $(PNR_ROOT)/$*/check_place.out
 
 pnr-image-%: $(PNR_ROOT)/%/place.stamp
 	cd $(PNR_ROOT)/$* && QT_QPA_PLATFORM=offscreen env $(call pnr_env,$*) \
@@ -107,9 +121,35 @@ pnr-image-%: $(PNR_ROOT)/%/place.stamp
 	  $(OPENROAD) -no_splash -exit $(abspath flow/image.tcl) > image.out 2>&1
 
 # --------------------------------------------------------------------------
+# Early sign-off of every level
+# --------------------------------------------------------------------------
+# A level named in EARLY_PLACED is judged on its placed DEF, the others on
+# their synthesized netlist. Every level runs, and the target fails after
+# the last one if any failed.
+SIGNOFF        ?= signoff
+SIGNOFF_ROOT   ?= build/signoff
+EARLY_PLACED   ?= ebro_lane
+early_file      = $(if $(filter $(1),$(EARLY_PLACED)),$(PNR_ROOT)/$(1)/place.def,$(SYNTH_NETLIST_$(1)))
+early_inputs    = $(foreach level,$(PNR_LEVELS),$(if $(filter $(level),$(EARLY_PLACED)),$(PNR_ROOT)/$(level)/place.stamp,$(SYNTH_NETLIST_$(level))))
+
+early_run = $(SIGNOFF) run signoff/$(1).toml --early $(call early_file,$(1)) --out $(SIGNOFF_ROOT)/$(1).early \
+  > $(SIGNOFF_ROOT)/$(1).early.log 2>&1 || failed="$$failed $(1)"; \
+  echo "$(1) on $(call early_file,$(1)): $$(tail -1 $(SIGNOFF_ROOT)/$(1).early.log)";
+
+signoff-early: $(early_inputs)
+	@mkdir -p $(SIGNOFF_ROOT)
+	@failed=""; $(foreach level,$(PNR_LEVELS),$(call early_run,$(level))) \
+	[ -z "$$failed" ] || { echo "early sign-off failed:$$failed"; exit 1; }
+
+# --------------------------------------------------------------------------
+# CI: the lane through placement and its checks
+# --------------------------------------------------------------------------
+pnr-ci: pnr-check-place-ebro_lane pnr-check-ebro_lane
+
+# --------------------------------------------------------------------------
 # Entry points
 # --------------------------------------------------------------------------
-.PHONY: pnr pnr-partitions pnr-abstracts pnr-check-faults FORCE $(addprefix pnr-,$(PNR_LEVELS))
+.PHONY: pnr pnr-partitions pnr-abstracts pnr-check-faults pnr-ci signoff-early FORCE $(addprefix pnr-,$(PNR_LEVELS))
 $(foreach level,$(PNR_LEVELS),$(eval pnr-$(level): $(PNR_ROOT)/$(level)/place.stamp))
 pnr-abstracts: $(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,FF)
 pnr-partitions: pnr-ebro_lane pnr-ebro_chase
