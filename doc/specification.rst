@@ -20,7 +20,10 @@ partition (``ebro_chase``, instance ``u_chase``) and the top level
 pipeline, the resets, the floorplan and the clocking.
 
 The sizing parameter ``DECODERS`` in ``ebro_pkg`` sets the number of decoders
-per lane (3 or 4). The derived sizes are given in the table below.
+per lane (3 or 4). It is 3, the value whose lane comes nearest the planned
+21,000 cells at the first synthesis (54,524 cells against 59,869 at four
+decoders, runs/004-decoders.rst). The derived sizes are given in the table
+below.
 
 .. table:: Sizes derived from DECODERS
 
@@ -173,10 +176,11 @@ Each lane has eight record outputs, two for each destination lane (slot
 stage to the destination's input slot ``2 x source + i``. A record formed in
 a lane's commit cycle ``tc`` is in the lane's output register in ``tc + 1``,
 in the top register in ``tc + 2`` and in the destination's input register in
-``tc + 3``, where it is absorbed. The record latency ``R`` is 3 cycles for
-every pair of lanes, so a correction updates its partner row's syndrome at
-the end of cycle ``tc + 3``, within the 5 cycles that the specification
-allows.
+``tc + 3``. The destination prepares it there (race filter, target row,
+``h(p)``, merging) and absorbs it in ``tc + 4``. The record latency ``R`` is
+4 cycles for every pair of lanes, so a correction updates its partner row's
+syndrome at the end of cycle ``tc + 4``, within the 5 cycles that the
+specification allows.
 
 Credit returns take the same path, also with a latency of 3 cycles from the
 cycle in which the destination frees the entries to the cycle in which they
@@ -201,7 +205,9 @@ row's chunk is still in the window at a position ``w`` of 1 or more. A row at
 read is due within the record latency, so such a result is dropped. A result
 that passes goes to the row's lane, where it is in the lane's ``chase_``
 input register two cycles after it left the Chase partition. The lane
-commits it there in that cycle, or drops it (section 4.8). The scoreboard
+prepares its claim in that cycle and commits it in the next, or drops it
+(section 4.8). The scoreboard judges ``w`` in the period of the cycle in
+which the result is in its register. The scoreboard
 keeps the longest stall-to-commit time that the lanes report in the
 ``CHASE_MAX`` status register.
 
@@ -228,8 +234,8 @@ four-phase request and acknowledge handshake, each side through a two-stage
 synchronizer. The core side captures the addressed counter into a holding
 register in the cycle in which it sees the request, and the fabric side
 returns that value. An AHB read of a counter therefore returns its value in
-one core cycle between the address phase and the response, and takes about
-eight wait states.
+one core cycle between the address phase and the response, and takes four
+to five wait states.
 
 
 4. Lane partition
@@ -279,8 +285,10 @@ in every chunk period, so ``W`` times in all. Rows of a chunk whose
 ``soft_complete`` flag was low are not decoded. Decoders start only on beats
 and pipelines already running go on.
 
-The decoder reads the row in cycle ``tC``, decodes it in ``tC + 1`` and
-``tC + 2`` and commits in ``tC + 3``. The decoder depth ``DEC`` is 3 cycles.
+The decoder reads the row in cycle ``tC`` into a register, decodes it in
+``tC + 1`` and ``tC + 2``, prepares its claim in ``tC + 3`` (destinations,
+slots and credits it needs) and commits in ``tC + 4``. The decoder depth
+``DEC`` is 4 cycles.
 
 4.5 Records
 -----------
@@ -309,9 +317,11 @@ a syndrome update. The destination derives ``h(p)`` from the position.
 4.6 Commit rules
 ----------------
 
-The claimants of a commit cycle are a Chase result first, if one is in the
-``chase_`` input register, then the decoders of the beat in rotating order
-starting at decoder ``t mod DECODERS``. In that order each claimant commits
+The claimants of a commit cycle are a Chase result first, if one was in the
+``chase_`` input register in the cycle before (its claim is prepared there),
+then the decoders of the beat in rotating order starting at decoder
+``k mod DECODERS``, where ``k`` is the number of the current chunk counted
+from the core reset. In that order each claimant commits
 only if all of the following hold.
 
 * Its row has not been updated from its read cycle to its commit cycle
@@ -334,15 +344,21 @@ row is refused for ever.
 
 Rows of adjacent chunks share a bit and can be decoded a few cycles apart,
 so both may correct the bit before either sees the other's record. The lane
-keeps its outgoing records of the last ``H - 1`` cycles for each destination,
-where ``H = 2R + DEC = 9``. An incoming record for a bit is discarded, with
+keeps its outgoing records of the last ``2R - 1 = 7`` cycles for each
+destination. An incoming record for a bit is discarded, with
 both its flip and its syndrome part, when the destination row itself
 committed a correction of the same bit in one of those cycles, that is when
 the lane sent the partner record of this bit in those cycles. The bit then
-flips once and each row takes its own update once. A record from a commit
-more than ``H - 1`` cycles ago is never a race, because the other row read
-its syndrome after that commit's record had arrived. Discarded records are
-counted and do not count as updates for section 4.6.
+flips once and each row takes its own update once. The window follows from
+the commit rules. Let row A commit the bit in cycle ``ta`` and the partner
+row B in ``tb``, and let B's record reach A's lane in ``tr = tb + R``. A
+commit is cancelled by any update from its read to its commit, so A's
+commit stands and missed B's correction only if ``tr > ta``, and likewise
+``ta + R > tb``. Both together give ``tr - 2R < ta < tr``. A record from a
+commit of 2R or more cycles before is never a race, because the other row
+read its syndrome after that commit's record had arrived, or was cancelled
+by it. Discarded records are counted and do not count as updates for
+section 4.6.
 
 4.8 Stall requests and Chase results
 ------------------------------------
@@ -381,7 +397,7 @@ Each lane has a flip queue of 16 entries, four owned by each source lane.
 An entry holds the chunk, local row and column of one flip and its source.
 A source starts with four credits for each destination and takes one for
 each flip at its commit. Network flips enter the queue in their absorption
-cycle, local flips in the commit cycle.
+cycle, local flips in the cycle after the commit.
 
 In each cycle with no own-row beat at stage A, each SRAM may start a
 read-modify-write. It picks the entry of its half with the oldest chunk (ties
@@ -398,11 +414,13 @@ is returned to its source in the cycle the entry leaves the queue (write
 start, outgoing merge) or, for a discarded flip, in its arrival cycle.
 
 At full rate the two SRAMs give 16 read-modify-writes a lane per chunk
-period, and a lane stores 1,024 bits of each chunk. First corrections alone
-reach that rate at an input bit error rate of 16 / 1,024 = 1.56%, above which
-the queue fills, credits run out and commits start to be held back. The
-outgoing merge takes some of the load, so the rate at which the held counter
-first moves is at or a little above that figure.
+period, and a lane stores about 1,024 bits of each chunk, so first
+corrections alone would fill that bandwidth at an input bit error rate of
+16 / 1,024 = 1.56%. Credits bind much earlier. Each window position is
+decoded in consecutive beats, a credit comes back at least four cycles after
+its flip leaves the queue, and the reference model counts held commits from
+an input error rate of about 0.05% (doc/model.rst). The ``HELD`` counter
+reports them.
 
 
 5. Chase partition

@@ -5,16 +5,16 @@
 package ebro_pkg;
 
   // ---- sizing -------------------------------------------------------------
-  localparam int DECODERS      = 4;
+  localparam int DECODERS      = 3;
   localparam int WINDOW        = 2 * DECODERS;
   localparam int SLOTS         = WINDOW + 8;
   localparam int ARRAY_ROWS    = 8 * SLOTS;
   localparam int STALL_POS     = WINDOW - 3;
 
   // ---- latencies in cycles ------------------------------------------------
-  localparam int RECORD_LAT    = 3;
-  localparam int DECODE_DEPTH  = 3;
-  localparam int RACE_WINDOW   = 2 * RECORD_LAT + DECODE_DEPTH;
+  localparam int RECORD_LAT    = 4;
+  localparam int DECODE_DEPTH  = 4;
+  localparam int RACE_WINDOW   = 2 * RECORD_LAT - 1;
   localparam int CHASE_LAT     = 16;
   localparam int CHASE_LIMIT   = 40;
 
