@@ -6,3 +6,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 002-first-synthesis,ebro_chase,synth,-151,-81779,,,,13185.1,20477
 002-first-synthesis,ebro_fec,synth,-12,-147,,,,1433.1,9044
 003-lane-equivalence,ebro_lane,synth,-1188,-3230005,,,,8623.4,76718
+004-decoders,ebro_lane,synth,-868,,,,,6990.8,59869
+004-decoders,ebro_lane,synth,-740,,,,,6433.3,54524
