@@ -25,7 +25,7 @@ SETTLE_CYCLES = 200
 # Random traffic
 # --------------------------------------------------------------------------
 
-def workload(decoders=4):
+def workload(decoders=3):
     line = Line(seed=11, sigma=sigma_for_error_rate(0.006))
     stream = Stream(seed=11)
     stream.reset(RESET_CYCLES)
@@ -34,8 +34,8 @@ def workload(decoders=4):
     return stream, 0x3, decoders
 
 
-def workload_d3():
-    return workload(decoders=3)
+def workload_d4():
+    return workload(decoders=4)
 
 
 def gaps():
@@ -46,7 +46,7 @@ def gaps():
         stream.chunks(line, count, gap_probability=0.25, junk=True)
         stream.idle(23, junk=True)
     stream.idle(DRAIN_CYCLES)
-    return stream, 0x3, 4
+    return stream, 0x3, 3
 
 
 def high_error():
@@ -55,7 +55,7 @@ def high_error():
     stream.reset(RESET_CYCLES)
     stream.chunks(line, 44)
     stream.idle(DRAIN_CYCLES)
-    return stream, 0x3, 4
+    return stream, 0x3, 3
 
 
 def core_reset():
@@ -73,7 +73,7 @@ def core_reset():
     assert (len(stream) - RESET_CYCLES - RELEASE_IDLE) % 16 == 0, "restart off the line chunks"
     stream.chunks(line, 40)
     stream.idle(DRAIN_CYCLES)
-    return stream, 0x3, 4
+    return stream, 0x3, 3
 
 
 # --------------------------------------------------------------------------
@@ -132,22 +132,25 @@ def directed_stream(graph, chunks, gap_before=None, ctrl=0x3):
             stream.idle(gap_before[chunk])
         stream.chunks(line, 1)
     stream.idle(DRAIN_CYCLES)
-    return stream, ctrl, 4
+    return stream, ctrl, 3
 
 
 def r1_below_array():
     """Rows of chunk 7 correct a d = 1 virtual bit in their last pass (w = 0).
 
-    The gap before chunk 15 lets the first-pass fix from chunk 13 arrive
-    before the w = 0 read. The Chase is off because the rows stall in their third pass.
+    Their third error is a d = 4 real bit, fixed by the first pass of its
+    partner row in chunk 11 at the end of period 12. The gap before chunk 13
+    lets that fix arrive before the w = 0 read in period 13, when the array
+    holds chunks 7 to 20, so the records to chunks 6 and 0 fall below it.
+    The Chase is off because the rows stall in their third pass.
     """
     graph = ErrorGraph()
-    for row, virtual_near, virtual_far, real in ((5, 9, 120, 100), (22, 20, 115, 104)):
+    for row, virtual_near, virtual_far, real in ((5, 9, 120, 70), (22, 20, 115, 72)):
         graph.virtual(7, row, virtual_near)
         graph.virtual(7, row, virtual_far)
         graph.stored(7, row, real)
-        graph.expect({(7, row): 3, (13, (row - real) % 32): 1})
-    return directed_stream(graph, 40, gap_before={15: 8}, ctrl=0x1)
+        graph.expect({(7, row): 3, (11, (row - real) % 32): 1})
+    return directed_stream(graph, 40, gap_before={13: 8}, ctrl=0x1)
 
 
 def r2_late():
@@ -175,9 +178,9 @@ def r2_late():
         assert far >= 112
         graph.virtual(7, row, far)
         graph.virtual(7, row, (3 * target + 1) % 32)
-        graph.stored(7, row, 96 + 2 * target)
+        graph.stored(7, row, 64 + 2 * target)
     for row, target in late_rows:
-        graph.expect({(7, row): 3, (13, (row - 96 - 2 * target) % 32): 1})
+        graph.expect({(7, row): 3, (11, (row - 64 - 2 * target) % 32): 1})
         quiet_chase(graph, 7, row, rng)
 
     graph.stored(9, 1, 100, magnitude=0)
@@ -188,22 +191,29 @@ def r2_late():
     graph.stored(9, 18, 105, magnitude=1)
     graph.stored(9, 18, 122, magnitude=2)
     graph.expect({(9, 1): 4, (9, 18): 3})
-    return directed_stream(graph, 34, gap_before={15: 8})
+    return directed_stream(graph, 34, gap_before={13: 8})
 
 
 def r3_shared_bit():
-    """Rows of chunks 10 and 11 correct their shared bit one beat apart.
+    """Rows of chunks 10 and 11 correct their shared bit a few beats apart.
 
     Each row first has three errors. Row A loses one through a first-pass
-    fix from chunk 11, row B through row G of chunk 7, whose own third error
-    goes at the first pass of chunk 11. Both then decode in period 13, A at
-    beat 11 and B at beat 12. One pair is in two lanes, the other in one.
+    fix from chunk 11 at the end of period 12, row B through row G of chunk
+    7, whose own third error goes at the same first pass. The gap before
+    chunk 13 lets those fixes arrive before G's last read (w = 0) at beat 0
+    of period 13, and G's record reaches B before B's read. A (w = 3) then
+    decodes at beat 10 and B (w = 4) at beat 13 in one pair, across lanes,
+    and at beat 11 in the other, within lane 0. The first pair puts each
+    record at an end of the race history (commits 7 and 1 cycles before
+    its absorption). G stalls in its third pass, with magnitudes that
+    leave the Chase without a candidate.
     """
     graph = ErrorGraph()
-    for row_a, shared, fix_a, far_a, far_b, via_g, fix_g, far_g in (
-            (25, 14, 3, 113, 117, 70, 66, 121),
-            (20, 8, 29, 118, 112, 72, 78, 126)):
-        row_b = (row_a - shared) % 32
+    rng = np.random.default_rng(23)
+    for row_a, row_b, fix_a, far_a, far_b, via_g, fix_g, far_g in (
+            (31, 29, 3, 113, 117, 70, 66, 121),
+            (28, 4, 29, 118, 112, 72, 78, 126)):
+        shared = (row_a - row_b) % 32
         row_g = (row_b + via_g) % 32
         graph.stored(10, row_a, shared)
         graph.stored(10, row_a, fix_a)
@@ -214,7 +224,8 @@ def r3_shared_bit():
         graph.virtual(7, row_g, far_g)
         graph.expect({(10, row_a): 3, (11, row_b): 3, (7, row_g): 3,
                       (11, (row_a - fix_a) % 32): 1, (11, (row_g - fix_g) % 32): 1})
-    return directed_stream(graph, 30)
+        quiet_chase(graph, 7, row_g, rng)
+    return directed_stream(graph, 30, gap_before={13: 8})
 
 
 def r4_queue_stress():
@@ -231,7 +242,7 @@ def r4_queue_stress():
 
 CASES = {
     "workload": workload,
-    "workload_d3": workload_d3,
+    "workload_d4": workload_d4,
     "gaps": gaps,
     "high_error": high_error,
     "core_reset": core_reset,

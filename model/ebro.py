@@ -9,9 +9,11 @@ import numpy as np
 import zipper
 from zipper import H, HALF, LANES, ROWS, decode, own_row_beat, sizes
 
-RECORD_LATENCY = 3
-DECODER_DEPTH = 3
-HISTORY_CYCLES = 2 * RECORD_LATENCY + DECODER_DEPTH - 1
+RECORD_LATENCY = 4
+CREDIT_LATENCY = 3
+REQUEST_LATENCY = 3
+DECODER_DEPTH = 4
+HISTORY_CYCLES = 2 * RECORD_LATENCY - 1
 CREDITS = 4
 RECORD_SLOTS = 2
 LOCAL_FLIP_SLOTS = 4
@@ -192,6 +194,8 @@ class Lane:
         self.outgoing = {}
 
         self.credit_returns = [0] * LANES
+        self.local_flips = []
+        self.chase_register = None
 
     # Frame helpers
     def position(self, chunk):
@@ -333,6 +337,11 @@ class Lane:
                 continue
             self.enter_queue(cycle, chunk, local, column, source)
 
+    def enter_local_flips(self, cycle):
+        for chunk, local, column in self.local_flips:
+            self.enter_queue(cycle, chunk, local, column, self.lane_id)
+        self.local_flips = []
+
     # Commit cycle
     def commit(self, cycle, chase_result, decode_enable, chase_enable):
         for index, entry in enumerate(self.stall_table):
@@ -362,7 +371,7 @@ class Lane:
                 credits[lane] -= claim.flips[lane]
             local_slots[0] -= len(claim.local_flips)
             for column in claim.local_flips:
-                self.enter_queue(cycle, chunk, local, column, self.lane_id)
+                self.local_flips.append((chunk, local, column))
             for destination, record in claim.records:
                 slot = sent_per_destination[destination]
                 sent_per_destination[destination] += 1
@@ -516,11 +525,14 @@ class Lane:
         if beat_a is not None:
             self.last_beat_a = (beat_a.chunk, beat_a.index)
 
+        # The Chase claim is prepared in the cycle of the chase_ register and made in the next.
+        claimed, self.chase_register = self.chase_register, chase_result
         if self.frame is not None:
             self.absorb(cycle, records)
-            self.commit(cycle, chase_result, decode_enable, chase_enable)
+            self.enter_local_flips(cycle)
+            self.commit(cycle, claimed, decode_enable, chase_enable)
         else:
-            assert not records and chase_result is None
+            assert not records and claimed is None and not self.local_flips
 
         if not own:
             self.rmw_start(cycle)
@@ -698,7 +710,7 @@ class EbroFec:
             lane = (self.last_chosen + step) % LANES
             if lane in by_lane:
                 self.last_chosen = lane
-                self.requests[cycle + RECORD_LATENCY] = by_lane[lane]
+                self.requests[cycle + REQUEST_LATENCY] = by_lane[lane]
                 return
 
     def framing(self, beat_input):
@@ -749,7 +761,7 @@ class EbroFec:
                                   credits_in[lane.lane_id], results.get(lane.lane_id),
                                   decode_enable, chase_enable)
             if any(returned):
-                slot = self.credit_network.setdefault(cycle + RECORD_LATENCY,
+                slot = self.credit_network.setdefault(cycle + CREDIT_LATENCY,
                                                       [[0] * LANES for _ in range(LANES)])
                 for source in range(LANES):
                     slot[source][lane.lane_id] += returned[source]
