@@ -18,6 +18,7 @@ module ebro_lane_buffer (
   input  ebro_pkg::record_t [7:0]       net_flip,
   input  logic [3:0]                    local_flip_valid,
   input  ebro_pkg::record_t [3:0]       local_flip,
+  input  logic [11:0]                   race_credit,
   output logic [11:0]                   credit_free,
   output logic [3:0]                    late_count
 );
@@ -317,20 +318,32 @@ module ebro_lane_buffer (
   // Credits and late count
   // ==========================================================================
 
+  // The credits freed in a cycle, with the lane's race discards of that cycle,
+  // are registered here, and the lane sends them on without another stage.
+  logic [SOURCES-1:0][3:0]     free_count;
+
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      credit_free[3 * s +: 3] = '0;
+      free_count[s] = 4'(race_credit[3 * s +: 3]);
       for (int e = 0; e < SHARE; e++)
-        credit_free[3 * s +: 3] = credit_free[3 * s +: 3] + 3'(leave[SHARE * s + e]);
+        free_count[s] = free_count[s] + 4'(leave[SHARE * s + e]);
       for (int i = 0; i < 2; i++)
-        credit_free[3 * s +: 3] = credit_free[3 * s +: 3] + 3'(arrival_discard[2 * s + i]);
+        free_count[s] = free_count[s] + 4'(arrival_discard[2 * s + i]);
       for (int j = 0; j < LOCAL_FLIPS; j++)
-        credit_free[3 * s +: 3] = credit_free[3 * s +: 3] + 3'(arrival_discard[8 + j] && (lane_id == 2'(s)));
+        free_count[s] = free_count[s] + 4'(arrival_discard[8 + j] && (lane_id == 2'(s)));
     end
 
     late_count = '0;
     for (int k = 0; k < INPUTS; k++)
       late_count = late_count + 4'(arrival_discard[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_free <= '0;
+    else
+      for (int s = 0; s < SOURCES; s++)
+        credit_free[3 * s +: 3] <= 3'(free_count[s]);
   end
 
   // ==========================================================================
@@ -448,43 +461,51 @@ module ebro_lane_buffer (
   // Assertions
   // ==========================================================================
 
+  // Checks wait for a known reset, because four-state runs start with every
+  // input unknown.
+
   // ---- inputs --------------------------------------------------------------
-  a_beat_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     own_valid |=> !own_valid);
 
-  a_frame : assert property (@(posedge clk) disable iff (!rst_n)
+  a_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     own_valid |-> own_chunk == out_chunk + 5'(SLOTS) && own_row == out_row && own_slot == out_slot);
 
-  a_network_flip : assert property (@(posedge clk) disable iff (!rst_n)
+  a_network_flip : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (net_flip_valid & ~{net_flip[7].pos[7], net_flip[6].pos[7], net_flip[5].pos[7], net_flip[4].pos[7],
                         net_flip[3].pos[7], net_flip[2].pos[7], net_flip[1].pos[7], net_flip[0].pos[7]}) == '0);
 
   // ---- queue ---------------------------------------------------------------
-  a_share_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  for (genvar s = 0; s < SOURCES; s++) begin : g_source_check
+    a_credit_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      free_count[s] <= 4'(SHARE));
+  end
+
+  a_share_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     share_overflow == '0);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
-    a_entry_age : assert property (@(posedge clk) disable iff (!rst_n)
+    a_entry_age : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       entry_valid[e] |-> 5'(entry_age[e]) < 5'(SLOTS) && !(entry_age[e] == 4'd0 && entry[e].row < out_row));
 
-    a_entry_slot : assert property (@(posedge clk) disable iff (!rst_n)
+    a_entry_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       entry_valid[e] |-> 5'(entry[e].slot) == (5'(out_slot) + 5'(entry_age[e])) % 5'(SLOTS));
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half_check
     // ---- one word a pick ---------------------------------------------------
-    a_single_winner : assert property (@(posedge clk) disable iff (!rst_n)
+    a_single_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0(winner & (h == 1 ? entry_half : ~entry_half)));
 
-    a_rmw_takes : assert property (@(posedge clk) disable iff (!rst_n)
+    a_rmw_takes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       rmw_start[h] |-> (take & (h == 1 ? entry_half : ~entry_half)) != '0);
 
     // ---- one word, one read-modify-write at a time -------------------------
-    a_rmw_overlap : assert property (@(posedge clk) disable iff (!rst_n)
+    a_rmw_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       rmw_start[h] |-> !(rmw_q1[h] && addr_q1[h] == read_addr[h]) && !(rmw_q2[h] && addr_q2[h] == read_addr[h]));
 
     // ---- read-modify-write stays in its chunk ------------------------------
-    a_rmw_chunk : assert property (@(posedge clk) disable iff (!rst_n)
+    a_rmw_chunk : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       rmw_q2[h] |-> !(own_q1 && addr_q1[h] == addr_q2[h])
                  && !(own_valid && {own_slot, own_row} == addr_q2[h])
                  && !($past(own_q2) && $past(addr_q2[h]) == addr_q2[h])
