@@ -279,7 +279,7 @@ foreach net [list $power_net $ground_net] {
       }
     }
   }
-  if {$level_kind eq "partition" && !$found} {
+  if {!$found} {
     set supply_pins 0
   }
 }

@@ -42,10 +42,11 @@ if {$level_kind eq "partition"} {
 # --------------------------------------------------------------------------
 # Top grid: M8 and M9 over the die, M7 down to the partitions' M6 pins
 # --------------------------------------------------------------------------
+# The M9 straps are the supply pins that the parent connects to.
 # pdngen's default cuts between M6 and M7 stand closer than the V6 rule
 # allows, so the connections between M6 and M9 get cut pitches.
 if {$level_kind eq "top"} {
-  define_pdn_grid -name core -voltage_domains CORE
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
