@@ -108,10 +108,15 @@ pnr-check-faults: $(PNR_ROOT)/ebro_lane/place.stamp
 	@grep -h '^check\|no-guess' $(PNR_ROOT)/faults/check.out $(PNR_ROOT)/faults/check_place.out $(PNR_ROOT)/faults/check_sdc.out
 
 # Under --no-guess laypnr stops where a command drops or guesses, so an SDC
-# command that matches nothing fails the check.
+# command that matches nothing fails the check. At the top the lanes'
+# lane_id pins are tied by design, and STA-3793 only notes that an abstract
+# cannot show what a tied pin does inside, so it is let pass there.
+PNR_CHECK_ALLOW_ebro_fec := STA-3793
+
 pnr-check-place-%: $(PNR_ROOT)/%/place.stamp
 	cd $(PNR_ROOT)/$* && env $(call pnr_env,$*) FLOW_DIR=$(abspath flow) \
-	  $(LAYPNR) --no-guess -threads $(PNR_THREADS) -no_splash -exit -log check_place.log \
+	  $(LAYPNR) --no-guess $(if $(PNR_CHECK_ALLOW_$*),--allow $(PNR_CHECK_ALLOW_$*)) \
+	  -threads $(PNR_THREADS) -no_splash -exit -log check_place.log \
 	  $(abspath tools/pnr_check.tcl) > check_place.out 2>&1 || { grep -v '^read' check_place.out | tail -30; exit 1; }
 	@grep '^check' $(PNR_ROOT)/$*/check_place.out
 
@@ -151,7 +156,7 @@ pnr-ci: pnr-check-place-ebro_lane pnr-check-ebro_lane
 # --------------------------------------------------------------------------
 .PHONY: pnr pnr-partitions pnr-abstracts pnr-check-faults pnr-ci signoff-early FORCE $(addprefix pnr-,$(PNR_LEVELS))
 $(foreach level,$(PNR_LEVELS),$(eval pnr-$(level): $(PNR_ROOT)/$(level)/place.stamp))
-pnr-abstracts: $(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,FF)
+pnr-abstracts: $(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,TT) $(call BLOCK_LIBS,FF)
 pnr-partitions: pnr-ebro_lane pnr-ebro_chase
 pnr: pnr-partitions pnr-abstracts pnr-ebro_fec
 FORCE:
