@@ -17,32 +17,32 @@ spine channel, lanes 2 and 3 and the south strip. Every partition is
 layout scripts in ``flow/`` compute each size below from the synthesized
 netlist, so the numbers move with every synthesis.
 
-The stack of the first placement is given below. Its partition netlists
-were stand-ins of the right ports and size (section 7), so the heights
-are estimates.
+The stack below is that of the latest placement, with the lane netlist of
+59,869 cells and the Chase netlist of 23,652 cells.
 
-.. table:: Stack, north to south (first placement)
+.. table:: Stack, north to south
 
    ===============  ==========  ==========  ==============================
    Region           Height um   South y um  Contents
    ===============  ==========  ==========  ==============================
-   north strip      32.40       325.62      keep-out, top cells beside it
-   ``u_chase``      144.18      181.44      R0
-   channel          4.32        177.12
-   ``u_lane0``      34.02       143.10      R0
-   channel          4.32        138.78
-   ``u_lane1``      34.02       104.76      R0
-   channel          4.32        100.44
-   spine            12.96       87.48       flip network, scoreboard, O1
-   ``u_lane2``      34.02       53.46       MX
-   channel          4.32        49.14
-   ``u_lane3``      34.02       15.12       MX
+   north strip      32.40       497.34      keep-out, top cells beside it
+   ``u_chase``      145.26      352.08      R0
+   channel          4.32        347.76
+   ``u_lane0``      76.68       271.08      R0
+   channel          4.32        266.76
+   ``u_lane1``      76.68       190.08      R0
+   channel          4.32        185.76
+   spine            12.96       172.80      flip network, scoreboard, O1
+   ``u_lane2``      76.68       96.12       MX
+   channel          4.32        91.80
+   ``u_lane3``      76.68       15.12       MX
    channel          4.32        10.80
    south strip      10.80       0           register block, resets, test
    ===============  ==========  ==========  ==============================
 
-The die is then 223.776 um by 358.020 um (ratio 1.600). The west strip is
-21.384 um and the east strip 14.256 um wide.
+The die is then 331.074 um by 529.740 um (ratio 1.600). The west strip is
+85.752 um and the east strip 57.186 um wide, far more than the strips need
+(section 2.2), because the lane is still 2.9 times its planned size.
 
 2. Sizes
 ========
@@ -57,16 +57,19 @@ counted at the area of their scan twin (DFFHQNx1 0.2916 um2, SDFHx1
 0.3645 um2), because the swap comes after the die is fixed. Buffers, taps
 and the clock tree come on top.
 
-The table below gives the sizing of the first placement.
+The sizing of the latest placement is given below.
 
 .. table:: Partition sizing
 
-   ==============  ========  ===========  ===========  ========  ==========
-   Partition       Target    Cells um2    SRAMs um2    Rows      Sized
-   ==============  ========  ===========  ===========  ========  ==========
-   ``ebro_lane``   54 %      2,600.7      561.8        118       53.37 %
-   ``ebro_chase``  52 %      2,457.1      11,235.8     526       51.84 %
-   ==============  ========  ===========  ===========  ========  ==========
+   ==============  ========  ===========  ===========  ========  ==========  ==========
+   Partition       Target    Cells um2    SRAMs um2    Rows      Sized       Placed
+   ==============  ========  ===========  ===========  ========  ==========  ==========
+   ``ebro_lane``   54 %      6,878.7      561.8        276       53.69 %     59.59 %
+   ``ebro_chase``  52 %      2,578.3      11,235.8     530       51.91 %     53.44 %
+   ==============  ========  ===========  ===========  ========  ==========  ==========
+
+The placed figure counts the port buffers, repair buffers and taps as
+well.
 
 2.2 Partition width
 -------------------
@@ -80,6 +83,12 @@ five. With core width ``w``, strips of 36 um in all, a north strip of
 A ratio of 1.6 gives ``w`` = 182 um. The core was set at 185.976 um, and
 the strips take up what the counted cells leave over, so that the
 partitions keep one width at every synthesis.
+
+At the present sizes a lane core needs 13,779 um2 and the Chase core
+26,566 um2, 81,684 um2 for the five. The same sum then gives ``w`` =
+233 um for a ratio of 1.6 with strips of their planned width. The width is
+kept at 188.136 um while the lane is being reduced toward its plan, and
+the strips take up the difference.
 
 2.3 Strips and channels
 -----------------------
@@ -115,7 +124,8 @@ lane is then one SRAM high (8.36 um) and their pins face the logic to the
 south. The eight banks of the Chase partition stand upright in one row on
 its north edge, in pairs whose pin edges face each other across a
 10.854 um channel of logic (MY then R0), with the pairs back to back
-2.16 um apart. Every macro has a row halo of 1.08 um and is placed FIRM.
+2.16 um apart. Every macro has a row halo of 1.08 um, starts on a site
+column (the gaps are rounded up to whole sites) and is placed FIRM.
 
 4. Pins
 =======
@@ -144,7 +154,9 @@ spine edge faces the spine from the south. The pin sides are given below.
    ==============  ======  =================================================
 
 Partition pins are on M4 and M6 on the west and east edges and on M5 on
-the south edge. Top pins are on M4 and M6, and on M5 and M7.
+the south edge. Top pins are on M4 and M6, and on M5 and M7. Every
+partition port has a buffer of its own beside the pin (BUFx3), so that the
+partition views hold under the long wires of the top.
 
 5. Power grid
 =============
@@ -162,7 +174,7 @@ out as M6 pins, and the top reaches them from its M7 straps.
    all        M6       0.288     5.4        straps, partition supply pins
    top        M7       0.544     10.8       straps, also over the partitions
    top        M8       1.6       21.6       straps
-   top        M9       1.6       21.6       straps
+   top        M9       1.6       21.6       straps, supply pins
    lane       M5       0.12      6.144      on the register files' M4 rails
    Chase      M5       0.12      5.4        across the banks' M4 rails
    =========  =======  ========  =========  ===================================
@@ -178,33 +190,44 @@ M6 and M7 and 0.114 um between M8 and M9.
 Every DFFHQN flop is replaced by the SDFH of the same drive after the
 grid is built. SDFH has only QN, so the shift data inverts at every stage.
 After global placement the flops of each clock domain are split by x into
-the domain's chains and ordered in a serpentine through bands of ten rows.
-A chain never ends on the first stage of a synchronizer, and ``scan_en``
-gets a buffer tree from the repair that follows.
+the domain's chains. A chain runs in a serpentine through bands of ten
+rows, north through the west half of its slice and back south through the
+east half, so that both of its ends lie at the south edge with the scan
+ports. A chain never ends on the first stage of a synchronizer, and
+``scan_en`` gets a buffer tree from the repair that follows.
 
 .. table:: Scan chains
 
    ==============  ==========  =======================  ===================
    Level           Chains      Domain                   Flops a chain
    ==============  ==========  =======================  ===================
-   ``ebro_lane``   0 to 7      core_clk                 326 to 329
-   ``ebro_chase``  0 to 7      core_clk                 349
-   ``ebro_fec``    40 to 42    core_clk                 1,264 to 1,266
+   ``ebro_lane``   0 to 7      core_clk                 747 to 752
+   ``ebro_chase``  0 to 7      core_clk                 312 to 317
+   ``ebro_fec``    40 to 42    core_clk                 1,266
    ``ebro_fec``    43          fabric_clk               52
    ==============  ==========  =======================  ===================
 
 7. Status
 =========
 
-The first placement used stand-in partition netlists with the ports of the
-interface document, two register files or eight banks, and logic of about
-the planned size, because the partition RTL was not yet synthesized. The
-top was the top RTL synthesized with the stand-ins' placed views. Sizes,
-pictures and slacks of that run are estimates, and are recorded in
-``runs/``. Routing has not been run, so pin access under the register
-files' M5 straps and the M7 demand over the lanes are unchecked.
+All three levels are placed from their synthesized netlists: the lane at
+59,869 cells, the Chase at 23,652 cells, and the top against the placed
+partitions' slow views. The slacks are at the slow corner with ideal
+clocks and are recorded in ``runs/``. Routing has not been run, so pin
+access under the register files' M5 straps and the M7 demand over the
+lanes are unchecked.
 
 .. figure:: images/ebro_fec_place.png
    :width: 40%
 
    Placed top with the partition abstracts and the keep-out.
+
+.. figure:: images/ebro_chase_place.png
+   :width: 60%
+
+   Placed Chase partition with its eight banks along the north edge.
+
+.. figure:: images/ebro_lane_place.png
+   :width: 60%
+
+   Placed lane with its two register files turned along the north edge.
