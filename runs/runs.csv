@@ -8,3 +8,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 003-lane-equivalence,ebro_lane,synth,-1188,-3230005,,,,8623.4,76718
 004-decoders,ebro_lane,synth,-868,,,,,6990.8,59869
 004-decoders,ebro_lane,synth,-740,,,,,6433.3,54524
+005-real-partitions,ebro_chase,place,0.0,0.0,19.8,0.0991,,14114.9,27309
+005-real-partitions,ebro_lane,place,-445.7,-518052.4,5.7,0.0996,,8211.4,69543
+006-real-top,ebro_fec,place,-65.7,-65.7,26.9,0.0984,,87595.0,17618
