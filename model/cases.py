@@ -154,21 +154,20 @@ def r1_below_array():
 
 
 def r2_late():
-    """Flips close to their outgoing read, and Chase results at the window edge.
+    """Flips close to their outgoing read, and Chase results late in the window.
 
     Eight rows of chunk 7, two in each lane, correct in their last pass
-    (w = 0, period 15) a d = 7 virtual bit stored in row 4m of chunk 0, all in
-    SRAM 1 of lane 0. Chunk 0 is read in period 16, so the read-modify-write
+    (w = 0, period 13) a d = 7 virtual bit stored in row 4m of chunk 0, all in
+    SRAM 1 of lane 0. Chunk 0 is read in period 14, so the read-modify-write
     engine cannot write them all and the outgoing read merges the rest. The
-    gap before chunk 15 and the first-pass fixes from chunk 13 are as in
-    r1_below_array. The rows stall in their third pass with magnitudes that leave the
-    Chase without a candidate.
+    gap before chunk 13 and the first-pass fixes from chunk 11 are as in
+    r1_below_array. The rows stall in their third pass with magnitudes that
+    leave the Chase without a candidate.
 
-    Rows 1 and 18 of chunk 9 stall in their third pass on beats 4 and 5. The
+    Rows 1 and 18 of chunk 9 stall in their third pass on beats 8 and 9. The
     first result commits with a d = 7 virtual flip. The second waits three
-    cycles in the holding register. Since the stall moved to the third pass,
-    neither reaches the scoreboard at w = 0, which no legal stream reaches at
-    four decoders.
+    cycles in the holding register. Both commit at w = 2, because the gap
+    before chunk 13 delays the period shift.
     """
     graph = ErrorGraph()
     rng = np.random.default_rng(22)

@@ -24,7 +24,7 @@ def traffic(error_rate, chunks, seed):
     return line, stream
 
 
-def measure(error_rate, chunks, seed, decoders=4, ctrl=3, idealized=False):
+def measure(error_rate, chunks, seed, decoders=3, ctrl=3, idealized=False):
     line, stream = traffic(error_rate, chunks, seed)
     model, outputs, registers = run(stream, decoders=decoders, ctrl=ctrl,
                                     idealized_chase=idealized)
@@ -53,11 +53,11 @@ def rate(errors, compared):
 
 def study_error_rate(arguments):
     print("%-8s %-9s %-22s %-22s %-22s %-22s" % (
-        "target", "input", "D=4", "D=4 no Chase", "D=4 ideal Chase", "D=3"))
+        "target", "input", "D=3", "D=3 no Chase", "D=3 ideal Chase", "D=4"))
     for target in arguments.rates:
         cells = []
         measured = None
-        for decoders, ctrl, idealized in ((4, 3, False), (4, 1, False), (4, 3, True), (3, 3, False)):
+        for decoders, ctrl, idealized in ((3, 3, False), (3, 1, False), (3, 3, True), (4, 3, False)):
             result = measure(target, arguments.chunks, arguments.seed, decoders, ctrl, idealized)
             measured = result["input"]
             cells.append("%s (%d)" % (rate(result["errors"], result["compared"]), result["errors"]))
@@ -68,7 +68,7 @@ def study_held(arguments):
     print("%-3s %-8s %-9s %-6s %-10s %-9s %-8s %-7s %-7s %-7s" % (
         "D", "target", "input", "HELD", "per chunk", "credits", "slots", "local",
         "rmw use", "queue"))
-    for decoders in (4, 3):
+    for decoders in (3, 4):
         for target in arguments.rates:
             result = measure(target, arguments.chunks, arguments.seed, decoders)
             statistics = result["statistics"]
@@ -86,7 +86,7 @@ def study_chase(arguments):
         "target", "input", "STALLS", "commits", "w = 0", "no entry", "flag", "oversize",
         "rules", "no cand"))
     for target in arguments.rates:
-        result = measure(target, arguments.chunks, arguments.seed)
+        result = measure(target, arguments.chunks, arguments.seed, arguments.decoders)
         statistics = result["statistics"]
         registers = result["registers"]
         print("%-8.4f %-9.5f %-7d %-8d %-8d %-9d %-8d %-9d %-8d %-8d" % (
@@ -97,7 +97,7 @@ def study_chase(arguments):
 
 
 def study_passes(arguments):
-    for decoders in (4, 3):
+    for decoders in (3, 4):
         window = 2 * decoders
         result = measure(0.006, arguments.chunks, arguments.seed, decoders)
         counts = result["model"].decode_counts
@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--seed", type=int, default=31)
     parser.add_argument("--rates", type=float, nargs="+",
                         default=[0.004, 0.006, 0.008, 0.010, 0.012])
+    parser.add_argument("--decoders", type=int, default=3, choices=(3, 4),
+                        help="decoders per lane of the Chase study")
     parser.add_argument("--credits", type=int, default=ebro.CREDITS,
                         help="credits and queue share for each pair of lanes")
     arguments = parser.parse_args()

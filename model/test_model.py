@@ -214,6 +214,8 @@ def main():
                         help="flip one stored bit before the array is compared with the buffer")
     parser.add_argument("--no-race-filter", action="store_true",
                         help="switch the model's race filter off to show that the checks fail")
+    parser.add_argument("--race-history", type=int, metavar="CYCLES",
+                        help="shorten or lengthen the model's race history to show where the checks fail")
     parser.add_argument("--quick", action="store_true",
                         help="leave out the regeneration of the case files")
     arguments = parser.parse_args()
@@ -225,6 +227,9 @@ def main():
     if arguments.no_race_filter:
         import ebro
         ebro.RACE_FILTER = False
+    if arguments.race_history is not None:
+        import ebro
+        ebro.HISTORY_CYCLES = arguments.race_history
 
     rng = random.Random(3)
     test_field()
