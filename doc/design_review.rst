@@ -40,7 +40,7 @@ written, and stays so marked until it passes.
                                                                    arrival wires to fixed rows (4.2, 4.3). The
                                                                    planned size is corrected with the counted cells.
    R6     At three decoders the old slot rule misses     medium    Decode slot s = DECODERS k + d takes window        model check that every row is decoded W times at
-          local rows 3 and 7                                       position floor(s / 8) and row s mod 8 (4.4).       both values; RTL run of ``workload_d3`` (planned)
+          local rows 3 and 7                                       position floor(s / 8) and row s mod 8 (4.4).       both values; the main cases, made at DECODERS = 3 (planned)
    R7     The hard-bit SRAMs give only 16                medium    Merging per word, oldest chunk first, the          case ``high_error`` with ``HELD`` read over
           read-modify-writes a lane per chunk period               outgoing merge and credits. Commits start to be    AHB-Lite; model study of the onset (planned)
                                                                    held back near 1.56% input error rate, counted in

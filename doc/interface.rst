@@ -54,7 +54,7 @@ beat 0 of chunk 0, and ``soft_valid`` must be low while ``rst_n`` is low and
 for the first two rising edges after it rises.
 
 ``dec_valid`` is high exactly 6 cycles after each beat of the input, from
-the first beat of chunk ``SLOTS`` after reset on (chunk 16 at four
+the first beat of chunk ``SLOTS`` after reset on (chunk 14 at three
 decoders). ``dec_data`` then carries the same beat of the chunk ``SLOTS``
 earlier, corrected. ``dec_data`` is not defined while ``dec_valid`` is low.
 

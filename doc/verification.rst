@@ -189,8 +189,8 @@ design-review findings (doc/design_review.rst) that it covers.
    ``+test=r4_queue_stress``           r4_queue_stress  full flip queues and credits               4.10         R4
    ==================================  ===============  =========================================  ===========  ========
 
-The runs take 12 of the 12 allowed entries. The case ``workload_d3`` is
-made for ``DECODERS`` = 3 and cannot run here, because the testbench may
+The runs take 12 of the 12 allowed entries. The case ``workload_d4`` is
+made for ``DECODERS`` = 4 and cannot run here, because the testbench may
 not override the parameter of ``dut``. Review items R5, R8, R10 and R15
 are not testbench matters.
 
@@ -300,13 +300,13 @@ document. The testbench takes the reading given with each.
   AHB-Lite orders transfers.
 * A read whose core side captured its value just before a core reset may
   return that value or 0. Both are accepted.
-* Section 4.10 says that commits start to be held back near an input bit
-  error rate of 1.56%. The workload case is made at 0.6%, and both the
-  model and the RTL count ``HELD`` 725 there, mostly for lack of credits.
+* Commits are held back for lack of credits from an input bit error rate
+  of about 0.05%, far below the 1.56% at which the read-modify-write
+  bandwidth would bind (specification 4.10).
 * A fabric reset in mid-traffic returns ``CTRL`` to 0x3 while the core
   runs, against the rule that settings are static while traffic runs. The
   testbench applies fabric resets only to cases whose ``CTRL`` is 0x3.
-* The case ``workload_d3`` cannot be checked at the top, because the
+* The case ``workload_d4`` cannot be checked at the top, because the
   testbench may not override ``DECODERS``.
 
 6. Known weaknesses
