@@ -14,6 +14,12 @@ gds   = "build/pnr/ebro_lane/final.gds"
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The testbench runs the whole top, so the other partition's memory is
+# simulated from its model too.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/ebro_lane.func.sdc"]
