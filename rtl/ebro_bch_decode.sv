@@ -107,10 +107,32 @@ module ebro_bch_decode (
     return mask;
   endfunction
 
-  localparam logic [2047:0] LOG_TABLE          = make_log_table();
-  localparam logic [2047:0] INVERSE_CUBE_TABLE = make_inverse_cube_table();
-  localparam logic [63:0]   ROOT_COLUMNS       = make_root_columns();
-  localparam logic [7:0]    TRACE_MASK         = make_trace_mask();
+  // L(alpha^(m+k)) at bits 64m+8k+7:64m+8k, the map L after a multiply by
+  // alpha^m, as columns over the bits of its input
+  function automatic logic [511:0] make_shifted_root_columns();
+    logic [511:0] columns;
+    logic [63:0]  root_columns;
+    logic [7:0]   power;
+    logic [7:0]   image;
+    columns = '0;
+    root_columns = make_root_columns();
+    for (int m = 0; m < 8; m++) begin
+      for (int k = 0; k < 8; k++) begin
+        power = ebro_pkg::gf_alpha_pow(m + k);
+        image = '0;
+        for (int i = 0; i < 8; i++)
+          image = image ^ ({8{power[i]}} & root_columns[8*i +: 8]);
+        columns[64*m + 8*k +: 8] = image;
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [2047:0] LOG_TABLE            = make_log_table();
+  localparam logic [2047:0] INVERSE_CUBE_TABLE   = make_inverse_cube_table();
+  localparam logic [63:0]   ROOT_COLUMNS         = make_root_columns();
+  localparam logic [511:0]  SHIFTED_ROOT_COLUMNS = make_shifted_root_columns();
+  localparam logic [7:0]    TRACE_MASK           = make_trace_mask();
 
   // ==========================================================================
   // Stage 1: error locators from the quadratic
@@ -120,8 +142,6 @@ module ebro_bch_decode (
   logic [7:0] s3;
   logic [7:0] inverse_cube;
   logic [7:0] quadratic;
-  logic [7:0] root;
-  logic [7:0] locator_first;
 
   assign s1 = syndrome[7:0];
   assign s3 = syndrome[15:8];
@@ -130,13 +150,44 @@ module ebro_bch_decode (
   assign inverse_cube = INVERSE_CUBE_TABLE[8*s1 +: 8];
   assign quadratic = gf_multiply(s3, inverse_cube) ^ 8'h01;
 
+  // The root L(c) is formed as L(1) plus L(alpha^m S3) for each set bit m
+  // of S1^-3. The images L(alpha^m S3) depend on S3 alone and are ready
+  // with the table, which keeps the multiply and L to one level of AND-XOR.
+  logic [7:0] root_image [8];
+  logic [7:0] root;
+
   always_comb begin
-    root = 8'h00;
-    for (int i = 0; i < 8; i++)
-      root = root ^ ({8{quadratic[i]}} & ROOT_COLUMNS[8*i +: 8]);
+    for (int m = 0; m < 8; m++) begin
+      root_image[m] = '0;
+      for (int k = 0; k < 8; k++)
+        root_image[m] = root_image[m] ^ ({8{s3[k]}} & SHIFTED_ROOT_COLUMNS[64*m + 8*k +: 8]);
+    end
   end
 
-  assign locator_first = gf_multiply(s1, root);
+  always_comb begin
+    root = ROOT_COLUMNS[7:0];
+    for (int m = 0; m < 8; m++)
+      root = root ^ ({8{inverse_cube[m]}} & root_image[m]);
+  end
+
+  // Bit 0 of every root is clear, so alpha^0 S1 never enters.
+  logic [7:0] s1_shifted [8];
+  logic [7:0] locator_first;
+  logic [7:0] locator_second;
+
+  always_comb begin
+    s1_shifted[0] = s1;
+    for (int j = 1; j < 8; j++)
+      s1_shifted[j] = ebro_pkg::gf_mul_alpha(s1_shifted[j - 1]);
+  end
+
+  always_comb begin
+    locator_first = '0;
+    for (int j = 1; j < 8; j++)
+      locator_first = locator_first ^ ({8{root[j]}} & s1_shifted[j]);
+  end
+
+  assign locator_second = locator_first ^ s1;
 
   logic       s1_zero_q;
   logic       s3_zero_q;
@@ -153,7 +204,7 @@ module ebro_bch_decode (
     no_root_q        <= ^(quadratic & TRACE_MASK);
     parity_q         <= syndrome[16];
     locator_first_q  <= locator_first;
-    locator_second_q <= locator_first ^ s1;
+    locator_second_q <= locator_second;
   end
 
   // ==========================================================================
