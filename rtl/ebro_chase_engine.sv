@@ -163,27 +163,27 @@ module ebro_chase_engine (
   // Candidate cost
   // ==========================================================================
 
-  // A decoder position that repeats a flipped pick cancels it and takes its
-  // magnitude off the cost. Virtual positions cost 8.
+  // A decoder position that repeats a flipped pick is costed as a second
+  // flip and not as a cancel. Such a candidate costs at least as much as the
+  // lower pattern without that pick, which decodes to the rest of the same
+  // flips, so it can never win and the result is unchanged. Virtual
+  // positions cost 8.
   logic [1:0] cost_group;
   logic       cost_stage;
 
   assign cost_group = {phase[11] || phase[12], phase[10] || phase[12]};
   assign cost_stage = phase[9] || phase[10] || phase[11] || phase[12];
 
-  // Sums wrap at 6 bits, and every cost lies in 0 to 44.
+  // Every cost lies in 0 to 44.
   function automatic logic [5:0] position_cost(
     input logic       present,
     input logic       real_half,
-    input logic [2:0] position_magnitude,
-    input logic       in_pattern
+    input logic [2:0] position_magnitude
   );
     if (!present)
       return 6'd0;
     if (!real_half)
       return 6'd8;
-    if (in_pattern)
-      return 6'd0 - 6'(position_magnitude);
     return 6'(position_magnitude);
   endfunction
 
@@ -195,23 +195,14 @@ module ebro_chase_engine (
     logic [5:0] pattern_cost;
     logic [2:0] low_magnitude;
     logic [2:0] high_magnitude;
-    logic       low_in_pattern;
-    logic       high_in_pattern;
 
     assign flipped = {cost_group, 2'(d)};
 
     always_comb begin
       pattern_cost = '0;
-      low_in_pattern = 1'b0;
-      high_in_pattern = 1'b0;
       for (int i = 0; i < 4; i++) begin
-        if (flipped[i]) begin
+        if (flipped[i])
           pattern_cost = pattern_cost + 6'(cost_magnitude_q[i]);
-          if (decode_low[d] == {1'b1, cost_column_q[i]})
-            low_in_pattern = 1'b1;
-          if (decode_high[d] == {1'b1, cost_column_q[i]})
-            high_in_pattern = 1'b1;
-        end
       end
     end
 
@@ -220,8 +211,8 @@ module ebro_chase_engine (
 
     assign candidate_valid[d] = !decode_fail[d];
     assign candidate_cost[d]  = pattern_cost
-                              + position_cost(decode_count[d] != 2'd0, decode_low[d][7], low_magnitude, low_in_pattern)
-                              + position_cost(decode_count[d] == 2'd2, decode_high[d][7], high_magnitude, high_in_pattern);
+                              + position_cost(decode_count[d] != 2'd0, decode_low[d][7], low_magnitude)
+                              + position_cost(decode_count[d] == 2'd2, decode_high[d][7], high_magnitude);
   end
 
   logic       candidate_valid_q [4];
@@ -344,8 +335,10 @@ module ebro_chase_engine (
     out_column_q <= cost_column_q;
   end
 
-  // Elements 0 to 3 are the picks, 4 and 5 the decoder positions. Included
-  // elements are distinct, and each one's rank is the count of smaller ones.
+  // Elements 0 to 3 are the picks, 4 and 5 the decoder positions, and each
+  // one's rank is the count of smaller included ones. The winner never has
+  // a decoder position on a flipped pick (see the cost), so its included
+  // elements are distinct.
   logic [7:0] element   [6];
   logic [5:0] included;
   logic [2:0] rank      [6];
@@ -361,15 +354,6 @@ module ebro_chase_engine (
     included[4] = (best_count_q != 2'd0);
     included[5] = (best_count_q == 2'd2);
 
-    for (int i = 0; i < 4; i++) begin
-      for (int e = 4; e < 6; e++) begin
-        if (best_pattern_q[i] && (best_count_q > 2'(e - 4)) && element[e] == element[i]) begin
-          included[i] = 1'b0;
-          included[e] = 1'b0;
-        end
-      end
-    end
-
     for (int e = 0; e < 6; e++) begin
       rank[e] = '0;
       for (int other = 0; other < 6; other++) begin
@@ -379,10 +363,19 @@ module ebro_chase_engine (
     end
   end
 
+  // one-hot output slot of each element, so the output is a plain AND-OR
+  logic [5:0] slot [6];
+
+  always_comb begin
+    for (int e = 0; e < 6; e++) begin
+      for (int r = 0; r < 6; r++)
+        slot[e][r] = included[e] && (rank[e] == 3'(r));
+    end
+  end
+
   logic       order_found_q;
-  logic [7:0] order_element_q  [6];
-  logic [5:0] order_included_q;
-  logic [2:0] order_rank_q     [6];
+  logic [7:0] order_element_q [6];
+  logic [5:0] order_slot_q    [6];
   logic       order_clk;
 
   ebro_clock_gate u_order_gate (
@@ -393,19 +386,20 @@ module ebro_chase_engine (
   );
 
   always_ff @(posedge order_clk) begin
-    order_found_q    <= best_valid_q;
-    order_element_q  <= element;
-    order_included_q <= included;
-    order_rank_q     <= rank;
+    order_found_q   <= best_valid_q;
+    order_element_q <= element;
+    order_slot_q    <= slot;
   end
 
   always_comb begin
     flip_valid = '0;
     flip_pos = '0;
     for (int e = 0; e < 6; e++) begin
-      if (order_included_q[e]) begin
-        flip_valid[order_rank_q[e]] = 1'b1;
-        flip_pos[8*order_rank_q[e] +: 8] = order_element_q[e];
+      for (int r = 0; r < 6; r++) begin
+        if (order_slot_q[e][r]) begin
+          flip_valid[r] = 1'b1;
+          flip_pos[8*r +: 8] = flip_pos[8*r +: 8] | order_element_q[e];
+        end
       end
     end
   end
