@@ -145,6 +145,7 @@ module ebro_lane_buffer (
   logic [ENTRIES-1:0]                       insert;
   entry_t [ENTRIES-1:0]                     load_entry;
   logic [ENTRIES-1:0][3:0]                  load_age;
+  logic [ENTRIES-1:0][INPUTS-1:0]           load_select;
   logic [SOURCES-1:0]                       share_overflow;
 
   always_comb begin : allocate
@@ -165,6 +166,7 @@ module ebro_lane_buffer (
     insert         = '0;
     load_entry     = '0;
     load_age       = '0;
+    load_select    = '0;
     share_overflow = '0;
     for (int s = 0; s < SOURCES; s++) begin
       for (int i = 0; i < REQUESTS; i++) begin
@@ -187,6 +189,7 @@ module ebro_lane_buffer (
                                     | ({$bits(entry_t){grant[e]}} & arrival_entry[request_input[s][i]]);
           load_age[SHARE * s + e]   = load_age[SHARE * s + e]
                                     | ({4{grant[e]}} & arrival_next_age[request_input[s][i]]);
+          load_select[SHARE * s + e][request_input[s][i]] = grant[e];
         end
       end
     end
@@ -200,6 +203,8 @@ module ebro_lane_buffer (
   logic [ENTRIES-1:0][3:0]     entry_age;
   logic [ENTRIES-1:0]          entry_half;
   logic [ENTRIES-1:0][6:0]     entry_word;
+  logic [ENTRIES-1:0][1:0]     entry_block;
+  logic [ENTRIES-1:0]          entry_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -217,17 +222,15 @@ module ebro_lane_buffer (
   logic [1:0]                  rmw_q2;
   logic [1:0][6:0]             addr_q1;
   logic [1:0][6:0]             addr_q2;
+  logic [1:0][3:0]             age_q1;
 
-  logic [ENTRIES-1:0]          next_word;
   logic [ENTRIES-1:0]          blocked;
   logic [ENTRIES-1:0]          candidate;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      next_word[e] = entry_age[e] == 4'd0 && entry[e].row == out_row;
-      blocked[e]   = (rmw_q1[entry_half[e]] && addr_q1[entry_half[e]] == entry_word[e])
-                  || (rmw_q2[entry_half[e]] && addr_q2[entry_half[e]] == entry_word[e]);
-      candidate[e] = entry_valid[e] && !next_word[e] && !blocked[e];
+      blocked[e]   = entry_block[e] != 2'b00;
+      candidate[e] = entry_valid[e] && !entry_next[e] && !blocked[e];
     end
   end
 
@@ -238,6 +241,7 @@ module ebro_lane_buffer (
   logic [ENTRIES-1:0]          winner;
   logic [1:0]                  found;
   logic [1:0][6:0]             pick_word;
+  logic [1:0][3:0]             pick_age;
   logic [ENTRIES-1:0]          take;
   logic [1:0]                  rmw_start;
 
@@ -263,13 +267,23 @@ module ebro_lane_buffer (
 
     found     = '0;
     pick_word = '0;
+    pick_age  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       found[entry_half[e]]     = found[entry_half[e]] | winner[e];
       pick_word[entry_half[e]] = pick_word[entry_half[e]] | ({7{winner[e]}} & entry_word[e]);
+      pick_age[entry_half[e]]  = pick_age[entry_half[e]] | ({4{winner[e]}} & entry_age[e]);
     end
 
-    for (int e = 0; e < ENTRIES; e++)
-      take[e] = candidate[e] && found[entry_half[e]] && entry_word[e] == pick_word[entry_half[e]];
+    // An entry is taken with a winner of its word, that is of its half, age
+    // and row. This pairwise match is shallower than a compare against the
+    // picked word.
+    for (int e = 0; e < ENTRIES; e++) begin
+      take[e] = 1'b0;
+      for (int f = 0; f < ENTRIES; f++)
+        take[e] = take[e] | (winner[f] && entry_half[f] == entry_half[e] && entry_age[f] == entry_age[e]
+                             && entry[f].row == entry[e].row);
+      take[e] = take[e] && candidate[e];
+    end
 
     rmw_start = own_valid ? 2'b00 : found;
   end
@@ -281,7 +295,7 @@ module ebro_lane_buffer (
   // An outgoing read and a read-modify-write start never share a cycle
   logic [ENTRIES-1:0]          leave;
 
-  assign leave = own_valid ? (entry_valid & next_word) : take;
+  assign leave = own_valid ? (entry_valid & entry_next) : take;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -290,11 +304,56 @@ module ebro_lane_buffer (
       entry_valid <= (entry_valid & ~leave) | insert;
   end
 
+  // A word is blocked for the two cycles after its read-modify-write starts.
+  // Every entry of the word leaves at the start, so only a flip loaded in the
+  // start cycle or in the cycle after can meet the block. Its flags are set
+  // at the load, which keeps the address compare out of the pick. The flag
+  // of an entry in the next outgoing word is registered for the same reason.
+  // Both are found for each arrival and then follow its grant. An arrival
+  // is matched to a word by age and row, which it has much earlier than
+  // its slot.
+  logic [2:0]                  out_row_next;
+  logic [INPUTS-1:0][1:0]      arrival_block;
+  logic [INPUTS-1:0]           arrival_next;
+  logic [ENTRIES-1:0][1:0]     load_block;
+  logic [ENTRIES-1:0]          load_next;
+
+  always_comb begin
+    out_row_next = own_valid ? own_row + 3'd1 : out_row;
+    for (int k = 0; k < INPUTS; k++) begin
+      arrival_block[k][0] = rmw_start[arrival[k].pos[6]]
+                         && pick_age[arrival[k].pos[6]] == 4'(arrival_age[k])
+                         && pick_word[arrival[k].pos[6]][2:0] == arrival[k].row;
+      arrival_block[k][1] = rmw_q1[arrival[k].pos[6]]
+                         && age_q1[arrival[k].pos[6]] == 4'(arrival_age[k])
+                         && addr_q1[arrival[k].pos[6]][2:0] == arrival[k].row;
+      arrival_next[k]     = arrival_next_age[k] == 4'd0 && arrival[k].row == out_row_next;
+    end
+
+    load_block = '0;
+    load_next  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < INPUTS; k++) begin
+        load_block[e] = load_block[e] | ({2{load_select[e][k]}} & arrival_block[k]);
+        load_next[e]  = load_next[e] | (load_select[e][k] & arrival_next[k]);
+      end
+    end
+  end
+
   // Ages run every cycle, the other fields change only on a load. A flip
   // that arrives with the advance is never of age 0, because that one is late.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++)
-      entry_age[e] <= load[e] ? load_age[e] : entry_age[e] - 4'(advance);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (load[e]) begin
+        entry_age[e]   <= load_age[e];
+        entry_next[e]  <= load_next[e];
+        entry_block[e] <= load_block[e];
+      end else begin
+        entry_age[e]   <= entry_age[e] - 4'(advance);
+        entry_next[e]  <= entry_age[e] - 4'(advance) == 4'd0 && entry[e].row == out_row_next;
+        entry_block[e] <= {entry_block[e][0], 1'b0};
+      end
+    end
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -396,9 +455,12 @@ module ebro_lane_buffer (
     end
   end
 
+  // The age of a started word holds into the next cycle, because a start
+  // never shares a cycle with an advance.
   always_ff @(posedge clk) begin
     addr_q1 <= read_addr;
     addr_q2 <= addr_q1;
+    age_q1  <= pick_age;
   end
 
   // ==========================================================================
@@ -409,6 +471,7 @@ module ebro_lane_buffer (
   // because a freed entry is refilled at the end of a cycle at the earliest.
   // The merge therefore runs beside the register file access.
   logic [ENTRIES-1:0]          leave_q;
+  logic [ENTRIES-1:0]          keep;
   logic [127:0]                flip_mask;
   logic                        merge_enable;
   logic                        merge_clk;
@@ -416,10 +479,31 @@ module ebro_lane_buffer (
   always_ff @(posedge clk)
     leave_q <= leave;
 
+  // The leaving entries of a half share one word, so two of them with one
+  // column flip the same bit. Of each column only the highest leaving entry
+  // is kept, and only when the number of its leaving entries is odd. The
+  // mask is then an OR of one-hot columns, which costs far fewer cells than
+  // an XOR over all sixteen entries.
+  always_comb begin : dedupe
+    logic later;
+    logic parity;
+    for (int e = 0; e < ENTRIES; e++) begin
+      later  = 1'b0;
+      parity = 1'b0;
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (f > e)
+          later = later | (leave_q[f] && entry[f].column == entry[e].column);
+        if (f < e)
+          parity = parity ^ (leave_q[f] && entry[f].column == entry[e].column);
+      end
+      keep[e] = leave_q[e] && !later && !parity;
+    end
+  end
+
   always_comb begin
     flip_mask = '0;
     for (int e = 0; e < ENTRIES; e++)
-      flip_mask = flip_mask ^ (leave_q[e] ? 128'd1 << entry[e].column : 128'd0);
+      flip_mask = flip_mask | (keep[e] ? 128'd1 << entry[e].column : 128'd0);
   end
 
   assign merge_enable = own_q1 || (|rmw_q1);
@@ -490,6 +574,16 @@ module ebro_lane_buffer (
 
     a_entry_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       entry_valid[e] |-> 5'(entry[e].slot) == (5'(out_slot) + 5'(entry_age[e])) % 5'(SLOTS));
+
+    a_entry_next : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      entry_valid[e] |-> entry_next[e] == (entry_age[e] == 4'd0 && entry[e].row == out_row));
+
+    a_entry_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      take[e] == (candidate[e] && found[entry_half[e]] && entry_word[e] == pick_word[entry_half[e]]));
+
+    a_entry_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      entry_valid[e] |-> blocked[e] == ((rmw_q1[entry_half[e]] && addr_q1[entry_half[e]] == entry_word[e])
+                                     || (rmw_q2[entry_half[e]] && addr_q2[entry_half[e]] == entry_word[e])));
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half_check
