@@ -36,6 +36,7 @@
       "rtl/ebro_chase_engine.sv",
       "rtl/ebro_chase.sv",
       "rtl/ebro_sync.sv",
+      "rtl/ebro_test_mux.sv",
       "rtl/ebro_reset_sync.sv",
       "rtl/ebro_reset_control.sv",
       "rtl/ebro_input_stage.sv",

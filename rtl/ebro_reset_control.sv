@@ -38,7 +38,13 @@ module ebro_reset_control (
     partition_stage <= core_rst_n;
   end
 
-  assign partition_rst_n = test_mode ? rst_n : partition_stage;
+  ebro_test_mux u_partition_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (partition_stage),
+    .selected   (partition_rst_n)
+  );
+
   assign core_ready      = partition_stage;
 
 endmodule

@@ -19,6 +19,11 @@ module ebro_reset_sync (
 
   // Scan controls the reset from the pin, so the chain never captures a
   // synchronizer output in test mode.
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  ebro_test_mux u_bypass (
+    .test_mode  (test_mode),
+    .test_value (async_rst_n),
+    .func_value (stage2),
+    .selected   (sync_rst_n)
+  );
 
 endmodule
