@@ -55,9 +55,9 @@ module ebro_lane
 );
 
   localparam int WINDOW_ROWS = 8 * WINDOW;
-  localparam int INDEX_BITS  = $clog2(ARRAY_ROWS);
   localparam int WROW_BITS   = $clog2(WINDOW_ROWS);
   localparam int SLOT_BITS   = $clog2(SLOTS);
+  localparam int CLEARS      = DECODERS + 1;
 
   // ==========================================================================
   // Edge registers
@@ -85,19 +85,33 @@ module ebro_lane
   logic [47:0]  chase_result_flip_pos;
 
   always_ff @(posedge clk) begin
-    reset_n                 <= rst_n;
-    lane                    <= lane_id;
-    decode_enable           <= cfg_decode_enable;
-    chase_enable            <= cfg_chase_enable;
-    a_valid                 <= soft_valid;
-    a_beat                  <= soft_beat;
-    a_chunk                 <= soft_chunk;
-    a_complete              <= soft_complete;
-    a_sign                  <= soft_sign;
-    in_valid                <= flip_in_valid;
-    in_record               <= flip_in_record;
-    in_credit               <= flip_in_credit;
-    chase_result_valid      <= chase_valid;
+    reset_n            <= rst_n;
+    lane               <= lane_id;
+    decode_enable      <= cfg_decode_enable;
+    chase_enable       <= cfg_chase_enable;
+    a_valid            <= soft_valid;
+    a_beat             <= soft_beat;
+    a_chunk            <= soft_chunk;
+    a_complete         <= soft_complete;
+    a_sign             <= soft_sign;
+    in_valid           <= flip_in_valid;
+    in_record          <= flip_in_record;
+    in_credit          <= flip_in_credit;
+    chase_result_valid <= chase_valid;
+  end
+
+  // A Chase result commits in the cycle after its register, so the register
+  // holds it until the next result, at least four cycles later.
+  logic chase_clk;
+
+  ebro_clock_gate u_chase_gate (
+    .clk       (clk),
+    .enable    (chase_valid),
+    .scan_en   (scan_en),
+    .gated_clk (chase_clk)
+  );
+
+  always_ff @(posedge chase_clk) begin
     chase_result_chunk      <= chase_chunk;
     chase_result_row        <= chase_row;
     chase_result_flip_valid <= chase_flip_valid;
@@ -123,7 +137,6 @@ module ebro_lane
   logic [4:0]   period_chunk;
   logic [2:0]   phase;
   logic [4:0]   update_base;
-  logic [4:0]   read_base;
   logic         period_start;
   logic         array_shift;
   logic         array_rotate;
@@ -134,7 +147,6 @@ module ebro_lane
       c_valid      <= 1'b0;
       period_chunk <= '0;
       phase        <= '0;
-      read_base    <= '0;
       period_start <= 1'b0;
       array_shift  <= 1'b0;
       array_rotate <= 1'b0;
@@ -143,8 +155,7 @@ module ebro_lane
       period_start <= a_valid && a_beat == 4'd0;
       array_shift  <= a_valid && a_beat == 4'd0;
       array_rotate <= a_valid && !a_beat[0];
-      c_valid   <= b_valid;
-      read_base <= update_base;
+      c_valid      <= b_valid;
       if (a_valid && a_beat == 4'd0)
         period_chunk <= a_chunk;
       if (a_valid)
@@ -159,6 +170,13 @@ module ebro_lane
   end
 
   assign update_base = period_chunk - 5'(WINDOW);
+
+  // Records prepared now are absorbed in the frame of the next cycle.
+  logic [4:0] next_base;
+  logic [2:0] next_phase;
+
+  assign next_base  = (a_valid && a_beat == 4'd0) ? a_chunk - 5'(WINDOW) : update_base;
+  assign next_phase = a_valid ? a_beat[3:1] : phase;
 
   // ---- complete flags of the window ---------------------------------------
   logic [WINDOW-1:0] window_complete;
@@ -255,73 +273,69 @@ module ebro_lane
   // Records from the flip network
   // ==========================================================================
 
-  record_t [7:0]                    flip_out_partner;
-  logic [7:0]                       race_discard;
-  logic [7:0]                       record_live;
-  logic [7:0]                       record_apply;
-  logic [7:0][INDEX_BITS-1:0]       record_index;
-  logic [7:0][16:0]                 record_value;
-  logic [7:0]                       record_in_array;
-  logic [7:0]                       net_flip_valid;
+  logic [7:0]            early_discard;
+  logic [7:0]            late_discard;
+  logic [7:0]            in_live;
+  logic [7:0][SLOTS-2:0] hit_position;
+  logic [7:0][7:0]       hit_row;
+  logic [7:0][16:0]      hit_value;
+  logic [7:0]            net_flip_valid;
+  record_t [7:0]         net_flip;
+  logic [11:0]           race_credit;
+  logic [3:0]            race_count;
 
   ebro_race_filter u_race_filter (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .lane        (lane),
-    .in_valid    (in_valid),
-    .in_record   (in_record),
-    .out_valid   (flip_out_valid),
-    .out_record  (flip_out_record),
-    .out_partner (flip_out_partner),
-    .discard     (race_discard)
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
+    .lane       (lane),
+    .in_valid   (in_valid),
+    .in_record  (in_record),
+    .out_valid  (flip_out_valid),
+    .out_record (flip_out_record),
+    .discard    (early_discard)
   );
 
-  assign record_live    = in_valid & ~race_discard;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++)
-      net_flip_valid[k] = record_live[k] && in_record[k].pos[7];
-  end
+  assign in_live = in_valid & ~early_discard;
 
   ebro_record_merge u_record_merge (
-    .live      (record_live),
-    .records   (in_record),
-    .base      (update_base),
-    .phase     (phase),
-    .apply     (record_apply),
-    .index     (record_index),
-    .value     (record_value),
-    .in_array  (record_in_array)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .in_valid       (in_valid),
+    .in_record      (in_record),
+    .early_discard  (early_discard),
+    .late_discard   (late_discard),
+    .next_base      (next_base),
+    .next_phase     (next_phase),
+    .hit_position   (hit_position),
+    .hit_row        (hit_row),
+    .value          (hit_value),
+    .net_flip_valid (net_flip_valid),
+    .net_flip       (net_flip),
+    .race_credit    (race_credit),
+    .race_count     (race_count)
   );
 
   // ==========================================================================
   // Syndrome array
   // ==========================================================================
 
-  logic [DECODERS:0]                  clear_valid;
-  logic [DECODERS:0][WROW_BITS-1:0]   clear_index;
-  logic [DECODERS:0][7:0]             clear_address;
-  logic [DECODERS-1:0][16:0]          read_syndrome;
-  logic [WINDOW_ROWS-1:0]             record_hit;
+  logic [CLEARS-1:0]                 clear_valid;
+  logic [CLEARS-1:0][WROW_BITS-1:0]  clear_index;
+  logic [DECODERS-1:0][16:0]         read_syndrome;
+  logic [WINDOW_ROWS-1:0]            record_hit;
 
   ebro_syndrome_array u_array (
     .clk            (clk),
-    .rst_n          (reset_n),
     .period_start   (array_shift),
     .rotate         (array_rotate),
-    .base           (update_base),
-    .phase          (phase),
     .arrival_update (arrival_update),
-    .record_apply   (record_apply),
-    .record_index   (record_index),
-    .record_value   (record_value),
-    .records        (in_record),
+    .hit_position   (hit_position),
+    .hit_row        (hit_row),
+    .value          (hit_value),
     .clear_valid    (clear_valid),
     .clear_index    (clear_index),
-    .clear_address  (clear_address),
     .read_beat      (c_beat),
-    .read_base      (read_base),
     .read_syndrome  (read_syndrome),
     .record_hit     (record_hit)
   );
@@ -342,20 +356,21 @@ module ebro_lane
   ebro_lane_commit u_commit (
     .clk                 (clk),
     .rst_n               (reset_n),
-    .scan_en             (scan_en),
     .lane                (lane),
     .decode_enable       (decode_enable),
     .chase_enable        (chase_enable),
+    .period_start        (period_start),
+    .update_base         (update_base),
     .read_valid          (c_valid),
     .read_beat           (c_beat),
     .read_rotation       (c_rotation),
-    .read_base           (read_base),
     .window_complete     (window_complete),
     .read_syndrome       (read_syndrome),
-    .period_start        (period_start),
-    .record_live         (record_live),
-    .records             (in_record),
     .record_hit          (record_hit),
+    .in_valid            (in_valid),
+    .in_live             (in_live),
+    .in_record           (in_record),
+    .late_discard        (late_discard),
     .chase_valid         (chase_result_valid),
     .chase_chunk         (chase_result_chunk),
     .chase_row           (chase_result_row),
@@ -364,10 +379,8 @@ module ebro_lane
     .credit_return       (in_credit),
     .clear_valid         (clear_valid),
     .clear_index         (clear_index),
-    .clear_address       (clear_address),
     .flip_out_valid      (flip_out_valid),
     .flip_out_record     (flip_out_record),
-    .flip_out_partner    (flip_out_partner),
     .local_flip_valid    (local_flip_valid),
     .local_flip          (local_flip),
     .stall_valid         (stall_valid),
@@ -386,8 +399,7 @@ module ebro_lane
   // Hard-bit buffer
   // ==========================================================================
 
-  logic [11:0] credit_free;
-  logic [3:0]  late_count;
+  logic [3:0] late_count;
 
   ebro_lane_buffer u_buffer (
     .clk              (clk),
@@ -399,39 +411,37 @@ module ebro_lane
     .own_slot         (4'(own_slot)),
     .own_row          (own_row),
     .own_bits         (own_bits),
-    .dec_valid        (dec_valid),
+    .dec_valid        (),
     .dec_data         (dec_data),
     .net_flip_valid   (net_flip_valid),
-    .net_flip         (in_record),
+    .net_flip         (net_flip),
     .local_flip_valid (local_flip_valid),
     .local_flip       (local_flip),
-    .credit_free      (credit_free),
+    .race_credit      (race_credit),
+    .credit_free      (flip_out_credit),
     .late_count       (late_count)
   );
 
-  // ==========================================================================
-  // Credits and counters
-  // ==========================================================================
-
-  // A flip record discarded as a race never enters the queue, so its credit
-  // goes back to the source in its arrival cycle.
-  logic [3:0][2:0] race_credit;
-  logic [3:0]      race_count;
-
-  always_comb begin
-    race_count = '0;
-    for (int k = 0; k < 8; k++)
-      race_count = race_count + 4'(race_discard[k]);
-    for (int source = 0; source < 4; source++)
-      race_credit[source] = 3'(in_valid[2*source] && race_discard[2*source]
-                               && in_record[2*source].pos[7])
-                          + 3'(in_valid[2*source+1] && race_discard[2*source+1]
-                               && in_record[2*source+1].pos[7]);
-  end
+  // The buffer's own copy of the output valid drives its write port, so the
+  // port takes a register of its own.
+  logic own_b;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      flip_out_credit    <= '0;
+      own_b     <= 1'b0;
+      dec_valid <= 1'b0;
+    end else begin
+      own_b     <= own_valid;
+      dec_valid <= own_b;
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       stat_corrected     <= '0;
       stat_uncorrectable <= '0;
       stat_held          <= '0;
@@ -441,8 +451,6 @@ module ebro_lane
       stat_chase_drop    <= 1'b0;
       stat_chase_cycles  <= '0;
     end else begin
-      for (int source = 0; source < 4; source++)
-        flip_out_credit[3*source +: 3] <= credit_free[3*source +: 3] + race_credit[source];
       stat_corrected     <= corrected_count;
       stat_uncorrectable <= uncorrectable_count;
       stat_held          <= held_count;
@@ -452,31 +460,6 @@ module ebro_lane
       stat_chase_drop    <= chase_drop;
       stat_chase_cycles  <= chase_cycles;
     end
-  end
-
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // Every live record inside the array changes its row in its own cycle,
-  // alone or merged into an earlier record for the same row.
-  for (genvar k = 0; k < 8; k++) begin : g_absorb
-    logic merged;
-
-    always_comb begin
-      merged = 1'b0;
-      for (int first = 0; first <= k; first++)
-        merged = merged || (record_apply[first] && record_index[first] == record_index[k]);
-    end
-
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      record_live[k] && record_in_array[k] |-> merged);
-  end
-
-  // Commits never reach the row of chunk t + 7.
-  for (genvar k = 0; k < 8; k++) begin : g_reach
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      record_live[k] |-> (in_record[k].chunk - update_base) != 5'(SLOTS - 1));
   end
 
 endmodule

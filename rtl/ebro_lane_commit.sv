@@ -1,5 +1,5 @@
 // ============================================================================
-// ebro_lane_commit.sv : decode schedule, commit rules and records
+// ebro_lane_commit.sv : decode schedule, claims, commit rules and records
 // ============================================================================
 
 module ebro_lane_commit
@@ -9,43 +9,45 @@ module ebro_lane_commit
   localparam int WROW_BITS   = $clog2(WINDOW_ROWS),
   localparam int TRACK_ROWS  = 8 * (STALL_POS + 1),
   localparam int TRACK_BITS  = $clog2(TRACK_ROWS),
+  localparam int ORDER_BITS  = $clog2(DECODERS),
   localparam int CLAIMANTS   = DECODERS + 1,
-  localparam int POSITIONS   = 6
+  localparam int POSITIONS   = 6,
+  localparam int COMBOS      = (1 << CLAIMANTS) - 1
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                scan_en,
   input  logic [1:0]                          lane,
   input  logic                                decode_enable,
   input  logic                                chase_enable,
 
+  input  logic                                period_start,
+  input  logic [4:0]                          update_base,
+
   input  logic                                read_valid,
   input  logic [3:0]                          read_beat,
-  input  logic [$clog2(DECODERS)-1:0]         read_rotation,
-  input  logic [4:0]                          read_base,
+  input  logic [ORDER_BITS-1:0]               read_rotation,
   input  logic [WINDOW-1:0]                   window_complete,
   input  logic [DECODERS-1:0][16:0]           read_syndrome,
-  input  logic                                period_start,
 
-  input  logic [7:0]                          record_live,
-  input  record_t [7:0]                       records,
   input  logic [WINDOW_ROWS-1:0]              record_hit,
+  input  logic [7:0]                          in_valid,
+  input  logic [7:0]                          in_live,
+  input  record_t [7:0]                       in_record,
+  output logic [7:0]                          late_discard,
 
   input  logic                                chase_valid,
   input  logic [4:0]                          chase_chunk,
   input  logic [2:0]                          chase_row,
-  input  logic [5:0]                          chase_flip_valid,
-  input  logic [47:0]                         chase_flip_pos,
+  input  logic [POSITIONS-1:0]                chase_flip_valid,
+  input  logic [8*POSITIONS-1:0]              chase_flip_pos,
 
   input  logic [11:0]                         credit_return,
 
-  output logic [DECODERS:0]                   clear_valid,
-  output logic [DECODERS:0][WROW_BITS-1:0]    clear_index,
-  output logic [DECODERS:0][7:0]              clear_address,
+  output logic [CLAIMANTS-1:0]                clear_valid,
+  output logic [CLAIMANTS-1:0][WROW_BITS-1:0] clear_index,
 
   output logic [7:0]                          flip_out_valid,
   output record_t [7:0]                       flip_out_record,
-  output record_t [7:0]                       flip_out_partner,
   output logic [3:0]                          local_flip_valid,
   output record_t [3:0]                       local_flip,
 
@@ -62,103 +64,146 @@ module ebro_lane_commit
   output logic [5:0]                          chase_cycles
 );
 
+  // Claimant 0 is the Chase result and claimant 1 + o the decoder in place
+  // o of the commit order. A decode takes its place in the order at its
+  // read, so the decoders behind the read multiplexers are interchangeable.
+
   // ==========================================================================
-  // Row updates seen by decodes in flight
+  // Helpers
   // ==========================================================================
 
-  // A clear lands one cycle after its commit. The row cannot change in
-  // between, so a read in the landing cycle takes zero, as it would have
-  // read after a clear in the commit cycle.
-  logic [WINDOW_ROWS-1:0] chase_clear_row;
-  logic [WINDOW_ROWS-1:0] landing_clear_row;
-  logic [WINDOW_ROWS-1:0] row_changed;
+  function automatic logic pick_row(input logic [WINDOW_ROWS-1:0] rows,
+                                    input logic [WROW_BITS-1:0] index);
+    pick_row = 1'b0;
+    for (int r = 0; r < WINDOW_ROWS; r++) begin
+      if (index == WROW_BITS'(r))
+        pick_row = rows[r];
+    end
+  endfunction
+
+  function automatic logic [2:0] delay(input logic [2:0] group);
+    delay = (group < 3'd2) ? 3'd1 : group;
+  endfunction
+
+  // Lane that receives the record of a position, and lane whose queue
+  // takes its flip
+  function automatic logic [1:0] dest_of(input logic [7:0] position, input logic [1:0] own_lane);
+    dest_of = position[7] ? own_lane - position[1:0] : own_lane + position[1:0];
+  endfunction
+
+  function automatic logic [1:0] credit_of(input logic [7:0] position, input logic [1:0] own_lane);
+    credit_of = position[7] ? own_lane : own_lane + position[1:0];
+  endfunction
+
+  // ==========================================================================
+  // Rows changed since their read
+  // ==========================================================================
+
+  // One bit a window row, cleared at the read of the row and set by every
+  // record or Chase clear that lands on it. A decode is cancelled when its
+  // row's bit is set at the claim or the row takes a record at the commit.
+  logic [WINDOW_ROWS-1:0] changed;
+  logic [WINDOW_ROWS-1:0] dirty;
+  logic [WINDOW_ROWS-1:0] dirty_next;
+  logic [15:0]            beat_hot;
+  logic                   chase_clear;
   logic [TRACK_BITS-1:0]  chase_index;
 
   always_comb begin
+    for (int k = 0; k < 16; k++)
+      beat_hot[k] = read_valid && read_beat == 4'(k);
     for (int r = 0; r < WINDOW_ROWS; r++) begin
-      chase_clear_row[r]   = chase_commit && chase_index == TRACK_BITS'(r) && r < TRACK_ROWS;
-      landing_clear_row[r] = 1'b0;
-      for (int j = 0; j < CLAIMANTS; j++)
-        landing_clear_row[r] = landing_clear_row[r]
-                            || (clear_valid[j] && clear_index[j] == WROW_BITS'(r));
-    end
-  end
-
-  assign row_changed = record_hit | chase_clear_row;
-
-  // ==========================================================================
-  // Decode pipeline
-  // ==========================================================================
-
-  // Row numbers are kept in the frame of the current update and drop by 8
-  // at each period start.
-  logic [DECODERS-1:0]                  start;
-  logic [DECODERS-1:0][WROW_BITS-1:0]   start_index;
-  logic [DECODERS-1:0][4:0]             start_chunk;
-  logic [DECODERS-1:0]                  start_offer;
-  logic [DECODERS-1:0]                  start_dirty;
-
-  always_comb begin
-    for (int d = 0; d < DECODERS; d++) begin
-      automatic logic [6:0] slot = 7'(DECODERS) * 7'(read_beat) + 7'(d);
-      start[d]       = read_valid && window_complete[$clog2(WINDOW)'(slot[6:3])];
-      start_index[d] = period_start ? WROW_BITS'(slot - 7'd8) : WROW_BITS'(slot);
-      start_chunk[d] = read_base + 5'(slot[6:3]);
-      start_offer[d] = (slot[6:3] == 4'(STALL_POS));
-      start_dirty[d] = row_changed[start_index[d]];
-    end
-  end
-
-  logic [3:1][DECODERS-1:0]                  stage_valid;
-  logic [3:1][DECODERS-1:0][WROW_BITS-1:0]   stage_index;
-  logic [3:1][DECODERS-1:0][4:0]             stage_chunk;
-  logic [3:1][DECODERS-1:0][2:0]             stage_row;
-  logic [3:1][DECODERS-1:0]                  stage_offer;
-  logic [3:1][DECODERS-1:0]                  stage_dirty;
-  logic [3:1][DECODERS-1:0][16:0]            stage_syndrome;
-  logic [3:1][DECODERS-1:0][WROW_BITS-1:0]   current_index;
-  logic [3:1][$clog2(DECODERS)-1:0]          stage_first;
-
-  always_comb begin
-    for (int s = 1; s <= 3; s++) begin
-      for (int d = 0; d < DECODERS; d++)
-        current_index[s][d] = period_start ? stage_index[s][d] - WROW_BITS'(8)
-                                           : stage_index[s][d];
+      automatic int  older = r + 8;
+      automatic logic held = dirty[r];
+      automatic logic read = beat_hot[r / DECODERS];
+      if (period_start) begin
+        held = (older < WINDOW_ROWS) ? dirty[older % WINDOW_ROWS] : 1'b0;
+        read = (older < WINDOW_ROWS) ? beat_hot[(older % WINDOW_ROWS) / DECODERS] : 1'b0;
+      end
+      changed[r]    = record_hit[r] || (r < TRACK_ROWS && chase_clear
+                                        && chase_index == TRACK_BITS'(r % TRACK_ROWS));
+      dirty_next[r] = (held && !read) || changed[r];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      stage_valid <= '0;
+      dirty <= '0;
     else
-      stage_valid <= {stage_valid[2:1], start};
+      dirty <= dirty_next;
   end
 
-  // The decoders of one beat commit together, in an order that starts at
-  // the period of their read.
+  // ==========================================================================
+  // Reads
+  // ==========================================================================
+
+  // Row numbers are kept in the frame of the current update and drop by 8
+  // at each period start. A clear lands one cycle after its commit, and a
+  // read in the landing cycle takes zero, as it would have read after a
+  // clear in the commit cycle.
+  logic [DECODERS-1:0]                read_start;
+  logic [DECODERS-1:0][WROW_BITS-1:0] read_index;
+  logic [DECODERS-1:0]                read_offer;
+  logic [DECODERS-1:0][16:0]          read_value;
+
+  always_comb begin
+    for (int d = 0; d < DECODERS; d++) begin
+      automatic logic [6:0] slot    = 7'(DECODERS) * 7'(read_beat) + 7'(d);
+      automatic logic       landing = 1'b0;
+      read_start[d] = 1'b0;
+      for (int q = 0; q < WINDOW; q++) begin
+        if (slot[6:3] == 4'(q))
+          read_start[d] = read_valid && window_complete[q];
+      end
+      read_index[d] = period_start ? WROW_BITS'(slot - 7'd8) : WROW_BITS'(slot);
+      read_offer[d] = slot[6:3] == 4'(STALL_POS);
+      for (int j = 0; j < CLAIMANTS; j++)
+        landing = landing || (clear_valid[j] && clear_index[j] == read_index[d]);
+      read_value[d] = landing ? '0 : read_syndrome[d];
+    end
+  end
+
+  // ==========================================================================
+  // Decode pipeline
+  // ==========================================================================
+
+  logic [3:1][DECODERS-1:0]                 stage_valid;
+  logic [3:1][DECODERS-1:0][WROW_BITS-1:0]  stage_index;
+  logic [3:1][DECODERS-1:0]                 stage_offer;
+  logic [3:1][DECODERS-1:0][16:0]           stage_syndrome;
+  logic [3:1][ORDER_BITS-1:0]               stage_first;
+  logic [3:1][DECODERS-1:0][WROW_BITS-1:0]  current_index;
+
+  always_comb begin
+    for (int s = 1; s <= 3; s++) begin
+      for (int o = 0; o < DECODERS; o++)
+        current_index[s][o] = period_start ? stage_index[s][o] - WROW_BITS'(8) : stage_index[s][o];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    for (int o = 0; o < DECODERS; o++) begin
+      automatic int d = (int'(read_rotation) + o) % DECODERS;
+      if (!rst_n)
+        stage_valid[1][o] <= 1'b0;
+      else
+        stage_valid[1][o] <= read_start[d];
+      stage_index[1][o]    <= read_index[d];
+      stage_offer[1][o]    <= read_offer[d];
+      stage_syndrome[1][o] <= read_value[d];
+      for (int s = 2; s <= 3; s++) begin
+        if (!rst_n)
+          stage_valid[s][o] <= 1'b0;
+        else
+          stage_valid[s][o] <= stage_valid[s-1][o];
+        stage_index[s][o]    <= current_index[s-1][o];
+        stage_offer[s][o]    <= stage_offer[s-1][o];
+        stage_syndrome[s][o] <= stage_syndrome[s-1][o];
+      end
+    end
     stage_first[1] <= read_rotation;
     stage_first[2] <= stage_first[1];
     stage_first[3] <= stage_first[2];
-  end
-
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < DECODERS; d++) begin
-      stage_index[1][d]    <= start_index[d];
-      stage_chunk[1][d]    <= start_chunk[d];
-      stage_row[1][d]      <= 3'(DECODERS * read_beat + d);
-      stage_offer[1][d]    <= start_offer[d];
-      stage_dirty[1][d]    <= start_dirty[d];
-      stage_syndrome[1][d] <= landing_clear_row[start_index[d]] ? '0 : read_syndrome[d];
-      for (int s = 2; s <= 3; s++) begin
-        stage_index[s][d]    <= current_index[s-1][d];
-        stage_chunk[s][d]    <= stage_chunk[s-1][d];
-        stage_row[s][d]      <= stage_row[s-1][d];
-        stage_offer[s][d]    <= stage_offer[s-1][d];
-        stage_dirty[s][d]    <= stage_dirty[s-1][d] || row_changed[current_index[s-1][d]];
-        stage_syndrome[s][d] <= stage_syndrome[s-1][d];
-      end
-    end
   end
 
   // ---- decoders -----------------------------------------------------------
@@ -167,303 +212,299 @@ module ebro_lane_commit
   logic [DECODERS-1:0][7:0]  decode_low;
   logic [DECODERS-1:0][7:0]  decode_high;
 
-  for (genvar d = 0; d < DECODERS; d++) begin : g_decoder
+  for (genvar o = 0; o < DECODERS; o++) begin : g_decoder
     ebro_bch_decode u_decode (
       .clk      (clk),
-      .syndrome (stage_syndrome[1][d]),
-      .fail     (decode_fail[d]),
-      .count    (decode_count[d]),
-      .pos_low  (decode_low[d]),
-      .pos_high (decode_high[d])
+      .syndrome (stage_syndrome[1][o]),
+      .fail     (decode_fail[o]),
+      .count    (decode_count[o]),
+      .pos_low  (decode_low[o]),
+      .pos_high (decode_high[o])
     );
   end
 
-  // ---- decodes at the commit cycle ----------------------------------------
-  logic [DECODERS-1:0]                 clean;
-  logic [DECODERS-1:0][WROW_BITS-1:0]  commit_index;
-  logic                                chase_found;
-  logic                                chase_stale;
-  logic [5:0]                          chase_age;
-  logic                                chase_hit;
+  // ==========================================================================
+  // Claim preparation
+  // ==========================================================================
 
-  // Records of the commit cycle are compared by address, which is quicker
-  // than the row selects of the array.
+  // Decoder results are in their registers three cycles after the read.
+  // Their claims, and that of a Chase result in its register, are prepared
+  // here for the commit in the next cycle. Records that are prepared now
+  // land in the commit cycle and cancel the claims of their rows.
+  logic [DECODERS-1:0][WROW_BITS-1:0] index_now;
+  logic [DECODERS-1:0][4:0]           chunk_now;
+  logic [DECODERS-1:0]                clean_now;
+  logic [DECODERS-1:0]                same_now;
+  logic                               chase_hit_now;
+
   always_comb begin
-    chase_hit = 1'b0;
+    chase_hit_now = 1'b0;
     for (int k = 0; k < 8; k++)
-      chase_hit = chase_hit || (record_live[k] && records[k].chunk == chase_chunk
-                                && records[k].row == chase_row);
-    for (int d = 0; d < DECODERS; d++) begin
-      commit_index[d] = current_index[3][d];
-      clean[d]        = !stage_dirty[3][d];
+      chase_hit_now = chase_hit_now || (in_live[k] && in_record[k].chunk == chase_chunk
+                                        && in_record[k].row == chase_row);
+    for (int o = 0; o < DECODERS; o++) begin
+      index_now[o] = current_index[3][o];
+      chunk_now[o] = update_base + 5'(index_now[o][WROW_BITS-1:3]);
+      clean_now[o] = !pick_row(dirty_next, index_now[o]);
       for (int k = 0; k < 8; k++) begin
-        if (record_live[k] && records[k].chunk == stage_chunk[3][d]
-            && records[k].row == stage_row[3][d])
-          clean[d] = 1'b0;
+        if (in_live[k] && in_record[k].chunk == chunk_now[o] && in_record[k].row == index_now[o][2:0])
+          clean_now[o] = 1'b0;
       end
+      same_now[o] = chase_chunk == chunk_now[o] && chase_row == index_now[o][2:0];
     end
   end
 
-  // A Chase commit on the same row in the same cycle takes precedence.
-  logic [DECODERS-1:0] chase_same_row;
+  // ---- positions of each claimant at the claim --------------------------------
+  logic [CLAIMANTS-1:0][POSITIONS-1:0]      need_valid;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][7:0] need_position;
 
   always_comb begin
-    for (int d = 0; d < DECODERS; d++)
-      chase_same_row[d] = chase_chunk == stage_chunk[3][d] && chase_row == stage_row[3][d];
-  end
-
-  // ==========================================================================
-  // Claimants
-  // ==========================================================================
-
-  // Claimant 0 is the Chase result and claimant 1 + d is decoder d. Every
-  // claimant is given six positions, of which a decoder uses two.
-  logic                                         chase_eligible;
-  logic [DECODERS-1:0]                          decoder_eligible;
-  logic [CLAIMANTS-1:0][4:0]                    claim_chunk;
-  logic [CLAIMANTS-1:0][2:0]                    claim_row;
-  logic [CLAIMANTS-1:0][POSITIONS-1:0]          position_valid;
-  logic [CLAIMANTS-1:0][POSITIONS-1:0][7:0]     position;
-
-  always_comb begin
-    chase_eligible    = chase_valid && chase_found && !chase_stale && !chase_hit
-                        && decode_enable;
-    claim_chunk[0]    = chase_chunk;
-    claim_row[0]      = chase_row;
-    position_valid[0] = chase_flip_valid;
+    need_valid    = '0;
+    need_position = '0;
+    need_valid[0] = chase_flip_valid;
     for (int i = 0; i < POSITIONS; i++)
-      position[0][i] = chase_flip_pos[8*i +: 8];
-    for (int d = 0; d < DECODERS; d++) begin
-      decoder_eligible[d]    = stage_valid[3][d] && clean[d] && !decode_fail[d]
-                               && decode_count[d] != 2'd0;
-      claim_chunk[1+d]       = stage_chunk[3][d];
-      claim_row[1+d]         = stage_row[3][d];
-      position_valid[1+d]    = '0;
-      position_valid[1+d][0] = decode_count[d] != 2'd0;
-      position_valid[1+d][1] = decode_count[d] == 2'd2;
-      position[1+d]          = '0;
-      position[1+d][0]       = decode_low[d];
-      position[1+d][1]       = decode_high[d];
+      need_position[0][i] = chase_flip_pos[8*i +: 8];
+    for (int o = 0; o < DECODERS; o++) begin
+      need_valid[1+o][0]    = decode_count[o] != 2'd0;
+      need_valid[1+o][1]    = decode_count[o] == 2'd2;
+      need_position[1+o][0] = decode_low[o];
+      need_position[1+o][1] = decode_high[o];
     end
   end
 
-  // ---- records of each position -------------------------------------------
-  function automatic logic [2:0] delay(input logic [2:0] group);
-    delay = (group < 3'd2) ? 3'd1 : group;
-  endfunction
-
-  record_t [CLAIMANTS-1:0][POSITIONS-1:0]     outgoing;
-  logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0]   dest_lane;
-  logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0]   credit_lane;
-  logic [CLAIMANTS-1:0][POSITIONS-1:0]        is_local;
-
-  always_comb begin
-    for (int j = 0; j < CLAIMANTS; j++) begin
-      for (int i = 0; i < POSITIONS; i++) begin
-        automatic logic [6:0] column     = position[j][i][6:0];
-        automatic logic [4:0] own_global = {claim_row[j], lane};
-        automatic logic [4:0] dest_global;
-        if (position[j][i][7]) begin
-          dest_global            = own_global - column[4:0];
-          outgoing[j][i].chunk   = claim_chunk[j] + 5'(delay(column[6:4]));
-          outgoing[j][i].pos     = {1'b0, column};
-          credit_lane[j][i]      = lane;
-        end else begin
-          dest_global            = own_global + column[4:0];
-          outgoing[j][i].chunk   = claim_chunk[j] - 5'(delay(column[6:4]));
-          outgoing[j][i].pos     = {1'b1, column};
-          credit_lane[j][i]      = dest_global[1:0];
-        end
-        outgoing[j][i].row = dest_global[4:2];
-        dest_lane[j][i]    = dest_global[1:0];
-        is_local[j][i]     = position[j][i][7];
-      end
-    end
-  end
-
-  // ---- needs of each claimant ---------------------------------------------
+  // ---- records, local flips and credits needed --------------------------------
   logic [CLAIMANTS-1:0][3:0][2:0] record_need;
   logic [CLAIMANTS-1:0][3:0][2:0] credit_need;
   logic [CLAIMANTS-1:0][2:0]      local_need;
-  logic [CLAIMANTS-1:0][3:0]      position_count;
 
   always_comb begin
     for (int j = 0; j < CLAIMANTS; j++) begin
-      record_need[j]    = '0;
-      credit_need[j]    = '0;
-      local_need[j]     = '0;
-      position_count[j] = '0;
+      record_need[j] = '0;
+      credit_need[j] = '0;
+      local_need[j]  = '0;
       for (int i = 0; i < POSITIONS; i++) begin
-        if (position_valid[j][i]) begin
-          record_need[j][dest_lane[j][i]]   = record_need[j][dest_lane[j][i]] + 3'd1;
-          credit_need[j][credit_lane[j][i]] = credit_need[j][credit_lane[j][i]] + 3'd1;
-          local_need[j]                     = local_need[j] + 3'(is_local[j][i]);
-          position_count[j]                 = position_count[j] + 4'd1;
+        if (need_valid[j][i]) begin
+          record_need[j][dest_of(need_position[j][i], lane)]
+            = record_need[j][dest_of(need_position[j][i], lane)] + 3'd1;
+          credit_need[j][credit_of(need_position[j][i], lane)]
+            = credit_need[j][credit_of(need_position[j][i], lane)] + 3'd1;
+          local_need[j] = local_need[j] + 3'(need_position[j][i][7]);
         end
       end
     end
   end
 
-  // ==========================================================================
-  // Commit rules
-  // ==========================================================================
-
-  logic [3:0][2:0]                credit;
-  logic [3:0][2:0]                credit_left;
-  logic [CLAIMANTS-1:0]           commit;
-  logic [CLAIMANTS-1:0]           held;
-  logic [CLAIMANTS-1:0][3:0][1:0] slot_base;
-  logic [CLAIMANTS-1:0][2:0]      local_base;
-  logic [$clog2(DECODERS)-1:0]    first_decoder;
-
-  assign first_decoder = stage_first[3];
-
-  // The Chase result claims first, from the full set of slots and credits.
-  logic chase_fits;
-  logic [DECODERS-1:0] decoder_commit;
+  // Combination c = 2^j - 1 + m stands for claimant j committing after the
+  // earlier claimants in mask m. Its slots and local flips are known here,
+  // and only its credits wait for the commit.
+  logic [COMBOS-1:0] shape_now;
 
   always_comb begin
-    chase_fits = (local_need[0] <= 3'(LOCAL_FLIPS));
-    for (int dest = 0; dest < 4; dest++) begin
-      if (record_need[0][dest] > 3'd2 || credit_need[0][dest] > credit[dest])
-        chase_fits = 1'b0;
-    end
-  end
-
-  assign chase_commit = chase_eligible && chase_fits;
-
-  // The decoders are ordered for both outcomes of the Chase claim at once,
-  // so that the Chase decision only selects between the two. Resources and
-  // a decoder's needs of at most two are held as thermometer codes (bit k
-  // set for k + 1 or more), which keeps each step of the order to a few
-  // gates.
-  typedef struct packed {
-    logic [3:0][1:0] slots;
-    logic [3:0][3:0] credits;
-    logic [3:0]      locals;
-  } resource_t;
-
-  logic [DECODERS-1:0][3:0] slot_one;
-  logic [DECODERS-1:0][3:0] slot_two;
-  logic [DECODERS-1:0][3:0] credit_one;
-  logic [DECODERS-1:0][3:0] credit_two;
-  logic [DECODERS-1:0]      local_one;
-  logic [DECODERS-1:0]      local_two;
-
-  always_comb begin
-    for (int d = 0; d < DECODERS; d++) begin
-      automatic logic low_local  = position_valid[1+d][0] && is_local[1+d][0];
-      automatic logic high_local = position_valid[1+d][1] && is_local[1+d][1];
-      for (int dest = 0; dest < 4; dest++) begin
-        automatic logic low_slot    = position_valid[1+d][0] && dest_lane[1+d][0] == 2'(dest);
-        automatic logic high_slot   = position_valid[1+d][1] && dest_lane[1+d][1] == 2'(dest);
-        automatic logic low_credit  = position_valid[1+d][0] && credit_lane[1+d][0] == 2'(dest);
-        automatic logic high_credit = position_valid[1+d][1] && credit_lane[1+d][1] == 2'(dest);
-        slot_one[d][dest]   = low_slot || high_slot;
-        slot_two[d][dest]   = low_slot && high_slot;
-        credit_one[d][dest] = low_credit || high_credit;
-        credit_two[d][dest] = low_credit && high_credit;
-      end
-      local_one[d] = low_local || high_local;
-      local_two[d] = low_local && high_local;
-    end
-  end
-
-  function automatic logic [3:0] thermometer(input logic [2:0] count);
-    for (int k = 0; k < 4; k++)
-      thermometer[k] = count > 3'(k);
-  endfunction
-
-  resource_t [1:0]                     outcome_start;
-  logic [1:0][3:0][2:0]                credit_after;
-  logic [1:0][DECODERS-1:0]            outcome_commit;
-  logic [1:0][DECODERS-1:0]            outcome_held;
-  logic [1:0][DECODERS-1:0][3:0][1:0]  outcome_slot_base;
-  logic [1:0][DECODERS-1:0][2:0]       outcome_local_base;
-
-  always_comb begin
-    for (int dest = 0; dest < 4; dest++) begin
-      outcome_start[0].slots[dest]   = 2'b11;
-      outcome_start[0].credits[dest] = thermometer(credit[dest]);
-      outcome_start[1].slots[dest]   = {record_need[0][dest] == 3'd0, record_need[0][dest] <= 3'd1};
-      outcome_start[1].credits[dest] = thermometer(credit[dest] - credit_need[0][dest]);
-    end
-    outcome_start[0].locals = 4'b1111;
-    outcome_start[1].locals = thermometer(3'(LOCAL_FLIPS) - local_need[0]);
-  end
-
-  always_comb begin
-    for (int chase_took = 0; chase_took < 2; chase_took++) begin
-      automatic resource_t left = outcome_start[chase_took];
-      outcome_commit[chase_took]     = '0;
-      outcome_held[chase_took]       = '0;
-      outcome_slot_base[chase_took]  = '0;
-      outcome_local_base[chase_took] = '0;
-      for (int order = 0; order < DECODERS; order++) begin
-        automatic int d     = (int'(first_decoder) + order) % DECODERS;
-        automatic bit ready = decoder_eligible[d] && !(chase_took == 1 && chase_same_row[d]);
-        automatic bit fits  = (!local_one[d] || left.locals[0]) && (!local_two[d] || left.locals[1]);
+    for (int j = 0; j < CLAIMANTS; j++) begin
+      for (int m = 0; m < (1 << j); m++) begin
+        automatic logic [3:0] locals = 4'(local_need[j]);
+        automatic logic       fits   = 1'b1;
+        for (int i = 0; i < j; i++) begin
+          if (m[i])
+            locals = locals + 4'(local_need[i]);
+        end
         for (int dest = 0; dest < 4; dest++) begin
-          if ((slot_one[d][dest] && !left.slots[dest][0]) || (slot_two[d][dest] && !left.slots[dest][1])
-              || (credit_one[d][dest] && !left.credits[dest][0])
-              || (credit_two[d][dest] && !left.credits[dest][1]))
+          automatic logic [3:0] records = 4'(record_need[j][dest]);
+          for (int i = 0; i < j; i++) begin
+            if (m[i])
+              records = records + 4'(record_need[i][dest]);
+          end
+          if (records > 4'd2)
             fits = 1'b0;
         end
-        outcome_commit[chase_took][d] = ready && fits && decode_enable;
-        outcome_held[chase_took][d]   = ready && !fits;
-        for (int dest = 0; dest < 4; dest++)
-          outcome_slot_base[chase_took][d][dest] = {1'b0, !left.slots[dest][1]};
-        outcome_local_base[chase_took][d] = !left.locals[0] ? 3'd4 : !left.locals[1] ? 3'd3
-                                          : !left.locals[2] ? 3'd2 : !left.locals[3] ? 3'd1 : 3'd0;
-        if (ready && fits && decode_enable) begin
-          for (int dest = 0; dest < 4; dest++) begin
-            if (slot_two[d][dest])
-              left.slots[dest] = 2'b00;
-            else if (slot_one[d][dest])
-              left.slots[dest] = {1'b0, left.slots[dest][1]};
-            if (credit_two[d][dest])
-              left.credits[dest] = {2'b00, left.credits[dest][3:2]};
-            else if (credit_one[d][dest])
-              left.credits[dest] = {1'b0, left.credits[dest][3:1]};
-          end
-          if (local_two[d])
-            left.locals = {2'b00, left.locals[3:2]};
-          else if (local_one[d])
-            left.locals = {1'b0, left.locals[3:1]};
-        end
+        shape_now[(1 << j) - 1 + m] = fits && locals <= 4'(LOCAL_FLIPS);
       end
-      for (int dest = 0; dest < 4; dest++)
-        credit_after[chase_took][dest] = 3'(left.credits[dest][0]) + 3'(left.credits[dest][1])
-                                       + 3'(left.credits[dest][2]) + 3'(left.credits[dest][3]);
     end
   end
+
+  // ---- stall offer --------------------------------------------------------------
+  // Of the failing decodes in the third pass, the lowest decoder offers.
+  logic                  offer_now;
+  logic [WROW_BITS-1:0]  offer_index_now;
+  logic [4:0]            offer_chunk_now;
+  logic [16:0]           offer_syndrome_now;
 
   always_comb begin
-    decoder_commit = outcome_commit[chase_commit];
-    credit_left    = credit_after[chase_commit];
-    held           = '0;
-    slot_base      = '0;
-    local_base     = '0;
-    for (int d = 0; d < DECODERS; d++) begin
-      held[1+d]       = outcome_held[chase_commit][d];
-      slot_base[1+d]  = outcome_slot_base[chase_commit][d];
-      local_base[1+d] = outcome_local_base[chase_commit][d];
+    offer_now          = 1'b0;
+    offer_index_now    = '0;
+    offer_chunk_now    = '0;
+    offer_syndrome_now = '0;
+    for (int d = DECODERS - 1; d >= 0; d--) begin
+      automatic int o = (d + DECODERS - int'(stage_first[3])) % DECODERS;
+      if (stage_valid[3][o] && decode_fail[o] && stage_offer[3][o] && clean_now[o]) begin
+        offer_now          = 1'b1;
+        offer_index_now    = index_now[o];
+        offer_chunk_now    = chunk_now[o];
+        offer_syndrome_now = stage_syndrome[3][o];
+      end
     end
   end
 
-  assign commit = {decoder_commit, chase_commit};
+  // ---- claim registers ------------------------------------------------------------
+  logic                                      claim_chase;
+  logic                                      claim_chase_hit;
+  logic [DECODERS-1:0]                       claim_ready;
+  logic [DECODERS-1:0]                       claim_failed;
+  logic [DECODERS-1:0]                       claim_same;
+  logic [DECODERS-1:0][WROW_BITS-1:0]        claim_index;
+  logic [DECODERS-1:0][4:0]                  claim_chunk;
+  logic [DECODERS-1:0][1:0]                  claim_valid;
+  logic [DECODERS-1:0][1:0][7:0]             claim_position;
+  logic [COMBOS-1:0]                         claim_shape;
+  logic [3:0][2:0]                           chase_credit_need;
+  logic [DECODERS-1:0][3:0][1:0]             decoder_credit_need;
+  logic                                      offer_pending;
+  logic [TRACK_BITS-1:0]                     offer_index;
+  logic [4:0]                                offer_chunk;
+  logic [2:0]                                offer_row;
+  logic [16:0]                               offer_syndrome;
 
-  assign chase_drop   = chase_valid && !chase_commit;
-  assign chase_cycles = chase_commit ? chase_age : 6'd0;
-
-  // ---- credits ------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int dest = 0; dest < 4; dest++)
-        credit[dest] <= 3'(QUEUE_SHARE);
+      claim_chase   <= 1'b0;
+      claim_ready   <= '0;
+      claim_failed  <= '0;
+      offer_pending <= 1'b0;
     end else begin
+      claim_chase <= chase_valid;
+      for (int o = 0; o < DECODERS; o++) begin
+        claim_ready[o]  <= stage_valid[3][o] && !decode_fail[o] && decode_count[o] != 2'd0
+                           && clean_now[o];
+        claim_failed[o] <= stage_valid[3][o] && decode_fail[o];
+      end
+      offer_pending <= offer_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    claim_chase_hit <= chase_hit_now;
+    claim_shape     <= shape_now;
+    for (int dest = 0; dest < 4; dest++)
+      chase_credit_need[dest] <= credit_need[0][dest];
+    for (int o = 0; o < DECODERS; o++) begin
+      claim_same[o]     <= same_now[o];
+      claim_index[o]    <= index_now[o];
+      claim_chunk[o]    <= chunk_now[o];
+      claim_valid[o]    <= need_valid[1+o][1:0];
+      claim_position[o] <= {decode_high[o], decode_low[o]};
       for (int dest = 0; dest < 4; dest++)
-        credit[dest] <= credit_left[dest] + credit_return[3*dest +: 3];
+        decoder_credit_need[o][dest] <= 2'(credit_need[1+o][dest]);
+    end
+    offer_index    <= TRACK_BITS'(offer_index_now);
+    offer_chunk    <= offer_chunk_now;
+    offer_row      <= offer_index_now[2:0];
+    offer_syndrome <= offer_syndrome_now;
+  end
+
+  // ==========================================================================
+  // Commit
+  // ==========================================================================
+
+  logic                  chase_found;
+  logic                  chase_flagged;
+  logic [5:0]            chase_age;
+  logic                  table_free;
+  logic [3:0][2:0]       credit;
+
+  // ---- claimants ---------------------------------------------------------------
+  logic [CLAIMANTS-1:0][4:0]                 claim_row_chunk;
+  logic [CLAIMANTS-1:0][2:0]                 claim_row;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0]       position_valid;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][7:0]  position;
+  logic [CLAIMANTS-1:0][3:0][2:0]            claim_credit;
+
+  always_comb begin
+    position_valid     = '0;
+    position           = '0;
+    claim_credit       = '0;
+    claim_row_chunk[0] = chase_chunk;
+    claim_row[0]       = chase_row;
+    position_valid[0]  = chase_flip_valid;
+    for (int i = 0; i < POSITIONS; i++)
+      position[0][i] = chase_flip_pos[8*i +: 8];
+    for (int dest = 0; dest < 4; dest++)
+      claim_credit[0][dest] = chase_credit_need[dest];
+    for (int o = 0; o < DECODERS; o++) begin
+      claim_row_chunk[1+o]     = claim_chunk[o];
+      claim_row[1+o]           = claim_index[o][2:0];
+      position_valid[1+o][1:0] = claim_valid[o];
+      position[1+o][0]         = claim_position[o][0];
+      position[1+o][1]         = claim_position[o][1];
+      for (int dest = 0; dest < 4; dest++)
+        claim_credit[1+o][dest] = 3'(decoder_credit_need[o][dest]);
+    end
+  end
+
+  // ---- credits of every combination ------------------------------------------------
+  logic [COMBOS-1:0] credit_fits;
+
+  always_comb begin
+    for (int j = 0; j < CLAIMANTS; j++) begin
+      for (int m = 0; m < (1 << j); m++) begin
+        automatic logic fits = 1'b1;
+        for (int dest = 0; dest < 4; dest++) begin
+          automatic logic [3:0] credits = 4'(claim_credit[j][dest]);
+          for (int i = 0; i < j; i++) begin
+            if (m[i])
+              credits = credits + 4'(claim_credit[i][dest]);
+          end
+          if (credits > 4'(credit[dest]))
+            fits = 1'b0;
+        end
+        credit_fits[(1 << j) - 1 + m] = fits;
+      end
+    end
+  end
+
+  // ---- commit order ------------------------------------------------------------
+  // Each claimant selects the combination of the claimants committed ahead
+  // of it, so the order is a chain of multiplexers.
+  logic [CLAIMANTS-1:0] commit;
+  logic [CLAIMANTS-1:0] held;
+
+  always_comb begin
+    commit = '0;
+    held   = '0;
+    for (int j = 0; j < CLAIMANTS; j++) begin
+      automatic int   combo = (1 << j) - 1;
+      automatic logic ready;
+      automatic logic fits;
+      if (j == 0)
+        ready = claim_chase && chase_found && !chase_flagged && !claim_chase_hit;
+      else
+        ready = claim_ready[j-1] && !(commit[0] && claim_same[j-1]);
+      for (int i = 0; i < j; i++) begin
+        if (commit[i])
+          combo = combo + (1 << i);
+      end
+      fits      = claim_shape[combo] && credit_fits[combo];
+      commit[j] = ready && fits && decode_enable;
+      if (j > 0)
+        held[j] = ready && !fits;
+    end
+  end
+
+  assign chase_commit = commit[0];
+  assign chase_drop   = claim_chase && !commit[0];
+  assign chase_cycles = commit[0] ? chase_age : 6'd0;
+
+  // ---- credits ---------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int dest = 0; dest < 4; dest++) begin
+      automatic logic [2:0] used = '0;
+      for (int j = 0; j < CLAIMANTS; j++) begin
+        if (commit[j])
+          used = used + claim_credit[j][dest];
+      end
+      if (!rst_n)
+        credit[dest] <= 3'(QUEUE_SHARE);
+      else
+        credit[dest] <= credit[dest] - used + credit_return[3*dest +: 3];
     end
   end
 
@@ -471,49 +512,90 @@ module ebro_lane_commit
   // Records and local flips
   // ==========================================================================
 
-  logic [CLAIMANTS-1:0][POSITIONS-1:0][2:0] out_slot;
-  logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] local_slot;
-  logic [7:0]                               out_valid_next;
-  record_t [7:0]                            out_record_next;
-  record_t [7:0]                            out_partner_next;
+  // Each claimant's records take the slots of their destinations after
+  // those of the claimants committed ahead of it, and its local flips the
+  // local slots after theirs. The fit checks keep both inside their range.
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] dest_lane;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0]      dest_rank;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] local_rank;
+  logic [CLAIMANTS-1:0][3:0]                has_record;
+  logic [CLAIMANTS-1:0][2:0]                local_total;
+  record_t [CLAIMANTS-1:0][POSITIONS-1:0]   outgoing;
 
   always_comb begin
     for (int j = 0; j < CLAIMANTS; j++) begin
-      automatic logic [3:0][1:0] taken = slot_base[j];
-      automatic logic [2:0]      flips = local_base[j];
+      has_record[j]  = '0;
+      local_total[j] = '0;
       for (int i = 0; i < POSITIONS; i++) begin
-        out_slot[j][i]   = {dest_lane[j][i], taken[dest_lane[j][i]][0]};
-        local_slot[j][i] = flips[1:0];
-        if (position_valid[j][i]) begin
-          taken[dest_lane[j][i]] = taken[dest_lane[j][i]] + 2'd1;
-          flips                  = flips + 3'(is_local[j][i]);
+        automatic logic [6:0] column     = position[j][i][6:0];
+        automatic logic [4:0] own_global = {claim_row[j], lane};
+        automatic logic [4:0] dest_global;
+        dest_lane[j][i]  = dest_of(position[j][i], lane);
+        dest_rank[j][i]  = 1'b0;
+        local_rank[j][i] = 2'(local_total[j]);
+        for (int earlier = 0; earlier < i; earlier++) begin
+          if (position_valid[j][earlier] && dest_of(position[j][earlier], lane) == dest_lane[j][i])
+            dest_rank[j][i] = 1'b1;
         end
+        if (position_valid[j][i]) begin
+          has_record[j][dest_lane[j][i]] = 1'b1;
+          local_total[j] = local_total[j] + 3'(position[j][i][7]);
+        end
+        if (position[j][i][7]) begin
+          dest_global             = own_global - column[4:0];
+          outgoing[j][i].chunk    = claim_row_chunk[j] + 5'(delay(column[6:4]));
+          outgoing[j][i].pos      = {1'b0, column};
+        end else begin
+          dest_global             = own_global + column[4:0];
+          outgoing[j][i].chunk    = claim_row_chunk[j] - 5'(delay(column[6:4]));
+          outgoing[j][i].pos      = {1'b1, column};
+        end
+        outgoing[j][i].row = dest_global[4:2];
       end
     end
   end
 
+  logic [CLAIMANTS-1:0][3:0] slot_base;
+  logic [CLAIMANTS-1:0][2:0] local_base;
+
+  always_comb begin
+    automatic logic [3:0] slots_taken  = '0;
+    automatic logic [2:0] locals_taken = '0;
+    for (int j = 0; j < CLAIMANTS; j++) begin
+      slot_base[j]  = slots_taken;
+      local_base[j] = locals_taken;
+      if (commit[j]) begin
+        slots_taken  = slots_taken | has_record[j];
+        locals_taken = locals_taken + local_total[j];
+      end
+    end
+  end
+
+  logic [7:0]    out_valid_next;
+  record_t [7:0] out_record_next;
+  logic [3:0]    local_valid_next;
+  record_t [3:0] local_next;
+
   always_comb begin
     out_valid_next   = '0;
     out_record_next  = '0;
-    out_partner_next = '0;
-    local_flip_valid = '0;
-    local_flip       = '0;
+    local_valid_next = '0;
+    local_next       = '0;
     for (int j = 0; j < CLAIMANTS; j++) begin
       for (int i = 0; i < POSITIONS; i++) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          if (commit[j] && position_valid[j][i] && out_slot[j][i] == 3'(slot)) begin
-            out_valid_next[slot]  = 1'b1;
-            out_record_next[slot]  = out_record_next[slot] | outgoing[j][i];
-            out_partner_next[slot] = out_partner_next[slot]
-                                   | {claim_chunk[j], claim_row[j], position[j][i]};
+        automatic logic       taken      = commit[j] && position_valid[j][i];
+        automatic logic [2:0] slot       = {dest_lane[j][i], slot_base[j][dest_lane[j][i]] | dest_rank[j][i]};
+        automatic logic [1:0] local_slot = 2'(local_base[j]) + local_rank[j][i];
+        for (int s = 0; s < 8; s++) begin
+          if (taken && slot == 3'(s)) begin
+            out_valid_next[s]  = 1'b1;
+            out_record_next[s] = out_record_next[s] | outgoing[j][i];
           end
         end
-        for (int slot = 0; slot < LOCAL_FLIPS; slot++) begin
-          if (commit[j] && position_valid[j][i] && is_local[j][i]
-              && local_slot[j][i] == 2'(slot)) begin
-            local_flip_valid[slot] = 1'b1;
-            local_flip[slot]       = local_flip[slot]
-                                   | {claim_chunk[j], claim_row[j], position[j][i]};
+        for (int s = 0; s < LOCAL_FLIPS; s++) begin
+          if (taken && position[j][i][7] && local_slot == 2'(s)) begin
+            local_valid_next[s] = 1'b1;
+            local_next[s]       = local_next[s] | {claim_row_chunk[j], claim_row[j], position[j][i]};
           end
         end
       end
@@ -521,12 +603,31 @@ module ebro_lane_commit
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      flip_out_valid <= '0;
-    else
-      flip_out_valid <= out_valid_next;
-    flip_out_record  <= out_record_next;
-    flip_out_partner <= out_partner_next;
+    if (!rst_n) begin
+      flip_out_valid   <= '0;
+      local_flip_valid <= '0;
+    end else begin
+      flip_out_valid   <= out_valid_next;
+      local_flip_valid <= local_valid_next;
+    end
+    flip_out_record <= out_record_next;
+    local_flip      <= local_next;
+  end
+
+  // ---- records that cross a commit of this cycle -----------------------------------
+  // An incoming record that carries the row and position of a correction
+  // committed now is the partner's copy of it, and is discarded.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      late_discard[k] = 1'b0;
+      for (int j = 0; j < CLAIMANTS; j++) begin
+        for (int i = 0; i < POSITIONS; i++) begin
+          if (commit[j] && position_valid[j][i] && in_record[k].chunk == claim_row_chunk[j]
+              && in_record[k].row == claim_row[j] && in_record[k].pos == position[j][i])
+            late_discard[k] = in_valid[k];
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -535,106 +636,52 @@ module ebro_lane_commit
 
   logic [CLAIMANTS-1:0]                 pending_valid;
   logic [CLAIMANTS-1:0][WROW_BITS-1:0]  pending_index;
-  logic [CLAIMANTS-1:0][7:0]            pending_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       pending_valid <= '0;
     else
       pending_valid <= commit;
-    pending_index[0]   <= WROW_BITS'(chase_index);
-    pending_address[0] <= {chase_chunk, chase_row};
-    for (int d = 0; d < DECODERS; d++) begin
-      pending_index[1+d]   <= commit_index[d];
-      pending_address[1+d] <= {stage_chunk[3][d], stage_row[3][d]};
-    end
+    pending_index[0] <= WROW_BITS'(chase_index);
+    for (int o = 0; o < DECODERS; o++)
+      pending_index[1+o] <= period_start ? claim_index[o] - WROW_BITS'(8) : claim_index[o];
   end
 
   always_comb begin
     for (int j = 0; j < CLAIMANTS; j++) begin
-      clear_valid[j]   = pending_valid[j] && !(period_start && pending_index[j] < WROW_BITS'(8));
-      clear_index[j]   = period_start ? pending_index[j] - WROW_BITS'(8) : pending_index[j];
-      clear_address[j] = pending_address[j];
+      clear_valid[j] = pending_valid[j];
+      clear_index[j] = period_start ? pending_index[j] - WROW_BITS'(8) : pending_index[j];
     end
   end
 
   // ==========================================================================
-  // Stall offers
+  // Stall table and offers
   // ==========================================================================
 
-  logic                    table_free;
-  logic                    offer;
-  logic [DECODERS-1:0]     offer_candidate;
-  logic [4:0]              offer_chunk;
-  logic [2:0]              offer_row;
-  logic [TRACK_BITS-1:0]   offer_index;
-  logic [16:0]             offer_syndrome;
-  logic [TRACK_ROWS-1:0]   row_update;
+  logic                  offer;
+  logic [TRACK_BITS-1:0] offer_index_current;
 
-  always_comb begin
-    offer          = 1'b0;
-    offer_chunk    = '0;
-    offer_row      = '0;
-    offer_index    = '0;
-    offer_syndrome = '0;
-    for (int d = DECODERS - 1; d >= 0; d--) begin
-      offer_candidate[d] = stage_valid[3][d] && clean[d] && !(chase_commit && chase_same_row[d])
-                           && decode_fail[d] && stage_offer[3][d]
-                           && chase_enable && table_free;
-      if (offer_candidate[d]) begin
-        offer          = 1'b1;
-        offer_chunk    = stage_chunk[3][d];
-        offer_row      = stage_row[3][d];
-        offer_index    = TRACK_BITS'(commit_index[d]);
-        offer_syndrome = stage_syndrome[3][d];
-      end
-    end
-  end
-
-  // Decoder commits reach the stall table one cycle late, through a
-  // register, and count there from that cycle as if already in the flags.
-  logic [DECODERS-1:0]                 event_valid;
-  logic [DECODERS-1:0][WROW_BITS-1:0]  event_index;
-  logic [TRACK_ROWS-1:0]               row_commit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      event_valid <= '0;
-    else
-      event_valid <= decoder_commit;
-    event_index <= commit_index;
-  end
-
-  always_comb begin
-    row_update = record_hit[TRACK_ROWS-1:0];
-    row_commit = '0;
-    for (int d = 0; d < DECODERS; d++) begin
-      for (int r = 0; r < TRACK_ROWS; r++) begin
-        if (event_valid[d] && event_index[d] == (period_start ? WROW_BITS'(r + 8) : WROW_BITS'(r)))
-          row_commit[r] = 1'b1;
-      end
-    end
-  end
+  assign offer               = offer_pending && chase_enable && table_free;
+  assign offer_index_current = period_start ? offer_index - TRACK_BITS'(8) : offer_index;
+  assign chase_clear         = commit[0];
 
   ebro_stall_table u_stall_table (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .period_start (period_start),
-    .free         (table_free),
-    .offer        (offer),
-    .offer_chunk  (offer_chunk),
-    .offer_row    (offer_row),
-    .offer_index  (offer_index),
-    .row_update   (row_update),
-    .row_commit   (row_commit),
-    .lookup       (chase_valid),
-    .lookup_chunk (chase_chunk),
-    .lookup_row   (chase_row),
-    .found        (chase_found),
-    .stale        (chase_stale),
-    .found_index  (chase_index),
-    .found_age    (chase_age)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .period_start    (period_start),
+    .free            (table_free),
+    .offer           (offer),
+    .offer_index     (offer_index_current),
+    .row_update      (record_hit[TRACK_ROWS-1:0]),
+    .commit_valid    (commit[CLAIMANTS-1:1]),
+    .commit_index    (claim_index),
+    .lookup          (chase_valid),
+    .lookup_position (chase_chunk - update_base),
+    .lookup_row      (chase_row),
+    .found           (chase_found),
+    .flagged         (chase_flagged),
+    .found_index     (chase_index),
+    .found_age       (chase_age)
   );
 
   always_ff @(posedge clk) begin
@@ -656,30 +703,47 @@ module ebro_lane_commit
     uncorrectable_count = '0;
     held_count          = '0;
     for (int j = 0; j < CLAIMANTS; j++) begin
-      if (commit[j])
-        corrected_count = corrected_count + position_count[j];
+      for (int i = 0; i < POSITIONS; i++)
+        corrected_count = corrected_count + 4'(commit[j] && position_valid[j][i]);
       held_count = held_count + 3'(held[j]);
     end
-    for (int d = 0; d < DECODERS; d++)
-      uncorrectable_count = uncorrectable_count + 3'(stage_valid[3][d] && decode_fail[d]);
+    for (int o = 0; o < DECODERS; o++)
+      uncorrectable_count = uncorrectable_count + 3'(claim_failed[o]);
   end
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_chase_age : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     chase_commit |-> chase_age <= 6'(CHASE_LIMIT));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_read_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid && period_start |-> read_beat == 4'd15);
 
+  a_chase_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    chase_valid |=> !chase_valid);
+
+  a_offer_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    offer_now |-> offer_index_now >= WROW_BITS'(8) && offer_index_now < WROW_BITS'(TRACK_ROWS));
+
   for (genvar dest = 0; dest < 4; dest++) begin : g_credit
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit[dest] <= 3'(QUEUE_SHARE));
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    offer |-> offer_index >= TRACK_BITS'(8));
+  for (genvar j = 0; j < CLAIMANTS; j++) begin : g_clear
+    a_clear_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      pending_valid[j] && period_start |-> pending_index[j] >= WROW_BITS'(8));
+  end
+
+  for (genvar o = 0; o < DECODERS; o++) begin : g_claim
+    a_claim_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      claim_ready[o] && period_start |-> claim_index[o] >= WROW_BITS'(8));
+
+    // A row offers in its third pass, before any Chase result for it.
+    a_offer_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      offer_now && chase_valid |-> !same_now[o] || !stage_offer[3][o]);
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// ebro_race_filter.sv : discard of records that cross a commit
+// ebro_race_filter.sv : outgoing record history and early race compare
 // ============================================================================
 
 module ebro_race_filter
@@ -13,46 +13,60 @@ module ebro_race_filter
   input  record_t [7:0] in_record,
   input  logic [7:0]    out_valid,
   input  record_t [7:0] out_record,
-  input  record_t [7:0] out_partner,
   output logic [7:0]    discard
 );
 
-  // History stage 0 is the partner register beside the output register,
-  // which holds the commits of the previous cycle. Stages 1 to H - 2 hold
-  // the older ones.
+  // A record in its preparation cycle p is absorbed in p + 1, and the
+  // history covers commits of p - 6 to p. Stage 0 is the output register,
+  // which holds the commits of p - 1, and the stages behind it the older
+  // ones. Commits of p itself are compared by the commit unit.
   localparam int STAGES = RACE_WINDOW - 1;
 
-  // ==========================================================================
-  // Partner of each outgoing record
-  // ==========================================================================
+  // The low two position bits of a record between two given lanes follow
+  // from bit 7, so the history keeps {chunk, row, pos[7], pos[6:2]}.
+  typedef struct packed {
+    logic [4:0] chunk;
+    logic [2:0] row;
+    logic       real_half;
+    logic [4:0] column;
+  } key_t;
 
-  // The partner is the committing row's own {chunk, row, position}, which is
-  // what the destination sends back when it corrects the same bit. The
-  // commit unit registers it, and the form derived here from the record
-  // serves the assertion that both agree.
+  function automatic key_t key_of(input record_t record);
+    key_of.chunk     = record.chunk;
+    key_of.row       = record.row;
+    key_of.real_half = record.pos[7];
+    key_of.column    = record.pos[6:2];
+  endfunction
+
   function automatic logic [2:0] delay(input logic [2:0] group);
     delay = (group < 3'd2) ? 3'd1 : group;
   endfunction
 
-  record_t [7:0]  partner;
+  // ==========================================================================
+  // Partner of each incoming record
+  // ==========================================================================
+
+  // The partner is the record that this lane sent to the source when its
+  // own row corrected the same bit.
+  record_t [7:0]   partner;
   logic [7:0][1:0] partner_lane;
 
   always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      automatic logic [4:0] dest_row = {out_record[slot].row, 2'(slot / 2)};
-      automatic logic [6:0] column   = out_record[slot].pos[6:0];
-      automatic logic [4:0] own_row;
-      if (out_record[slot].pos[7]) begin
-        own_row               = dest_row - column[4:0];
-        partner[slot].chunk   = out_record[slot].chunk + 5'(delay(column[6:4]));
-        partner[slot].pos     = {1'b0, column};
+    for (int k = 0; k < 8; k++) begin
+      automatic logic [4:0] own_row = {in_record[k].row, lane};
+      automatic logic [6:0] column  = in_record[k].pos[6:0];
+      automatic logic [4:0] source_row;
+      if (in_record[k].pos[7]) begin
+        source_row          = own_row - column[4:0];
+        partner[k].chunk    = in_record[k].chunk + 5'(delay(column[6:4]));
+        partner[k].pos      = {1'b0, column};
       end else begin
-        own_row               = dest_row + column[4:0];
-        partner[slot].chunk   = out_record[slot].chunk - 5'(delay(column[6:4]));
-        partner[slot].pos     = {1'b1, column};
+        source_row          = own_row + column[4:0];
+        partner[k].chunk    = in_record[k].chunk - 5'(delay(column[6:4]));
+        partner[k].pos      = {1'b1, column};
       end
-      partner[slot].row  = own_row[4:2];
-      partner_lane[slot] = own_row[1:0];
+      partner[k].row  = source_row[4:2];
+      partner_lane[k] = source_row[1:0];
     end
   end
 
@@ -60,9 +74,9 @@ module ebro_race_filter
   // History
   // ==========================================================================
 
-  logic [STAGES-1:0][7:0]    history_valid;
-  logic [STAGES-1:1][7:0]    older_valid;
-  record_t [STAGES-1:0][7:0] history;
+  logic [STAGES-1:0][7:0] history_valid;
+  logic [STAGES-1:1][7:0] older_valid;
+  key_t [STAGES-1:0][7:0] history;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -72,12 +86,17 @@ module ebro_race_filter
   end
 
   assign history_valid = {older_valid, out_valid};
-  assign history[0]    = out_partner;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++)
+      history[0][slot] = key_of(out_record[slot]);
+  end
 
   // Records of one destination move on only behind a valid entry.
   for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
     for (genvar dest = 0; dest < 4; dest++) begin : g_dest
-      logic gated_clk;
+      logic       gated_clk;
+      key_t [1:0] entry;
 
       ebro_clock_gate u_gate (
         .clk       (clk),
@@ -85,8 +104,6 @@ module ebro_race_filter
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
       );
-
-      record_t [1:0] entry;
 
       always_ff @(posedge gated_clk) begin
         entry <= history[stage-1][2*dest +: 2];
@@ -100,15 +117,14 @@ module ebro_race_filter
   // Compare
   // ==========================================================================
 
-  // A record from source s meets the history of destination s, where this
-  // lane sent the partner record.
+  // A record from source s meets the history of destination s.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       discard[k] = 1'b0;
       for (int stage = 0; stage < STAGES; stage++) begin
         for (int i = 0; i < 2; i++) begin
           if (history_valid[stage][2 * (k / 2) + i]
-              && history[stage][2 * (k / 2) + i] == in_record[k])
+              && history[stage][2 * (k / 2) + i] == key_of(partner[k]))
             discard[k] = in_valid[k];
         end
       end
@@ -119,9 +135,21 @@ module ebro_race_filter
   // Assertions
   // ==========================================================================
 
-  for (genvar slot = 0; slot < 8; slot++) begin : g_partner
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      out_valid[slot] |-> partner_lane[slot] == lane && partner[slot] == out_partner[slot]);
+  function automatic logic [1:0] low_bits(input logic real_half, input logic [1:0] from_lane,
+                                          input logic [1:0] to_lane);
+    low_bits = real_half ? to_lane - from_lane : from_lane - to_lane;
+  endfunction
+
+  for (genvar k = 0; k < 8; k++) begin : g_incoming
+    a_partner_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      in_valid[k] |-> partner_lane[k] == 2'(k / 2)
+                      && in_record[k].pos[1:0] == low_bits(in_record[k].pos[7], 2'(k / 2), lane));
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_outgoing
+    a_out_low_bits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      out_valid[slot] |-> out_record[slot].pos[1:0] == low_bits(out_record[slot].pos[7], lane,
+                                                                2'(slot / 2)));
   end
 
 endmodule

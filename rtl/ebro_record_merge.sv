@@ -1,20 +1,25 @@
 // ============================================================================
-// ebro_record_merge.sv : record targets and merged row updates
+// ebro_record_merge.sv : record preparation, targets and merged updates
 // ============================================================================
 
 module ebro_record_merge
   import ebro_pkg::*;
-#(
-  localparam int INDEX_BITS = $clog2(ARRAY_ROWS)
-) (
-  input  logic [7:0]                  live,
-  input  record_t [7:0]               records,
-  input  logic [4:0]                  base,
-  input  logic [2:0]                  phase,
-  output logic [7:0]                  apply,
-  output logic [7:0][INDEX_BITS-1:0]  index,
-  output logic [7:0][16:0]            value,
-  output logic [7:0]                  in_array
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic [7:0]                   in_valid,
+  input  record_t [7:0]                in_record,
+  input  logic [7:0]                   early_discard,
+  input  logic [7:0]                   late_discard,
+  input  logic [4:0]                   next_base,
+  input  logic [2:0]                   next_phase,
+  output logic [7:0][SLOTS-2:0]        hit_position,
+  output logic [7:0][7:0]              hit_row,
+  output logic [7:0][16:0]             value,
+  output logic [7:0]                   net_flip_valid,
+  output record_t [7:0]                net_flip,
+  output logic [11:0]                  race_credit,
+  output logic [3:0]                   race_count
 );
 
   // ==========================================================================
@@ -29,24 +34,22 @@ module ebro_record_merge
   localparam logic [255:0][16:0] SYNDROME = syndrome_table();
 
   // ==========================================================================
-  // Targets
+  // Targets in the frame of the absorption cycle
   // ==========================================================================
 
   // Commits reach at most chunk t + 6, so the row of chunk t + 7 takes no
-  // record and is left out of the record selects.
+  // record and has no select.
   logic [7:0][4:0]  position;
+  logic [7:0]       in_array;
   logic [7:0][2:0]  row;
-  logic [7:0]       target;
   logic [7:0][16:0] syndrome;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      position[k] = records[k].chunk - base;
-      in_array[k] = (position[k] < 5'(SLOTS - 1));
-      row[k]      = (position[k] >= 5'(WINDOW)) ? records[k].row - phase : records[k].row;
-      index[k]    = INDEX_BITS'({position[k], row[k]});
-      target[k]   = live[k] && in_array[k];
-      syndrome[k] = SYNDROME[records[k].pos];
+      position[k] = in_record[k].chunk - next_base;
+      in_array[k] = position[k] < 5'(SLOTS - 1);
+      row[k]      = (position[k] >= 5'(WINDOW)) ? in_record[k].row - next_phase : in_record[k].row;
+      syndrome[k] = SYNDROME[in_record[k].pos];
     end
   end
 
@@ -54,28 +57,114 @@ module ebro_record_merge
   // Merge
   // ==========================================================================
 
-  // Records for one row are added into the first of them, so that every row
-  // selects at most one update.
+  // Records for one row are added into the first live one of them, so that
+  // every row selects at most one update. The late discards come last in
+  // the cycle and enter only at the leaves.
+  logic [7:0]      live;
+  logic [7:0]      target;
   logic [7:0][7:0] same;
+  logic [7:0]      apply;
+  logic [7:0][16:0] merged;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      live[k]   = in_valid[k] && !early_discard[k] && !late_discard[k];
+      target[k] = live[k] && in_array[k];
+    end
+  end
 
   always_comb begin
     same = '0;
     for (int first = 0; first < 8; first++) begin
       for (int later = first + 1; later < 8; later++)
-        same[first][later] = target[first] && target[later] && index[first] == index[later];
+        same[first][later] = in_record[first].chunk == in_record[later].chunk
+                             && in_record[first].row == in_record[later].row;
     end
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      apply[k] = target[k];
-      value[k] = syndrome[k];
+      apply[k]  = target[k];
+      merged[k] = syndrome[k];
       for (int other = 0; other < 8; other++) begin
-        if (other < k && same[other][k])
+        if (other < k && same[other][k] && target[other])
           apply[k] = 1'b0;
-        if (other > k && same[k][other])
-          value[k] = value[k] ^ syndrome[other];
+        if (other > k && same[k][other] && live[other])
+          merged[k] = merged[k] ^ syndrome[other];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int q = 0; q < SLOTS - 1; q++)
+        hit_position[k][q] <= apply[k] && position[k] == 5'(q);
+      for (int p = 0; p < 8; p++)
+        hit_row[k][p] <= row[k] == 3'(p);
+      value[k] <= merged[k];
+    end
+  end
+
+  // ==========================================================================
+  // Flips, race credits and race count
+  // ==========================================================================
+
+  logic [7:0] discard;
+  logic [3:0] discard_count;
+
+  always_comb begin
+    discard       = in_valid & (early_discard | late_discard);
+    discard_count = '0;
+    for (int k = 0; k < 8; k++)
+      discard_count = discard_count + 4'(discard[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      net_flip_valid <= '0;
+      race_credit    <= '0;
+      race_count     <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++)
+        net_flip_valid[k] <= live[k] && in_record[k].pos[7];
+      for (int source = 0; source < 4; source++)
+        race_credit[3*source +: 3] <= 3'(discard[2*source] && in_record[2*source].pos[7])
+                                    + 3'(discard[2*source+1] && in_record[2*source+1].pos[7]);
+      race_count <= discard_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    net_flip <= in_record;
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Every live record inside the array reaches its row, alone or merged
+  // into an earlier record for the same row, and never the row of t + 7.
+  for (genvar k = 0; k < 8; k++) begin : g_record
+    logic merged_in;
+
+    always_comb begin
+      merged_in = 1'b0;
+      for (int first = 0; first <= k; first++)
+        merged_in = merged_in || (apply[first] && (first == k || same[first][k]));
+    end
+
+    a_absorbed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      target[k] |-> merged_in);
+
+    a_reach : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      in_valid[k] |-> position[k] != 5'(SLOTS - 1));
+  end
+
+  // Two applied records never share a row.
+  for (genvar k = 0; k < 8; k++) begin : g_one_update
+    for (genvar other = k + 1; other < 8; other++) begin : g_other
+      a_single_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        apply[k] && apply[other] |-> position[k] != position[other] || row[k] != row[other]);
     end
   end
 
