@@ -18,31 +18,31 @@ layout scripts in ``flow/`` compute each size below from the synthesized
 netlist, so the numbers move with every synthesis.
 
 The stack below is that of the latest placement, with the lane netlist of
-59,869 cells and the Chase netlist of 23,652 cells.
+53,360 cells and the Chase netlist of 23,652 cells.
 
 .. table:: Stack, north to south
 
    ===============  ==========  ==========  ==============================
    Region           Height um   South y um  Contents
    ===============  ==========  ==========  ==============================
-   north strip      32.40       497.34      keep-out, top cells beside it
-   ``u_chase``      145.26      352.08      R0
-   channel          4.32        347.76
-   ``u_lane0``      76.68       271.08      R0
-   channel          4.32        266.76
-   ``u_lane1``      76.68       190.08      R0
-   channel          4.32        185.76
-   spine            12.96       172.80      flip network, scoreboard, O1
-   ``u_lane2``      76.68       96.12       MX
-   channel          4.32        91.80
-   ``u_lane3``      76.68       15.12       MX
+   north strip      32.40       467.10      keep-out, top cells beside it
+   ``u_chase``      145.26      321.84      R0
+   channel          4.32        317.52
+   ``u_lane0``      69.12       248.40      R0
+   channel          4.32        244.08
+   ``u_lane1``      69.12       174.96      R0
+   channel          4.32        170.64
+   spine            12.96       157.68      flip network, scoreboard, O1
+   ``u_lane2``      69.12       88.56       MX
+   channel          4.32        84.24
+   ``u_lane3``      69.12       15.12       MX
    channel          4.32        10.80
    south strip      10.80       0           register block, resets, test
    ===============  ==========  ==========  ==============================
 
-The die is then 331.074 um by 529.740 um (ratio 1.600). The west strip is
-85.752 um and the east strip 57.186 um wide, far more than the strips need
-(section 2.2), because the lane is still 2.9 times its planned size.
+The die is then 312.174 um by 499.500 um (ratio 1.600). The west strip is
+74.412 um and the east strip 49.626 um wide, far more than the strips need
+(section 2.2), because the lane is still 2.5 times its planned size.
 
 2. Sizes
 ========
@@ -64,7 +64,7 @@ The sizing of the latest placement is given below.
    ==============  ========  ===========  ===========  ========  ==========  ==========
    Partition       Target    Cells um2    SRAMs um2    Rows      Sized       Placed
    ==============  ========  ===========  ===========  ========  ==========  ==========
-   ``ebro_lane``   54 %      6,878.7      561.8        276       53.69 %     59.59 %
+   ``ebro_lane``   54 %      6,120.3      561.8        248       53.66 %     60.28 %
    ``ebro_chase``  52 %      2,578.3      11,235.8     530       51.91 %     53.44 %
    ==============  ========  ===========  ===========  ========  ==========  ==========
 
@@ -84,9 +84,9 @@ A ratio of 1.6 gives ``w`` = 182 um. The core was set at 185.976 um, and
 the strips take up what the counted cells leave over, so that the
 partitions keep one width at every synthesis.
 
-At the present sizes a lane core needs 13,779 um2 and the Chase core
-26,566 um2, 81,684 um2 for the five. The same sum then gives ``w`` =
-233 um for a ratio of 1.6 with strips of their planned width. The width is
+At the present sizes a lane core needs 12,374 um2 and the Chase core
+26,566 um2, 76,063 um2 for the five. The same sum then gives ``w`` =
+225 um for a ratio of 1.6 with strips of their planned width. The width is
 kept at 188.136 um while the lane is being reduced toward its plan, and
 the strips take up the difference.
 
@@ -201,7 +201,7 @@ ports. A chain never ends on the first stage of a synchronizer, and
    ==============  ==========  =======================  ===================
    Level           Chains      Domain                   Flops a chain
    ==============  ==========  =======================  ===================
-   ``ebro_lane``   0 to 7      core_clk                 747 to 752
+   ``ebro_lane``   0 to 7      core_clk                 662 to 665
    ``ebro_chase``  0 to 7      core_clk                 312 to 317
    ``ebro_fec``    40 to 42    core_clk                 1,266
    ``ebro_fec``    43          fabric_clk               52
@@ -211,7 +211,7 @@ ports. A chain never ends on the first stage of a synchronizer, and
 =========
 
 All three levels are placed from their synthesized netlists: the lane at
-59,869 cells, the Chase at 23,652 cells, and the top against the placed
+53,360 cells, the Chase at 23,652 cells, and the top against the placed
 partitions' slow views. The slacks are at the slow corner with ideal
 clocks and are recorded in ``runs/``. Routing has not been run, so pin
 access under the register files' M5 straps and the M7 demand over the
