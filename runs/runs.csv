@@ -11,3 +11,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 005-real-partitions,ebro_chase,place,0.0,0.0,19.8,0.0991,,14114.9,27309
 005-real-partitions,ebro_lane,place,-445.7,-518052.4,5.7,0.0996,,8211.4,69543
 006-real-top,ebro_fec,place,-65.7,-65.7,26.9,0.0984,,87595.0,17618
+008-smaller-lane,ebro_lane,place,-237.0,-129916.1,15.8,0.0994,,7464.5,63038
+008-smaller-lane,ebro_fec,place,-105.0,-189.3,34.7,0.0993,,82053.0,18590
