@@ -470,35 +470,38 @@ module ebro_lane_buffer (
   // Entries that left in the read cycle keep their fields one cycle longer,
   // because a freed entry is refilled at the end of a cycle at the earliest.
   // The merge therefore runs beside the register file access.
-  logic [ENTRIES-1:0]          leave_q;
+  logic [ENTRIES-1:0]          keep_queued;
   logic [ENTRIES-1:0]          keep;
   logic [127:0]                flip_mask;
   logic                        merge_enable;
   logic                        merge_clk;
 
-  always_ff @(posedge clk)
-    leave_q <= leave;
-
-  // The leaving entries of a half share one word, so two of them with one
-  // column flip the same bit. Of each column only the highest leaving entry
-  // is kept, and only when the number of its leaving entries is odd. The
-  // mask is then an OR of one-hot columns, which costs far fewer cells than
-  // an XOR over all sixteen entries.
+  // Two entries of one bit cancel. Of the queued entries of a bit only the
+  // highest is kept, and only when their number is odd, so the mask is an
+  // OR of one-hot columns rather than an XOR over sixteen entries. Every
+  // entry of a word leaves in the same cycle, so this is found over the
+  // whole queue in the read cycle and registered with the leaving entries.
   always_comb begin : dedupe
+    logic same;
     logic later;
     logic parity;
     for (int e = 0; e < ENTRIES; e++) begin
       later  = 1'b0;
       parity = 1'b0;
       for (int f = 0; f < ENTRIES; f++) begin
+        same = entry_valid[f] && entry_age[f] == entry_age[e] && entry[f].row == entry[e].row
+            && entry[f].column == entry[e].column;
         if (f > e)
-          later = later | (leave_q[f] && entry[f].column == entry[e].column);
+          later = later | same;
         if (f < e)
-          parity = parity ^ (leave_q[f] && entry[f].column == entry[e].column);
+          parity = parity ^ same;
       end
-      keep[e] = leave_q[e] && !later && !parity;
+      keep_queued[e] = !later && !parity;
     end
   end
+
+  always_ff @(posedge clk)
+    keep <= leave & keep_queued;
 
   always_comb begin
     flip_mask = '0;
