@@ -282,7 +282,8 @@ module ebro_lane
   logic [7:0]            net_flip_valid;
   record_t [7:0]         net_flip;
   logic [11:0]           race_credit;
-  logic [3:0]            race_count;
+  logic [7:0]            race_discard;
+  logic [WINDOW_ROWS-1:0] record_hit;
 
   ebro_race_filter u_race_filter (
     .clk        (clk),
@@ -313,7 +314,8 @@ module ebro_lane
     .net_flip_valid (net_flip_valid),
     .net_flip       (net_flip),
     .race_credit    (race_credit),
-    .race_count     (race_count)
+    .race_discard   (race_discard),
+    .row_hit        (record_hit)
   );
 
   // ==========================================================================
@@ -323,7 +325,6 @@ module ebro_lane
   logic [CLEARS-1:0]                 clear_valid;
   logic [CLEARS-1:0][WROW_BITS-1:0]  clear_index;
   logic [DECODERS-1:0][16:0]         read_syndrome;
-  logic [WINDOW_ROWS-1:0]            record_hit;
 
   ebro_syndrome_array u_array (
     .clk            (clk),
@@ -336,8 +337,7 @@ module ebro_lane
     .clear_valid    (clear_valid),
     .clear_index    (clear_index),
     .read_beat      (c_beat),
-    .read_syndrome  (read_syndrome),
-    .record_hit     (record_hit)
+    .read_syndrome  (read_syndrome)
   );
 
   // ==========================================================================
@@ -439,6 +439,14 @@ module ebro_lane
   // ==========================================================================
   // Counters
   // ==========================================================================
+
+  logic [3:0] race_count;
+
+  always_comb begin
+    race_count = '0;
+    for (int k = 0; k < 8; k++)
+      race_count = race_count + 4'(race_discard[k]);
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -19,19 +19,45 @@ module ebro_record_merge
   output logic [7:0]                   net_flip_valid,
   output record_t [7:0]                net_flip,
   output logic [11:0]                  race_credit,
-  output logic [3:0]                   race_count
+  output logic [7:0]                   race_discard,
+  output logic [8*WINDOW-1:0]          row_hit
 );
 
   // ==========================================================================
   // Syndrome of a position
   // ==========================================================================
 
-  function automatic logic [255:0][16:0] syndrome_table();
-    for (int p = 0; p < 256; p++)
-      syndrome_table[p] = position_syndrome(p);
+  // A table of the low six position bits, then a constant multiply for each
+  // of the two high bits, which comes to three quarters of the full table.
+  function automatic logic [63:0][15:0] low_table();
+    for (int p = 0; p < 64; p++)
+      low_table[p] = {gf_alpha_pow(3 * p), gf_alpha_pow(p)};
   endfunction
 
-  localparam logic [255:0][16:0] SYNDROME = syndrome_table();
+  function automatic logic [7:0] gf_multiply(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] shifted;
+    gf_multiply = 8'h00;
+    shifted     = a;
+    for (int i = 0; i < 8; i++) begin
+      gf_multiply = gf_multiply ^ ({8{b[i]}} & shifted);
+      shifted     = gf_mul_alpha(shifted);
+    end
+  endfunction
+
+  localparam logic [63:0][15:0] LOW_SYNDROME = low_table();
+
+  function automatic logic [16:0] syndrome_of(input logic [7:0] pos);
+    logic [7:0] s1;
+    logic [7:0] s3;
+    {s3, s1} = LOW_SYNDROME[pos[5:0]];
+    for (int b = 6; b < 8; b++) begin
+      if (pos[b]) begin
+        s1 = gf_multiply(s1, gf_alpha_pow(1 << b));
+        s3 = gf_multiply(s3, gf_alpha_pow(3 << b));
+      end
+    end
+    syndrome_of = (pos == 8'd255) ? {1'b1, 16'h0000} : {1'b1, s3, s1};
+  endfunction
 
   // ==========================================================================
   // Targets in the frame of the absorption cycle
@@ -49,7 +75,7 @@ module ebro_record_merge
       position[k] = in_record[k].chunk - next_base;
       in_array[k] = position[k] < 5'(SLOTS - 1);
       row[k]      = (position[k] >= 5'(WINDOW)) ? in_record[k].row - next_phase : in_record[k].row;
-      syndrome[k] = SYNDROME[in_record[k].pos];
+      syndrome[k] = syndrome_of(in_record[k].pos);
     end
   end
 
@@ -106,31 +132,47 @@ module ebro_record_merge
   end
 
   // ==========================================================================
+  // Window rows that take a record
+  // ==========================================================================
+
+  // Decodes and stall entries watch these rows. A record discarded for a
+  // commit of this cycle still counts here, which is never seen, because
+  // it aims at the row committed now, and that commit has already cancelled
+  // every decode and stall entry of the row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_hit <= '0;
+    end else begin
+      for (int r = 0; r < 8 * WINDOW; r++) begin
+        row_hit[r] <= 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          if (in_valid[k] && !early_discard[k] && position[k] == 5'(r / 8) && row[k] == 3'(r % 8))
+            row_hit[r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Flips, race credits and race count
   // ==========================================================================
 
   logic [7:0] discard;
-  logic [3:0] discard_count;
 
-  always_comb begin
-    discard       = in_valid & (early_discard | late_discard);
-    discard_count = '0;
-    for (int k = 0; k < 8; k++)
-      discard_count = discard_count + 4'(discard[k]);
-  end
+  assign discard = in_valid & (early_discard | late_discard);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       net_flip_valid <= '0;
       race_credit    <= '0;
-      race_count     <= '0;
+      race_discard   <= '0;
     end else begin
       for (int k = 0; k < 8; k++)
         net_flip_valid[k] <= live[k] && in_record[k].pos[7];
       for (int source = 0; source < 4; source++)
         race_credit[3*source +: 3] <= 3'(discard[2*source] && in_record[2*source].pos[7])
                                     + 3'(discard[2*source+1] && in_record[2*source+1].pos[7]);
-      race_count <= discard_count;
+      race_discard <= discard;
     end
   end
 

@@ -19,8 +19,7 @@ module ebro_syndrome_array
   input  logic [CLEARS-1:0]              clear_valid,
   input  logic [CLEARS-1:0][WROW_BITS-1:0] clear_index,
   input  logic [3:0]                     read_beat,
-  output logic [DECODERS-1:0][16:0]      read_syndrome,
-  output logic [WINDOW_ROWS-1:0]         record_hit
+  output logic [DECODERS-1:0][16:0]      read_syndrome
 );
 
   // Rows are numbered 8 q + p, q the window position. Rows of chunks t to
@@ -47,12 +46,9 @@ module ebro_syndrome_array
       end
     end
     for (int r = 0; r < WINDOW_ROWS; r++) begin
-      clear_row[r]  = 1'b0;
-      record_hit[r] = 1'b0;
+      clear_row[r] = 1'b0;
       for (int j = 0; j < CLEARS; j++)
         clear_row[r] = clear_row[r] || (clear_valid[j] && clear_index[j] == WROW_BITS'(r));
-      for (int k = 0; k < 8; k++)
-        record_hit[r] = record_hit[r] || record_select[k][r / 8][r % 8];
     end
   end
 
