@@ -18,31 +18,31 @@ layout scripts in ``flow/`` compute each size below from the synthesized
 netlist, so the numbers move with every synthesis.
 
 The stack below is that of the latest placement, with the lane netlist of
-53,360 cells and the Chase netlist of 23,652 cells.
+53,583 cells and the Chase netlist of 22,592 cells.
 
 .. table:: Stack, north to south
 
    ===============  ==========  ==========  ==============================
    Region           Height um   South y um  Contents
    ===============  ==========  ==========  ==============================
-   north strip      32.40       467.10      keep-out, top cells beside it
-   ``u_chase``      145.26      321.84      R0
-   channel          4.32        317.52
-   ``u_lane0``      69.12       248.40      R0
-   channel          4.32        244.08
-   ``u_lane1``      69.12       174.96      R0
-   channel          4.32        170.64
-   spine            12.96       157.68      flip network, scoreboard, O1
-   ``u_lane2``      69.12       88.56       MX
-   channel          4.32        84.24
-   ``u_lane3``      69.12       15.12       MX
+   north strip      32.40       473.04      keep-out, top cells beside it
+   ``u_chase``      144.72      328.32      R0
+   channel          4.32        324.00
+   ``u_lane0``      70.74       253.26      R0
+   channel          4.32        248.94
+   ``u_lane1``      70.74       178.20      R0
+   channel          4.32        173.88
+   spine            12.96       160.92      flip network, scoreboard, O1
+   ``u_lane2``      70.74       90.18       MX
+   channel          4.32        85.86
+   ``u_lane3``      70.74       15.12       MX
    channel          4.32        10.80
    south strip      10.80       0           register block, resets, test
    ===============  ==========  ==========  ==============================
 
-The die is then 312.174 um by 499.500 um (ratio 1.600). The west strip is
-74.412 um and the east strip 49.626 um wide, far more than the strips need
-(section 2.2), because the lane is still 2.5 times its planned size.
+The die is then 315.900 um by 505.440 um (ratio 1.600). The west strip is
+76.680 um and the east strip 51.084 um wide, far more than the strips need
+(section 2.2), because the lane has 2.6 times its planned cell count.
 
 2. Sizes
 ========
@@ -64,8 +64,8 @@ The sizing of the latest placement is given below.
    ==============  ========  ===========  ===========  ========  ==========  ==========
    Partition       Target    Cells um2    SRAMs um2    Rows      Sized       Placed
    ==============  ========  ===========  ===========  ========  ==========  ==========
-   ``ebro_lane``   54 %      6,120.3      561.8        248       53.66 %     60.28 %
-   ``ebro_chase``  52 %      2,578.3      11,235.8     530       51.91 %     53.44 %
+   ``ebro_lane``   54 %      6,294.2      561.8        254       53.75 %     58.10 %
+   ``ebro_chase``  52 %      2,509.6      11,235.8     528       51.84 %     53.33 %
    ==============  ========  ===========  ===========  ========  ==========  ==========
 
 The placed figure counts the port buffers, repair buffers and taps as
@@ -84,11 +84,13 @@ A ratio of 1.6 gives ``w`` = 182 um. The core was set at 185.976 um, and
 the strips take up what the counted cells leave over, so that the
 partitions keep one width at every synthesis.
 
-At the present sizes a lane core needs 12,374 um2 and the Chase core
-26,566 um2, 76,063 um2 for the five. The same sum then gives ``w`` =
-225 um for a ratio of 1.6 with strips of their planned width. The width is
-kept at 188.136 um while the lane is being reduced toward its plan, and
-the strips take up the difference.
+At the present sizes a lane core needs 12,696 um2 and the Chase core
+26,434 um2, 77,219 um2 for the five. The same sum then gives ``w`` =
+226 um for a ratio of 1.6 with strips of their planned width. The width
+is kept at 188.136 um for now, and the strips take up the difference. If
+the lane stays at this size, the partitions should be widened to about
+226 um, which makes them shorter and the top's wires to the north shorter
+as well.
 
 2.3 Strips and channels
 -----------------------
@@ -201,9 +203,9 @@ ports. A chain never ends on the first stage of a synchronizer, and
    ==============  ==========  =======================  ===================
    Level           Chains      Domain                   Flops a chain
    ==============  ==========  =======================  ===================
-   ``ebro_lane``   0 to 7      core_clk                 662 to 665
-   ``ebro_chase``  0 to 7      core_clk                 312 to 317
-   ``ebro_fec``    40 to 42    core_clk                 1,266
+   ``ebro_lane``   0 to 7      core_clk                 716 to 720
+   ``ebro_chase``  0 to 7      core_clk                 320
+   ``ebro_fec``    40 to 42    core_clk                 1,265 to 1,266
    ``ebro_fec``    43          fabric_clk               52
    ==============  ==========  =======================  ===================
 
@@ -211,7 +213,7 @@ ports. A chain never ends on the first stage of a synchronizer, and
 =========
 
 All three levels are placed from their synthesized netlists: the lane at
-53,360 cells, the Chase at 23,652 cells, and the top against the placed
+53,583 cells, the Chase at 22,592 cells, and the top against the placed
 partitions' slow views. The slacks are at the slow corner with ideal
 clocks and are recorded in ``runs/``. Routing has not been run, so pin
 access under the register files' M5 straps and the M7 demand over the
