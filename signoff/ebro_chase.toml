@@ -40,35 +40,30 @@ reason = "scan flops are swapped and stitched by the layout flow after synthesis
 
 [[timing.port]]
 name     = "soft_*"
-modes    = ["func"]
 input_ns = [0.0, 0.26]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stall_*"
-modes    = ["func"]
 input_ns = [0.0, 0.275]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "rst_n"
-modes    = ["func"]
 input_ns = [0.0, 0.2]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "chase_*"
-modes    = ["func"]
 output_ns = [0.0, 0.105]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stat_*"
-modes    = ["func"]
 output_ns = [0.0, 0.3]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4

@@ -40,70 +40,60 @@ reason = "scan flops are swapped and stitched by the layout flow after synthesis
 
 [[timing.port]]
 name     = "soft_*"
-modes    = ["func"]
 input_ns = [0.0, 0.235]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "flip_in_*"
-modes    = ["func"]
 input_ns = [0.0, 0.175]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "rst_n"
-modes    = ["func"]
 input_ns = [0.0, 0.175]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "chase_*"
-modes    = ["func"]
 input_ns = [0.0, 0.445]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "cfg_*"
-modes    = ["func"]
 input_ns = [0.0, 0.225]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "lane_id"
-modes    = ["func"]
 input_ns = [0.0, 0.225]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "dec_*"
-modes    = ["func"]
 output_ns = [0.0, 0.165]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "flip_out_*"
-modes    = ["func"]
 output_ns = [0.0, 0.125]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stall_*"
-modes    = ["func"]
 output_ns = [0.0, 0.245]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stat_*"
-modes    = ["func"]
 output_ns = [0.0, 0.275]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
