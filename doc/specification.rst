@@ -579,3 +579,17 @@ Scan is full and mux-D, with eight chains in each lane and in the Chase
 partition and four in the top (three on core_clk, one on fabric_clk), 44 in
 all. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the reset
 synchronizers. A chain never ends on the first stage of a synchronizer.
+
+
+9. Power
+========
+
+The static drop limit of 3% per rail is shared out as 2.0% for the top and
+1.0% for a partition, because the drops of the two levels add. The
+partitions build their grids on M1 to M6 with supply pins on M6, and the
+top's grid on M7 to M9 reaches those pins. IR analysis counts 2 mW for each
+``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128`` on top of the
+simulated power. The top's run takes each partition's power, SRAMs
+included, from that partition's own sign-off run, drawn at its M6 supply
+pins, so a partition whose run is missing leaves the top's IR check
+failing.
