@@ -13,3 +13,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 006-real-top,ebro_fec,place,-65.7,-65.7,26.9,0.0984,,87595.0,17618
 008-smaller-lane,ebro_lane,place,-237.0,-129916.1,15.8,0.0994,,7464.5,63038
 008-smaller-lane,ebro_fec,place,-105.0,-189.3,34.7,0.0993,,82053.0,18590
+009-placement-met,ebro_lane,place,0.0,0.0,15.4,0.0988,,7366.8,59871
+009-placement-met,ebro_chase,place,0.0,0.0,19.6,0.0983,,14030.1,26225
+009-placement-met,ebro_fec,place,0.0,0.0,25.1,0.0983,,83215.6,18529
