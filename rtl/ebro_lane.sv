@@ -178,7 +178,7 @@ module ebro_lane
   assign next_base  = (a_valid && a_beat == 4'd0) ? a_chunk - 5'(WINDOW) : update_base;
   assign next_phase = a_valid ? a_beat[3:1] : phase;
 
-  // ---- complete flags of the window ---------------------------------------
+  // ---- complete flags of the window ----------------------------------------
   logic [WINDOW-1:0] window_complete;
   logic              arriving_complete;
 
@@ -194,7 +194,7 @@ module ebro_lane
     end
   end
 
-  // ---- buffer slot of the chunk at stage A --------------------------------
+  // ---- buffer slot of the chunk at stage A ---------------------------------
   // Chunk 0 after a reset is the one beat 0 without a whole virtual half at
   // chunk number 0, so the counter restarts there and needs no reset.
   logic [SLOT_BITS-1:0] chunk_slot;
@@ -214,7 +214,7 @@ module ebro_lane
       chunk_slot <= own_slot;
   end
 
-  // ---- decoder rotation of the chunk at stage A ---------------------------
+  // ---- decoder rotation of the chunk at stage A ----------------------------
   // The first claimant among the decoders is the chunk number modulo
   // DECODERS, counted from reset because 32 is no multiple of three.
   localparam int ROTATION_BITS = $clog2(DECODERS);
@@ -243,7 +243,7 @@ module ebro_lane
     c_rotation <= b_rotation;
   end
 
-  // ---- own row of the beat ------------------------------------------------
+  // ---- own row of the beat -------------------------------------------------
   logic         own_valid;
   logic [2:0]   own_row;
   logic [127:0] own_bits;

@@ -82,7 +82,7 @@ module ebro_lane_arrival
       combo_hit[combo] = valid && ({parity, lane} == 3'(combo));
   end
 
-  // ---- real half of the own row -------------------------------------------
+  // ---- real half of the own row --------------------------------------------
   logic [16:0] real_sum;
 
   always_comb begin
@@ -107,7 +107,7 @@ module ebro_lane_arrival
     assign update[0][row] = '0;
   end
 
-  // ---- virtual bits, delays 1 to 7 ----------------------------------------
+  // ---- virtual bits, delays 1 to 7 -----------------------------------------
   for (genvar delay = 1; delay < 8; delay++) begin : g_delay
     for (genvar row = 0; row < 8; row++) begin : g_row
       if (reachable(delay, row)) begin : g_live

@@ -181,16 +181,38 @@ module ebro_lane_commit
     end
   end
 
+  // ---- commit order of the read --------------------------------------------
+  logic [DECODERS-1:0]                order_start;
+  logic [DECODERS-1:0][WROW_BITS-1:0] order_index;
+  logic [DECODERS-1:0]                order_offer;
+  logic [DECODERS-1:0][16:0]          order_value;
+
+  always_comb begin
+    order_start = '0;
+    order_index = '0;
+    order_offer = '0;
+    order_value = '0;
+    for (int first = 0; first < DECODERS; first++) begin
+      if (read_rotation == ORDER_BITS'(first)) begin
+        for (int o = 0; o < DECODERS; o++) begin
+          order_start[o] = read_start[(first + o) % DECODERS];
+          order_index[o] = read_index[(first + o) % DECODERS];
+          order_offer[o] = read_offer[(first + o) % DECODERS];
+          order_value[o] = read_value[(first + o) % DECODERS];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int o = 0; o < DECODERS; o++) begin
-      automatic int d = (int'(read_rotation) + o) % DECODERS;
       if (!rst_n)
         stage_valid[1][o] <= 1'b0;
       else
-        stage_valid[1][o] <= read_start[d];
-      stage_index[1][o]    <= read_index[d];
-      stage_offer[1][o]    <= read_offer[d];
-      stage_syndrome[1][o] <= read_value[d];
+        stage_valid[1][o] <= order_start[o];
+      stage_index[1][o]    <= order_index[o];
+      stage_offer[1][o]    <= order_offer[o];
+      stage_syndrome[1][o] <= order_value[o];
       for (int s = 2; s <= 3; s++) begin
         if (!rst_n)
           stage_valid[s][o] <= 1'b0;
@@ -206,7 +228,7 @@ module ebro_lane_commit
     stage_first[3] <= stage_first[2];
   end
 
-  // ---- decoders -----------------------------------------------------------
+  // ---- decoders ------------------------------------------------------------
   logic [DECODERS-1:0]       decode_fail;
   logic [DECODERS-1:0][1:0]  decode_count;
   logic [DECODERS-1:0][7:0]  decode_low;
@@ -230,7 +252,9 @@ module ebro_lane_commit
   // Decoder results are in their registers three cycles after the read.
   // Their claims, and that of a Chase result in its register, are prepared
   // here for the commit in the next cycle. Records that are prepared now
-  // land in the commit cycle and cancel the claims of their rows.
+  // land in the commit cycle and cancel the claims of their rows. Rows of
+  // the window and the chunks that records reach lie less than 16 apart,
+  // so addresses are compared on four chunk bits here and at the commit.
   logic [DECODERS-1:0][WROW_BITS-1:0] index_now;
   logic [DECODERS-1:0][4:0]           chunk_now;
   logic [DECODERS-1:0]                clean_now;
@@ -240,21 +264,22 @@ module ebro_lane_commit
   always_comb begin
     chase_hit_now = 1'b0;
     for (int k = 0; k < 8; k++)
-      chase_hit_now = chase_hit_now || (in_live[k] && in_record[k].chunk == chase_chunk
+      chase_hit_now = chase_hit_now || (in_live[k] && in_record[k].chunk[3:0] == chase_chunk[3:0]
                                         && in_record[k].row == chase_row);
     for (int o = 0; o < DECODERS; o++) begin
       index_now[o] = current_index[3][o];
       chunk_now[o] = update_base + 5'(index_now[o][WROW_BITS-1:3]);
       clean_now[o] = !pick_row(dirty_next, index_now[o]);
       for (int k = 0; k < 8; k++) begin
-        if (in_live[k] && in_record[k].chunk == chunk_now[o] && in_record[k].row == index_now[o][2:0])
+        if (in_live[k] && in_record[k].chunk[3:0] == chunk_now[o][3:0]
+            && in_record[k].row == index_now[o][2:0])
           clean_now[o] = 1'b0;
       end
-      same_now[o] = chase_chunk == chunk_now[o] && chase_row == index_now[o][2:0];
+      same_now[o] = chase_chunk[3:0] == chunk_now[o][3:0] && chase_row == index_now[o][2:0];
     end
   end
 
-  // ---- positions of each claimant at the claim --------------------------------
+  // ---- positions of each claimant at the claim -----------------------------
   logic [CLAIMANTS-1:0][POSITIONS-1:0]      need_valid;
   logic [CLAIMANTS-1:0][POSITIONS-1:0][7:0] need_position;
 
@@ -272,31 +297,57 @@ module ebro_lane_commit
     end
   end
 
-  // ---- records, local flips and credits needed --------------------------------
-  logic [CLAIMANTS-1:0][3:0][2:0] record_need;
-  logic [CLAIMANTS-1:0][3:0][2:0] credit_need;
-  logic [CLAIMANTS-1:0][2:0]      local_need;
+  // ---- destinations, ranks and counts -----------------------------------------
+  // A position's rank is the number of earlier positions of its claimant
+  // with the same destination, or that are local flips, and sets its slot
+  // among the slots of that claimant.
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] need_dest;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][3:0] dest_hit;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][3:0] credit_hit;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0]      local_hit;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0]      need_rank;
+  logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] need_local_rank;
+  logic [CLAIMANTS-1:0][3:0][2:0]           record_need;
+  logic [CLAIMANTS-1:0][3:0][2:0]           credit_need;
+  logic [CLAIMANTS-1:0][2:0]                local_need;
 
   always_comb begin
     for (int j = 0; j < CLAIMANTS; j++) begin
-      record_need[j] = '0;
-      credit_need[j] = '0;
-      local_need[j]  = '0;
       for (int i = 0; i < POSITIONS; i++) begin
-        if (need_valid[j][i]) begin
-          record_need[j][dest_of(need_position[j][i], lane)]
-            = record_need[j][dest_of(need_position[j][i], lane)] + 3'd1;
-          credit_need[j][credit_of(need_position[j][i], lane)]
-            = credit_need[j][credit_of(need_position[j][i], lane)] + 3'd1;
-          local_need[j] = local_need[j] + 3'(need_position[j][i][7]);
+        need_dest[j][i] = dest_of(need_position[j][i], lane);
+        local_hit[j][i] = need_valid[j][i] && need_position[j][i][7];
+        for (int dest = 0; dest < 4; dest++) begin
+          dest_hit[j][i][dest]   = need_valid[j][i] && need_dest[j][i] == 2'(dest);
+          credit_hit[j][i][dest] = need_valid[j][i]
+                                   && credit_of(need_position[j][i], lane) == 2'(dest);
         end
       end
+      for (int i = 0; i < POSITIONS; i++) begin
+        need_rank[j][i]       = 1'b0;
+        need_local_rank[j][i] = '0;
+        for (int earlier = 0; earlier < i; earlier++) begin
+          if ((dest_hit[j][earlier] & dest_hit[j][i]) != 4'b0000)
+            need_rank[j][i] = 1'b1;
+          need_local_rank[j][i] = need_local_rank[j][i] + 2'(local_hit[j][earlier]);
+        end
+      end
+      for (int dest = 0; dest < 4; dest++) begin
+        record_need[j][dest] = 3'(dest_hit[j][0][dest]) + 3'(dest_hit[j][1][dest])
+                             + 3'(dest_hit[j][2][dest]) + 3'(dest_hit[j][3][dest])
+                             + 3'(dest_hit[j][4][dest]) + 3'(dest_hit[j][5][dest]);
+        credit_need[j][dest] = 3'(credit_hit[j][0][dest]) + 3'(credit_hit[j][1][dest])
+                             + 3'(credit_hit[j][2][dest]) + 3'(credit_hit[j][3][dest])
+                             + 3'(credit_hit[j][4][dest]) + 3'(credit_hit[j][5][dest]);
+      end
+      local_need[j] = 3'(local_hit[j][0]) + 3'(local_hit[j][1]) + 3'(local_hit[j][2])
+                    + 3'(local_hit[j][3]) + 3'(local_hit[j][4]) + 3'(local_hit[j][5]);
     end
   end
 
   // Combination c = 2^j - 1 + m stands for claimant j committing after the
-  // earlier claimants in mask m. Its slots and local flips are known here,
-  // and only its credits wait for the commit.
+  // earlier claimants in mask m, so c + 1 is the set of claimants that have
+  // committed once j has. Its slots and local flips are known here, and
+  // only its credits wait for the commit.
   logic [COMBOS-1:0] shape_now;
 
   always_comb begin
@@ -322,7 +373,7 @@ module ebro_lane_commit
     end
   end
 
-  // ---- stall offer --------------------------------------------------------------
+  // ---- stall offer ---------------------------------------------------------
   // Of the failing decodes in the third pass, the lowest decoder offers.
   logic                  offer_now;
   logic [WROW_BITS-1:0]  offer_index_now;
@@ -334,18 +385,21 @@ module ebro_lane_commit
     offer_index_now    = '0;
     offer_chunk_now    = '0;
     offer_syndrome_now = '0;
-    for (int d = DECODERS - 1; d >= 0; d--) begin
-      automatic int o = (d + DECODERS - int'(stage_first[3])) % DECODERS;
-      if (stage_valid[3][o] && decode_fail[o] && stage_offer[3][o] && clean_now[o]) begin
-        offer_now          = 1'b1;
-        offer_index_now    = index_now[o];
-        offer_chunk_now    = chunk_now[o];
-        offer_syndrome_now = stage_syndrome[3][o];
+    for (int first = 0; first < DECODERS; first++) begin
+      for (int d = DECODERS - 1; d >= 0; d--) begin
+        automatic int o = (d + DECODERS - first) % DECODERS;
+        if (stage_first[3] == ORDER_BITS'(first) && stage_valid[3][o] && decode_fail[o]
+            && stage_offer[3][o] && clean_now[o]) begin
+          offer_now          = 1'b1;
+          offer_index_now    = index_now[o];
+          offer_chunk_now    = chunk_now[o];
+          offer_syndrome_now = stage_syndrome[3][o];
+        end
       end
     end
   end
 
-  // ---- claim registers ------------------------------------------------------------
+  // ---- claim registers -----------------------------------------------------
   logic                                      claim_chase;
   logic                                      claim_chase_hit;
   logic [DECODERS-1:0]                       claim_ready;
@@ -358,10 +412,19 @@ module ebro_lane_commit
   logic [COMBOS-1:0]                         claim_shape;
   logic [3:0][2:0]                           chase_credit_need;
   logic [DECODERS-1:0][3:0][1:0]             decoder_credit_need;
+  logic [POSITIONS-1:0][1:0]                 chase_dest;
+  logic [POSITIONS-1:0]                      chase_rank;
+  logic [POSITIONS-1:0][1:0]                 chase_local_rank;
+  logic [3:0]                                chase_has_record;
+  logic [2:0]                                chase_local_total;
+  logic [DECODERS-1:0][1:0][1:0]             decoder_dest;
+  logic [DECODERS-1:0]                       decoder_rank;
+  logic [DECODERS-1:0]                       decoder_local_rank;
+  logic [DECODERS-1:0][3:0]                  decoder_has_record;
+  logic [DECODERS-1:0][1:0]                  decoder_local_total;
   logic                                      offer_pending;
   logic [TRACK_BITS-1:0]                     offer_index;
   logic [4:0]                                offer_chunk;
-  logic [2:0]                                offer_row;
   logic [16:0]                               offer_syndrome;
 
   always_ff @(posedge clk) begin
@@ -382,22 +445,33 @@ module ebro_lane_commit
   end
 
   always_ff @(posedge clk) begin
-    claim_chase_hit <= chase_hit_now;
-    claim_shape     <= shape_now;
-    for (int dest = 0; dest < 4; dest++)
+    claim_chase_hit   <= chase_hit_now;
+    claim_shape       <= shape_now;
+    chase_dest        <= need_dest[0];
+    chase_rank        <= need_rank[0];
+    chase_local_rank  <= need_local_rank[0];
+    chase_local_total <= local_need[0];
+    for (int dest = 0; dest < 4; dest++) begin
       chase_credit_need[dest] <= credit_need[0][dest];
+      chase_has_record[dest]  <= record_need[0][dest] != 3'd0;
+    end
     for (int o = 0; o < DECODERS; o++) begin
-      claim_same[o]     <= same_now[o];
-      claim_index[o]    <= index_now[o];
-      claim_chunk[o]    <= chunk_now[o];
-      claim_valid[o]    <= need_valid[1+o][1:0];
-      claim_position[o] <= {decode_high[o], decode_low[o]};
-      for (int dest = 0; dest < 4; dest++)
+      claim_same[o]          <= same_now[o];
+      claim_index[o]         <= index_now[o];
+      claim_chunk[o]         <= chunk_now[o];
+      claim_valid[o]         <= need_valid[1+o][1:0];
+      claim_position[o]      <= {decode_high[o], decode_low[o]};
+      decoder_dest[o]        <= need_dest[1+o][1:0];
+      decoder_rank[o]        <= need_rank[1+o][1];
+      decoder_local_rank[o]  <= need_local_rank[1+o][1][0];
+      decoder_local_total[o] <= 2'(local_need[1+o]);
+      for (int dest = 0; dest < 4; dest++) begin
         decoder_credit_need[o][dest] <= 2'(credit_need[1+o][dest]);
+        decoder_has_record[o][dest]  <= record_need[1+o][dest] != 3'd0;
+      end
     end
     offer_index    <= TRACK_BITS'(offer_index_now);
     offer_chunk    <= offer_chunk_now;
-    offer_row      <= offer_index_now[2:0];
     offer_syndrome <= offer_syndrome_now;
   end
 
@@ -411,27 +485,27 @@ module ebro_lane_commit
   logic                  table_free;
   logic [3:0][2:0]       credit;
 
-  // ---- claimants ---------------------------------------------------------------
-  logic [CLAIMANTS-1:0][4:0]                 claim_row_chunk;
-  logic [CLAIMANTS-1:0][2:0]                 claim_row;
+  // ---- claimants -----------------------------------------------------------
+  logic [CLAIMANTS-1:0][4:0]                 claimant_chunk;
+  logic [CLAIMANTS-1:0][2:0]                 claimant_row;
   logic [CLAIMANTS-1:0][POSITIONS-1:0]       position_valid;
   logic [CLAIMANTS-1:0][POSITIONS-1:0][7:0]  position;
   logic [CLAIMANTS-1:0][3:0][2:0]            claim_credit;
 
   always_comb begin
-    position_valid     = '0;
-    position           = '0;
-    claim_credit       = '0;
-    claim_row_chunk[0] = chase_chunk;
-    claim_row[0]       = chase_row;
-    position_valid[0]  = chase_flip_valid;
+    position_valid    = '0;
+    position          = '0;
+    claim_credit      = '0;
+    claimant_chunk[0] = chase_chunk;
+    claimant_row[0]   = chase_row;
+    position_valid[0] = chase_flip_valid;
     for (int i = 0; i < POSITIONS; i++)
       position[0][i] = chase_flip_pos[8*i +: 8];
     for (int dest = 0; dest < 4; dest++)
       claim_credit[0][dest] = chase_credit_need[dest];
     for (int o = 0; o < DECODERS; o++) begin
-      claim_row_chunk[1+o]     = claim_chunk[o];
-      claim_row[1+o]           = claim_index[o][2:0];
+      claimant_chunk[1+o]      = claim_chunk[o];
+      claimant_row[1+o]        = claim_index[o][2:0];
       position_valid[1+o][1:0] = claim_valid[o];
       position[1+o][0]         = claim_position[o][0];
       position[1+o][1]         = claim_position[o][1];
@@ -440,13 +514,13 @@ module ebro_lane_commit
     end
   end
 
-  // ---- credits of every combination ------------------------------------------------
+  // ---- fit of every combination -------------------------------------------
   logic [COMBOS-1:0] credit_fits;
 
   always_comb begin
     for (int j = 0; j < CLAIMANTS; j++) begin
       for (int m = 0; m < (1 << j); m++) begin
-        automatic logic fits = 1'b1;
+        automatic logic fits = claim_shape[(1 << j) - 1 + m];
         for (int dest = 0; dest < 4; dest++) begin
           automatic logic [3:0] credits = 4'(claim_credit[j][dest]);
           for (int i = 0; i < j; i++) begin
@@ -461,7 +535,7 @@ module ebro_lane_commit
     end
   end
 
-  // ---- commit order ------------------------------------------------------------
+  // ---- commit order --------------------------------------------------------
   // Each claimant selects the combination of the claimants committed ahead
   // of it, so the order is a chain of multiplexers.
   logic [CLAIMANTS-1:0] commit;
@@ -471,18 +545,16 @@ module ebro_lane_commit
     commit = '0;
     held   = '0;
     for (int j = 0; j < CLAIMANTS; j++) begin
-      automatic int   combo = (1 << j) - 1;
       automatic logic ready;
-      automatic logic fits;
+      automatic logic fits = 1'b0;
       if (j == 0)
         ready = claim_chase && chase_found && !chase_flagged && !claim_chase_hit;
       else
         ready = claim_ready[j-1] && !(commit[0] && claim_same[j-1]);
-      for (int i = 0; i < j; i++) begin
-        if (commit[i])
-          combo = combo + (1 << i);
+      for (int m = 0; m < (1 << j); m++) begin
+        if ((commit & CLAIMANTS'((1 << j) - 1)) == CLAIMANTS'(m))
+          fits = credit_fits[(1 << j) - 1 + m];
       end
-      fits      = claim_shape[combo] && credit_fits[combo];
       commit[j] = ready && fits && decode_enable;
       if (j > 0)
         held[j] = ready && !fits;
@@ -493,7 +565,7 @@ module ebro_lane_commit
   assign chase_drop   = claim_chase && !commit[0];
   assign chase_cycles = commit[0] ? chase_age : 6'd0;
 
-  // ---- credits ---------------------------------------------------------------------
+  // ---- credits -------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int dest = 0; dest < 4; dest++) begin
       automatic logic [2:0] used = '0;
@@ -523,31 +595,36 @@ module ebro_lane_commit
   record_t [CLAIMANTS-1:0][POSITIONS-1:0]   outgoing;
 
   always_comb begin
+    dest_lane      = '0;
+    dest_rank      = '0;
+    local_rank     = '0;
+    dest_lane[0]   = chase_dest;
+    dest_rank[0]   = chase_rank;
+    local_rank[0]  = chase_local_rank;
+    has_record[0]  = chase_has_record;
+    local_total[0] = chase_local_total;
+    for (int o = 0; o < DECODERS; o++) begin
+      dest_lane[1+o][1:0] = decoder_dest[o];
+      dest_rank[1+o][1]   = decoder_rank[o];
+      local_rank[1+o][1]  = 2'(decoder_local_rank[o]);
+      has_record[1+o]     = decoder_has_record[o];
+      local_total[1+o]    = 3'(decoder_local_total[o]);
+    end
+  end
+
+  always_comb begin
     for (int j = 0; j < CLAIMANTS; j++) begin
-      has_record[j]  = '0;
-      local_total[j] = '0;
       for (int i = 0; i < POSITIONS; i++) begin
         automatic logic [6:0] column     = position[j][i][6:0];
-        automatic logic [4:0] own_global = {claim_row[j], lane};
+        automatic logic [4:0] own_global = {claimant_row[j], lane};
         automatic logic [4:0] dest_global;
-        dest_lane[j][i]  = dest_of(position[j][i], lane);
-        dest_rank[j][i]  = 1'b0;
-        local_rank[j][i] = 2'(local_total[j]);
-        for (int earlier = 0; earlier < i; earlier++) begin
-          if (position_valid[j][earlier] && dest_of(position[j][earlier], lane) == dest_lane[j][i])
-            dest_rank[j][i] = 1'b1;
-        end
-        if (position_valid[j][i]) begin
-          has_record[j][dest_lane[j][i]] = 1'b1;
-          local_total[j] = local_total[j] + 3'(position[j][i][7]);
-        end
         if (position[j][i][7]) begin
           dest_global             = own_global - column[4:0];
-          outgoing[j][i].chunk    = claim_row_chunk[j] + 5'(delay(column[6:4]));
+          outgoing[j][i].chunk    = claimant_chunk[j] + 5'(delay(column[6:4]));
           outgoing[j][i].pos      = {1'b0, column};
         end else begin
           dest_global             = own_global + column[4:0];
-          outgoing[j][i].chunk    = claim_row_chunk[j] - 5'(delay(column[6:4]));
+          outgoing[j][i].chunk    = claimant_chunk[j] - 5'(delay(column[6:4]));
           outgoing[j][i].pos      = {1'b1, column};
         end
         outgoing[j][i].row = dest_global[4:2];
@@ -584,7 +661,8 @@ module ebro_lane_commit
     for (int j = 0; j < CLAIMANTS; j++) begin
       for (int i = 0; i < POSITIONS; i++) begin
         automatic logic       taken      = commit[j] && position_valid[j][i];
-        automatic logic [2:0] slot       = {dest_lane[j][i], slot_base[j][dest_lane[j][i]] | dest_rank[j][i]};
+        automatic logic       second     = slot_base[j][dest_lane[j][i]] | dest_rank[j][i];
+        automatic logic [2:0] slot       = {dest_lane[j][i], second};
         automatic logic [1:0] local_slot = 2'(local_base[j]) + local_rank[j][i];
         for (int s = 0; s < 8; s++) begin
           if (taken && slot == 3'(s)) begin
@@ -595,7 +673,8 @@ module ebro_lane_commit
         for (int s = 0; s < LOCAL_FLIPS; s++) begin
           if (taken && position[j][i][7] && local_slot == 2'(s)) begin
             local_valid_next[s] = 1'b1;
-            local_next[s]       = local_next[s] | {claim_row_chunk[j], claim_row[j], position[j][i]};
+            local_next[s]       = local_next[s]
+                                | {claimant_chunk[j], claimant_row[j], position[j][i]};
           end
         end
       end
@@ -614,7 +693,7 @@ module ebro_lane_commit
     local_flip      <= local_next;
   end
 
-  // ---- records that cross a commit of this cycle -----------------------------------
+  // ---- records that cross a commit of this cycle ---------------------------
   // An incoming record that carries the row and position of a correction
   // committed now is the partner's copy of it, and is discarded.
   always_comb begin
@@ -622,8 +701,9 @@ module ebro_lane_commit
       late_discard[k] = 1'b0;
       for (int j = 0; j < CLAIMANTS; j++) begin
         for (int i = 0; i < POSITIONS; i++) begin
-          if (commit[j] && position_valid[j][i] && in_record[k].chunk == claim_row_chunk[j]
-              && in_record[k].row == claim_row[j] && in_record[k].pos == position[j][i])
+          if (commit[j] && position_valid[j][i]
+              && in_record[k].chunk[3:0] == claimant_chunk[j][3:0]
+              && in_record[k].row == claimant_row[j] && in_record[k].pos == position[j][i])
             late_discard[k] = in_valid[k];
         end
       end
@@ -690,7 +770,7 @@ module ebro_lane_commit
     else
       stall_valid <= offer;
     stall_chunk    <= offer_chunk;
-    stall_row      <= offer_row;
+    stall_row      <= offer_index[2:0];
     stall_syndrome <= offer_syndrome;
   end
 

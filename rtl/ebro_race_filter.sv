@@ -23,16 +23,18 @@ module ebro_race_filter
   localparam int STAGES = RACE_WINDOW - 1;
 
   // The low two position bits of a record between two given lanes follow
-  // from bit 7, so the history keeps {chunk, row, pos[7], pos[6:2]}.
+  // from bit 7, so the history keeps {chunk, row, pos[7], pos[6:2]}. A
+  // record's chunk and that of the row it races with lie less than 16
+  // apart (13 at most), so the key keeps four chunk bits.
   typedef struct packed {
-    logic [4:0] chunk;
+    logic [3:0] chunk;
     logic [2:0] row;
     logic       real_half;
     logic [4:0] column;
   } key_t;
 
   function automatic key_t key_of(input record_t record);
-    key_of.chunk     = record.chunk;
+    key_of.chunk     = record.chunk[3:0];
     key_of.row       = record.row;
     key_of.real_half = record.pos[7];
     key_of.column    = record.pos[6:2];
@@ -144,6 +146,17 @@ module ebro_race_filter
     a_partner_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       in_valid[k] |-> partner_lane[k] == 2'(k / 2)
                       && in_record[k].pos[1:0] == low_bits(in_record[k].pos[7], 2'(k / 2), lane));
+  end
+
+  // A key match in the newest stage is a match of the whole record.
+  for (genvar k = 0; k < 8; k++) begin : g_key
+    for (genvar i = 0; i < 2; i++) begin : g_slot
+      localparam int SLOT = 2 * (k / 2) + i;
+
+      a_key_whole : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        in_valid[k] && out_valid[SLOT] && history[0][SLOT] == key_of(partner[k])
+        |-> out_record[SLOT] == partner[k]);
+    end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_outgoing

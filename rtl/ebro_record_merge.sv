@@ -84,13 +84,16 @@ module ebro_record_merge
   // ==========================================================================
 
   // Records for one row are added into the first live one of them, so that
-  // every row selects at most one update. The late discards come last in
-  // the cycle and enter only at the leaves.
-  logic [7:0]      live;
-  logic [7:0]      target;
-  logic [7:0][7:0] same;
-  logic [7:0]      apply;
-  logic [7:0][16:0] merged;
+  // every row selects at most one update. The pairs to add are registered
+  // with the syndromes and added in the absorption cycle, which keeps the
+  // table and the late discards of this cycle apart.
+  logic [7:0]       live;
+  logic [7:0]       target;
+  logic [7:0][7:0]  same;
+  logic [7:0]       apply;
+  logic [7:0][7:0]  merge_pair;
+  logic [7:0][7:0]  merge_pair_q;
+  logic [7:0][16:0] syndrome_q;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -99,24 +102,26 @@ module ebro_record_merge
     end
   end
 
+  // Rows of the array span 13 chunks, so four chunk bits tell two records
+  // inside it apart.
   always_comb begin
     same = '0;
     for (int first = 0; first < 8; first++) begin
       for (int later = first + 1; later < 8; later++)
-        same[first][later] = in_record[first].chunk == in_record[later].chunk
+        same[first][later] = in_record[first].chunk[3:0] == in_record[later].chunk[3:0]
                              && in_record[first].row == in_record[later].row;
     end
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      apply[k]  = target[k];
-      merged[k] = syndrome[k];
+      apply[k]      = target[k];
+      merge_pair[k] = '0;
       for (int other = 0; other < 8; other++) begin
         if (other < k && same[other][k] && target[other])
           apply[k] = 1'b0;
-        if (other > k && same[k][other] && live[other])
-          merged[k] = merged[k] ^ syndrome[other];
+        if (other > k)
+          merge_pair[k][other] = same[k][other] && target[other];
       end
     end
   end
@@ -127,7 +132,18 @@ module ebro_record_merge
         hit_position[k][q] <= apply[k] && position[k] == 5'(q);
       for (int p = 0; p < 8; p++)
         hit_row[k][p] <= row[k] == 3'(p);
-      value[k] <= merged[k];
+      syndrome_q[k]   <= syndrome[k];
+      merge_pair_q[k] <= merge_pair[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      value[k] = syndrome_q[k];
+      for (int other = k + 1; other < 8; other++) begin
+        if (merge_pair_q[k][other])
+          value[k] = value[k] ^ syndrome_q[other];
+      end
     end
   end
 
@@ -136,9 +152,9 @@ module ebro_record_merge
   // ==========================================================================
 
   // Decodes and stall entries watch these rows. A record discarded for a
-  // commit of this cycle still counts here, which is never seen, because
-  // it aims at the row committed now, and that commit has already cancelled
-  // every decode and stall entry of the row.
+  // commit of this cycle still counts here. The row it aims at commits now,
+  // which already flags the row's stall entry and cancels its decodes in
+  // flight, so the extra update changes no outcome.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_hit <= '0;

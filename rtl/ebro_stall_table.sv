@@ -33,7 +33,6 @@ module ebro_stall_table
   // the previous cycle and are compared with the entries before that drop.
   // An entry is free again in the cycle in which its age reaches the limit,
   // which is always before its row leaves the window.
-  logic [ENTRIES-1:0]                 valid;
   logic [ENTRIES-1:0]                 alive;
   logic [ENTRIES-1:0]                 flag;
   logic [ENTRIES-1:0][TRACK_BITS-1:0] index;
@@ -43,7 +42,6 @@ module ebro_stall_table
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      alive[e]         = valid[e] && age[e] != 6'(CHASE_LIMIT);
       current_index[e] = period_start ? index[e] - TRACK_BITS'(8) : index[e];
       updated[e]       = row_update[current_index[e]];
       for (int d = 0; d < DECODERS; d++) begin
@@ -114,18 +112,20 @@ module ebro_stall_table
   // Entries
   // ==========================================================================
 
+  // An entry is alive from its offer until its result is claimed or its
+  // age reaches the limit. The limit is checked a cycle ahead, so that the
+  // Chase claim starts from a register.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (!rst_n) begin
-        valid[e] <= 1'b0;
+        alive[e] <= 1'b0;
       end else if (allocate[e]) begin
-        valid[e] <= 1'b1;
+        alive[e] <= 1'b1;
         flag[e]  <= 1'b0;
         index[e] <= offer_index;
         age[e]   <= 6'd1;
-      end else if (valid[e]) begin
-        if (hit[e] || !alive[e])
-          valid[e] <= 1'b0;
+      end else if (alive[e]) begin
+        alive[e] <= !hit[e] && age[e] != 6'(CHASE_LIMIT - 1);
         flag[e]  <= flag[e] || updated[e];
         index[e] <= current_index[e];
         age[e]   <= age[e] + 6'd1;
@@ -146,6 +146,9 @@ module ebro_stall_table
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     a_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       alive[e] |-> !(period_start && index[e] < TRACK_BITS'(8)));
+
+    a_young : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      alive[e] |-> age[e] < 6'(CHASE_LIMIT));
   end
 
 endmodule
