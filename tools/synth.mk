@@ -132,6 +132,70 @@ endef
 $(foreach level,ebro_lane ebro_chase,$(eval $(call eqcheck_level,$(level))))
 
 # ----------------------------------------------------------------------------
+# Equivalence check of the placed netlist
+# ----------------------------------------------------------------------------
+
+PNR_ROOT       ?= build/pnr
+LAYPNR         ?= laypnr
+PLACE_VTS      := RVT LVT SLVT
+SCAN_OUTPUTS   := scan_out
+SCAN_CONSTANTS := scan_en: 0
+x_findings     := ^(x|undriven|full_case|parallel_case)[[:space:]]
+
+place_dir      = $(SYNTH_DIR)/$1/place
+place_eq_dir   = $(realpath $(SYNTH_DIR))/$1/eqcheck_place
+
+# The placed cells take every Vt of the layout flow, while the reference
+# reads only those of synthesis.
+place_libs     = $(foreach vt,$(PLACE_VTS),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(macro_libs_$1)
+ref_options    = $(addprefix --lib ,$(call cell_libs,$1) $(macro_libs_$1)) $(addprefix --blackbox ,$(boxes_$1))
+
+define eqcheck_place_level
+$(call place_dir,$1)/inputs.sha256: $(SYNTH_DIR)/$1/netlist.v $(PNR_ROOT)/$1/place.stamp FORCE
+	$$(call write_stamp,$$@,tools/eqcheck/place_netlist.tcl tools/eqcheck/place_job.yaml.in $(PNR_ROOT)/$1/place.odb $(SYNTH_DIR)/$1/netlist.v $$(call synth_files,$1) $$(call place_libs,$1),$(EQCHECK_WALL) '$(SCAN_CONSTANTS)' $(SCAN_OUTPUTS) $$(shell $(EQCHECK) --version) $$(shell $(LAYPNR) --version) $$(shell $(GATESYN) --version))
+
+$(call place_dir,$1)/eqcheck.pass: $(call place_dir,$1)/inputs.sha256
+	rm -rf $$(call place_eq_dir,$1) $$@
+	mkdir -p $$(call place_eq_dir,$1)/in
+
+	env PLACE_DB=$(abspath $(PNR_ROOT)/$1/place.odb) NETLIST_FILE=$(abspath $(call place_dir,$1))/netlist.v \
+	    CORE_NETLIST_FILE=$$(call place_eq_dir,$1)/in/netlist.v SCAN_OUTPUTS='$(SCAN_OUTPUTS)' \
+	    $(LAYPNR) -no_splash -exit tools/eqcheck/place_netlist.tcl > $(call place_dir,$1)/netlist.log 2>&1 \
+	  || { tail -20 $(call place_dir,$1)/netlist.log; exit 1; }
+	grep -h '^place_netlist' $(call place_dir,$1)/netlist.log
+
+	$(GATESYN) ref --top $1 $$(call ref_options,$1) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	    -o $$(call place_eq_dir,$1)/in/ref.v --findings $(call place_dir,$1)/ref_findings.txt \
+	    $$(call synth_files,$1) > $(call place_dir,$1)/ref.log 2>&1 || { tail -20 $(call place_dir,$1)/ref.log; exit 1; }
+	cp -r $(SYNTH_DIR)/$1/stages $$(call place_eq_dir,$1)/in/stages
+
+	golden_x=free; grep -qE '$(x_findings)' $(call place_dir,$1)/ref_findings.txt && golden_x=dont_care; \
+	sed -e "s|@TOP@|$1|" -e "s|@LIBS@|$$(call quoted_list,$$(call place_libs,$1))|" -e "s|@CLOCKS@|$$(call quoted_clocks,$1)|" \
+	    -e "s|@CONSTANTS@|$(SCAN_CONSTANTS)|" -e "s|@WALL@|$(EQCHECK_WALL)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    -e "s|@GOLDEN_X@|$$$$golden_x|" tools/eqcheck/place_job.yaml.in > $$(call place_eq_dir,$1)/job.yaml
+	cd $$(call place_eq_dir,$1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$$$?; grep -h 'Verdict' eqcheck.log; exit $$$$status
+	touch $$@
+
+.PHONY: eqcheck-place-$1
+eqcheck-place-$1: $(call place_dir,$1)/eqcheck.pass
+
+# One XNOR2 of the checked copy becomes an XOR2. The target passes only when
+# the check refuses that netlist (exit 1), because no answer proves nothing.
+.PHONY: eqcheck-place-fault-$1
+eqcheck-place-fault-$1: $(call place_dir,$1)/eqcheck.pass
+	rm -rf $$(call place_eq_dir,$1)_fault
+	mkdir -p $$(call place_eq_dir,$1)_fault
+	cp -r $$(call place_eq_dir,$1)/in $$(call place_eq_dir,$1)/job.yaml $$(call place_eq_dir,$1)_fault/
+	awk '!done && /^ XNOR2x[0-9p]+_ASAP7_75t_[A-Z]+ / { sub(/XNOR2/, "XOR2"); print "changed", $$$$2 > "/dev/stderr"; done = 1 } { print }' \
+	    $$(call place_eq_dir,$1)/in/netlist.v > $$(call place_eq_dir,$1)_fault/in/netlist.v
+	cd $$(call place_eq_dir,$1)_fault && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$$$?; grep -h 'Verdict' eqcheck.log; [ $$$$status -eq 1 ]
+endef
+
+$(foreach level,ebro_lane ebro_chase,$(eval $(call eqcheck_place_level,$(level))))
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 
