@@ -27,4 +27,4 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
-ci: ci-function pnr-ci eqcheck-ebro_lane signoff-early
+ci: ci-function pnr-ci eqcheck-place-ebro_lane signoff-early
