@@ -55,7 +55,6 @@ module ebro_lane
 );
 
   localparam int WINDOW_ROWS = 8 * WINDOW;
-  localparam int WROW_BITS   = $clog2(WINDOW_ROWS);
   localparam int SLOT_BITS   = $clog2(SLOTS);
   localparam int CLEARS      = DECODERS + 1;
 
@@ -322,8 +321,8 @@ module ebro_lane
   // Syndrome array
   // ==========================================================================
 
-  logic [CLEARS-1:0]                 clear_valid;
-  logic [CLEARS-1:0][WROW_BITS-1:0]  clear_index;
+  logic [CLEARS-1:0][WINDOW-1:0]     clear_position;
+  logic [CLEARS-1:0][7:0]            clear_row;
   logic [DECODERS-1:0][16:0]         read_syndrome;
 
   ebro_syndrome_array u_array (
@@ -334,8 +333,8 @@ module ebro_lane
     .hit_position   (hit_position),
     .hit_row        (hit_row),
     .value          (hit_value),
-    .clear_valid    (clear_valid),
-    .clear_index    (clear_index),
+    .clear_position (clear_position),
+    .clear_row      (clear_row),
     .read_beat      (c_beat),
     .read_syndrome  (read_syndrome)
   );
@@ -377,8 +376,8 @@ module ebro_lane
     .chase_flip_valid    (chase_result_flip_valid),
     .chase_flip_pos      (chase_result_flip_pos),
     .credit_return       (in_credit),
-    .clear_valid         (clear_valid),
-    .clear_index         (clear_index),
+    .clear_position      (clear_position),
+    .clear_row           (clear_row),
     .flip_out_valid      (flip_out_valid),
     .flip_out_record     (flip_out_record),
     .local_flip_valid    (local_flip_valid),

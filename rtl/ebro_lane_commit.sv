@@ -43,8 +43,8 @@ module ebro_lane_commit
 
   input  logic [11:0]                         credit_return,
 
-  output logic [CLAIMANTS-1:0]                clear_valid,
-  output logic [CLAIMANTS-1:0][WROW_BITS-1:0] clear_index,
+  output logic [CLAIMANTS-1:0][WINDOW-1:0]   clear_position,
+  output logic [CLAIMANTS-1:0][7:0]          clear_row,
 
   output logic [7:0]                          flip_out_valid,
   output record_t [7:0]                       flip_out_record,
@@ -138,18 +138,14 @@ module ebro_lane_commit
   // ==========================================================================
 
   // Row numbers are kept in the frame of the current update and drop by 8
-  // at each period start. A clear lands one cycle after its commit, and a
-  // read in the landing cycle takes zero, as it would have read after a
-  // clear in the commit cycle.
+  // at each period start.
   logic [DECODERS-1:0]                read_start;
   logic [DECODERS-1:0][WROW_BITS-1:0] read_index;
   logic [DECODERS-1:0]                read_offer;
-  logic [DECODERS-1:0][16:0]          read_value;
 
   always_comb begin
     for (int d = 0; d < DECODERS; d++) begin
-      automatic logic [6:0] slot    = 7'(DECODERS) * 7'(read_beat) + 7'(d);
-      automatic logic       landing = 1'b0;
+      automatic logic [6:0] slot = 7'(DECODERS) * 7'(read_beat) + 7'(d);
       read_start[d] = 1'b0;
       for (int q = 0; q < WINDOW; q++) begin
         if (slot[6:3] == 4'(q))
@@ -157,9 +153,6 @@ module ebro_lane_commit
       end
       read_index[d] = period_start ? WROW_BITS'(slot - 7'd8) : WROW_BITS'(slot);
       read_offer[d] = slot[6:3] == 4'(STALL_POS);
-      for (int j = 0; j < CLAIMANTS; j++)
-        landing = landing || (clear_valid[j] && clear_index[j] == read_index[d]);
-      read_value[d] = landing ? '0 : read_syndrome[d];
     end
   end
 
@@ -198,7 +191,7 @@ module ebro_lane_commit
           order_start[o] = read_start[(first + o) % DECODERS];
           order_index[o] = read_index[(first + o) % DECODERS];
           order_offer[o] = read_offer[(first + o) % DECODERS];
-          order_value[o] = read_value[(first + o) % DECODERS];
+          order_value[o] = read_syndrome[(first + o) % DECODERS];
         end
       end
     end
@@ -255,26 +248,31 @@ module ebro_lane_commit
   // land in the commit cycle and cancel the claims of their rows. Rows of
   // the window and the chunks that records reach lie less than 16 apart,
   // so addresses are compared on four chunk bits here and at the commit.
+  //
+  // A record that the history discards aims at a row that committed the
+  // same bit a few cycles before, which is never a row in its third pass
+  // and, for a row with a stall entry, has already flagged it. Offers and
+  // the Chase check therefore take every record, and only decoder claims
+  // wait for the discards, which are applied at the commit.
   logic [DECODERS-1:0][WROW_BITS-1:0] index_now;
   logic [DECODERS-1:0][4:0]           chunk_now;
-  logic [DECODERS-1:0]                clean_now;
+  logic [DECODERS-1:0]                dirty_now;
+  logic [DECODERS-1:0][7:0]           match_now;
   logic [DECODERS-1:0]                same_now;
   logic                               chase_hit_now;
 
   always_comb begin
     chase_hit_now = 1'b0;
     for (int k = 0; k < 8; k++)
-      chase_hit_now = chase_hit_now || (in_live[k] && in_record[k].chunk[3:0] == chase_chunk[3:0]
+      chase_hit_now = chase_hit_now || (in_valid[k] && in_record[k].chunk[3:0] == chase_chunk[3:0]
                                         && in_record[k].row == chase_row);
     for (int o = 0; o < DECODERS; o++) begin
       index_now[o] = current_index[3][o];
       chunk_now[o] = update_base + 5'(index_now[o][WROW_BITS-1:3]);
-      clean_now[o] = !pick_row(dirty_next, index_now[o]);
-      for (int k = 0; k < 8; k++) begin
-        if (in_live[k] && in_record[k].chunk[3:0] == chunk_now[o][3:0]
-            && in_record[k].row == index_now[o][2:0])
-          clean_now[o] = 1'b0;
-      end
+      dirty_now[o] = pick_row(dirty_next, index_now[o]);
+      for (int k = 0; k < 8; k++)
+        match_now[o][k] = in_valid[k] && in_record[k].chunk[3:0] == chunk_now[o][3:0]
+                          && in_record[k].row == index_now[o][2:0];
       same_now[o] = chase_chunk[3:0] == chunk_now[o][3:0] && chase_row == index_now[o][2:0];
     end
   end
@@ -389,7 +387,7 @@ module ebro_lane_commit
       for (int d = DECODERS - 1; d >= 0; d--) begin
         automatic int o = (d + DECODERS - first) % DECODERS;
         if (stage_first[3] == ORDER_BITS'(first) && stage_valid[3][o] && decode_fail[o]
-            && stage_offer[3][o] && clean_now[o]) begin
+            && stage_offer[3][o] && !dirty_now[o] && match_now[o] == 8'h00) begin
           offer_now          = 1'b1;
           offer_index_now    = index_now[o];
           offer_chunk_now    = chunk_now[o];
@@ -405,6 +403,8 @@ module ebro_lane_commit
   logic [DECODERS-1:0]                       claim_ready;
   logic [DECODERS-1:0]                       claim_failed;
   logic [DECODERS-1:0]                       claim_same;
+  logic [DECODERS-1:0][7:0]                  claim_match;
+  logic [7:0]                                claim_live;
   logic [DECODERS-1:0][WROW_BITS-1:0]        claim_index;
   logic [DECODERS-1:0][4:0]                  claim_chunk;
   logic [DECODERS-1:0][1:0]                  claim_valid;
@@ -437,7 +437,7 @@ module ebro_lane_commit
       claim_chase <= chase_valid;
       for (int o = 0; o < DECODERS; o++) begin
         claim_ready[o]  <= stage_valid[3][o] && !decode_fail[o] && decode_count[o] != 2'd0
-                           && clean_now[o];
+                           && !dirty_now[o];
         claim_failed[o] <= stage_valid[3][o] && decode_fail[o];
       end
       offer_pending <= offer_now;
@@ -446,6 +446,7 @@ module ebro_lane_commit
 
   always_ff @(posedge clk) begin
     claim_chase_hit   <= chase_hit_now;
+    claim_live        <= in_live;
     claim_shape       <= shape_now;
     chase_dest        <= need_dest[0];
     chase_rank        <= need_rank[0];
@@ -457,6 +458,7 @@ module ebro_lane_commit
     end
     for (int o = 0; o < DECODERS; o++) begin
       claim_same[o]          <= same_now[o];
+      claim_match[o]         <= match_now[o];
       claim_index[o]         <= index_now[o];
       claim_chunk[o]         <= chunk_now[o];
       claim_valid[o]         <= need_valid[1+o][1:0];
@@ -550,7 +552,8 @@ module ebro_lane_commit
       if (j == 0)
         ready = claim_chase && chase_found && !chase_flagged && !claim_chase_hit;
       else
-        ready = claim_ready[j-1] && !(commit[0] && claim_same[j-1]);
+        ready = claim_ready[j-1] && (claim_match[j-1] & claim_live) == 8'h00
+                && !(commit[0] && claim_same[j-1]);
       for (int m = 0; m < (1 << j); m++) begin
         if ((commit & CLAIMANTS'((1 << j) - 1)) == CLAIMANTS'(m))
           fits = credit_fits[(1 << j) - 1 + m];
@@ -714,25 +717,32 @@ module ebro_lane_commit
   // Clears
   // ==========================================================================
 
-  logic [CLAIMANTS-1:0]                 pending_valid;
-  logic [CLAIMANTS-1:0][WROW_BITS-1:0]  pending_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      pending_valid <= '0;
-    else
-      pending_valid <= commit;
-    pending_index[0] <= WROW_BITS'(chase_index);
-    for (int o = 0; o < DECODERS; o++)
-      pending_index[1+o] <= period_start ? claim_index[o] - WROW_BITS'(8) : claim_index[o];
-  end
+  // A clear lands one cycle after its commit, as a window position and a
+  // row, one-hot, in the frame of the commit.
+  logic [CLAIMANTS-1:0][WINDOW-1:0] pending_position;
+  logic [CLAIMANTS-1:0][7:0]        pending_row;
+  logic [CLAIMANTS-1:0][WROW_BITS-1:0] commit_index;
 
   always_comb begin
+    commit_index[0] = WROW_BITS'(chase_index);
+    for (int o = 0; o < DECODERS; o++)
+      commit_index[1+o] = period_start ? claim_index[o] - WROW_BITS'(8) : claim_index[o];
+  end
+
+  always_ff @(posedge clk) begin
     for (int j = 0; j < CLAIMANTS; j++) begin
-      clear_valid[j] = pending_valid[j];
-      clear_index[j] = period_start ? pending_index[j] - WROW_BITS'(8) : pending_index[j];
+      if (!rst_n)
+        pending_position[j] <= '0;
+      else
+        for (int q = 0; q < WINDOW; q++)
+          pending_position[j][q] <= commit[j] && commit_index[j][WROW_BITS-1:3] == 3'(q);
+      for (int p = 0; p < 8; p++)
+        pending_row[j][p] <= commit_index[j][2:0] == 3'(p);
     end
   end
+
+  assign clear_position = pending_position;
+  assign clear_row      = pending_row;
 
   // ==========================================================================
   // Stall table and offers
@@ -814,7 +824,7 @@ module ebro_lane_commit
 
   for (genvar j = 0; j < CLAIMANTS; j++) begin : g_clear
     a_clear_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      pending_valid[j] && period_start |-> pending_index[j] >= WROW_BITS'(8));
+      period_start |-> !pending_position[j][0]);
   end
 
   for (genvar o = 0; o < DECODERS; o++) begin : g_claim

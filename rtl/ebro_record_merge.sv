@@ -83,23 +83,22 @@ module ebro_record_merge
   // Merge
   // ==========================================================================
 
-  // Records for one row are added into the first live one of them, so that
-  // every row selects at most one update. The pairs to add are registered
-  // with the syndromes and added in the absorption cycle, which keeps the
-  // table and the late discards of this cycle apart.
-  logic [7:0]       live;
+  // Records for one row are added into the first kept one of them, so that
+  // every row selects at most one update. The rows, the syndromes and the
+  // pairs of records for one row are registered from the history discards,
+  // and the discards for commits of this cycle, which come last, are
+  // applied to them in the absorption cycle.
   logic [7:0]       target;
   logic [7:0][7:0]  same;
-  logic [7:0]       apply;
-  logic [7:0][7:0]  merge_pair;
-  logic [7:0][7:0]  merge_pair_q;
+  logic [7:0]       target_q;
+  logic [7:0]       late_q;
+  logic [7:0][7:0]  pair_q;
   logic [7:0][16:0] syndrome_q;
+  logic [7:0][SLOTS-2:0] position_q;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      live[k]   = in_valid[k] && !early_discard[k] && !late_discard[k];
-      target[k] = live[k] && in_array[k];
-    end
+    for (int k = 0; k < 8; k++)
+      target[k] = in_valid[k] && !early_discard[k] && in_array[k];
   end
 
   // Rows of the array span 13 chunks, so four chunk bits tell two records
@@ -113,37 +112,38 @@ module ebro_record_merge
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      apply[k]      = target[k];
-      merge_pair[k] = '0;
-      for (int other = 0; other < 8; other++) begin
-        if (other < k && same[other][k] && target[other])
-          apply[k] = 1'b0;
-        if (other > k)
-          merge_pair[k][other] = same[k][other] && target[other];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      target_q <= '0;
+    else
+      target_q <= target;
+    late_q <= late_discard;
     for (int k = 0; k < 8; k++) begin
       for (int q = 0; q < SLOTS - 1; q++)
-        hit_position[k][q] <= apply[k] && position[k] == 5'(q);
+        position_q[k][q] <= position[k] == 5'(q);
       for (int p = 0; p < 8; p++)
         hit_row[k][p] <= row[k] == 3'(p);
-      syndrome_q[k]   <= syndrome[k];
-      merge_pair_q[k] <= merge_pair[k];
+      syndrome_q[k] <= syndrome[k];
+      pair_q[k]     <= same[k] & target;
     end
   end
 
+  // ---- absorption cycle ----------------------------------------------------
+  logic [7:0] kept;
+  logic [7:0] first_kept;
+
   always_comb begin
+    kept = target_q & ~late_q;
     for (int k = 0; k < 8; k++) begin
-      value[k] = syndrome_q[k];
-      for (int other = k + 1; other < 8; other++) begin
-        if (merge_pair_q[k][other])
+      first_kept[k] = kept[k];
+      value[k]      = syndrome_q[k];
+      for (int other = 0; other < 8; other++) begin
+        if (other < k && pair_q[other][k] && kept[other])
+          first_kept[k] = 1'b0;
+        if (other > k && pair_q[k][other] && kept[other])
           value[k] = value[k] ^ syndrome_q[other];
       end
+      hit_position[k] = first_kept[k] ? position_q[k] : '0;
     end
   end
 
@@ -184,7 +184,7 @@ module ebro_record_merge
       race_discard   <= '0;
     end else begin
       for (int k = 0; k < 8; k++)
-        net_flip_valid[k] <= live[k] && in_record[k].pos[7];
+        net_flip_valid[k] <= in_valid[k] && !discard[k] && in_record[k].pos[7];
       for (int source = 0; source < 4; source++)
         race_credit[3*source +: 3] <= 3'(discard[2*source] && in_record[2*source].pos[7])
                                     + 3'(discard[2*source+1] && in_record[2*source+1].pos[7]);
@@ -200,29 +200,30 @@ module ebro_record_merge
   // Assertions
   // ==========================================================================
 
-  // Every live record inside the array reaches its row, alone or merged
+  // Every kept record inside the array reaches its row, alone or merged
   // into an earlier record for the same row, and never the row of t + 7.
   for (genvar k = 0; k < 8; k++) begin : g_record
     logic merged_in;
 
     always_comb begin
-      merged_in = 1'b0;
-      for (int first = 0; first <= k; first++)
-        merged_in = merged_in || (apply[first] && (first == k || same[first][k]));
+      merged_in = first_kept[k];
+      for (int first = 0; first < k; first++)
+        merged_in = merged_in || (first_kept[first] && pair_q[first][k]);
     end
 
     a_absorbed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      target[k] |-> merged_in);
+      kept[k] |-> merged_in);
 
     a_reach : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       in_valid[k] |-> position[k] != 5'(SLOTS - 1));
   end
 
-  // Two applied records never share a row.
+  // Two records that update never share a row.
   for (genvar k = 0; k < 8; k++) begin : g_one_update
     for (genvar other = k + 1; other < 8; other++) begin : g_other
       a_single_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        apply[k] && apply[other] |-> position[k] != position[other] || row[k] != row[other]);
+        first_kept[k] && first_kept[other]
+        |-> (position_q[k] & position_q[other]) == '0 || (hit_row[k] & hit_row[other]) == '0);
     end
   end
 

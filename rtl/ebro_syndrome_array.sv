@@ -6,7 +6,6 @@ module ebro_syndrome_array
   import ebro_pkg::*;
 #(
   localparam int WINDOW_ROWS = 8 * WINDOW,
-  localparam int WROW_BITS   = $clog2(WINDOW_ROWS),
   localparam int CLEARS      = DECODERS + 1
 ) (
   input  logic                           clk,
@@ -16,8 +15,8 @@ module ebro_syndrome_array
   input  logic [7:0][SLOTS-2:0]          hit_position,
   input  logic [7:0][7:0]                hit_row,
   input  logic [7:0][16:0]               value,
-  input  logic [CLEARS-1:0]              clear_valid,
-  input  logic [CLEARS-1:0][WROW_BITS-1:0] clear_index,
+  input  logic [CLEARS-1:0][WINDOW-1:0]  clear_position,
+  input  logic [CLEARS-1:0][7:0]         clear_row,
   input  logic [3:0]                     read_beat,
   output logic [DECODERS-1:0][16:0]      read_syndrome
 );
@@ -36,7 +35,8 @@ module ebro_syndrome_array
   // The merge leaves at most one record for a row, so each row ORs the
   // values of its selects.
   logic [7:0][SLOTS-2:0][7:0] record_select;
-  logic [WINDOW_ROWS-1:0]     clear_row;
+  logic [WINDOW_ROWS-1:0]     cleared;
+  logic [WINDOW_ROWS-1:0]     cleared_now;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -46,10 +46,12 @@ module ebro_syndrome_array
       end
     end
     for (int r = 0; r < WINDOW_ROWS; r++) begin
-      clear_row[r] = 1'b0;
+      cleared[r] = 1'b0;
       for (int j = 0; j < CLEARS; j++)
-        clear_row[r] = clear_row[r] || (clear_valid[j] && clear_index[j] == WROW_BITS'(r));
+        cleared[r] = cleared[r] || (clear_position[j][r / 8] && clear_row[j][r % 8]);
     end
+    for (int r = 0; r < WINDOW_ROWS; r++)
+      cleared_now[r] = period_start ? r + 8 < WINDOW_ROWS && cleared[(r + 8) % WINDOW_ROWS] : cleared[r];
   end
 
   // ==========================================================================
@@ -87,7 +89,7 @@ module ebro_syndrome_array
                                 | ({17{record_select[k][q][p]}} & value[k]);
         end
         rows_next[q][p] = moved[q][p];
-        if (q < WINDOW && clear_row[8 * q + p])
+        if (q < WINDOW && cleared_now[8 * q + p])
           rows_next[q][p] = '0;
         if (q >= WINDOW)
           rows_next[q][p] = rows_next[q][p] ^ arrival_update[q - WINDOW][p];
@@ -104,12 +106,16 @@ module ebro_syndrome_array
   // Decoder reads
   // ==========================================================================
 
+  // A read in the cycle in which a clear of its row lands takes zero, as it
+  // would have read after a clear in the commit cycle. Clears come in the
+  // frame of their commit, which is that of the rows read.
   always_comb begin
     for (int d = 0; d < DECODERS; d++) begin
       read_syndrome[d] = '0;
       for (int k = 0; k < 16; k++) begin
+        automatic int slot = DECODERS * k + d;
         if (read_beat == 4'(k))
-          read_syndrome[d] = rows[(DECODERS * k + d) / 8][(DECODERS * k + d) % 8];
+          read_syndrome[d] = cleared[slot] ? '0 : rows[slot / 8][slot % 8];
       end
     end
   end
