@@ -16,15 +16,24 @@ include tools/synth.mk
 # ----------------------------------------------------------------------------
 
 SIGNOFF        ?= signoff
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,mutants
+CI_CORES       ?= 4
 CI_LEVELS      := ebro_lane ebro_chase ebro_fec
 
-.PHONY: ci ci-function $(addprefix ci-function-,$(CI_LEVELS))
+.PHONY: ci ci-function ci-layout $(addprefix ci-function-,$(CI_LEVELS))
 
 # Each level's run gets its own folder, because a run empties its folder.
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j 2 --out build/signoff/ci-$*
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_CORES) --out build/signoff/ci-$*
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
-ci: ci-function pnr-ci eqcheck-place-ebro_lane signoff-early
+ci-layout: pnr-ci eqcheck-place-ebro_lane signoff-early
+
+# The three function runs go side by side, then the layout checks; every
+# check runs even when an earlier one fails.
+ci:
+	status=0; \
+	$(MAKE) -k -j 3 ci-function || status=1; \
+	$(MAKE) -k ci-layout || status=1; \
+	exit $$status
