@@ -416,12 +416,12 @@ module ebro_lane_commit
   logic [POSITIONS-1:0]                      chase_rank;
   logic [POSITIONS-1:0][1:0]                 chase_local_rank;
   logic [3:0]                                chase_has_record;
-  logic [2:0]                                chase_local_total;
+  logic [1:0]                                chase_local_total;
   logic [DECODERS-1:0][1:0][1:0]             decoder_dest;
   logic [DECODERS-1:0]                       decoder_rank;
   logic [DECODERS-1:0]                       decoder_local_rank;
-  logic [DECODERS-1:0][3:0]                  decoder_has_record;
-  logic [DECODERS-1:0][1:0]                  decoder_local_total;
+  logic [DECODERS-2:0][3:0]                  decoder_has_record;
+  logic [DECODERS-2:0][1:0]                  decoder_local_total;
   logic                                      offer_pending;
   logic [TRACK_BITS-1:0]                     offer_index;
   logic [4:0]                                offer_chunk;
@@ -451,7 +451,7 @@ module ebro_lane_commit
     chase_dest        <= need_dest[0];
     chase_rank        <= need_rank[0];
     chase_local_rank  <= need_local_rank[0];
-    chase_local_total <= local_need[0];
+    chase_local_total <= local_need[0][1:0];
     for (int dest = 0; dest < 4; dest++) begin
       chase_credit_need[dest] <= credit_need[0][dest];
       chase_has_record[dest]  <= record_need[0][dest] != 3'd0;
@@ -466,11 +466,14 @@ module ebro_lane_commit
       decoder_dest[o]        <= need_dest[1+o][1:0];
       decoder_rank[o]        <= need_rank[1+o][1];
       decoder_local_rank[o]  <= need_local_rank[1+o][1][0];
-      decoder_local_total[o] <= 2'(local_need[1+o]);
-      for (int dest = 0; dest < 4; dest++) begin
+      for (int dest = 0; dest < 4; dest++)
         decoder_credit_need[o][dest] <= 2'(credit_need[1+o][dest]);
-        decoder_has_record[o][dest]  <= record_need[1+o][dest] != 3'd0;
-      end
+    end
+    // Slots and local flips taken count only for the claimants behind.
+    for (int o = 0; o < DECODERS - 1; o++) begin
+      decoder_local_total[o] <= local_need[1+o][1:0];
+      for (int dest = 0; dest < 4; dest++)
+        decoder_has_record[o][dest] <= record_need[1+o][dest] != 3'd0;
     end
     offer_index    <= TRACK_BITS'(offer_index_now);
     offer_chunk    <= offer_chunk_now;
@@ -593,8 +596,8 @@ module ebro_lane_commit
   logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] dest_lane;
   logic [CLAIMANTS-1:0][POSITIONS-1:0]      dest_rank;
   logic [CLAIMANTS-1:0][POSITIONS-1:0][1:0] local_rank;
-  logic [CLAIMANTS-1:0][3:0]                has_record;
-  logic [CLAIMANTS-1:0][2:0]                local_total;
+  logic [CLAIMANTS-2:0][3:0]                has_record;
+  logic [CLAIMANTS-2:0][1:0]                local_total;
   record_t [CLAIMANTS-1:0][POSITIONS-1:0]   outgoing;
 
   always_comb begin
@@ -610,8 +613,10 @@ module ebro_lane_commit
       dest_lane[1+o][1:0] = decoder_dest[o];
       dest_rank[1+o][1]   = decoder_rank[o];
       local_rank[1+o][1]  = 2'(decoder_local_rank[o]);
-      has_record[1+o]     = decoder_has_record[o];
-      local_total[1+o]    = 3'(decoder_local_total[o]);
+    end
+    for (int o = 0; o < DECODERS - 1; o++) begin
+      has_record[1+o]  = decoder_has_record[o];
+      local_total[1+o] = decoder_local_total[o];
     end
   end
 
@@ -636,25 +641,33 @@ module ebro_lane_commit
   end
 
   logic [CLAIMANTS-1:0][3:0] slot_base;
-  logic [CLAIMANTS-1:0][2:0] local_base;
+  logic [CLAIMANTS-1:0][1:0] local_base;
 
   always_comb begin
     automatic logic [3:0] slots_taken  = '0;
-    automatic logic [2:0] locals_taken = '0;
+    automatic logic [1:0] locals_taken = '0;
     for (int j = 0; j < CLAIMANTS; j++) begin
       slot_base[j]  = slots_taken;
       local_base[j] = locals_taken;
-      if (commit[j]) begin
-        slots_taken  = slots_taken | has_record[j];
-        locals_taken = locals_taken + local_total[j];
+      if (j < CLAIMANTS - 1 && commit[j]) begin
+        slots_taken  = slots_taken | has_record[j % (CLAIMANTS - 1)];
+        locals_taken = locals_taken + local_total[j % (CLAIMANTS - 1)];
       end
     end
   end
 
+  // Local flips are real positions, so bit 7 of their position is not kept.
+  typedef struct packed {
+    logic [4:0] chunk;
+    logic [2:0] row;
+    logic [6:0] column;
+  } flip_t;
+
   logic [7:0]    out_valid_next;
   record_t [7:0] out_record_next;
   logic [3:0]    local_valid_next;
-  record_t [3:0] local_next;
+  flip_t [3:0]   local_next;
+  flip_t [3:0]   local_stored;
 
   always_comb begin
     out_valid_next   = '0;
@@ -666,7 +679,7 @@ module ebro_lane_commit
         automatic logic       taken      = commit[j] && position_valid[j][i];
         automatic logic       second     = slot_base[j][dest_lane[j][i]] | dest_rank[j][i];
         automatic logic [2:0] slot       = {dest_lane[j][i], second};
-        automatic logic [1:0] local_slot = 2'(local_base[j]) + local_rank[j][i];
+        automatic logic [1:0] local_slot = local_base[j] + local_rank[j][i];
         for (int s = 0; s < 8; s++) begin
           if (taken && slot == 3'(s)) begin
             out_valid_next[s]  = 1'b1;
@@ -677,7 +690,7 @@ module ebro_lane_commit
           if (taken && position[j][i][7] && local_slot == 2'(s)) begin
             local_valid_next[s] = 1'b1;
             local_next[s]       = local_next[s]
-                                | {claimant_chunk[j], claimant_row[j], position[j][i]};
+                                | {claimant_chunk[j], claimant_row[j], position[j][i][6:0]};
           end
         end
       end
@@ -693,7 +706,12 @@ module ebro_lane_commit
       local_flip_valid <= local_valid_next;
     end
     flip_out_record <= out_record_next;
-    local_flip      <= local_next;
+    local_stored    <= local_next;
+  end
+
+  always_comb begin
+    for (int s = 0; s < LOCAL_FLIPS; s++)
+      local_flip[s] = {local_stored[s].chunk, local_stored[s].row, 1'b1, local_stored[s].column};
   end
 
   // ---- records that cross a commit of this cycle ---------------------------

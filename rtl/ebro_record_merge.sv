@@ -92,7 +92,7 @@ module ebro_record_merge
   logic [7:0][7:0]  same;
   logic [7:0]       target_q;
   logic [7:0]       late_q;
-  logic [7:0][7:0]  pair_q;
+  logic [27:0]      pair_q;
   logic [7:0][16:0] syndrome_q;
   logic [7:0][SLOTS-2:0] position_q;
 
@@ -100,6 +100,11 @@ module ebro_record_merge
     for (int k = 0; k < 8; k++)
       target[k] = in_valid[k] && !early_discard[k] && in_array[k];
   end
+
+  // Pairs of records, first before later, are numbered in order.
+  function automatic int pair_index(input int first, input int later);
+    pair_index = first * 7 - first * (first - 1) / 2 + later - first - 1;
+  endfunction
 
   // Rows of the array span 13 chunks, so four chunk bits tell two records
   // inside it apart.
@@ -124,7 +129,8 @@ module ebro_record_merge
       for (int p = 0; p < 8; p++)
         hit_row[k][p] <= row[k] == 3'(p);
       syndrome_q[k] <= syndrome[k];
-      pair_q[k]     <= same[k] & target;
+      for (int later = k + 1; later < 8; later++)
+        pair_q[pair_index(k, later)] <= same[k][later] && target[later];
     end
   end
 
@@ -138,9 +144,9 @@ module ebro_record_merge
       first_kept[k] = kept[k];
       value[k]      = syndrome_q[k];
       for (int other = 0; other < 8; other++) begin
-        if (other < k && pair_q[other][k] && kept[other])
+        if (other < k && pair_q[pair_index(other, k)] && kept[other])
           first_kept[k] = 1'b0;
-        if (other > k && pair_q[k][other] && kept[other])
+        if (other > k && pair_q[pair_index(k, other)] && kept[other])
           value[k] = value[k] ^ syndrome_q[other];
       end
       hit_position[k] = first_kept[k] ? position_q[k] : '0;
@@ -192,8 +198,23 @@ module ebro_record_merge
     end
   end
 
+  // Flip records carry real positions, so bit 7 is not kept.
+  typedef struct packed {
+    logic [4:0] chunk;
+    logic [2:0] row;
+    logic [6:0] column;
+  } flip_t;
+
+  flip_t [7:0] flip_stored;
+
   always_ff @(posedge clk) begin
-    net_flip <= in_record;
+    for (int k = 0; k < 8; k++)
+      flip_stored[k] <= {in_record[k].chunk, in_record[k].row, in_record[k].pos[6:0]};
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      net_flip[k] = {flip_stored[k].chunk, flip_stored[k].row, 1'b1, flip_stored[k].column};
   end
 
   // ==========================================================================
@@ -208,7 +229,7 @@ module ebro_record_merge
     always_comb begin
       merged_in = first_kept[k];
       for (int first = 0; first < k; first++)
-        merged_in = merged_in || (first_kept[first] && pair_q[first][k]);
+        merged_in = merged_in || (first_kept[first] && pair_q[pair_index(first, k)]);
     end
 
     a_absorbed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
