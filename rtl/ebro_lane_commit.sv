@@ -113,9 +113,9 @@ module ebro_lane_commit
     for (int k = 0; k < 16; k++)
       beat_hot[k] = read_valid && read_beat == 4'(k);
     for (int r = 0; r < WINDOW_ROWS; r++) begin
-      automatic int  older = r + 8;
-      automatic logic held = dirty[r];
-      automatic logic read = beat_hot[r / DECODERS];
+      automatic int   older = r + 8;
+      automatic logic held  = dirty[r];
+      automatic logic read  = beat_hot[r / DECODERS];
       if (period_start) begin
         held = (older < WINDOW_ROWS) ? dirty[older % WINDOW_ROWS] : 1'b0;
         read = (older < WINDOW_ROWS) ? beat_hot[(older % WINDOW_ROWS) / DECODERS] : 1'b0;

@@ -88,12 +88,12 @@ module ebro_record_merge
   // pairs of records for one row are registered from the history discards,
   // and the discards for commits of this cycle, which come last, are
   // applied to them in the absorption cycle.
-  logic [7:0]       target;
-  logic [7:0][7:0]  same;
-  logic [7:0]       target_q;
-  logic [7:0]       late_q;
-  logic [27:0]      pair_q;
-  logic [7:0][16:0] syndrome_q;
+  logic [7:0]            target;
+  logic [7:0][7:0]       same;
+  logic [7:0]            target_q;
+  logic [7:0]            late_q;
+  logic [27:0]           pair_q;
+  logic [7:0][16:0]      syndrome_q;
   logic [7:0][SLOTS-2:0] position_q;
 
   always_comb begin
