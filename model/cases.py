@@ -239,6 +239,91 @@ def r4_queue_stress():
     return directed_stream(graph, 42)
 
 
+def chase_parity():
+    """A Chase winner whose pattern leaves two errors, one of them at 255.
+
+    Row 13 of chunk 9 has real errors at columns 95, 110 and 127. Columns 84,
+    91, 95 and 120 carry magnitude 0, so column 95 is the third pick, and
+    pattern 4 alone leaves 110 and 255 (S3 = S1^3 with even parity) on
+    Chase decoder 0. The errors lie at d of 5 or more, so no partner row
+    reaches them before the third pass.
+    """
+    graph = ErrorGraph()
+    chunk, row = 9, 13
+    for column in (84, 91, 120):
+        graph.injection.set_magnitude(chunk, row, column, 0)
+    graph.stored(chunk, row, 95, magnitude=0)
+    graph.stored(chunk, row, 110, magnitude=1)
+    graph.stored(chunk, row, 127, magnitude=1)
+    graph.expect({(chunk, row): 3})
+
+    magnitudes = np.full(zipper.HALF, 7, dtype=np.uint8)
+    for column, magnitude in ((84, 0), (91, 0), (95, 0), (120, 0), (110, 1), (127, 1)):
+        magnitudes[column] = magnitude
+    syndrome = zipper.syndrome_of_positions(graph.rows[(chunk, row)])
+    assert zipper.decode(syndrome) is zipper.FAILURE
+    assert chase_search(syndrome, magnitudes) == (zipper.HALF + 95, zipper.HALF + 110, 255)
+    rest = syndrome ^ zipper.H[zipper.HALF + 95]
+    assert zipper.decode(rest) == (zipper.HALF + 110, 255)
+    return directed_stream(graph, 30)
+
+
+def same_row_records():
+    """Lanes 0 and 2 send records for one lane 1 row in the same cycle.
+
+    Rows 4l and 4l + 2 of chunk 10 hold one real error each and correct it
+    in their first pass on the same beat and decoder. In the first pair the
+    records go to row 25 of chunks 14 and 15, whose numbers differ only in
+    bit 0. In the second pair both go to row 21 of chunk 14.
+    """
+    graph = ErrorGraph()
+    for local, column_0, column_2 in ((2, 79, 81), (5, 67, 69)):
+        graph.stored(10, 4 * local, column_0)
+        graph.stored(10, 4 * local + 2, column_2)
+        first = zipper.partner_of_real(10, 4 * local, column_0)
+        second = zipper.partner_of_real(10, 4 * local + 2, column_2)
+        assert first[1] == second[1] and zipper.lane_of(first[1]) == 1, (first, second)
+    return directed_stream(graph, 30)
+
+
+def race_lane2():
+    """The first pair of r3_shared_bit one row lower, so the race is between
+    row 30 of chunk 10 in lane 2 and row 28 of chunk 11 in lane 0."""
+    graph = ErrorGraph()
+    rng = np.random.default_rng(25)
+    row_a, row_b, fix_a, far_a, far_b, via_g, fix_g, far_g = 30, 28, 3, 113, 117, 70, 66, 121
+    shared = (row_a - row_b) % 32
+    row_g = (row_b + via_g) % 32
+    graph.stored(10, row_a, shared)
+    graph.stored(10, row_a, fix_a)
+    graph.virtual(10, row_a, far_a)
+    graph.virtual(11, row_b, via_g)
+    graph.virtual(11, row_b, far_b)
+    graph.stored(7, row_g, fix_g)
+    graph.virtual(7, row_g, far_g)
+    graph.expect({(10, row_a): 3, (11, row_b): 3, (7, row_g): 3,
+                  (11, (row_a - fix_a) % 32): 1, (11, (row_g - fix_g) % 32): 1})
+    quiet_chase(graph, 7, row_g, rng)
+    return directed_stream(graph, 30, gap_before={13: 8})
+
+
+def queue_stress_lane3():
+    """Every stored row of lane 3 in chunks 8 to 23 gets four errors.
+
+    The columns are 3 modulo 4, so every partner row is in lane 0 and the
+    flips from lane 0 fill their share of the lane 3 queue. The seed gives
+    two flips of one bit queued together, one of them in entry 1.
+    """
+    graph = ErrorGraph()
+    rng = np.random.default_rng(1)
+    for chunk in range(8, 24):
+        for local in range(8):
+            row = zipper.global_row(3, local)
+            for column in rng.choice(np.arange(3, zipper.HALF, 4), size=4, replace=False):
+                graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
+    return directed_stream(graph, 42)
+
+
 CASES = {
     "workload": workload,
     "workload_d4": workload_d4,
@@ -249,6 +334,10 @@ CASES = {
     "r2_late": r2_late,
     "r3_shared_bit": r3_shared_bit,
     "r4_queue_stress": r4_queue_stress,
+    "chase_parity": chase_parity,
+    "same_row_records": same_row_records,
+    "race_lane2": race_lane2,
+    "queue_stress_lane3": queue_stress_lane3,
 }
 
 
