@@ -16,3 +16,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 009-placement-met,ebro_lane,place,0.0,0.0,15.4,0.0988,,7366.8,59871
 009-placement-met,ebro_chase,place,0.0,0.0,19.6,0.0983,,14030.1,26225
 009-placement-met,ebro_fec,place,0.0,0.0,25.1,0.0983,,83215.6,18529
+010-placed-equivalence,ebro_lane,place,0.0,0.0,15.6,0.0995,,7411.0,59488
+010-placed-equivalence,ebro_lane,place,0.0,0.0,15.0,0.0988,,7251.9,57459
+010-placed-equivalence,ebro_lane,place,0.0,0.0,15.3,0.0994,,7339.6,58769
+010-placed-equivalence,ebro_chase,place,0.0,0.0,19.6,0.0983,,14030.1,26225
+010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,0.0992,,7359.8,59769
+010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,0.0992,,7359.8,59769
