@@ -68,17 +68,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
-      "+test=high_error",
+      "+test=gaps +next=same_row_records",
+      "+test=high_error +next=core_reset +next_test_mode",
       "+test=core_reset",
       "+test=fabric_reset +case=gaps",
       "+test=both_resets +case=core_reset",
       "+test=regs +case=gaps",
       "+test=handshake",
       "+test=r1_below_array",
-      "+test=r2_late",
-      "+test=r3_shared_bit",
-      "+test=r4_queue_stress"
+      "+test=r2_late +next=chase_parity",
+      "+test=r3_shared_bit +next=race_lane2",
+      "+test=r4_queue_stress +next=queue_stress_lane3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -104,6 +104,7 @@ module ebro_fec_tb;
 
   string test_name;
   string case_name;
+  string next_case;
   string case_dir;
   real   core_period;
   real   fabric_period;
@@ -740,7 +741,7 @@ module ebro_fec_tb;
       fail($sformatf("case %s: in.hex has %0d cycles, out.hex %0d", path, stream_length,
                      int'(out_mem[0][31:0])));
     $display("case %s: %0d cycles, CTRL %h", path, stream_length, case_cfg);
-    watchdog_cycles = 30000 + 2 * stream_length;
+    watchdog_cycles = core_edges + 30000 + 2 * stream_length;
 
     // The stream must keep the input rule, or the outputs mean nothing.
     if (in_mem[1][1025] !== 1'b0)
@@ -875,6 +876,31 @@ module ebro_fec_tb;
     end
     if (valid_count == 0)
       fail("the stream gives no output");
+    if ($value$plusargs("next=%s", next_case))
+      run_next_case(next_case, $test$plusargs("next_test_mode"));
+  endtask
+
+  // A second case after a core reset from the pin. In test mode the resets
+  // act straight from the pins, with scan_en still low.
+  task automatic run_next_case(input string name, input bit in_test_mode);
+    int earlier_outputs;
+    core_sync();
+    #(core_phase());
+    rst_n = 1'b0;
+    core_falls++;
+    core_wait(4);
+    test_mode = in_test_mode;
+    earlier_outputs = valid_count;
+    load_case(name);
+    fabric_sync();
+    write_config(case_cfg);
+    core_sync();
+    play_case();
+    drain();
+    report_stream();
+    compare_registers(in_test_mode ? "after the second stream in test mode" : "after the second stream");
+    if (valid_count == earlier_outputs)
+      fail("the second stream gives no output");
   endtask
 
   // Mid-stream core resets from the case: STATUS shows each one, and a
