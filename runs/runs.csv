@@ -22,3 +22,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 010-placed-equivalence,ebro_chase,place,0.0,0.0,19.6,0.0983,,14030.1,26225
 010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,0.0992,,7359.8,59769
 010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,0.0992,,7359.8,59769
+011-trial-netlist,ebro_lane,place,0.0,0.0,16.2,,,7359.8,59769
+011-trial-netlist,ebro_chase,place,0.0,0.0,19.6,,,14030.1,26225
+011-trial-netlist,ebro_fec,place,0.0,0.0,-1.9,,,83332.3,18614
