@@ -8,20 +8,20 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 003-lane-equivalence,ebro_lane,synth,-1188,-3230005,,,,8623.4,76718
 004-decoders,ebro_lane,synth,-868,,,,,6990.8,59869
 004-decoders,ebro_lane,synth,-740,,,,,6433.3,54524
-005-real-partitions,ebro_chase,place,0.0,0.0,19.8,0.0991,,14114.9,27309
-005-real-partitions,ebro_lane,place,-445.7,-518052.4,5.7,0.0996,,8211.4,69543
-006-real-top,ebro_fec,place,-65.7,-65.7,26.9,0.0984,,87595.0,17618
-008-smaller-lane,ebro_lane,place,-237.0,-129916.1,15.8,0.0994,,7464.5,63038
-008-smaller-lane,ebro_fec,place,-105.0,-189.3,34.7,0.0993,,82053.0,18590
-009-placement-met,ebro_lane,place,0.0,0.0,15.4,0.0988,,7366.8,59871
-009-placement-met,ebro_chase,place,0.0,0.0,19.6,0.0983,,14030.1,26225
-009-placement-met,ebro_fec,place,0.0,0.0,25.1,0.0983,,83215.6,18529
-010-placed-equivalence,ebro_lane,place,0.0,0.0,15.6,0.0995,,7411.0,59488
-010-placed-equivalence,ebro_lane,place,0.0,0.0,15.0,0.0988,,7251.9,57459
-010-placed-equivalence,ebro_lane,place,0.0,0.0,15.3,0.0994,,7339.6,58769
-010-placed-equivalence,ebro_chase,place,0.0,0.0,19.6,0.0983,,14030.1,26225
-010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,0.0992,,7359.8,59769
-010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,0.0992,,7359.8,59769
+005-real-partitions,ebro_chase,place,0.0,0.0,19.8,,,14114.9,27309
+005-real-partitions,ebro_lane,place,-445.7,-518052.4,5.7,,,8211.4,69543
+006-real-top,ebro_fec,place,-65.7,-65.7,26.9,,,87595.0,17618
+008-smaller-lane,ebro_lane,place,-237.0,-129916.1,15.8,,,7464.5,63038
+008-smaller-lane,ebro_fec,place,-105.0,-189.3,34.7,,,82053.0,18590
+009-placement-met,ebro_lane,place,0.0,0.0,15.4,,,7366.8,59871
+009-placement-met,ebro_chase,place,0.0,0.0,19.6,,,14030.1,26225
+009-placement-met,ebro_fec,place,0.0,0.0,25.1,,,83215.6,18529
+010-placed-equivalence,ebro_lane,place,0.0,0.0,15.6,,,7411.0,59488
+010-placed-equivalence,ebro_lane,place,0.0,0.0,15.0,,,7251.9,57459
+010-placed-equivalence,ebro_lane,place,0.0,0.0,15.3,,,7339.6,58769
+010-placed-equivalence,ebro_chase,place,0.0,0.0,19.6,,,14030.1,26225
+010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,,,7359.8,59769
+010-placed-equivalence,ebro_lane,place,0.0,0.0,16.2,,,7359.8,59769
 011-trial-netlist,ebro_lane,place,0.0,0.0,16.2,,,7359.8,59769
 011-trial-netlist,ebro_chase,place,0.0,0.0,19.6,,,14030.1,26225
 011-trial-netlist,ebro_fec,place,0.0,0.0,-1.9,,,83332.3,18614
