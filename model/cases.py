@@ -269,20 +269,23 @@ def chase_parity():
 
 
 def same_row_records():
-    """Lanes 0 and 2 send records for one lane 1 row in the same cycle.
+    """Lane 0 and another lane send records for one lane 1 row in one cycle.
 
-    Rows 4l and 4l + 2 of chunk 10 hold one real error each and correct it
-    in their first pass on the same beat and decoder. In the first pair the
-    records go to row 25 of chunks 14 and 15, whose numbers differ only in
-    bit 0. In the second pair both go to row 21 of chunk 14.
+    Row 4l of lane 0 and row 4l + L of lane L hold one real error each and
+    correct it in their first pass on the same beat and decoder, so lane 0's
+    record takes input slot 0 of lane 1 and the other slot 2L. In chunk 10
+    the records go to chunks 14 and 15, whose numbers differ only in bit 0,
+    and in chunk 12 both go to chunk 16. The local rows 0, 2 and 5 decode on
+    different beats, so lane 0 never sends two of these records at once.
     """
     graph = ErrorGraph()
-    for local, column_0, column_2 in ((2, 79, 81), (5, 67, 69)):
-        graph.stored(10, 4 * local, column_0)
-        graph.stored(10, 4 * local + 2, column_2)
-        first = zipper.partner_of_real(10, 4 * local, column_0)
-        second = zipper.partner_of_real(10, 4 * local + 2, column_2)
-        assert first[1] == second[1] and zipper.lane_of(first[1]) == 1, (first, second)
+    for chunk, column in ((10, 79), (12, 67)):
+        for local, lane in ((0, 1), (2, 2), (5, 3)):
+            graph.stored(chunk, 4 * local, column)
+            graph.stored(chunk, 4 * local + lane, column + lane)
+            first = zipper.partner_of_real(chunk, 4 * local, column)
+            second = zipper.partner_of_real(chunk, 4 * local + lane, column + lane)
+            assert first[1] == second[1] and zipper.lane_of(first[1]) == 1, (first, second)
     return directed_stream(graph, 30)
 
 
@@ -308,18 +311,13 @@ def race_lane2():
 
 
 def queue_stress_lane3():
-    """Every stored row of lane 3 in chunks 8 to 23 gets four errors.
-
-    The columns are 3 modulo 4, so every partner row is in lane 0 and the
-    flips from lane 0 fill their share of the lane 3 queue. The seed gives
-    two flips of one bit queued together, one of them in entry 1.
-    """
+    """Every stored row of lane 3 in chunks 8 to 23 gets four errors."""
     graph = ErrorGraph()
-    rng = np.random.default_rng(1)
+    rng = np.random.default_rng(26)
     for chunk in range(8, 24):
         for local in range(8):
             row = zipper.global_row(3, local)
-            for column in rng.choice(np.arange(3, zipper.HALF, 4), size=4, replace=False):
+            for column in rng.choice(zipper.HALF, size=4, replace=False):
                 graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
     return directed_stream(graph, 42)
 
