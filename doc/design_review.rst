@@ -78,7 +78,7 @@ names the run or check and says whether it passes.
 ==========================
 
 The interleaver is a bijection and two rows share at most one bit. The
-16-slot buffer and the 128-word hard-bit layout hold, as does one row per
+buffer of W + 8 slots and its layout of eight words a slot hold, as does one row per
 lane every second beat. The magnitude banks give 1,536 words as 8 x 192 with
 three reads per four cycles against eight free. Sixteen patterns fit on four
 decoders in four cycles, and the Chase round trip is 22 to 25 cycles in the
