@@ -125,8 +125,8 @@ $(SYNTH_DIR)/$1/eqcheck.pass: $(SYNTH_DIR)/$1/eqcheck.sha256
 	  status=$$$$?; grep -h 'Verdict' eqcheck.log; exit $$$$status
 	touch $$@
 
-.PHONY: eqcheck-$1
-eqcheck-$1: $(SYNTH_DIR)/$1/eqcheck.pass
+.PHONY: equiv-$1
+equiv-$1: $(SYNTH_DIR)/$1/eqcheck.pass
 endef
 
 $(foreach level,ebro_lane ebro_chase,$(eval $(call eqcheck_level,$(level))))
@@ -177,13 +177,13 @@ $(call place_dir,$1)/eqcheck.pass: $(call place_dir,$1)/inputs.sha256
 	  status=$$$$?; grep -h 'Verdict' eqcheck.log; exit $$$$status
 	touch $$@
 
-.PHONY: eqcheck-place-$1
-eqcheck-place-$1: $(call place_dir,$1)/eqcheck.pass
+.PHONY: equiv-place-$1
+equiv-place-$1: $(call place_dir,$1)/eqcheck.pass
 
 # One XNOR2 of the checked copy becomes an XOR2. The target passes only when
 # the check refuses that netlist (exit 1), because no answer proves nothing.
-.PHONY: eqcheck-place-fault-$1
-eqcheck-place-fault-$1: $(call place_dir,$1)/eqcheck.pass
+.PHONY: equiv-place-fault-$1
+equiv-place-fault-$1: $(call place_dir,$1)/eqcheck.pass
 	rm -rf $$(call place_eq_dir,$1)_fault
 	mkdir -p $$(call place_eq_dir,$1)_fault
 	cp -r $$(call place_eq_dir,$1)/in $$(call place_eq_dir,$1)/job.yaml $$(call place_eq_dir,$1)_fault/
@@ -199,10 +199,10 @@ $(foreach level,ebro_lane ebro_chase,$(eval $(call eqcheck_place_level,$(level))
 # Groups
 # ----------------------------------------------------------------------------
 
-.PHONY: synth eqcheck ci-synth clean-synth
+.PHONY: synth equiv ci-synth clean-synth
 synth: synth-ebro_lane synth-ebro_chase synth-ebro_fec
-eqcheck: eqcheck-ebro_lane eqcheck-ebro_chase
-ci-synth: synth eqcheck-ebro_lane
+equiv: equiv-ebro_lane equiv-ebro_chase
+ci-synth: synth equiv-ebro_lane
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
