@@ -10,7 +10,7 @@ Run 003: lane netlist against RTL
 ========
 
 The first lane netlist of run 002 (commit b0c1235, 75,901 cells) was
-proved against its RTL with the job of ``make eqcheck-ebro_lane``: registers
+proved against its RTL with the job of ``make equiv-ebro_lane``: registers
 free (``mode: replace``), the reference as word-level cells with the
 synthesis stages as hints, and the two register files compared at their
 pins. Under ``golden_x: free`` the run ended after 1,800 s without an

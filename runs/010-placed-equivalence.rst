@@ -18,13 +18,13 @@ resizes and buffers cells in repair. The last netlist of the flow
 2. Fix
 ======
 
-``make eqcheck-place-ebro_lane`` writes the placed database as Verilog
-with laypnr and proves it equal to the RTL with the synthesis job, with
+``make equiv-place-ebro_lane`` writes the placed database as Verilog
+with the layout tool and proves it equal to the RTL with the synthesis job, with
 three changes. The scan outputs are removed from the reference and from
 a copy of the netlist, because the RTL ties them low and the flow drives
 them from the chains. ``scan_en`` is held at 0, and the SS libraries of
 RVT, LVT and SLVT are read, because repair may use all three. CI now runs
-this target in place of ``eqcheck-ebro_lane``.
+this target in place of ``equiv-ebro_lane``.
 
 Each run was made with four threads on a clean export of the commit
 named in the table below. The lane RTL of b3ee8cb is that of 18d7b0a.
@@ -34,7 +34,7 @@ came out the same, passed in 24 s and refused the same fault in 72 s.
 .. table:: Equivalence runs on the placed partitions
 
    ==============================  ======  ============  =======================  =======
-   Netlist                         Cells   ``golden_x``  Verdict                  eqcheck
+   Netlist                         Cells   ``golden_x``  Verdict                  Time
    ==============================  ======  ============  =======================  =======
    lane, e7fa78e                   59,488  dont_care     EQUIVALENT (exit 0)      30 s
    lane, e7fa78e, XNOR2 as XOR2    59,488  dont_care     NOT-EQUIVALENT (exit 1)  151 s
@@ -49,7 +49,7 @@ came out the same, passed in 24 s and refused the same fault in 72 s.
    Chase, 0b767e0, XNOR2 as XOR2   26,225  dont_care     NOT-EQUIVALENT (exit 1)  55 s
    ==============================  ======  ============  =======================  =======
 
-From a clean export of 3a2e511, ``make pnr-ci eqcheck-place-ebro_lane``
+From a clean export of 3a2e511, ``make pnr-ci equiv-place-ebro_lane``
 took 101 s for synthesis, placement, both placement checks and the proof.
 The references of the lane from 18d7b0a on name no x, so those jobs run
 under ``golden_x: free``. The pass line at 3a2e511 reads:
@@ -69,7 +69,7 @@ and one of 741.
 3. Faults
 =========
 
-``make eqcheck-place-fault-ebro_lane`` turns the first XNOR2 of the
+``make equiv-place-fault-ebro_lane`` turns the first XNOR2 of the
 checked copy into an XOR2 and passes only on exit 1. The first difference
 of each refusal is given below.
 
