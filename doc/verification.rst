@@ -27,8 +27,8 @@ periods is 2.657, so the phase between the clocks keeps moving during a
 run. Inputs change 10% of a period after a rising edge of their clock, and
 outputs are sampled at the falling edge. Every reset after time 0 is
 asserted at a random point of its cycle, and every reset is released at
-one. ``test_mode``, ``scan_en`` and
-``scan_in`` are held at 0 in every run.
+one. ``scan_en`` and ``scan_in`` are held at 0 in every run, and
+``test_mode`` in every run but the second case of one (section 1.4).
 
 1.1 Case files
 --------------
@@ -76,6 +76,19 @@ Where a run needs resets at times that no case fixes, the testbench drives
 all-zero beats, which form a codeword. ``soft_valid`` then follows the
 reset rule around every reset, and every output of such traffic must be
 zero.
+
+1.4 Second case
+---------------
+
+A run on a case can play a second case after the first, named by
+``+next=NAME``. The testbench pulls ``rst_n`` low at a random phase,
+writes ``CTRL`` from the second case four cycles later and plays that case
+from its first line, which still holds the reset. Its outputs and registers
+are checked as for the first case, and its registers count from its own
+reset. With ``+next_test_mode`` the testbench also raises ``test_mode``
+while ``rst_n`` is low and keeps ``scan_en`` at 0, so every reset of the
+second case acts straight from the pin, as section 6 of the specification
+describes. The fabric reset is not applied again in that phase.
 
 2. Checks
 =========
@@ -133,61 +146,71 @@ of section 3.6 of the specification.
 =======
 
 The runs are listed below in the order of the plusargs entries. Each row
-gives the case, what the run adds to the checks of section 2, the rules of
+gives the cases, what the run adds to the checks of section 2, the rules of
 the specification and interface documents that it covers, and the
-design-review findings (doc/design_review.rst) that it covers.
+design-review findings (doc/design_review.rst) that it covers. A second
+case (section 1.4) follows the first in five of the runs.
 
 .. table:: Runs
 
-   ==================================  ===============  =========================================  ===========  ========
-   Plusargs                            Case             Adds                                       Rules        Review
-   ==================================  ===============  =========================================  ===========  ========
-   ``+test=workload``                  workload         sustained traffic at the design error      3.5, 4       R7
-                                                        rate; prints ``FIGURE
-                                                        output_bits_per_cycle`` over the first to
-                                                        last ``dec_valid`` and the power window
-   ``+test=gaps``                      gaps             missing beats anywhere                     int. 1.1     none
-   ``+test=high_error``                high_error       held commits, credit exhaustion and        4.6, 4.10    R4, R7,
-                                                        Chase results near their limit                          R11, R14
-   ``+test=core_reset``                core_reset       the case's core reset of 16 cycles in      6, 6.1       R9, R13
-                                                        mid-traffic, released at a random phase;
-                                                        ``STATUS`` polled through it; a counter
-                                                        read in the first cycle after the release
-   ``+test=fabric_reset +case=gaps``   gaps             12 fabric resets of 8 cycles in            6, 6.2       R9
-                                                        mid-traffic, the n-th asserted n cycles
-                                                        into a counter read; three transfers from
-                                                        the first cycle after each release; the
-                                                        core keeps running and counting
-   ``+test=both_resets +case=core_``   core_reset       both resets asserted together at the       6, 6.2       R9
-   ``reset``                                            case's core reset at their minimum
-                                                        lengths, then with the fabric reset 6 ns
-                                                        ahead of a 40-cycle core reset and 4 ns
-                                                        behind a 16-cycle one; a transfer in the
-                                                        first cycle after each release, held
-                                                        while the fabric is still in reset
-   ``+test=regs +case=gaps``           gaps             every register read and written; writes    int. 2,      R9
-                                                        to read-only registers; ``CTRL`` with      2.1, 4
-                                                        ones; every wrong size, three unaligned
-                                                        offsets, six unmapped offsets; IDLE,
-                                                        BUSY, a transfer to another subordinate
-                                                        with 3 wait states; back-to-back
-                                                        transfers across an ERROR; the first
-                                                        access after the fabric reset is a
-                                                        write; counters read while they count;
-                                                        ``CLEAR`` with bit 0 low, idle and while
-                                                        counting; reads during a core reset
-   ``+test=handshake``                 own traffic      a core reset of 16 cycles asserted in      3.6, 6.2,    R9
-                                                        each core cycle from 4 before to 30 after  int. 2.1
-                                                        a counter read or a ``CLEAR`` write, then
-                                                        resets of 48 cycles, where a transfer
-                                                        that waits at the reset must end before
-                                                        the release; a counter read after each
-   ``+test=r1_below_array``            r1_below_array   records addressed below the array          4.3, int. 4  R1
-   ``+test=r2_late``                   r2_late          flips and Chase results at the outgoing    3.4, 4.10    R2
-                                                        read
-   ``+test=r3_shared_bit``             r3_shared_bit    shared bits corrected in adjacent chunks   4.7          R3, R12
-   ``+test=r4_queue_stress``           r4_queue_stress  full flip queues and credits               4.10         R4
-   ==================================  ===============  =========================================  ===========  ========
+   ======================================================  ==================  ===========================================  ===========  ========
+   Plusargs                                                Cases               Adds                                         Rules        Review
+   ======================================================  ==================  ===========================================  ===========  ========
+   ``+test=workload``                                      workload            sustained traffic at the design error        3.5, 4       R7
+                                                                               rate; prints ``FIGURE
+                                                                               output_bits_per_cycle`` over the first to
+                                                                               last ``dec_valid`` and the power window
+   ``+test=gaps +next=same_row_records``                   gaps,               missing beats anywhere; then records from    int. 1.1,    none
+                                                           same_row_records    lane 0 and each other lane for one lane 1      int. 4
+                                                                               row in one cycle, for one chunk and for two
+                                                                               chunks whose numbers differ in bit 0
+   ``+test=high_error +next=core_reset +next_test_mode``   high_error,         held commits, credit exhaustion and          4.6, 4.10,   R4, R7,
+                                                           core_reset          Chase results near their limit; then the     6            R11, R14
+                                                                               core_reset case in test mode, its
+                                                                               mid-stream reset acting from the pin
+   ``+test=core_reset``                                    core_reset          the case's core reset of 16 cycles in        6, 6.1       R9, R13
+                                                                               mid-traffic, released at a random phase;
+                                                                               ``STATUS`` polled through it; a counter
+                                                                               read in the first cycle after the release
+   ``+test=fabric_reset +case=gaps``                       gaps                12 fabric resets of 8 cycles in              6, 6.2       R9
+                                                                               mid-traffic, the n-th asserted n cycles
+                                                                               into a counter read; three transfers from
+                                                                               the first cycle after each release; the
+                                                                               core keeps running and counting
+   ``+test=both_resets +case=core_reset``                  core_reset          both resets asserted together at the         6, 6.2       R9
+                                                                               case's core reset at their minimum
+                                                                               lengths, then with the fabric reset 6 ns
+                                                                               ahead of a 40-cycle core reset and 4 ns
+                                                                               behind a 16-cycle one; a transfer in the
+                                                                               first cycle after each release, held
+                                                                               while the fabric is still in reset
+   ``+test=regs +case=gaps``                               gaps                every register read and written; writes      int. 2,      R9
+                                                                               to read-only registers; ``CTRL`` with        2.1, 4
+                                                                               ones; every wrong size, three unaligned
+                                                                               offsets, six unmapped offsets; IDLE,
+                                                                               BUSY, a transfer to another subordinate
+                                                                               with 3 wait states; back-to-back
+                                                                               transfers across an ERROR; the first
+                                                                               access after the fabric reset is a
+                                                                               write; counters read while they count;
+                                                                               ``CLEAR`` with bit 0 low, idle and while
+                                                                               counting; reads during a core reset
+   ``+test=handshake``                                     own traffic         a core reset of 16 cycles asserted in        3.6, 6.2,    R9
+                                                                               each core cycle from 4 before to 30 after    int. 2.1
+                                                                               a counter read or a ``CLEAR`` write, then
+                                                                               resets of 48 cycles, where a transfer
+                                                                               that waits at the reset must end before
+                                                                               the release; a counter read after each
+   ``+test=r1_below_array``                                r1_below_array      records addressed below the array            4.3, int. 4  R1
+   ``+test=r2_late +next=chase_parity``                    r2_late,            flips and Chase results at the outgoing      2.2, 3.4,    R2
+                                                           chase_parity        read; then a Chase winner from decoder 0     4.10, 5.2
+                                                                               whose pattern leaves two errors, one of
+                                                                               them at position 255
+   ``+test=r3_shared_bit +next=race_lane2``                r3_shared_bit,      shared bits corrected in adjacent chunks;    4.7          R3, R12
+                                                           race_lane2          then a race discarded in lane 2
+   ``+test=r4_queue_stress +next=queue_stress_lane3``      r4_queue_stress,    full flip queues and credits; then the       4.10         R4
+                                                           queue_stress_lane3  same load on every stored row of lane 3
+   ======================================================  ==================  ===========================================  ===========  ========
 
 The runs take 12 of the 12 allowed entries. The case ``workload_d4`` is
 made for ``DECODERS`` = 4 and cannot run here, because the testbench may
@@ -197,36 +220,35 @@ are not testbench matters.
 4. Results
 ==========
 
-The twelve runs were made on the RTL of commit a9862ca, built with Verilator
+The twelve runs were made on the RTL of commit 8346bf6, built with Verilator
 5.046 (``--binary --timing``) and with the simulator, each with
 ``+period_ns=0.941``. Every run passes in both. The results of the
-Verilator build are given below, with the core cycles that each run prints
-and its time on one thread.
+Verilator build are given below, with the outputs compared over both cases
+of a run, the core cycles that each run prints and its time on one thread.
 
-.. table:: Results at commit a9862ca
+.. table:: Results at commit 8346bf6
 
-   ==================================  ======  ==========  =======  ========
-   Run                                 Result  Compared    Cycles   Time s
-                                               outputs
-   ==================================  ======  ==========  =======  ========
-   ``test=workload``                   pass    448         1141     0.34
-   ``test=gaps``                       pass    544         1576     0.68
-   ``test=high_error``                 pass    448         1141     0.57
-   ``test=core_reset``                 pass    455         1430     0.75
-   ``test=fabric_reset,case=gaps``     pass    544         1576     0.60
-   ``test=both_resets,case=core_``     pass    455         1740     0.87
-   ``reset``
-   ``test=regs,case=gaps``             pass    544         3080     1.43
-   ``test=handshake``                  pass    zero data   5736     1.53
-   ``test=r1_below_array``             pass    384         1085     0.55
-   ``test=r2_late``                    pass    288         995      0.34
-   ``test=r3_shared_bit``              pass    224         915      0.28
-   ``test=r4_queue_stress``            pass    416         1114     0.44
-   ==================================  ======  ==========  =======  ========
+   ==================================================  ======  ==========  =======  ========
+   Run                                                 Result  Compared    Cycles   Time s
+                                                               outputs
+   ==================================================  ======  ==========  =======  ========
+   ``test=workload``                                   pass    480         1141     0.35
+   ``test=gaps,next=same_row_records``                 pass    832         2452     0.77
+   ``test=high_error,next=core_reset,next_test_mode``  pass    999         2529     0.78
+   ``test=core_reset``                                 pass    519         1430     0.45
+   ``test=fabric_reset,case=gaps``                     pass    576         1576     0.50
+   ``test=both_resets,case=core_reset``                pass    519         1740     0.52
+   ``test=regs,case=gaps``                             pass    576         3080     0.82
+   ``test=handshake``                                  pass    zero data   5736     1.31
+   ``test=r1_below_array``                             pass    416         1085     0.34
+   ``test=r2_late,next=chase_parity``                  pass    576         1881     0.47
+   ``test=r3_shared_bit,next=race_lane2``              pass    512         1812     0.45
+   ``test=r4_queue_stress,next=queue_stress_lane3``    pass    896         2184     0.54
+   ==================================================  ======  ==========  =======  ========
 
-The twelve runs take 8.4 s together. The workload prints
+The twelve runs take 7.3 s together. The workload prints
 ``FIGURE output_bits_per_cycle 256``, ``FIGURE cycles 1141`` and its steady
-window from 352 ns to 773 ns (``FIGURE workload_start_ns`` and
+window from 322 ns to 773 ns (``FIGURE workload_start_ns`` and
 ``FIGURE workload_end_ns``), which can serve as the window of the power
 activity. The handshake run applies 67 core resets across counter reads
 and ``CLEAR`` writes, and the fabric-reset run 12 fabric resets, 5 of which
@@ -234,13 +256,12 @@ cut a counter read before its response.
 
 The same Verilator build was also run from a start state of all ones and
 from a random one (``+verilator+rand+reset+1`` and ``+2``). Every run then
-stops at the first clock edge on the RTL assertion ``result_latency`` of
-``ebro_chase``, whose disable term is not yet asserted at that edge because
-the reset has not passed the synchronizer. Built without assertions, the
-twelve runs give the same results from all three start states. The
-simulator reports the assertion ``a_network_flip`` of ``ebro_lane_buffer``
-at the first three edges of every run for the same reason, and the run
-still ends in ``BENCH PASS``.
+stops at time 0 on an RTL assertion of ``ebro_chase`` (``result_latency``
+from all ones, ``request_in_buffer`` from a random state), whose disable
+term is not yet asserted because the reset has not passed the
+synchronizer. With the assertions off
+(``+verilator+noassert``), the twelve runs pass from all three start
+states. The simulator reports no assertion.
 
 On the RTL of commit a609a45 nine runs failed on differences between the
 RTL and the model, first seen in ``RACE_DROPS``, while every port, reset
@@ -250,7 +271,9 @@ and AHB-Lite check passed. The lane RTL was changed in commit a9862ca.
 -----------------------
 
 Each check was made to fail once on a bad input, with altered case files
-and with a development stand-in of the block that was not kept. The cases
+and with a development stand-in of the block that was not kept. The checks
+of a second case are those of the first, and they failed on the mutants of
+section 5 in the second case alone. The cases
 and the check that caught each are given below.
 
 .. table:: Bad inputs and the checks that caught them
@@ -273,9 +296,101 @@ and the check that caught each are given below.
    after the release
    a write to ``CTRL`` read back stale in the      back-to-back check (``regs``)
    next transfer
+   a second case of 10 chunks, with no output      second case (``r2_late``)
    ==============================================  ==============================
 
-5. Open points of the specification
+5. Mutants
+==========
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic. Before the second cases were added, 7 of the 30 and 2 of
+the 20 survived every run. Each survivor was first applied by hand to a
+copy of the RTL of commit 8346bf6, and the twelve runs were repeated on it
+with the RTL assertions off, as the check runs them. A copy changes the
+named expression in every iteration of its loop, while the check changes
+one, so four survivors that the copies showed lived on at commit 999f1d4.
+Their iteration was read from the check's mutated netlist. Two cases were
+then widened and tried against the check's own build before commit
+aed588d. The table below gives every survivor, its answer and the result
+of the check at commit aed588d, whose RTL is that of 8346bf6.
+
+.. table:: Survivors and their answers
+
+   ==============================================  ======================  ==============================
+   Mutant                                          Answer                  Check at commit aed588d
+   ==============================================  ======================  ==============================
+   record 0 chunk bit 0 inverted in the same-row   case                    caught, ``gaps`` run
+   compare of the record merge, lane 1             ``same_row_records``
+   cube match (S3 = S1^3) stuck at 0 in Chase      case ``chase_parity``   caught, ``r2_late`` run
+   decoder 0
+   one race history entry of lane 2 never valid    case ``race_lane2``     survived
+                                                   (partial)
+   entry 1 left out of the same-bit merge of       none, see below         survived
+   entry 6, lane 3
+   stall table valid bits kept over a core reset,  none, see below         no longer drawn
+   lane 3
+   scoreboard period kept over a core reset        none, see below         survived
+   pin input of the partition reset bypass stuck   second case in test     caught, ``high_error`` run
+   at 1                                            mode
+   bit 2 of the next age of one queue entry        case                    caught, ``r4_queue_stress`` run
+   stuck at 0, lane 3 (control)                    ``queue_stress_lane3``
+   read-data gate enable of the register block     none, see below         survived
+   stuck at 1 (control)
+   ==============================================  ======================  ==============================
+
+The figures of the check are given below, from the report before the
+second cases and from the runs at commits 999f1d4 and aed588d, made with
+``signoff run signoff/ebro_fec.toml --only mutants -j 4``. The check
+passes its bars at every commit shown.
+
+.. table:: Mutants caught
+
+   ================  ==========  ============  ============  ============
+   Draw              Bar         Before        999f1d4       aed588d
+   ================  ==========  ============  ============  ============
+   all modules       26 of 30    23 of 30      26 of 30      27 of 30
+   control logic     14 of 20    18 of 20      18 of 20      19 of 20
+   ================  ==========  ============  ============  ============
+
+The record-merge survivor compares record 0 with record 6, a record from
+lane 0 with one from lane 3. The first form of ``same_row_records`` paired
+lane 0 with lane 2 only, and it now pairs lane 0 with each other lane. The
+entry-age survivor sits in an entry of the lane 1 or lane 2 share, so
+``queue_stress_lane3`` now takes columns of every residue, whose partner
+rows lie in all four lanes.
+
+The race survivor removes one entry of the lane 2 history, entry 1 of the
+records sent to lane 0, compared with a record from lane 0 in input slot
+0. The case ``race_lane2`` holds a race into lane 2 whose partner record
+is entry 0, so it catches the hand copy and not this mutant. The race needs
+a lane 2 commit that sends a second record to lane 0 in one cycle, whose
+bit the lane 0 row corrects a few cycles earlier. Six random streams were
+tried against the check's build with this mutant, each with a lane 2
+discard whose partner commit sent a record to lane 0 in slot 1, and none
+failed. The survivor therefore stays open as a miss of the testbench.
+
+Four survivors cannot be shown by any input that the specification
+allows, and no test is made for them.
+
+* Queue merge. The mutant drops entry 1 from the merge of entry 6 only.
+  Entry 1 belongs to the share of lane 0 and entry 6 to that of lane 1.
+  A stored bit has exactly one partner row, in one lane, so two flips of
+  one bit never come from lanes 0 and 1.
+* Stall table. An entry that a core reset leaves valid keeps ageing and is
+  freed 40 cycles after its offer. It could only matter if a Chase result
+  for its row, or a fifth offer, reached the lane before then. The Chase
+  partition is reset with the lanes, and no row is offered before the
+  third pass of chunk 7, more than 100 cycles after the release.
+* Scoreboard period. The register is loaded at beat 0 of every chunk, and
+  the first beat after a core reset is beat 0 of chunk 0. Before that beat
+  no Chase result can arrive to be judged, because the Chase partition is
+  reset with the top and only starts on a stall offer.
+* Read-data gate. With the enable held high, the read-data register is
+  cleared in every fabric cycle without a transfer instead of holding its
+  value. ``ahb_hrdata`` then differs only outside read responses, where the
+  interface document leaves it undefined and AHB-Lite asks nothing of it.
+
+6. Open points of the specification
 ===================================
 
 The points below are open in the specification or the interface
@@ -309,7 +424,7 @@ document. The testbench takes the reading given with each.
 * The case ``workload_d4`` cannot be checked at the top, because the
   testbench may not override ``DECODERS``.
 
-6. Known weaknesses
+7. Known weaknesses
 ===================
 
 The weaknesses below are known.
@@ -329,5 +444,9 @@ The weaknesses below are known.
 * The core reset is stepped through a transfer in whole core cycles with a
   random point within the cycle, so one run covers each cycle once and
   other phases only with other seeds.
-* Scan is tied off in every run and is tested elsewhere.
-* The runs were not yet made by the sign-off command itself.
+* ``scan_en`` is 0 in every run, so scan shifting is tested elsewhere.
+  ``test_mode`` is high only in the second case of the ``high_error`` run,
+  and the fabric reset is never applied in test mode.
+* The race survivor of section 5 is not caught. Four other survivors
+  cannot be shown at the ports and have no test.
+* The sign-off command has made the runs only in its mutant check.
