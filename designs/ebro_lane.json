@@ -66,7 +66,7 @@
       "+test=handshake",
       "+test=r1_below_array",
       "+test=r2_late +next=chase_parity",
-      "+test=r3_shared_bit +next=race_lane2",
+      "+test=r3_shared_bit +next=race_lane2,race_traffic",
       "+test=r4_queue_stress +next=queue_stress_lane3"
     ]
   },

@@ -310,6 +310,17 @@ def race_lane2():
     return directed_stream(graph, 30, gap_before={13: 8})
 
 
+def race_traffic():
+    """Random traffic at 1.6% errors whose seed gives a race into lane 2 on
+    the second record that lane 2 sent to lane 0 in one cycle."""
+    line = Line(seed=2067, sigma=sigma_for_error_rate(0.016))
+    stream = Stream(seed=2067)
+    stream.reset(RESET_CYCLES)
+    stream.chunks(line, 30)
+    stream.idle(DRAIN_CYCLES)
+    return stream, 0x3, 3
+
+
 def queue_stress_lane3():
     """Every stored row of lane 3 in chunks 8 to 23 gets four errors."""
     graph = ErrorGraph()
@@ -335,6 +346,7 @@ CASES = {
     "chase_parity": chase_parity,
     "same_row_records": same_row_records,
     "race_lane2": race_lane2,
+    "race_traffic": race_traffic,
     "queue_stress_lane3": queue_stress_lane3,
 }
 

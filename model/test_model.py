@@ -147,6 +147,7 @@ def test_directed():
         "chase_parity": lambda m, r: r[7] == 1 and r[8] == 1,
         "same_row_records": lambda m, r: r[4] == 12 and r[10] == 0,
         "race_lane2": lambda m, r: r[10] == 2,
+        "race_traffic": lambda m, r: r[10] > 0,
         "queue_stress_lane3": lambda m, r: m.statistics["share_peak"] == 4 and r[6] > 0,
     }
     for name, condition in expected.items():

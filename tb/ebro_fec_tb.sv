@@ -876,8 +876,18 @@ module ebro_fec_tb;
     end
     if (valid_count == 0)
       fail("the stream gives no output");
-    if ($value$plusargs("next=%s", next_case))
-      run_next_case(next_case, $test$plusargs("next_test_mode"));
+    if ($value$plusargs("next=%s", next_case)) begin
+      // a comma-separated list of cases, played in turn
+      while (next_case.len() > 0) begin
+        int comma;
+        comma = next_case.len();
+        for (int i = next_case.len() - 1; i >= 0; i--)
+          if (next_case[i] == ",")
+            comma = i;
+        run_next_case(next_case.substr(0, comma - 1), $test$plusargs("next_test_mode"));
+        next_case = (comma < next_case.len()) ? next_case.substr(comma + 1, next_case.len() - 1) : "";
+      end
+    end
   endtask
 
   // A second case after a core reset from the pin. In test mode the resets
