@@ -81,7 +81,7 @@ zero.
 ---------------
 
 A run on a case can play a second case after the first, named by
-``+next=NAME``. The testbench pulls ``rst_n`` low at a random phase,
+``+next=NAME``, or several in turn, named by a comma-separated list. The testbench pulls ``rst_n`` low at a random phase,
 writes ``CTRL`` from the second case four cycles later and plays that case
 from its first line, which still holds the reset. Its outputs and registers
 are checked as for the first case, and its registers count from its own
@@ -148,8 +148,8 @@ of section 3.6 of the specification.
 The runs are listed below in the order of the plusargs entries. Each row
 gives the cases, what the run adds to the checks of section 2, the rules of
 the specification and interface documents that it covers, and the
-design-review findings (doc/design_review.rst) that it covers. A second
-case (section 1.4) follows the first in five of the runs.
+design-review findings (doc/design_review.rst) that it covers. Further
+cases (section 1.4) follow the first in five of the runs.
 
 .. table:: Runs
 
@@ -206,8 +206,11 @@ case (section 1.4) follows the first in five of the runs.
                                                            chase_parity        read; then a Chase winner from decoder 0     4.10, 5.2
                                                                                whose pattern leaves two errors, one of
                                                                                them at position 255
-   ``+test=r3_shared_bit +next=race_lane2``                r3_shared_bit,      shared bits corrected in adjacent chunks;    4.7          R3, R12
-                                                           race_lane2          then a race discarded in lane 2
+   ``+test=r3_shared_bit +next=race_lane2,race_traffic``   r3_shared_bit,      shared bits corrected in adjacent chunks;    4.7          R3, R12
+                                                           race_lane2,         then a race discarded in lane 2, and
+                                                           race_traffic        random traffic with a race on the second
+                                                                               record that lane 2 sends to lane 0 in a
+                                                                               cycle
    ``+test=r4_queue_stress +next=queue_stress_lane3``      r4_queue_stress,    full flip queues and credits; then the       4.10         R4
                                                            queue_stress_lane3  same load on every stored row of lane 3
    ======================================================  ==================  ===========================================  ===========  ========
@@ -220,33 +223,34 @@ are not testbench matters.
 4. Results
 ==========
 
-The twelve runs were made on the RTL of commit 8346bf6, built with Verilator
-5.046 (``--binary --timing``) and with the simulator, each with
+The twelve runs were made at commit a0a7a86, whose RTL is that of commit
+8346bf6, built with Verilator 5.046 (``--binary --timing``, the build of
+the sign-off mutant check) and with the simulator, each with
 ``+period_ns=0.941``. Every run passes in both. The results of the
 Verilator build are given below, with the outputs compared over both cases
 of a run, the core cycles that each run prints and its time on one thread.
 
-.. table:: Results at commit 8346bf6
+.. table:: Results at commit a0a7a86
 
-   ==================================================  ======  ==========  =======  ========
-   Run                                                 Result  Compared    Cycles   Time s
-                                                               outputs
-   ==================================================  ======  ==========  =======  ========
-   ``test=workload``                                   pass    480         1141     0.35
-   ``test=gaps,next=same_row_records``                 pass    832         2452     0.77
-   ``test=high_error,next=core_reset,next_test_mode``  pass    999         2529     0.78
-   ``test=core_reset``                                 pass    519         1430     0.45
-   ``test=fabric_reset,case=gaps``                     pass    576         1576     0.50
-   ``test=both_resets,case=core_reset``                pass    519         1740     0.52
-   ``test=regs,case=gaps``                             pass    576         3080     0.82
-   ``test=handshake``                                  pass    zero data   5736     1.31
-   ``test=r1_below_array``                             pass    416         1085     0.34
-   ``test=r2_late,next=chase_parity``                  pass    576         1881     0.47
-   ``test=r3_shared_bit,next=race_lane2``              pass    512         1812     0.45
-   ``test=r4_queue_stress,next=queue_stress_lane3``    pass    896         2184     0.54
-   ==================================================  ======  ==========  =======  ========
+   ====================================================  ======  ==========  =======  ========
+   Run                                                   Result  Compared    Cycles   Time s
+                                                                 outputs
+   ====================================================  ======  ==========  =======  ========
+   ``test=workload``                                     pass    480         1141     0.32
+   ``test=gaps,next=same_row_records``                   pass    832         2452     0.66
+   ``test=high_error,next=core_reset,next_test_mode``    pass    999         2529     0.70
+   ``test=core_reset``                                   pass    519         1430     0.40
+   ``test=fabric_reset,case=gaps``                       pass    576         1576     0.44
+   ``test=both_resets,case=core_reset``                  pass    519         1740     0.46
+   ``test=regs,case=gaps``                               pass    576         3080     0.74
+   ``test=handshake``                                    pass    zero data   5736     1.22
+   ``test=r1_below_array``                               pass    416         1085     0.29
+   ``test=r2_late,next=chase_parity``                    pass    576         1881     0.46
+   ``test=r3_shared_bit,next=race_lane2,race_traffic``   pass    768         2688     0.36
+   ``test=r4_queue_stress,next=queue_stress_lane3``      pass    896         2184     0.61
+   ====================================================  ======  ==========  =======  ========
 
-The twelve runs take 7.3 s together. The workload prints
+The twelve runs take 6.7 s together. The workload prints
 ``FIGURE output_bits_per_cycle 256``, ``FIGURE cycles 1141`` and its steady
 window from 322 ns to 773 ns (``FIGURE workload_start_ns`` and
 ``FIGURE workload_end_ns``), which can serve as the window of the power
@@ -254,14 +258,14 @@ activity. The handshake run applies 67 core resets across counter reads
 and ``CLEAR`` writes, and the fabric-reset run 12 fabric resets, 5 of which
 cut a counter read before its response.
 
-The same Verilator build was also run from a start state of all ones and
-from a random one (``+verilator+rand+reset+1`` and ``+2``). Every run then
-stops at time 0 on an RTL assertion of ``ebro_chase`` (``result_latency``
-from all ones, ``request_in_buffer`` from a random state), whose disable
-term is not yet asserted because the reset has not passed the
-synchronizer. With the assertions off
-(``+verilator+noassert``), the twelve runs pass from all three start
-states. The simulator reports no assertion.
+A Verilator build of the same RTL, with the testbench of commit 999f1d4,
+was also run from a start state of all ones and from a random one
+(``+verilator+rand+reset+1`` and ``+2``). Every run then stops at time 0
+on an RTL assertion of ``ebro_chase`` (``result_latency`` from all ones,
+``request_in_buffer`` from a random state), whose disable term is not yet
+asserted because the reset has not passed the synchronizer. With the
+assertions off (``+verilator+noassert``), the twelve runs pass from all
+three start states. The simulator reports no assertion.
 
 On the RTL of commit a609a45 nine runs failed on differences between the
 RTL and the model, first seen in ``RACE_DROPS``, while every port, reset
@@ -310,21 +314,21 @@ with the RTL assertions off, as the check runs them. A copy changes the
 named expression in every iteration of its loop, while the check changes
 one, so four survivors that the copies showed lived on at commit 999f1d4.
 Their iteration was read from the check's mutated netlist. Two cases were
-then widened and tried against the check's own build before commit
-aed588d. The table below gives every survivor, its answer and the result
-of the check at commit aed588d, whose RTL is that of 8346bf6.
+then widened and a third was added, each tried against the check's own
+build first. The table below gives every survivor, its answer and the
+result of the check at commit a0a7a86, whose RTL is that of 8346bf6.
 
 .. table:: Survivors and their answers
 
    ==============================================  ======================  ==============================
-   Mutant                                          Answer                  Check at commit aed588d
+   Mutant                                          Answer                  Check at commit a0a7a86
    ==============================================  ======================  ==============================
    record 0 chunk bit 0 inverted in the same-row   case                    caught, ``gaps`` run
    compare of the record merge, lane 1             ``same_row_records``
    cube match (S3 = S1^3) stuck at 0 in Chase      case ``chase_parity``   caught, ``r2_late`` run
    decoder 0
-   one race history entry of lane 2 never valid    case ``race_lane2``     survived
-                                                   (partial)
+   one race history entry of lane 2 never valid    cases ``race_lane2``    caught, ``r3_shared_bit`` run
+                                                   and ``race_traffic``
    entry 1 left out of the same-bit merge of       none, see below         survived
    entry 6, lane 3
    stall table valid bits kept over a core reset,  none, see below         no longer drawn
@@ -339,18 +343,19 @@ of the check at commit aed588d, whose RTL is that of 8346bf6.
    ==============================================  ======================  ==============================
 
 The figures of the check are given below, from the report before the
-second cases and from the runs at commits 999f1d4 and aed588d, made with
+second cases and from the runs at commits 999f1d4, aed588d and a0a7a86,
+made with
 ``signoff run signoff/ebro_fec.toml --only mutants -j 4``. The check
 passes its bars at every commit shown.
 
 .. table:: Mutants caught
 
-   ================  ==========  ============  ============  ============
-   Draw              Bar         Before        999f1d4       aed588d
-   ================  ==========  ============  ============  ============
-   all modules       26 of 30    23 of 30      26 of 30      27 of 30
-   control logic     14 of 20    18 of 20      18 of 20      19 of 20
-   ================  ==========  ============  ============  ============
+   ================  ==========  ==========  ==========  ==========  ==========
+   Draw              Bar         Before      999f1d4     aed588d     a0a7a86
+   ================  ==========  ==========  ==========  ==========  ==========
+   all modules       26 of 30    23 of 30    26 of 30    27 of 30    28 of 30
+   control logic     14 of 20    18 of 20    18 of 20    19 of 20    19 of 20
+   ================  ==========  ==========  ==========  ==========  ==========
 
 The record-merge survivor compares record 0 with record 6, a record from
 lane 0 with one from lane 3. The first form of ``same_row_records`` paired
@@ -364,12 +369,12 @@ records sent to lane 0, compared with a record from lane 0 in input slot
 0. The case ``race_lane2`` holds a race into lane 2 whose partner record
 is entry 0, so it catches the hand copy and not this mutant. The race needs
 a lane 2 commit that sends a second record to lane 0 in one cycle, whose
-bit the lane 0 row corrects a few cycles earlier. Six random streams were
-tried against the check's build with this mutant, each with a lane 2
-discard whose partner commit sent a record to lane 0 in slot 1, and none
-failed. The survivor therefore stays open as a miss of the testbench.
+bit the lane 0 row corrects a few cycles earlier. No directed case was
+built for it. Random streams of 30 chunks were instead tried against the
+check's build with this mutant, and the seed of ``race_traffic`` (2067, at
+1.6% errors) is one of two that failed among several hundred.
 
-Four survivors cannot be shown by any input that the specification
+Three survivors cannot be shown by any input that the specification
 allows, and no test is made for them.
 
 * Queue merge. The mutant drops entry 1 from the merge of entry 6 only.
@@ -447,6 +452,8 @@ The weaknesses below are known.
 * ``scan_en`` is 0 in every run, so scan shifting is tested elsewhere.
   ``test_mode`` is high only in the second case of the ``high_error`` run,
   and the fabric reset is never applied in test mode.
-* The race survivor of section 5 is not caught. Four other survivors
-  cannot be shown at the ports and have no test.
+* The lane 2 race survivor is caught by a random stream, not by a case
+  built for it. Three survivors of section 5 cannot be shown at the ports
+  and have no test, and the stall table survivor of that section is no
+  longer drawn but has no test either.
 * The sign-off command has made the runs only in its mutant check.
