@@ -656,13 +656,6 @@ module ebro_lane_commit
     end
   end
 
-  // Local flips are real positions, so bit 7 of their position is not kept.
-  typedef struct packed {
-    logic [4:0] chunk;
-    logic [2:0] row;
-    logic [6:0] column;
-  } flip_t;
-
   logic [7:0]    out_valid_next;
   record_t [7:0] out_record_next;
   logic [3:0]    local_valid_next;

@@ -33,6 +33,13 @@ package ebro_pkg;
     logic [7:0] pos;
   } record_t;
 
+  // A stored flip is always a real position, so bit 7 is not kept
+  typedef struct packed {
+    logic [4:0] chunk;
+    logic [2:0] row;
+    logic [6:0] column;
+  } flip_t;
+
   // ---- GF(2^8), x^8 + x^4 + x^3 + x^2 + 1 ---------------------------------
   function automatic logic [7:0] gf_mul_alpha(input logic [7:0] a);
     gf_mul_alpha = {a[6:0], 1'b0} ^ (a[7] ? 8'h1D : 8'h00);

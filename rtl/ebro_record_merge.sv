@@ -198,13 +198,6 @@ module ebro_record_merge
     end
   end
 
-  // Flip records carry real positions, so bit 7 is not kept.
-  typedef struct packed {
-    logic [4:0] chunk;
-    logic [2:0] row;
-    logic [6:0] column;
-  } flip_t;
-
   flip_t [7:0] flip_stored;
 
   always_ff @(posedge clk) begin
