@@ -193,6 +193,23 @@ def r2_late():
     return directed_stream(graph, 34, gap_before={13: 8})
 
 
+def shared_bit_pair(graph, rng, row_a, row_b, fix_a, far_a, far_b, via_g, fix_g, far_g):
+    """Rows A of chunk 10 and B of chunk 11 share an erroneous bit, and row G
+    of chunk 7 feeds B a third error through its own correction."""
+    shared = (row_a - row_b) % 32
+    row_g = (row_b + via_g) % 32
+    graph.stored(10, row_a, shared)
+    graph.stored(10, row_a, fix_a)
+    graph.virtual(10, row_a, far_a)
+    graph.virtual(11, row_b, via_g)
+    graph.virtual(11, row_b, far_b)
+    graph.stored(7, row_g, fix_g)
+    graph.virtual(7, row_g, far_g)
+    graph.expect({(10, row_a): 3, (11, row_b): 3, (7, row_g): 3,
+                  (11, (row_a - fix_a) % 32): 1, (11, (row_g - fix_g) % 32): 1})
+    quiet_chase(graph, 7, row_g, rng)
+
+
 def r3_shared_bit():
     """Rows of chunks 10 and 11 correct their shared bit a few beats apart.
 
@@ -209,21 +226,9 @@ def r3_shared_bit():
     """
     graph = ErrorGraph()
     rng = np.random.default_rng(23)
-    for row_a, row_b, fix_a, far_a, far_b, via_g, fix_g, far_g in (
-            (31, 29, 3, 113, 117, 70, 66, 121),
-            (28, 4, 29, 118, 112, 72, 78, 126)):
-        shared = (row_a - row_b) % 32
-        row_g = (row_b + via_g) % 32
-        graph.stored(10, row_a, shared)
-        graph.stored(10, row_a, fix_a)
-        graph.virtual(10, row_a, far_a)
-        graph.virtual(11, row_b, via_g)
-        graph.virtual(11, row_b, far_b)
-        graph.stored(7, row_g, fix_g)
-        graph.virtual(7, row_g, far_g)
-        graph.expect({(10, row_a): 3, (11, row_b): 3, (7, row_g): 3,
-                      (11, (row_a - fix_a) % 32): 1, (11, (row_g - fix_g) % 32): 1})
-        quiet_chase(graph, 7, row_g, rng)
+    for pair in ((31, 29, 3, 113, 117, 70, 66, 121),
+                 (28, 4, 29, 118, 112, 72, 78, 126)):
+        shared_bit_pair(graph, rng, *pair)
     return directed_stream(graph, 30, gap_before={13: 8})
 
 
@@ -294,19 +299,7 @@ def race_lane2():
     row 30 of chunk 10 in lane 2 and row 28 of chunk 11 in lane 0."""
     graph = ErrorGraph()
     rng = np.random.default_rng(25)
-    row_a, row_b, fix_a, far_a, far_b, via_g, fix_g, far_g = 30, 28, 3, 113, 117, 70, 66, 121
-    shared = (row_a - row_b) % 32
-    row_g = (row_b + via_g) % 32
-    graph.stored(10, row_a, shared)
-    graph.stored(10, row_a, fix_a)
-    graph.virtual(10, row_a, far_a)
-    graph.virtual(11, row_b, via_g)
-    graph.virtual(11, row_b, far_b)
-    graph.stored(7, row_g, fix_g)
-    graph.virtual(7, row_g, far_g)
-    graph.expect({(10, row_a): 3, (11, row_b): 3, (7, row_g): 3,
-                  (11, (row_a - fix_a) % 32): 1, (11, (row_g - fix_g) % 32): 1})
-    quiet_chase(graph, 7, row_g, rng)
+    shared_bit_pair(graph, rng, 30, 28, 3, 113, 117, 70, 66, 121)
     return directed_stream(graph, 30, gap_before={13: 8})
 
 
