@@ -1,0 +1,128 @@
+# ==========================================================================
+# flat.mk : flat timing of the top with its partitions in place
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Tools and folders
+# --------------------------------------------------------------------------
+LAYPNR          ?= laypnr
+PNR_ROOT        ?= build/pnr
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+FLAT_ROOT       ?= build/flat
+FLAT_THREADS    ?= 4
+FLAT_JOBS       ?= 2
+FLAT_TOP        := ebro_fec
+FLAT_PARTITIONS := ebro_lane ebro_chase
+FLAT_LEVELS     := $(FLAT_TOP) $(FLAT_PARTITIONS)
+FLAT_CORNERS    := SS FF
+FLAT_MODES      := func shift
+FLAT_SESSIONS   := $(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(c)_$(m)))
+FLAT_SECTIONS   := summary,link,parasitic annotation,setup paths,hold paths,clock skew,clock latency,latency by instance,boundary,verdict
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+# FLAT_FROM=final times the routed hand-off files. Any other stage name
+# (place, cts, grt) times views written from that stage's database, with
+# estimated parasitics and, before the tree, ideal clocks.
+FLAT_FROM       ?= final
+FLAT_OUT        ?= $(FLAT_ROOT)/$(FLAT_FROM)
+FLAT_VIEWS       = $(FLAT_ROOT)/views/$(FLAT_FROM)
+
+ifeq ($(FLAT_FROM),final)
+FLAT_TREES      ?= 1
+FLAT_NETLIST_ebro_fec   ?= $(PNR_ROOT)/ebro_fec/final.v
+FLAT_NETLIST_ebro_lane  ?= $(PNR_ROOT)/ebro_lane/final.v
+FLAT_NETLIST_ebro_chase ?= $(PNR_ROOT)/ebro_chase/final.v
+FLAT_SPEF_ebro_fec      ?= $(PNR_ROOT)/ebro_fec/final.spef
+FLAT_SPEF_ebro_lane     ?= $(PNR_ROOT)/ebro_lane/final.spef
+FLAT_SPEF_ebro_chase    ?= $(PNR_ROOT)/ebro_chase/final.spef
+FLAT_PREPARE    :=
+else
+FLAT_TREES      ?= $(if $(filter place,$(FLAT_FROM)),0,1)
+FLAT_NETLIST_ebro_fec   ?= $(FLAT_VIEWS)/ebro_fec.v
+FLAT_NETLIST_ebro_lane  ?= $(FLAT_VIEWS)/ebro_lane.v
+FLAT_NETLIST_ebro_chase ?= $(FLAT_VIEWS)/ebro_chase.v
+FLAT_SPEF_ebro_fec      ?= $(FLAT_VIEWS)/ebro_fec.spef
+FLAT_SPEF_ebro_lane     ?= $(FLAT_VIEWS)/ebro_lane.spef
+FLAT_SPEF_ebro_chase    ?= $(FLAT_VIEWS)/ebro_chase.spef
+FLAT_PREPARE    := flat-views
+endif
+
+FLAT_INPUTS      = $(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)) $(FLAT_SPEF_$(l)))
+
+flat_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+  FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_TREES=$(FLAT_TREES) \
+  FLAT_OUT=$(abspath $(FLAT_OUT)/$(1)_$(2)) FLAT_SDC=$(abspath constraints/$(FLAT_TOP).$(2).sdc) \
+  $(foreach l,$(FLAT_LEVELS),FLAT_NETLIST_$(l)=$(abspath $(FLAT_NETLIST_$(l))) FLAT_SPEF_$(l)=$(abspath $(FLAT_SPEF_$(l)))) \
+  $(foreach p,$(FLAT_PARTITIONS),FLAT_PARTITION_SDC_$(p)=$(abspath constraints/$(p).sdc) FLAT_PORTS_$(p)=$(abspath signoff/$(p).toml))
+
+# --------------------------------------------------------------------------
+# Views of an earlier stage
+# --------------------------------------------------------------------------
+$(FLAT_VIEWS)/%.v: $(PNR_ROOT)/%/$(FLAT_FROM).odb tools/flat_views.tcl flow/common.tcl
+	@mkdir -p $(FLAT_VIEWS)
+	cd $(FLAT_VIEWS) && env FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	  VIEW_DB=$(abspath $<) VIEW_STAGE=$(FLAT_FROM) VIEW_NETLIST=$*.v VIEW_SPEF=$*.spef \
+	  $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit $(abspath tools/flat_views.tcl) > $*.out 2>&1 \
+	  || { tail -20 $*.out; exit 1; }
+
+flat-views: $(foreach l,$(FLAT_LEVELS),$(FLAT_VIEWS)/$(l).v)
+
+# --------------------------------------------------------------------------
+# One session for each corner and mode
+# --------------------------------------------------------------------------
+# A session fails when an input is missing, when laypnr ends with an error
+# (an unannotated net among them) or when a section of its report is absent.
+flat-session-%:
+	@for file in $(FLAT_INPUTS); do \
+	  [ -s $$file ] || { echo "flat: $* missing $$file"; exit 1; }; \
+	done
+	@rm -rf $(FLAT_OUT)/$* && mkdir -p $(FLAT_OUT)/$*
+	@cd $(FLAT_OUT)/$* && /usr/bin/time -f "flat: $* wall %e s peak %M kB" -o time.txt \
+	  env $(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit $(abspath flow/flat_timing.tcl) > session.out 2>&1 \
+	  || { grep -v '^read ' session.out | tail -20; cat time.txt; echo "flat: $* failed"; exit 1; }
+	@sections="$(FLAT_SECTIONS)"; IFS=,; for title in $$sections; do \
+	  grep -qx "== $$title" $(FLAT_OUT)/$*/flat.rpt || { echo "flat: $* report lacks $$title"; exit 1; }; \
+	done
+	@grep -q '^PASS' $(FLAT_OUT)/$*/flat.rpt || { echo "flat: $* report has no verdict"; exit 1; }
+	@grep -h '^flat: \(corner\|setup\|annotation\|link boxes\|boundary worst\)' $(FLAT_OUT)/$*/session.out; cat $(FLAT_OUT)/$*/time.txt
+
+# --------------------------------------------------------------------------
+# All sessions and the boundary table
+# --------------------------------------------------------------------------
+# Every session runs even when another fails, and the target fails after
+# the last one if any did.
+flat-timing: $(FLAT_PREPARE)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS)) || status=1; \
+	[ $$status = 0 ] || { echo "flat: timing failed"; exit 1; }
+	@head -1 $(FLAT_OUT)/$(firstword $(FLAT_SESSIONS))/boundary.csv > $(FLAT_OUT)/boundary.csv
+	@for session in $(FLAT_SESSIONS); do \
+	  tail -n +2 $(FLAT_OUT)/$$session/boundary.csv >> $(FLAT_OUT)/boundary.csv; \
+	done
+	@echo "flat: boundary table in $(FLAT_OUT)/boundary.csv"
+
+# --------------------------------------------------------------------------
+# Bad input
+# --------------------------------------------------------------------------
+# The Chase SPEF is cut to half its nets. The target passes only when the
+# flat timing fails, and fails on the unannotated Chase nets.
+FLAT_FAULT_ROOT ?= $(FLAT_ROOT)/fault
+
+flat-timing-fault: $(FLAT_PREPARE)
+	@rm -rf $(FLAT_FAULT_ROOT) && mkdir -p $(FLAT_FAULT_ROOT)
+	bash tests/cases/flat_spef_fault.sh $(FLAT_SPEF_ebro_chase) $(FLAT_FAULT_ROOT)/ebro_chase.spef
+	@if $(MAKE) --no-print-directory flat-timing FLAT_FROM=$(FLAT_FROM) FLAT_OUT=$(FLAT_FAULT_ROOT) \
+	  FLAT_SPEF_ebro_chase=$(FLAT_FAULT_ROOT)/ebro_chase.spef > $(FLAT_FAULT_ROOT)/make.out 2>&1; then \
+	  echo "flat: fault run passed on a cut SPEF"; exit 1; \
+	fi
+	@for session in $(FLAT_SESSIONS); do \
+	  grep -q '^FAIL .*unannotated nets in u_chase' $(FLAT_FAULT_ROOT)/$$session/flat.rpt \
+	    || { echo "flat: $$session did not fail on the cut SPEF"; exit 1; }; \
+	  grep -h '^flat: annotation u_chase' $(FLAT_FAULT_ROOT)/$$session/session.out; \
+	done
+	@echo "flat: fault refused in every session"
+
+.PHONY: flat-views flat-timing flat-timing-fault
