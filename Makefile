@@ -10,6 +10,7 @@ all: synth
 
 include tools/synth.mk
 -include tools/pnr.mk
+include tools/flat.mk
 include tools/sim.mk
 
 # ----------------------------------------------------------------------------
