@@ -65,9 +65,9 @@
       "+test=regs +case=gaps",
       "+test=handshake",
       "+test=r1_below_array",
-      "+test=r2_late +next=chase_parity",
-      "+test=r3_shared_bit +next=race_lane2,race_traffic",
-      "+test=r4_queue_stress +next=queue_stress_lane3"
+      "+test=r2_late +next=chase_parity,chase_hit_lane3",
+      "+test=r3_shared_bit +next=race_lane2,race_traffic,race_lane1",
+      "+test=r4_queue_stress +next=queue_stress_lane3,queue_stress_lane0"
     ]
   },
   "spec": "doc/specification.rst",

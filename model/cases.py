@@ -326,6 +326,73 @@ def queue_stress_lane3():
     return directed_stream(graph, 42)
 
 
+def race_lane1():
+    """A race into lane 0 at the old end of its history, on the second record
+    that lane 1 sends to lane 0 in one cycle.
+
+    Row 28 of chunk 10 (lane 0) commits the bit shared with row 29 of chunk
+    11 (lane 1) at beat 10, first in the commit order and as its first
+    record to lane 1. Row 29 commits the same bit at beat 13, three cycles
+    later, so its record meets the lane 0 history seven cycles after the
+    lane 0 commit. Row 1 of chunk 12 commits at the same beat, ahead of row
+    29 in the order, and sends a record to lane 0 first.
+    """
+    graph = ErrorGraph()
+    rng = np.random.default_rng(27)
+    shared_bit_pair(graph, rng, 28, 29, 3, 114, 117, 70, 66, 121)
+    graph.virtual(12, 1, 115)
+    graph.expect({(12, 1): 1})
+    return directed_stream(graph, 30, gap_before={13: 8})
+
+
+def chase_hit_lane3():
+    """A record from lane 3 lands on a lane 0 row in its Chase commit cycle.
+
+    Rows 13 (lane 1) and 28 (lane 0) of chunk 9 stall on beats 9 and 10, so
+    the result for row 28 waits three cycles behind the first request and
+    its commit falls four cycles after the first pass of chunk 12 at beat
+    15. There row 27 of lane 3 sends its record to lane 0 first and row 31
+    follows with the record of its error at column 61 of row 28. The Chase
+    result is dropped, and row 28 corrects its other two errors later.
+    """
+    graph = ErrorGraph()
+    rng = np.random.default_rng(28)
+    for column in (90, 100, 110):
+        graph.stored(9, 13, column)
+    quiet_chase(graph, 9, 13, rng)
+    graph.stored(9, 28, 61, magnitude=0)
+    graph.stored(9, 28, 90, magnitude=1)
+    graph.stored(9, 28, 101, magnitude=1)
+    graph.virtual(12, 27, 113)
+    graph.expect({(9, 13): 3, (9, 28): 3, (12, 31): 1, (12, 27): 1})
+    return directed_stream(graph, 30)
+
+
+def queue_stress_lane0():
+    """Every stored row of lane 0 in chunks 8 to 23 gets four errors.
+
+    Local rows l and l + 2 (l of 0, 1, 4 or 5) share one error column of
+    residue 2, so a local flip of one row and a flip from lane 2 for the
+    other can wait in the queue together. The seed is one of several tried
+    whose stream puts them in entries 1 and 10.
+    """
+    graph = ErrorGraph()
+    rng = np.random.default_rng(127)
+    for chunk in range(8, 24):
+        columns = [[int(column) for column in rng.choice(zipper.HALF, size=4, replace=False)]
+                   for _ in range(8)]
+        for low in (0, 1, 4, 5):
+            shared = 4 * int(rng.integers(0, 32)) + 2
+            if shared not in columns[low] and shared not in columns[low + 2]:
+                columns[low][0] = shared
+                columns[low + 2][0] = shared
+        for local in range(8):
+            row = zipper.global_row(0, local)
+            for column in columns[local]:
+                graph.stored(chunk, row, column, magnitude=int(rng.integers(0, 8)))
+    return directed_stream(graph, 42)
+
+
 CASES = {
     "workload": workload,
     "workload_d4": workload_d4,
@@ -341,6 +408,9 @@ CASES = {
     "race_lane2": race_lane2,
     "race_traffic": race_traffic,
     "queue_stress_lane3": queue_stress_lane3,
+    "race_lane1": race_lane1,
+    "chase_hit_lane3": chase_hit_lane3,
+    "queue_stress_lane0": queue_stress_lane0,
 }
 
 

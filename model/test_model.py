@@ -149,6 +149,9 @@ def test_directed():
         "race_lane2": lambda m, r: r[10] == 2,
         "race_traffic": lambda m, r: r[10] > 0,
         "queue_stress_lane3": lambda m, r: m.statistics["share_peak"] == 4 and r[6] > 0,
+        "race_lane1": lambda m, r: r[10] == 2,
+        "chase_hit_lane3": lambda m, r: r[7] == 2 and r[9] == 1 and m.statistics["drop_flag"] == 1,
+        "queue_stress_lane0": lambda m, r: m.statistics["share_peak"] == 4 and r[6] > 0,
     }
     for name, condition in expected.items():
         stream, ctrl, decoders = cases.CASES[name]()
