@@ -57,7 +57,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=gaps +next=same_row_records",
+      "+test=gaps +next=same_row_records,chase_ties",
       "+test=high_error +next=core_reset +next_test_mode",
       "+test=core_reset",
       "+test=fabric_reset +case=gaps",

@@ -5,6 +5,7 @@
 
 import argparse
 import io
+import itertools
 import os
 import sys
 
@@ -393,6 +394,100 @@ def queue_stress_lane0():
     return directed_stream(graph, 42)
 
 
+def record_lanes_fit(row, positions):
+    counts = [0] * zipper.LANES
+    for position in positions:
+        if position >= zipper.HALF:
+            counts[(row - position + zipper.HALF) % zipper.LANES] += 1
+        else:
+            counts[(row + position) % zipper.LANES] += 1
+    return max(counts) <= 2 and sum(position >= zipper.HALF for position in positions) <= 4
+
+
+def chase_row(graph, chunk, row, magnitudes, needed, fillers, count, filler_magnitude):
+    """Row that stalls and whose Chase winner is exactly its errors.
+
+    The needed positions are completed by the first set of `count` fillers
+    for which the row fails, its records fit the slots of one commit and the
+    Chase finds exactly those errors.
+    """
+    for extra in itertools.combinations(fillers, count):
+        positions = set(needed) | set(extra)
+        syndrome = zipper.syndrome_of_positions(positions)
+        if not record_lanes_fit(row, positions) or zipper.decode(syndrome) is not zipper.FAILURE:
+            continue
+        row_magnitudes = np.full(zipper.HALF, 7, dtype=np.uint8)
+        for column, magnitude in magnitudes.items():
+            row_magnitudes[column] = magnitude
+        for position in extra:
+            if position >= zipper.HALF:
+                row_magnitudes[position - zipper.HALF] = filler_magnitude
+        if chase_search(syndrome, row_magnitudes) == tuple(sorted(positions)):
+            break
+    else:
+        raise AssertionError("no errors for row %d of chunk %d" % (row, chunk))
+
+    for column in np.flatnonzero(row_magnitudes != 7):
+        graph.injection.set_magnitude(chunk, row, int(column), int(row_magnitudes[column]))
+    for position in positions:
+        if position >= zipper.HALF:
+            graph.stored(chunk, row, position - zipper.HALF)
+        else:
+            graph.virtual(chunk, row, position)
+    return positions
+
+
+def chase_ties():
+    """Stalled rows whose Chase winners depend on each step of the selection.
+
+    Each row has four or five errors, and its real magnitudes place the
+    least reliable columns as listed below. A low column may be an error,
+    and the rest of the errors lie beyond the fifth column, so the winner is
+    lost when the picks go wrong.
+
+    * chunk 7 row 9: columns 24 and 31 alone at level 0 in group 3
+    * chunk 8 row 25: column 61 second at level 0, behind column 20
+    * chunk 9 row 2: column 44 alone at level 0
+    * chunk 10 row 14: column 62 alone at level 0
+    * chunk 11 row 26: a five-flip winner with two virtual errors, whose
+      third pick (column 120) is its highest position
+    * chunk 12 row 19: column 14 alone at level 0, column 120 the fourth pick
+    * chunk 14 row 6: columns 90 and 93 alone at level 0 in group 11
+
+    The partner rows of columns 31 and 44 would correct them before the
+    stall, so each is given two more errors and magnitudes that leave the
+    Chase without a candidate.
+    """
+    real = zipper.HALF
+    rows = (
+        (7, 9, {24: 0, 31: 0, 81: 1, 99: 1, 105: 2, 106: 2}, (real + 31, real + 99)),
+        (8, 25, {20: 0, 61: 0, 85: 1, 100: 2, 101: 2}, (real + 61, real + 85)),
+        (9, 2, {44: 0, 81: 1, 99: 1, 105: 2, 106: 2}, (real + 44, real + 99)),
+        (10, 14, {62: 0, 81: 1, 99: 1, 105: 2, 106: 2}, (real + 62, real + 99)),
+        (12, 19, {14: 0, 90: 1, 100: 1, 120: 2, 121: 2}, (real + 100, real + 120)),
+        (14, 6, {90: 0, 93: 0, 100: 1, 110: 2, 111: 2}, (real + 90, real + 93)),
+    )
+    graph = ErrorGraph()
+    planned = {}
+    for chunk, row, magnitudes, needed in rows:
+        last = real + max(magnitudes)
+        fillers = range(last + 1, 2 * real)
+        planned[(chunk, row)] = chase_row(graph, chunk, row, magnitudes, needed, fillers, 2, 3)
+    planned[(11, 26)] = chase_row(graph, 11, 26, {85: 0, 96: 0, 120: 1, 105: 2},
+                                  (real + 85, real + 96, real + 120), range(112, real), 2, 7)
+
+    rng = np.random.default_rng(29)
+    for chunk, row, column in ((9, 2, 44), (7, 9, 31)):
+        partner = zipper.partner_of_real(chunk, row, column)
+        graph.virtual(partner[0], partner[1], 114)
+        graph.virtual(partner[0], partner[1], 126)
+        graph.expect({partner[:2]: 3})
+        quiet_chase(graph, partner[0], partner[1], rng)
+    for key, positions in planned.items():
+        assert graph.rows[key] == positions, (key, graph.rows[key])
+    return directed_stream(graph, 34)
+
+
 CASES = {
     "workload": workload,
     "workload_d4": workload_d4,
@@ -411,6 +506,7 @@ CASES = {
     "race_lane1": race_lane1,
     "chase_hit_lane3": chase_hit_lane3,
     "queue_stress_lane0": queue_stress_lane0,
+    "chase_ties": chase_ties,
 }
 
 

@@ -152,6 +152,7 @@ def test_directed():
         "race_lane1": lambda m, r: r[10] == 2,
         "chase_hit_lane3": lambda m, r: r[7] == 2 and r[9] == 1 and m.statistics["drop_flag"] == 1,
         "queue_stress_lane0": lambda m, r: m.statistics["share_peak"] == 4 and r[6] > 0,
+        "chase_ties": lambda m, r: r[7] == 8 and r[8] == 7 and r[9] == 0,
     }
     for name, condition in expected.items():
         stream, ctrl, decoders = cases.CASES[name]()
