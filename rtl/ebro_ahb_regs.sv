@@ -182,8 +182,24 @@ module ebro_ahb_regs
   assign hrdata    = read_data;
 
   // ---- checks --------------------------------------------------------------
-  assert property (@(posedge hclk) !rst_n |-> !hreadyout);
-  assert property (@(posedge hclk) disable iff (!rst_n)
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge hclk) disable iff (!reset_seen) !rst_n |-> !hreadyout);
+  assert property (@(posedge hclk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !request && acknowledge_seen |=> !request);
 
 endmodule

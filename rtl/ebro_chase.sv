@@ -143,7 +143,7 @@ module ebro_chase (
         request_slot = 4'(5'(last_slot_q) + 5'(SLOTS) - distance);
     end
 
-    request_in_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    request_in_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       stall_valid_q |-> distance < 5'(SLOTS));
   end
 
@@ -383,8 +383,25 @@ module ebro_chase (
   // Assertions
   // ==========================================================================
 
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
   // Every start ends 16 cycles later, as a result or as no candidate.
-  result_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  result_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    $past(reset_seen, ebro_pkg::CHASE_LAT) |->
     (chase_valid || stat_no_candidate) == $past($past(start, ebro_pkg::CHASE_LAT / 2), ebro_pkg::CHASE_LAT / 2));
 
 endmodule

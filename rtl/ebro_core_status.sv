@@ -179,12 +179,28 @@ module ebro_core_status
   end
 
   // ---- checks --------------------------------------------------------------
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
   // The fabric side samples holding at any time while acknowledge is high.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     acknowledge |=> $stable(holding));
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       chase_commit[lane] |-> chase_cycles[lane] <= 6'(CHASE_LIMIT));
   end
 

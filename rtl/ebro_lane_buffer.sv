@@ -548,61 +548,77 @@ module ebro_lane_buffer (
   // Assertions
   // ==========================================================================
 
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
   // Checks wait for a known reset, because four-state runs start with every
   // input unknown.
 
   // ---- inputs --------------------------------------------------------------
-  a_beat_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_beat_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     own_valid |=> !own_valid);
 
-  a_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     own_valid |-> own_chunk == out_chunk + 5'(SLOTS) && own_row == out_row && own_slot == out_slot);
 
-  a_network_flip : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_network_flip : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (net_flip_valid & ~{net_flip[7].pos[7], net_flip[6].pos[7], net_flip[5].pos[7], net_flip[4].pos[7],
                         net_flip[3].pos[7], net_flip[2].pos[7], net_flip[1].pos[7], net_flip[0].pos[7]}) == '0);
 
   // ---- queue ---------------------------------------------------------------
   for (genvar s = 0; s < SOURCES; s++) begin : g_source_check
-    a_credit_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       free_count[s] <= 4'(SHARE));
   end
 
-  a_share_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_share_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     share_overflow == '0);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
-    a_entry_age : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_entry_age : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       entry_valid[e] |-> 5'(entry_age[e]) < 5'(SLOTS) && !(entry_age[e] == 4'd0 && entry[e].row < out_row));
 
-    a_entry_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_entry_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       entry_valid[e] |-> 5'(entry[e].slot) == (5'(out_slot) + 5'(entry_age[e])) % 5'(SLOTS));
 
-    a_entry_next : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_entry_next : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       entry_valid[e] |-> entry_next[e] == (entry_age[e] == 4'd0 && entry[e].row == out_row));
 
-    a_entry_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_entry_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       take[e] == (candidate[e] && found[entry_half[e]] && entry_word[e] == pick_word[entry_half[e]]));
 
-    a_entry_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_entry_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       entry_valid[e] |-> blocked[e] == ((rmw_q1[entry_half[e]] && addr_q1[entry_half[e]] == entry_word[e])
                                      || (rmw_q2[entry_half[e]] && addr_q2[entry_half[e]] == entry_word[e])));
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half_check
     // ---- one word a pick ---------------------------------------------------
-    a_single_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_single_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       $onehot0(winner & (h == 1 ? entry_half : ~entry_half)));
 
-    a_rmw_takes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_rmw_takes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       rmw_start[h] |-> (take & (h == 1 ? entry_half : ~entry_half)) != '0);
 
     // ---- one word, one read-modify-write at a time -------------------------
-    a_rmw_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_rmw_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       rmw_start[h] |-> !(rmw_q1[h] && addr_q1[h] == read_addr[h]) && !(rmw_q2[h] && addr_q2[h] == read_addr[h]));
 
     // ---- read-modify-write stays in its chunk ------------------------------
-    a_rmw_chunk : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_rmw_chunk : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       rmw_q2[h] |-> !(own_q1 && addr_q1[h] == addr_q2[h])
                  && !(own_valid && {own_slot, own_row} == addr_q2[h])
                  && !($past(own_q2) && $past(addr_q2[h]) == addr_q2[h])

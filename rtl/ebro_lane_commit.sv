@@ -816,34 +816,50 @@ module ebro_lane_commit
   // Assertions
   // ==========================================================================
 
-  a_chase_age : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
+  a_chase_age : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     chase_commit |-> chase_age <= 6'(CHASE_LIMIT));
 
-  a_read_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_read_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     read_valid && period_start |-> read_beat == 4'd15);
 
-  a_chase_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_chase_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     chase_valid |=> !chase_valid);
 
-  a_offer_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_offer_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     offer_now |-> offer_index_now >= WROW_BITS'(8) && offer_index_now < WROW_BITS'(TRACK_ROWS));
 
   for (genvar dest = 0; dest < 4; dest++) begin : g_credit
-    a_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       credit[dest] <= 3'(QUEUE_SHARE));
   end
 
   for (genvar j = 0; j < CLAIMANTS; j++) begin : g_clear
-    a_clear_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_clear_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       period_start |-> !pending_position[j][0]);
   end
 
   for (genvar o = 0; o < DECODERS; o++) begin : g_claim
-    a_claim_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_claim_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       claim_ready[o] && period_start |-> claim_index[o] >= WROW_BITS'(8));
 
     // A row offers in its third pass, before any Chase result for it.
-    a_offer_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_offer_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       offer_now && chase_valid |-> !same_now[o] || !stage_offer[3][o]);
   end
 

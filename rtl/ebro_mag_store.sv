@@ -166,10 +166,26 @@ module ebro_mag_store (
   // Assertions
   // ==========================================================================
 
-  fetch_complete : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
+  fetch_complete : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $past(fetch_start, 3) |-> (pending & ~word_read) == 3'b000);
 
-  fetch_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fetch_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fetch_start |-> !$past(fetch_start, 1) && !$past(fetch_start, 2) && !$past(fetch_start, 3));
 
 endmodule

@@ -66,8 +66,24 @@ module ebro_output_assembly (
   assign dec_data  = east_data;
 
   // ---- checks --------------------------------------------------------------
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
   // A delivered beat must find both of its lanes holding an outgoing row.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     deliver_stage[2] |-> (odd_stage[2] ? &lane_valid[3:2] : &lane_valid[1:0]));
 
 endmodule

@@ -137,13 +137,29 @@ module ebro_race_filter
   // Assertions
   // ==========================================================================
 
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
   function automatic logic [1:0] low_bits(input logic real_half, input logic [1:0] from_lane,
                                           input logic [1:0] to_lane);
     low_bits = real_half ? to_lane - from_lane : from_lane - to_lane;
   endfunction
 
   for (genvar k = 0; k < 8; k++) begin : g_incoming
-    a_partner_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_partner_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       in_valid[k] |-> partner_lane[k] == 2'(k / 2)
                       && in_record[k].pos[1:0] == low_bits(in_record[k].pos[7], 2'(k / 2), lane));
   end
@@ -153,14 +169,14 @@ module ebro_race_filter
     for (genvar i = 0; i < 2; i++) begin : g_slot
       localparam int SLOT = 2 * (k / 2) + i;
 
-      a_key_whole : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_key_whole : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         in_valid[k] && out_valid[SLOT] && history[0][SLOT] == key_of(partner[k])
         |-> out_record[SLOT] == partner[k]);
     end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_outgoing
-    a_out_low_bits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_out_low_bits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       out_valid[slot] |-> out_record[slot].pos[1:0] == low_bits(out_record[slot].pos[7], lane,
                                                                 2'(slot / 2)));
   end

@@ -214,6 +214,22 @@ module ebro_record_merge
   // Assertions
   // ==========================================================================
 
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
   // Every kept record inside the array reaches its row, alone or merged
   // into an earlier record for the same row, and never the row of t + 7.
   for (genvar k = 0; k < 8; k++) begin : g_record
@@ -225,17 +241,17 @@ module ebro_record_merge
         merged_in = merged_in || (first_kept[first] && pair_q[pair_index(first, k)]);
     end
 
-    a_absorbed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_absorbed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       kept[k] |-> merged_in);
 
-    a_reach : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_reach : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       in_valid[k] |-> position[k] != 5'(SLOTS - 1));
   end
 
   // Two records that update never share a row.
   for (genvar k = 0; k < 8; k++) begin : g_one_update
     for (genvar other = k + 1; other < 8; other++) begin : g_other
-      a_single_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_single_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         first_kept[k] && first_kept[other]
         |-> (position_q[k] & position_q[other]) == '0 || (hit_row[k] & hit_row[other]) == '0);
     end

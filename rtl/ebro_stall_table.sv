@@ -137,17 +137,33 @@ module ebro_stall_table
   // Assertions
   // ==========================================================================
 
-  a_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The state before the first reset is arbitrary, and a reset line from
+  // another unit can show a short low pulse then, so the checks start once
+  // a reset has lasted four cycles. Only the checks read these bits, and
+  // synthesis drops them.
+  bit [2:0] reset_length = '0;
+  bit       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_length <= '0;
+    else if (reset_length != 3'd4)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd4)
+      reset_seen <= 1'b1;
+  end
+
+  a_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     offer |-> free);
 
-  a_single_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_single_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(match));
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    a_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_in_window : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       alive[e] |-> !(period_start && index[e] < TRACK_BITS'(8)));
 
-    a_young : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_young : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       alive[e] |-> age[e] < 6'(CHASE_LIMIT));
   end
 
