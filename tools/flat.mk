@@ -53,6 +53,7 @@ FLAT_INPUTS      = $(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)) $(FLAT_SPEF_$
 
 flat_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_TREES=$(FLAT_TREES) \
+  FLAT_ESTIMATED=$(if $(filter final,$(FLAT_FROM)),0,1) \
   FLAT_OUT=$(abspath $(FLAT_OUT)/$(1)_$(2)) FLAT_SDC=$(abspath constraints/$(FLAT_TOP).$(2).sdc) \
   $(foreach l,$(FLAT_LEVELS),FLAT_NETLIST_$(l)=$(abspath $(FLAT_NETLIST_$(l))) FLAT_SPEF_$(l)=$(abspath $(FLAT_SPEF_$(l)))) \
   $(foreach p,$(FLAT_PARTITIONS),FLAT_PARTITION_SDC_$(p)=$(abspath constraints/$(p).sdc) FLAT_PORTS_$(p)=$(abspath signoff/$(p).toml))
