@@ -10,6 +10,7 @@ set top         $::env(FLAT_TOP)
 set partitions  $::env(FLAT_PARTITIONS)
 set out_dir     $::env(FLAT_OUT)
 set trees_built $::env(FLAT_TREES)
+set estimated   $::env(FLAT_ESTIMATED)
 set failures    {}
 
 file mkdir $out_dir
@@ -180,9 +181,10 @@ if {[llength $wired_boxes]} {
 # --------------------------------------------------------------------------
 # Parasitic annotation
 # --------------------------------------------------------------------------
-# A driver with no load has no wire to annotate, and a tie cell's output
-# never switches, so both are only counted. Any other net without
-# parasitics fails the run.
+# A driver with no load has no wire to annotate and is only counted. The
+# placement estimate leaves out the nets of tie cells, whose outputs never
+# switch, so these are only counted in estimated views. Any other net
+# without parasitics fails the run.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 
 set unannotated {}
@@ -207,9 +209,14 @@ foreach line [split $text "\n"] {
     error "flat: annotation line not understood: $line"
   }
   incr listed
-  with_output_to_variable net_text {report_net [get_full_name [get_nets -of_objects $pin]]}
-  if {![regexp {Number of loads: (\d+)} $net_text -> loads]} {
-    error "flat: no load count for $line"
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    set loads 0
+  } else {
+    with_output_to_variable net_text {report_net [get_full_name $net]}
+    if {![regexp {Number of loads: (\d+)} $net_text -> loads]} {
+      error "flat: no load count for $line"
+    }
   }
   set owner top
   foreach inst [dict keys $instances] {
@@ -219,8 +226,8 @@ foreach line [split $text "\n"] {
   }
   if {!$loads} {
     dict lappend dangling $owner $line
-  } elseif {![get_property $pin is_port] && ![llength [get_pins -quiet -filter "direction == input" \
-               -of_objects [get_cells -of_objects $pin]]]} {
+  } elseif {$estimated && ![get_property $pin is_port] && ![llength [get_pins -quiet \
+               -filter "direction == input" -of_objects [get_cells -of_objects $pin]]]} {
     dict lappend constant $owner $line
   } else {
     dict lappend unannotated $owner $line
