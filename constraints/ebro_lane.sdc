@@ -54,11 +54,10 @@ set_case_analysis $scan_level [get_ports test_mode]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-
-# Abstracts are written without the clock driver, which would otherwise be
-# counted into every arc of the view.
+# Views are written without drivers, which would otherwise be counted
+# into every arc of the view. The top's own cells drive these pins.
 if {![info exists sdc_abstract] || !$sdc_abstract} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

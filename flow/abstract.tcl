@@ -12,7 +12,7 @@ set design  $::env(DESIGN_NAME)
 # LEF
 # --------------------------------------------------------------------------
 if {$view eq "lef"} {
-  load_stage place
+  load_stage final
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
   exit
 }
@@ -20,12 +20,13 @@ if {$view eq "lef"} {
 # --------------------------------------------------------------------------
 # Liberty, one corner loaded
 # --------------------------------------------------------------------------
-# The clock port's driving cell would be counted into every arc of the
-# view, so the constraints are read without it.
-set sdc_abstract 1
+# With several corners loaded, the fast view takes the slow clock-to-output
+# and hides hold misses at the top. The clock port's driving cell would be
+# counted into every arc of the view, so the view's own constraints leave
+# the drivers out.
 read_libraries $view
-read_db $::env(RESULTS_DIR)/place.odb
-read_sdc $::env(SDC_FILE)
+read_db $::env(RESULTS_DIR)/final.odb
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/final.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $folder/${design}_$view.lib

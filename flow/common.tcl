@@ -38,7 +38,7 @@ proc corner_libs {corner} {
 # --------------------------------------------------------------------------
 set site_width        0.054
 set row_height        0.270
-set partition_width   188.136
+set partition_width   226.800
 set partition_margin  1.08
 
 # --------------------------------------------------------------------------
@@ -77,6 +77,11 @@ proc partition_lefs {} {
   return $::env(BLOCK_LEFS)
 }
 
+proc partition_gds {} {
+  if {![info exists ::env(BLOCK_GDS)]} { return {} }
+  return $::env(BLOCK_GDS)
+}
+
 proc partition_libs {corner} {
   set name BLOCK_LIBS_[string toupper $corner]
   if {![info exists ::env($name)]} { return {} }
@@ -88,6 +93,38 @@ proc load_stage {stage {corner SS}} {
   read_db $::env(RESULTS_DIR)/$stage.odb
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Clock tree and routing stages time the slow corner for setup and the
+# fast one for hold in one session.
+proc load_corners {stage {corners {SS FF}}} {
+  global tech_lef cell_lefs platform macro_cells
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach cell $macro_cells {
+    read_lef $platform/lef/$cell.lef
+  }
+  foreach lef [partition_lefs] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] [partition_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# After the tree the constraints are read again, so that the port budgets
+# count from the mean arrival at the registers.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {stage} {

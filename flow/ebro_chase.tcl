@@ -17,7 +17,7 @@ set target_utilization  0.52
 set macro_orientation   {MY R0 MY R0 MY R0 MY R0}
 set macro_halo          1.08
 set macro_grid_halo     0.3
-set pair_channel        10.854
+set pair_channel        20.520
 set pair_gap            [expr {2 * $macro_halo}]
 set macro_gap           [list $pair_channel $pair_gap $pair_channel $pair_gap \
                               $pair_channel $pair_gap $pair_channel]
@@ -44,3 +44,12 @@ set scan_domains        {clk {0 1 2 3 4 5 6 7}}
 set scan_band           2.7
 set sync_first_stage    *.stage1*
 set place_density       0.62
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+set tree_max_skew       25
+set tree_max_sink_slew  50
+set hold_margin         10
+set memory_leaf_clock   0
+set memory_clock_cell   ""

@@ -72,5 +72,14 @@ set signal_layers       M1-M7
 set clock_layers        M4-M7
 set scan_domains        {clk {40 41 42} ahb_hclk {43}}
 set scan_band           2.7
-set sync_first_stage    *sync*.stage1*
+set sync_first_stage    *.stage1*
 set place_density       0.55
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+set tree_max_skew       25
+set tree_max_sink_slew  50
+set hold_margin         10
+set memory_leaf_clock   0
+set memory_clock_cell   ""

@@ -11,15 +11,16 @@ set target_utilization  0.54
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
-# The two hard-bit files stand on their side along the north edge, so that
-# the lane stays one SRAM high and its pins face the logic to the south.
-set macro_orientation   {R90 R90}
-set macro_gap           4.32
+# The two hard-bit files stand upright, back to back at the middle of the
+# north edge, with their pins facing the logic on either side. Turned by 90
+# degrees their pins fall between the routing tracks.
+set macro_orientation   {R0 MY}
+set macro_gap           2.16
 set macro_halo          1.08
 set macro_grid_halo     0.3
-set macro_strap_pitch   6.144
-set macro_strap_spacing 0.264
-set macro_strap_offset  0.084
+set macro_strap_pitch   5.4
+set macro_strap_spacing 0.072
+set macro_strap_offset  1.0
 
 # --------------------------------------------------------------------------
 # Pins
@@ -43,3 +44,12 @@ set place_density       0.62
 set scan_domains        {clk {0 1 2 3 4 5 6 7}}
 set scan_band           2.7
 set sync_first_stage    *.stage1*
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+set tree_max_skew       25
+set tree_max_sink_slew  50
+set hold_margin         10
+set memory_leaf_clock   1
+set memory_clock_cell   BUFx12f_ASAP7_75t_R

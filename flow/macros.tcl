@@ -50,8 +50,11 @@ if {$level_kind eq "partition"} {
   foreach name $macros orientation $macro_orientation gap [concat $macro_gap 0] size $sizes {
     lassign $size width height
     set y [expr {$core_north - $height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    puts [format "macros: %-16s %-4s at %8.3f %8.3f" $name $orientation $x $y]
+    # Without -exact the macro moves onto the routing tracks, so that its
+    # pins can be reached after it is turned.
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set placed [[[$block findInst $name] getBBox] xMin]
+    puts [format "macros: %-16s %-4s at %8.3f %8.3f" $name $orientation [expr {double($placed) / $dbu}] $y]
     set x [expr {$x + $width + $gap}]
     set x [expr {$core_west + ceil(($x - $core_west) / $site_width - 1e-6) * $site_width}]
   }

@@ -1,0 +1,13 @@
+# ==========================================================================
+# route.tcl : detailed routing
+# ==========================================================================
+
+source [file dirname [info script]]/common.tcl
+load_corners grt
+read_constraints
+source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc route_drc.rpt -or_seed 1
+
+save_stage route
