@@ -10,7 +10,7 @@ OPENROAD       ?= openroad
 PNR_THREADS    ?= 4
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PNR_ROOT       ?= build/pnr
-PNR_STAGES     := floorplan macros pins pdn scan_swap place
+PNR_STAGES     := floorplan macros pins pdn scan_swap place cts grt route repair final
 PNR_LEVELS     := ebro_lane ebro_chase ebro_fec
 PARTITIONS     := ebro_lane ebro_chase
 
@@ -25,6 +25,7 @@ SDC_ebro_chase           ?= constraints/ebro_chase.func.sdc
 SDC_ebro_fec             ?= constraints/ebro_fec.func.sdc
 
 ABSTRACTS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p).lef)
+BLOCK_GDS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/final.gds)
 BLOCK_LIBS      = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p)_$(1).lib)
 FLOW_COMMON     = flow/common.tcl
 
@@ -38,10 +39,12 @@ pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) \
   RESULTS_DIR=$(abspath $(PNR_ROOT)/$(1)) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
   BLOCK_LEFS="$(if $(filter ebro_fec,$(1)),$(abspath $(ABSTRACTS)))" \
-  BLOCK_LIBS_SS="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,SS)))"
+  BLOCK_LIBS_SS="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,SS)))" \
+  BLOCK_LIBS_FF="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,FF)))" \
+  BLOCK_GDS="$(if $(filter ebro_fec,$(1)),$(abspath $(BLOCK_GDS)))"
 
 pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
-  $(if $(filter ebro_fec,$(1)),$(ABSTRACTS) $(call BLOCK_LIBS,SS))
+  $(if $(filter ebro_fec,$(1)),$(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,FF))
 
 define pnr_stage
 $(PNR_ROOT)/$(1)/$(2).stamp: $(3) $(4) FORCE
@@ -62,20 +65,27 @@ $(foreach level,$(PNR_LEVELS),\
   $(eval $(call pnr_stage,$(level),pins,$(PNR_ROOT)/$(level)/macros.stamp)) \
   $(eval $(call pnr_stage,$(level),pdn,$(PNR_ROOT)/$(level)/pins.stamp)) \
   $(eval $(call pnr_stage,$(level),scan_swap,$(PNR_ROOT)/$(level)/pdn.stamp)) \
-  $(eval $(call pnr_stage,$(level),place,$(PNR_ROOT)/$(level)/scan_swap.stamp)))
+  $(eval $(call pnr_stage,$(level),place,$(PNR_ROOT)/$(level)/scan_swap.stamp)) \
+  $(eval $(call pnr_stage,$(level),cts,$(PNR_ROOT)/$(level)/place.stamp)) \
+  $(eval $(call pnr_stage,$(level),grt,$(PNR_ROOT)/$(level)/cts.stamp)) \
+  $(eval $(call pnr_stage,$(level),route,$(PNR_ROOT)/$(level)/grt.stamp)) \
+  $(eval $(call pnr_stage,$(level),repair,$(PNR_ROOT)/$(level)/route.stamp)) \
+  $(eval $(call pnr_stage,$(level),final,$(PNR_ROOT)/$(level)/repair.stamp $(if $(filter ebro_fec,$(level)),$(BLOCK_GDS)))))
+
+$(BLOCK_GDS): $(PNR_ROOT)/%/final.gds: $(PNR_ROOT)/%/final.stamp
 
 # --------------------------------------------------------------------------
 # Abstracts, one session a corner
 # --------------------------------------------------------------------------
 define pnr_abstract
-$(PNR_ROOT)/$(1)/abstract/$(1).lef: $(PNR_ROOT)/$(1)/place.stamp flow/abstract.tcl
+$(PNR_ROOT)/$(1)/abstract/$(1).lef: $(PNR_ROOT)/$(1)/final.stamp flow/abstract.tcl
 	@mkdir -p $(PNR_ROOT)/$(1)/abstract
 	cd $(PNR_ROOT)/$(1) && env $(call pnr_env,$(1)) ABSTRACT_VIEW=lef \
 	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log abstract_lef.log \
 	  $(abspath flow/abstract.tcl) > abstract_lef.out 2>&1
-$(PNR_ROOT)/$(1)/abstract/$(1)_%.lib: $(PNR_ROOT)/$(1)/place.stamp flow/abstract.tcl
+$(PNR_ROOT)/$(1)/abstract/$(1)_%.lib: $(PNR_ROOT)/$(1)/final.stamp flow/abstract.tcl
 	@mkdir -p $(PNR_ROOT)/$(1)/abstract
-	cd $(PNR_ROOT)/$(1) && env $(call pnr_env,$(1)) ABSTRACT_VIEW=$$* \
+	cd $(PNR_ROOT)/$(1) && env $(call pnr_env,$(1)) ABSTRACT_VIEW=$$* SDC_FILE=$(abspath constraints/$(1).abstract.sdc) \
 	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log abstract_$$*.log \
 	  $(abspath flow/abstract.tcl) > abstract_$$*.out 2>&1
 endef
