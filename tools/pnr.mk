@@ -26,6 +26,11 @@ SDC_ebro_fec             ?= constraints/ebro_fec.func.sdc
 
 ABSTRACTS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p).lef)
 BLOCK_GDS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/final.gds)
+
+# Stages that use the router's own commands source them from tools/hooks.
+PNR_HOOKS_cts    := tools/hooks/clock_tree.tcl
+PNR_HOOKS_repair := tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl
+PNR_HOOKS_final  := tools/hooks/write_gds.tcl
 BLOCK_LIBS      = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p)_$(1).lib)
 FLOW_COMMON     = flow/common.tcl
 
@@ -35,7 +40,7 @@ FLOW_COMMON     = flow/common.tcl
 # A stage runs again only when the content of its inputs changes: the stamp
 # holds the sum of the scripts, the netlist, the constraints and the stamp
 # of the stage before.
-pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) \
+pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) TOOL_HOOKS=$(abspath tools/hooks) \
   RESULTS_DIR=$(abspath $(PNR_ROOT)/$(1)) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
   BLOCK_LEFS="$(if $(filter ebro_fec,$(1)),$(abspath $(ABSTRACTS)))" \
@@ -43,7 +48,7 @@ pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) \
   BLOCK_LIBS_FF="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,FF)))" \
   BLOCK_GDS="$(if $(filter ebro_fec,$(1)),$(abspath $(BLOCK_GDS)))"
 
-pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
+pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(PNR_HOOKS_$(2)) $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
   $(if $(filter ebro_fec,$(1)),$(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,FF))
 
 define pnr_stage
