@@ -39,8 +39,7 @@ foreach inst [$block getInsts] {
 # Clock wires are estimated on M5, where the tree is routed, and not with
 # the platform's average of all layers.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew $tree_max_skew -max_sink_slew $tree_max_sink_slew \
-  -apply_ndr root_only
+source $::env(TOOL_HOOKS)/clock_tree.tcl
 
 # --------------------------------------------------------------------------
 # Memory clock pins onto the register leaves

@@ -17,15 +17,14 @@ write_db      final.odb
 write_verilog final.v
 write_sdc     final.sdc
 
-set cell_gds [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds]
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-  -cells [concat $cell_gds [partition_gds]] -allow_empty {fake.*} final.gds
+source $::env(TOOL_HOOKS)/write_gds.tcl
 
 # --------------------------------------------------------------------------
 # Extraction and timing
 # --------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef final.spef
+read_spef  final.spef
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner SS
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner FF
