@@ -153,67 +153,75 @@ cases (section 1.4) follow the first in five of the runs.
 
 .. table:: Runs
 
-   ======================================================  ==================  ===========================================  ===========  ========
-   Plusargs                                                Cases               Adds                                         Rules        Review
-   ======================================================  ==================  ===========================================  ===========  ========
-   ``+test=workload``                                      workload            sustained traffic at the design error        3.5, 4       R7
-                                                                               rate; prints ``FIGURE
-                                                                               output_bits_per_cycle`` over the first to
-                                                                               last ``dec_valid`` and the power window
-   ``+test=gaps +next=same_row_records``                   gaps,               missing beats anywhere; then records from    int. 1.1,    none
-                                                           same_row_records    lane 0 and each other lane for one lane 1      int. 4
-                                                                               row in one cycle, for one chunk and for two
-                                                                               chunks whose numbers differ in bit 0
-   ``+test=high_error +next=core_reset +next_test_mode``   high_error,         held commits, credit exhaustion and          4.6, 4.10,   R4, R7,
-                                                           core_reset          Chase results near their limit; then the     6            R11, R14
-                                                                               core_reset case in test mode, its
-                                                                               mid-stream reset acting from the pin
-   ``+test=core_reset``                                    core_reset          the case's core reset of 16 cycles in        6, 6.1       R9, R13
-                                                                               mid-traffic, released at a random phase;
-                                                                               ``STATUS`` polled through it; a counter
-                                                                               read in the first cycle after the release
-   ``+test=fabric_reset +case=gaps``                       gaps                12 fabric resets of 8 cycles in              6, 6.2       R9
-                                                                               mid-traffic, the n-th asserted n cycles
-                                                                               into a counter read; three transfers from
-                                                                               the first cycle after each release; the
-                                                                               core keeps running and counting
-   ``+test=both_resets +case=core_reset``                  core_reset          both resets asserted together at the         6, 6.2       R9
-                                                                               case's core reset at their minimum
-                                                                               lengths, then with the fabric reset 6 ns
-                                                                               ahead of a 40-cycle core reset and 4 ns
-                                                                               behind a 16-cycle one; a transfer in the
-                                                                               first cycle after each release, held
-                                                                               while the fabric is still in reset
-   ``+test=regs +case=gaps``                               gaps                every register read and written; writes      int. 2,      R9
-                                                                               to read-only registers; ``CTRL`` with        2.1, 4
-                                                                               ones; every wrong size, three unaligned
-                                                                               offsets, six unmapped offsets; IDLE,
-                                                                               BUSY, a transfer to another subordinate
-                                                                               with 3 wait states; back-to-back
-                                                                               transfers across an ERROR; the first
-                                                                               access after the fabric reset is a
-                                                                               write; counters read while they count;
-                                                                               ``CLEAR`` with bit 0 low, idle and while
-                                                                               counting; reads during a core reset
-   ``+test=handshake``                                     own traffic         a core reset of 16 cycles asserted in        3.6, 6.2,    R9
-                                                                               each core cycle from 4 before to 30 after    int. 2.1
-                                                                               a counter read or a ``CLEAR`` write, then
-                                                                               resets of 48 cycles, where a transfer
-                                                                               that waits at the reset must end before
-                                                                               the release; a counter read after each
-   ``+test=r1_below_array``                                r1_below_array      records addressed below the array            4.3, int. 4  R1
-   ``+test=r2_late +next=chase_parity``                    r2_late,            flips and Chase results at the outgoing      2.2, 3.4,    R2
-                                                           chase_parity        read; then a Chase winner from decoder 0     4.10, 5.2
-                                                                               whose pattern leaves two errors, one of
-                                                                               them at position 255
-   ``+test=r3_shared_bit +next=race_lane2,race_traffic``   r3_shared_bit,      shared bits corrected in adjacent chunks;    4.7          R3, R12
-                                                           race_lane2,         then a race discarded in lane 2, and
-                                                           race_traffic        random traffic with a race on the second
-                                                                               record that lane 2 sends to lane 0 in a
-                                                                               cycle
-   ``+test=r4_queue_stress +next=queue_stress_lane3``      r4_queue_stress,    full flip queues and credits; then the       4.10         R4
-                                                           queue_stress_lane3  same load on every stored row of lane 3
-   ======================================================  ==================  ===========================================  ===========  ========
+   ==========================================================================  ===================  ===========================================  ===========  ========
+   Plusargs                                                                    Cases                Adds                                         Rules        Review
+   ==========================================================================  ===================  ===========================================  ===========  ========
+   ``+test=workload``                                                          workload             sustained traffic at the design error        3.5, 4       R7
+                                                                                                    rate; prints ``FIGURE
+                                                                                                    output_bits_per_cycle`` over the first to
+                                                                                                    last ``dec_valid`` and the power window
+   ``+test=gaps +next=same_row_records,chase_ties``                            gaps,                missing beats anywhere; then records from    int. 1.1,    none
+                                                                               same_row_records,    lane 0 and each other lane for one lane 1    int. 4, 5.2
+                                                                               chase_ties           row in one cycle, for one chunk and for two
+                                                                                                    chunks whose numbers differ in bit 0; then
+                                                                                                    stalled rows whose Chase winners need each
+                                                                                                    step of the least-reliable selection
+   ``+test=high_error +next=core_reset +next_test_mode``                       high_error,          held commits, credit exhaustion and          4.6, 4.10,   R4, R7,
+                                                                               core_reset           Chase results near their limit; then the     6            R11, R14
+                                                                                                    core_reset case in test mode, its
+                                                                                                    mid-stream reset acting from the pin
+   ``+test=core_reset``                                                        core_reset           the case's core reset of 16 cycles in        6, 6.1       R9, R13
+                                                                                                    mid-traffic, released at a random phase;
+                                                                                                    ``STATUS`` polled through it; a counter
+                                                                                                    read in the first cycle after the release
+   ``+test=fabric_reset +case=gaps``                                           gaps                 12 fabric resets of 8 cycles in              6, 6.2       R9
+                                                                                                    mid-traffic, the n-th asserted n cycles
+                                                                                                    into a counter read; three transfers from
+                                                                                                    the first cycle after each release; the
+                                                                                                    core keeps running and counting
+   ``+test=both_resets +case=core_reset``                                      core_reset           both resets asserted together at the         6, 6.2       R9
+                                                                                                    case's core reset at their minimum
+                                                                                                    lengths, then with the fabric reset 6 ns
+                                                                                                    ahead of a 40-cycle core reset and 4 ns
+                                                                                                    behind a 16-cycle one; a transfer in the
+                                                                                                    first cycle after each release, held
+                                                                                                    while the fabric is still in reset
+   ``+test=regs +case=gaps``                                                   gaps                 every register read and written; writes      int. 2,      R9
+                                                                                                    to read-only registers; ``CTRL`` with        2.1, 4
+                                                                                                    ones; every wrong size, three unaligned
+                                                                                                    offsets, six unmapped offsets; IDLE,
+                                                                                                    BUSY, a transfer to another subordinate
+                                                                                                    with 3 wait states; back-to-back
+                                                                                                    transfers across an ERROR; the first
+                                                                                                    access after the fabric reset is a
+                                                                                                    write; counters read while they count;
+                                                                                                    ``CLEAR`` with bit 0 low, idle and while
+                                                                                                    counting; reads during a core reset
+   ``+test=handshake``                                                         own traffic          a core reset of 16 cycles asserted in        3.6, 6.2,    R9
+                                                                                                    each core cycle from 4 before to 30 after    int. 2.1
+                                                                                                    a counter read or a ``CLEAR`` write, then
+                                                                                                    resets of 48 cycles, where a transfer
+                                                                                                    that waits at the reset must end before
+                                                                                                    the release; a counter read after each
+   ``+test=r1_below_array``                                                    r1_below_array       records addressed below the array            4.3, int. 4  R1
+   ``+test=r2_late +next=chase_parity,chase_hit_lane3``                        r2_late,             flips and Chase results at the outgoing      2.2, 3.4,    R2
+                                                                               chase_parity,        read; then a Chase winner from decoder 0     4.8, 4.10,
+                                                                               chase_hit_lane3      whose pattern leaves two errors, one of      5.2
+                                                                                                    them at position 255; then a record from
+                                                                                                    lane 3 on a lane 0 row in its Chase commit
+                                                                                                    cycle, which drops the result
+   ``+test=r3_shared_bit +next=race_lane2,race_traffic,race_lane1``            r3_shared_bit,       shared bits corrected in adjacent chunks;    4.7          R3, R12
+                                                                               race_lane2,          then a race discarded in lane 2, random
+                                                                               race_traffic,        traffic with a race on the second record
+                                                                               race_lane1           that lane 2 sends to lane 0 in a cycle,
+                                                                                                    and a race into lane 0 on the second
+                                                                                                    record from lane 1, seven cycles after
+                                                                                                    the lane 0 commit
+   ``+test=r4_queue_stress +next=queue_stress_lane3,queue_stress_lane0``       r4_queue_stress,     full flip queues and credits; then the       4.10         R4
+                                                                               queue_stress_lane3,  same load on every stored row of lane 3
+                                                                               queue_stress_lane0   and of lane 0, where rows two apart share
+                                                                                                    an error column
+   ==========================================================================  ===================  ===========================================  ===========  ========
 
 The runs take 12 of the 12 allowed entries. The case ``workload_d4`` is
 made for ``DECODERS`` = 4 and cannot run here, because the testbench may
@@ -395,6 +403,100 @@ allows, and no test is made for them.
   value. ``ahb_hrdata`` then differs only outside read responses, where the
   interface document leaves it undefined and AHB-Lite asks nothing of it.
 
+5.1 Partition draws
+-------------------
+
+The lane and the Chase partition have draws of their own, with the
+mutants placed in ``dut.u_lane0`` and ``dut.u_chase`` of the same
+testbench (``signoff run signoff/ebro_lane.toml --only mutants`` and the
+same for ``ebro_chase``). Each survivor was located in the check's mutated
+netlist, so that its loop iteration, entry or column was known, and a case
+that meets its condition was built with the reference model and tried
+against the check's own build with that mutant before it was added to a
+run. The survivors and their answers are given below.
+
+.. table:: Partition survivors and their answers
+
+   ================================================  ======================  ===================================
+   Mutant                                            Answer                  Caught by
+   ================================================  ======================  ===================================
+   race compare of record 3 (lane 1, second          case ``race_lane1``     ``r3_shared_bit`` run
+   record) with history stage 5, slot 2, stuck
+   at 0, lane
+   row compare of queue entry 1 with entry 10,       case                    ``r4_queue_stress`` run
+   row bit 1 of entry 1 stuck at 1, lane             ``queue_stress_lane0``
+   Chase row hit of record 7 (lane 3, second         case                    ``r2_late`` run
+   record) stuck at 0, lane (control)                ``chase_hit_lane3``
+   column 61 always chosen, Chase                    case ``chase_ties``     ``gaps`` run
+   column 31 first in group 3 whenever a             case ``chase_ties``     ``gaps`` run
+   candidate, Chase
+   column 93 first in group 11 whenever a            case ``chase_ties``     ``gaps`` run
+   candidate, Chase
+   bit 2 of the group column lost for columns 44     case ``chase_ties``     ``gaps`` run
+   and 45, Chase
+   magnitude bit 0 of column 62 read as 1 for the    case ``chase_ties``     ``gaps`` run
+   row levels, Chase
+   column 14 counted as kept at its level only       case ``chase_ties``     ``gaps`` run
+   when chosen, Chase
+   rank 4 taken as rank 5 for the third pick,        case ``chase_ties``     ``gaps`` run
+   Chase
+   ================================================  ======================  ===================================
+
+The case ``queue_stress_lane0`` comes from a random draw of error columns,
+and its seed is one of several tried whose stream puts the two flips in
+entries 1 and 10. The figures of the draws before and after these cases
+are given below. The lane's draw leaves its bar of 26 with no margin.
+With the new cases every run passes on the RTL, and the twelve runs take
+7.4 s together in the sign-off bench build (``signoff run
+signoff/ebro_fec.toml --only bench``, the sum of the runs' wall times).
+The top's draw, repeated with the new cases in
+build/signoff/tb-fec-mutants, still catches 28 of 30 and 19 of 20, and
+its three survivors are those of section 5.
+
+.. table:: Partition draws, mutants caught
+
+   ==============  ========  ========  ========  ====================================
+   Draw            Bar       Before    After     Run folder (after)
+   ==============  ========  ========  ========  ====================================
+   lane, all       26 of 30  24 of 30  26 of 30  build/signoff/tb-lane-mutants-after
+   lane, control   14 of 20  19 of 20  20 of 20  build/signoff/tb-lane-mutants-after
+   Chase, all      26 of 30  22 of 30  29 of 30  build/signoff/tb-chase-mutants-after
+   Chase, control  14 of 20  16 of 20  16 of 20  build/signoff/tb-chase-mutants-after
+   ==============  ========  ========  ========  ====================================
+
+The remaining survivors have no test, for the reasons below.
+
+* Record merge, lane. An early-discarded record from lane 3 still marks
+  its row as updated. Its row committed the same bit 2 to 7 cycles before,
+  and its next read comes 13 beats after its last, so no decode of the row
+  is in flight and its stall entry is already flagged or freed. Only a row
+  committed by a Chase result can have a decode in flight then, and that
+  decode finds a syndrome only after a Chase miscorrection and a third
+  row's record within those cycles. No short case reaches it.
+* Decoder failure term, lane. The mutant changes ``pos_low`` of a failing
+  decode alone. The count stays 0, and every use of a position is gated by
+  the count or by the commit, so no output changes. The proof did not end
+  within its time.
+* Register file write clock, lane. The write of SRAM 1 moves half a cycle
+  earlier, which shows only when a read of the same word falls on the edge
+  of the write. The buffer never does this, because a read-modify-write
+  leaves out the next outgoing row and the words started in the two cycles
+  before, and an arriving row is written into its own slot.
+* Queue merge, lane. Entries 4 and 13 hold flips from lanes 1 and 3, and
+  every flip of one stored bit comes from the lane of its partner row, so
+  the two entries never hold one row and column.
+* Bank read of word 2 in bank 5, Chase. Bank 5 then reads the word-2
+  address in every cycle in which it is not written. Where bank 5 holds
+  word 0 or 1 of a fetched row, that address equals the word's own, and
+  beats write only the arriving chunk's slot, so the data loaded at phase 4
+  does not change.
+
+The four control survivors of the Chase draw (the zero flags of Chase
+decoders 0 and 2, a bank select of bank 3 and the reset value of the slot
+counter) were not aimed at, because that draw passes its bar. The slot
+counter's reset value only moves every chunk to another slot, the same
+for writes and fetches.
+
 6. Open points of the specification
 ===================================
 
@@ -455,5 +557,8 @@ The weaknesses below are known.
 * The lane 2 race survivor is caught by a random stream, not by a case
   built for it. Three survivors of section 5 cannot be shown at the ports
   and have no test, and the stall table survivor of that section is no
-  longer drawn but has no test either.
+  longer drawn but has no test either. The queue entry survivor of the
+  lane's draw is caught by a random draw of error columns.
+* Four survivors of the lane's draw and one of the Chase's draw have no
+  test (section 5.1), and the lane's draw meets its bar exactly.
 * The sign-off command has made the runs only in its mutant check.
