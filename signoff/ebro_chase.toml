@@ -28,6 +28,11 @@ sdc  = ["constraints/ebro_chase.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ebro_chase.shift.sdc"]
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer or test multiplexer; the port keeps one test interface for every partition, and its clock gates take scan_en alone"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
