@@ -120,13 +120,14 @@ the taps go in. M6 and above may cross it.
 3. Macros
 =========
 
-The two register files of a lane are turned by 90 degrees (R90) and stand
-side by side, 4.32 um apart, centred on the north edge of the lane. The
-lane is then one SRAM high (8.36 um) and their pins face the logic to the
-south. The eight banks of the Chase partition stand upright in one row on
-its north edge, in pairs whose pin edges face each other across a
-10.854 um channel of logic (MY then R0), with the pairs back to back
-2.16 um apart. Every macro has a row halo of 1.08 um, starts on a site
+The two register files of a lane stand upright and back to back (R0 then
+MY), 2.16 um apart, centred on the north edge of the lane, so that their
+pins face the logic to the west and to the east. Turned by 90 degrees, as
+in the trial placement, their M4 pins fell between the routing tracks and
+could not be reached (runs/012). The eight banks of the Chase partition
+stand upright in one row on its north edge, in pairs whose pin edges face
+each other across a 20.52 um channel of logic (MY then R0), with the pairs
+back to back 2.16 um apart. Every macro has a row halo of 1.08 um, starts on a site
 column (the gaps are rounded up to whole sites) and is placed FIRM.
 
 4. Pins
@@ -177,13 +178,13 @@ out as M6 pins, and the top reaches them from its M7 straps.
    top        M7       0.544     10.8       straps, also over the partitions
    top        M8       1.6       21.6       straps
    top        M9       1.6       21.6       straps, supply pins
-   lane       M5       0.12      6.144      on the register files' M4 rails
+   lane       M5       0.12      5.4        across the register files' M4 rails
    Chase      M5       0.12      5.4        across the banks' M4 rails
    =========  =======  ========  =========  ===================================
 
-A register file turned by 90 degrees has its M4 rails north to south,
-parallel to the M5 straps, so its own grid lays M5 straps right on every
-eighth pair of its rails (via arrays 142 cuts long). The cut pitch is 0.078 um between
+Each macro grid lays M5 straps across the macro's own M4 rails. The
+partitions' M6 straps end at the core edge, because straps reaching the
+die edge shut in the M6 pins there. The cut pitch is 0.078 um between
 M6 and M7 and 0.114 um between M8 and M9.
 
 6. Scan

@@ -1,10 +1,12 @@
 # ==========================================================================
-# check_floorplan.tcl : placed level against floorplan and scan targets
+# check_floorplan.tcl : level against floorplan and scan targets
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
 read_libraries SS
-read_db $::env(RESULTS_DIR)/place.odb
+# The placed database by default; CHECK_STAGE=final checks the routed one.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
 
 set block  [ord::get_db_block]
@@ -32,6 +34,9 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set placed 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set placed [expr {$placed + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set placed_pct [expr {100.0 * $placed / $core_area}]
@@ -44,6 +49,53 @@ if {$level_kind eq "partition"} {
       $sized_pct $target_pct $placed_pct]
 } else {
   result utilization 1 [format "placed %.2f%% of the core, partitions included" $placed_pct]
+}
+
+# --------------------------------------------------------------------------
+# SLVT share
+# --------------------------------------------------------------------------
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_pct [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+result slvt [expr {$logic_cells > 0 && $slvt_pct <= $slvt_limit_pct}] \
+  [format "%d of %d cells, %.1f%% (at most %.0f%%)" $slvt_cells $logic_cells $slvt_pct $slvt_limit_pct]
+
+# --------------------------------------------------------------------------
+# Channels between partitions
+# --------------------------------------------------------------------------
+# Partitions stacked next to each other leave at most the allowed channel
+# between them. The spine between lanes 1 and 2 is a strip of its own.
+if {$level_kind eq "top"} {
+  set previous ""
+  set widest   0.0
+  set widths   {}
+  set count    0
+  foreach {name orientation} $stack {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set previous ""
+      continue
+    }
+    incr count
+    if {$previous ne ""} {
+      set gap [microns [expr {[[$previous getBBox] yMin] - [[$inst getBBox] yMax]}]]
+      lappend widths [format "%s-%s %.2f" [$previous getName] $name $gap]
+      set widest [expr {max($widest, $gap)}]
+    }
+    set previous $inst
+  }
+  result channels [expr {$count == 5 && $widest <= $channel_limit}] \
+    "[join $widths {, }] um (at most $channel_limit)"
 }
 
 # --------------------------------------------------------------------------

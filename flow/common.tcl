@@ -40,6 +40,8 @@ set site_width        0.054
 set row_height        0.270
 set partition_width   226.800
 set partition_margin  1.08
+set channel_limit     12.0
+set slvt_limit_pct    28
 
 # --------------------------------------------------------------------------
 # Supplies and layers
@@ -121,10 +123,16 @@ proc load_corners {stage {corners {SS FF}}} {
 
 # After the tree the constraints are read again, so that the port budgets
 # count from the mean arrival at the registers.
+# Repair keeps data slews 40 ps under the cells' 320 ps limit, because
+# sign-off's extraction read up to 45 ps more than the flow's on a few long
+# repair nets. The tighter limit is the flow's own and stays out of the SDC.
+set flow_max_slew 280
+
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  set_max_transition $::flow_max_slew [current_design]
 }
 
 proc save_stage {stage} {

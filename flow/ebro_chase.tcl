@@ -43,7 +43,10 @@ set clock_layers        M4-M6
 set scan_domains        {clk {0 1 2 3 4 5 6 7}}
 set scan_band           2.7
 set sync_first_stage    *.stage1*
-set place_density       0.62
+# The logic fills only a fifth of the free rows. At a density of 0.62 it
+# crowded into the bank channels, where 22% of the die then asked more of
+# detailed routing than it could give, so it is spread wider.
+set place_density       0.45
 
 # --------------------------------------------------------------------------
 # Clock tree and repair
