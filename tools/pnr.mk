@@ -135,6 +135,13 @@ pnr-check-place-%: $(PNR_ROOT)/%/place.stamp
 	  $(abspath tools/pnr_check.tcl) > check_place.out 2>&1 || { grep -v '^read' check_place.out | tail -30; exit 1; }
 	@grep '^check' $(PNR_ROOT)/$*/check_place.out
 
+# The same checks on the routed database.
+pnr-check-final-%: $(PNR_ROOT)/%/final.stamp
+	cd $(PNR_ROOT)/$* && env $(call pnr_env,$*) CHECK_STAGE=final \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log check_final.log \
+	  $(abspath flow/check_floorplan.tcl) > check_final.out 2>&1 || { grep '^check' check_final.out; exit 1; }
+	@grep '^check' $(PNR_ROOT)/$*/check_final.out
+
 pnr-image-%: $(PNR_ROOT)/%/place.stamp
 	cd $(PNR_ROOT)/$* && QT_QPA_PLATFORM=offscreen env $(call pnr_env,$*) \
 	  IMAGE_FILE=$(abspath doc/images/$*_place.png) \
