@@ -16,9 +16,9 @@ foreach inst [$block getInsts] {
 }
 lassign $macros ram other
 
-# macro turned upright
+# macro turned on its side
 $ram setPlacementStatus PLACED
-$ram setOrient R0
+$ram setOrient R90
 $ram setPlacementStatus FIRM
 
 # one west pin moved to the east edge
@@ -63,5 +63,23 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# two cells in five moved to SLVT
+set db      [ord::get_db]
+set count   0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE" || ![string match *_ASAP7_75t_R $name]} {
+    continue
+  }
+  incr count
+  set twin [$db findMaster [string range $name 0 end-1]SL]
+  if {$count % 5 < 2 && $twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "faults: $swapped cells moved to SLVT"
 
 write_db $::env(RESULTS_DIR)/place.odb
