@@ -18,7 +18,7 @@ include tools/sim.mk
 # ----------------------------------------------------------------------------
 
 SIGNOFF        ?= signoff
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_CORES       ?= 4
 CI_LEVELS      := ebro_lane ebro_chase ebro_fec
 
@@ -38,4 +38,30 @@ ci:
 	status=0; \
 	$(MAKE) -k -j 3 ci-function || status=1; \
 	$(MAKE) -k ci-layout || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS and views, the top in a second make that
+# finds the partitions' views when it reads the synthesis rules. Each level
+# is then signed off whole, one at a time and the top last, and records its
+# figures. The project's own checks follow: floorplan and scan targets on
+# the routed databases, scan flush and reset from X on the routed
+# netlists, flat timing across the hierarchy, and each check's bad input.
+# Every step runs, and the target fails after the last one if any failed.
+SIGNOFF_LEVELS := ebro_lane ebro_chase ebro_fec
+OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift reset-x flat-timing \
+                  pnr-check-faults sim-faults flat-timing-fault
+
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) pnr-partitions pnr-abstracts || status=1; \
+	$(MAKE) pnr-ebro_fec || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
