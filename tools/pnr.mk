@@ -177,7 +177,7 @@ pnr-ci: pnr-check-place-ebro_lane pnr-check-ebro_lane
 # Entry points
 # --------------------------------------------------------------------------
 .PHONY: pnr pnr-partitions pnr-abstracts pnr-check-faults pnr-ci signoff-early FORCE $(addprefix pnr-,$(PNR_LEVELS))
-$(foreach level,$(PNR_LEVELS),$(eval pnr-$(level): $(PNR_ROOT)/$(level)/place.stamp))
+$(foreach level,$(PNR_LEVELS),$(eval pnr-$(level): $(PNR_ROOT)/$(level)/final.stamp))
 pnr-abstracts: $(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,TT) $(call BLOCK_LIBS,FF)
 pnr-partitions: pnr-ebro_lane pnr-ebro_chase
 pnr: pnr-partitions pnr-abstracts pnr-ebro_fec
