@@ -32,7 +32,12 @@ set pin_edges {
   left    {soft_*}
   bottom  {stall_* chase_* stat_* clk rst_n test_mode scan_*}
 }
-set pin_layers_horizontal  {M4 M6}
+# The soft bus enters beside the logic below the banks, not beside the
+# banks, where it could cross them only on M6 and crowded that layer at
+# the west edge (132% of what detailed routing can fill). M2 gives the
+# 778 pins room in the lower part of the edge.
+set pins_below_macros      1
+set pin_layers_horizontal  {M2 M4 M6}
 set pin_layers_vertical    {M5}
 
 # --------------------------------------------------------------------------
@@ -43,10 +48,7 @@ set clock_layers        M4-M6
 set scan_domains        {clk {0 1 2 3 4 5 6 7}}
 set scan_band           2.7
 set sync_first_stage    *.stage1*
-# The logic fills only a fifth of the free rows. At a density of 0.62 it
-# crowded into the bank channels, where 22% of the die then asked more of
-# detailed routing than it could give, so it is spread wider.
-set place_density       0.45
+set place_density       0.62
 
 # --------------------------------------------------------------------------
 # Clock tree and repair

@@ -52,7 +52,14 @@ if {$level_kind eq "partition"} {
     set y [expr {$core_north - $height}]
     # Without -exact the macro moves onto the routing tracks, so that its
     # pins can be reached after it is turned.
+    # A macro that the snap pushed over the core's north edge goes down by
+    # one M4 pitch and is placed again.
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    while {[[[$block findInst $name] getBBox] yMax] > [$core yMax]} {
+      set y [expr {$y - 0.048}]
+      [$block findInst $name] setPlacementStatus PLACED
+      place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    }
     set placed [[[$block findInst $name] getBBox] xMin]
     puts [format "macros: %-16s %-4s at %8.3f %8.3f" $name $orientation [expr {double($placed) / $dbu}] $y]
     set x [expr {$x + $width + $gap}]
