@@ -31,7 +31,10 @@ set pin_edges {
   right   {dec_*}
   bottom  {flip_* stall_* chase_* stat_* cfg_* clk rst_n lane_id* test_mode scan_*}
 }
-set pin_layers_horizontal  {M4 M6}
+# Mirrored about x, a lane's pins can meet the top's M4 tracks or its M6
+# tracks, never both (their pitches of 48 and 64 nm leave no common
+# offset), so its east and west pins are on M4 alone.
+set pin_layers_horizontal  {M4}
 set pin_layers_vertical    {M5}
 
 # --------------------------------------------------------------------------

@@ -70,6 +70,33 @@ if {$level_kind eq "partition"} {
 # --------------------------------------------------------------------------
 # Top: partitions stacked from the north strip down, keep-out on the north
 # --------------------------------------------------------------------------
+proc pins_on_tracks {inst} {
+  set checked {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} {
+        continue
+      }
+      if {[dict exists $checked [$layer getName]]} {
+        continue
+      }
+      set centre [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+      set grid [[ord::get_db_block] findTrackGrid $layer]
+      set on_track [expr {$centre in [$grid getGridY]}]
+      dict set checked [$layer getName] $on_track
+    }
+  }
+  return [expr {[llength [dict values $checked]] > 0 && 0 ni [dict values $checked]}]
+}
+
 if {$level_kind eq "top"} {
   set y [expr {$die_height - $north_strip}]
   foreach {name orientation} $stack {
@@ -80,9 +107,25 @@ if {$level_kind eq "top"} {
       continue
     }
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    # A partition's pins can be reached only if they lie on the top's
+    # tracks, so the partition goes down row by row from its place in the
+    # stack until one pin of each horizontal layer does. The next one
+    # stacks from there.
     set y [expr {$y - $height}]
-    place_macro -macro_name $name -location [list $west_strip $y] -orientation $orientation -exact
-    puts [format "macros: %-16s %-4s at %8.3f %8.3f" $name $orientation $west_strip $y]
+    set row_y [expr {floor($y / $row_height + 1e-6) * $row_height}]
+    for {set step 0} {$step < 64} {incr step} {
+      set y [expr {$row_y - $step * $row_height}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name $name -location [list $west_strip $y] -orientation $orientation -exact
+      if {[pins_on_tracks $inst]} {
+        break
+      }
+    }
+    if {$step == 64} {
+      error "macros: no place on the tracks for $name"
+    }
+    puts [format "macros: %-16s %-4s at %8.3f %8.3f, %d rows down" $name $orientation \
+      $west_strip $y $step]
     set y [expr {$y - $channel}]
   }
 
