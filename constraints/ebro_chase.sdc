@@ -6,12 +6,15 @@
 # Port budgets (ps from the mean clock arrival)
 # ----------------------------------------------------------------------------
 
-set chase_soft_in        260
-set chase_stall_in       275
-set chase_reset_in       200
-set chase_result_out     105
-set chase_stat_out       300
-set chase_scan           [dict get {func 410 shift 2175} $sdc_mode]
+# Revised once from the flat timing of the first routed top (runs/013) so
+# that each boundary's slack is shared evenly between the Chase and the
+# top, and frozen since.
+set chase_soft_in        405
+set chase_stall_in       595
+set chase_reset_in       335
+set chase_result_out     610
+set chase_stat_out       460
+set chase_scan           [dict get {func 515 shift 2175} $sdc_mode]
 
 # ----------------------------------------------------------------------------
 # core_clk

@@ -6,17 +6,19 @@
 # Port budgets (ps from the mean clock arrival)
 # ----------------------------------------------------------------------------
 
-# One set for all four instances, taken at the instance farthest from the
-# register that drives or captures each group.
-set lane_soft_in         235
-set lane_spine_in        175
-set lane_result_in       445
-set lane_config_in       225
-set lane_dec_out         165
-set lane_spine_out       125
-set lane_stall_out       245
-set lane_stat_out        275
-set lane_scan            [dict get {func 385 shift 2150} $sdc_mode]
+# One set for all four instances, revised once from the flat timing of the
+# first routed top (runs/013) so that each boundary's slack is shared
+# evenly between the lane and the top, and frozen since.
+set lane_soft_in         540
+set lane_spine_in        635
+set lane_reset_in        485
+set lane_result_in       570
+set lane_config_in       620
+set lane_dec_out         335
+set lane_spine_out       415
+set lane_stall_out       610
+set lane_stat_out        540
+set lane_scan            [dict get {func 520 shift 2150} $sdc_mode]
 
 # ----------------------------------------------------------------------------
 # core_clk
@@ -73,7 +75,7 @@ set core [at_mean_arrival core_clk]
 set inputs [dict create \
   soft_*     $lane_soft_in \
   flip_in_*  $lane_spine_in \
-  rst_n      $lane_spine_in \
+  rst_n      $lane_reset_in \
   chase_*    $lane_result_in \
   cfg_*      $lane_config_in \
   lane_id    $lane_config_in \

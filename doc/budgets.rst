@@ -204,3 +204,40 @@ wire table rather than extraction, and on register positions in the top
 that its RTL and floorplan must still confirm. They are replaced once,
 after the first flat timing with extracted parasitics across both levels,
 and the slack at each boundary before and after is kept in runs/.
+
+9. Revision after flat timing
+=============================
+
+The budgets above were cut from floorplan distances before any layout.
+The first flat timing of the routed top (runs/013) showed every boundary
+met, but with the top's side of each path taking far more than its budget
+and the partitions' side far less. Each setup budget was then moved once
+so that the boundary's flat slack is shared evenly between the two sides,
+and the budgets are frozen from that run on. The revised values are given
+below, in ps from the mean clock arrival.
+
+.. table:: Revised budgets
+
+   ==============  ==============  ==========  =========
+   Partition       Group           Before      After
+   ==============  ==============  ==========  =========
+   lane            ``soft_*``      235         540
+   lane            ``flip_in_*``   175         635
+   lane            ``rst_n``       175         485
+   lane            ``chase_*``     445         570
+   lane            ``cfg_*``       225         620
+   lane            ``dec_*``       165         335
+   lane            ``flip_out_*``  125         415
+   lane            ``stall_*``     245         610
+   lane            ``stat_*``      275         540
+   lane            ``scan_*``      385         520
+   Chase           ``soft_*``      260         405
+   Chase           ``stall_*``     275         595
+   Chase           ``rst_n``       200         335
+   Chase           ``chase_*``     105         610
+   Chase           ``stat_*``      300         460
+   Chase           ``scan_*``      410         515
+   ==============  ==============  ==========  =========
+
+Hold budgets stay at 0 ps. The lane's ``flip_in_*`` and ``rst_n`` groups,
+which shared one budget, now have one each.

@@ -13,36 +13,36 @@ The die is a stack of full-width partitions between a west and an east
 strip, 1.6 times as high as it is wide. From the north it holds the north
 strip with the monitor's keep-out, the Chase partition, lanes 0 and 1, the
 spine channel, lanes 2 and 3 and the south strip. Every partition is
-188.136 um wide and spans from the west strip to the east strip. The
-layout scripts in ``flow/`` compute each size below from the synthesized
+226.8 um wide and spans from the west strip to the east strip. The layout
+scripts in ``flow/`` compute each size below from the synthesized
 netlist, so the numbers move with every synthesis.
 
-The stack below is that of the latest placement, with the lane netlist of
-53,583 cells and the Chase netlist of 22,592 cells.
+Each partition is then moved down from its place in the stack, row by row,
+until its pins sit on the top's routing tracks (section 4). The Chase moves
+furthest, 16 rows (4.32 um), because its west pins use M2, M4 and M6,
+whose track patterns repeat only every 8.64 um. The stack of the routed
+top (run 013) is given below.
 
 .. table:: Stack, north to south
 
    ===============  ==========  ==========  ==============================
    Region           Height um   South y um  Contents
    ===============  ==========  ==========  ==============================
-   north strip      32.40       473.04      keep-out, top cells beside it
-   ``u_chase``      144.72      328.32      R0
-   channel          4.32        324.00
-   ``u_lane0``      70.74       253.26      R0
-   channel          4.32        248.94
-   ``u_lane1``      70.74       178.20      R0
-   channel          4.32        173.88
-   spine            12.96       160.92      flip network, scoreboard, O1
-   ``u_lane2``      70.74       90.18       MX
-   channel          4.32        85.86
-   ``u_lane3``      70.74       15.12       MX
-   channel          4.32        10.80
-   south strip      10.80       0           register block, resets, test
+   north strip      36.72       396.36      keep-out, top cells beside it
+   ``u_chase``      119.88      276.48      R0
+   channel          5.94        270.54
+   ``u_lane0``      58.86       211.68      R0
+   channel          5.94        205.74
+   ``u_lane1``      58.86       146.88      R0
+   spine            18.36       128.52      flip network, scoreboard, O1
+   ``u_lane2``      58.86       69.66       MX
+   channel          5.94        63.72
+   ``u_lane3``      58.86       4.86        MX
+   south strip      4.86        0           register block, resets, test
    ===============  ==========  ==========  ==============================
 
-The die is then 315.900 um by 505.440 um (ratio 1.600). The west strip is
-76.680 um and the east strip 51.084 um wide, far more than the strips need
-(section 2.2), because the lane has 2.6 times its planned cell count.
+The die is 270.702 um by 433.080 um (ratio 1.600). The west strip is
+26.352 um and the east strip 17.550 um wide.
 
 2. Sizes
 ========
@@ -50,7 +50,7 @@ The die is then 315.900 um by 505.440 um (ratio 1.600). The west strip is
 2.1 Partitions
 --------------
 
-A partition's core is 185.976 um wide (3,444 sites) inside a margin of
+A partition's core is 224.64 um wide (4,160 sites) inside a margin of
 1.08 um. Its height is the smallest even number of rows whose area holds
 the netlist's cells and SRAMs at the target utilization. Plain flops are
 counted at the area of their scan twin (DFFHQNx1 0.2916 um2, SDFHx1
@@ -86,11 +86,10 @@ partitions keep one width at every synthesis.
 
 At the present sizes a lane core needs 12,696 um2 and the Chase core
 26,434 um2, 77,219 um2 for the five. The same sum then gives ``w`` =
-226 um for a ratio of 1.6 with strips of their planned width. The width
-is kept at 188.136 um for now, and the strips take up the difference. If
-the lane stays at this size, the partitions should be widened to about
-226 um, which makes them shorter and the top's wires to the north shorter
-as well.
+226 um for a ratio of 1.6 with strips of their planned width, and the
+partitions are 226.8 um wide since run 012. The Chase needed the width in
+any case: at 188 um its bank channels were 10.9 um, too narrow for the
+1,395 nets that leave each pair of banks.
 
 2.3 Strips and channels
 -----------------------
@@ -103,7 +102,8 @@ that run takes 16 um, hence the 21.384 um of the strip. The east strip
 holds O2 (257 flops) and the 256 ``dec_`` wires of two lanes on their way
 to O1 in the spine, which take 8 um of it.
 
-Channels between stacked partitions are 4.32 um, within the 12 um that the
+Channels between stacked partitions are 4.32 um as planned and 5.94 um
+once the partitions sit on the top's tracks, within the 12 um that the
 specification allows. Lane 0 and the Chase partition face their spine
 edge toward the partition below them. Their spine wires rise to M7 in the
 channel and cross the partitions below, which needs about 540 of the 2,580
@@ -156,8 +156,13 @@ spine edge faces the spine from the south. The pin sides are given below.
                            ``rst_n``
    ==============  ======  =================================================
 
-Partition pins are on M4 and M6 on the west and east edges and on M5 on
-the south edge. Top pins are on M4 and M6, and on M5 and M7. Every
+A lane's west and east pins are on M4 alone, because a lane mirrored
+about x can meet the top's M4 tracks or its M6 tracks but never both
+(pitches of 48 and 64 nm leave no common offset). The Chase's 778 soft
+pins are on M2, M4 and M6 in the part of its west edge below the banks,
+so that the soft bus reaches the logic without crossing the banks, where
+only M6 runs east to west. South pins are on M5. Top pins are on M4 and
+M6, and on M5 and M7. Every
 partition port has a buffer of its own beside the pin (BUFx3), so that the
 partition views hold under the long wires of the top.
 

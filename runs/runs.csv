@@ -25,3 +25,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 011-trial-netlist,ebro_lane,place,0.0,0.0,16.2,,,7359.8,59769
 011-trial-netlist,ebro_chase,place,0.0,0.0,19.6,,,14030.1,26225
 011-trial-netlist,ebro_fec,place,0.0,0.0,-1.9,,,83332.3,18614
+012-first-route,ebro_lane,final,0.0,0.0,10.5,0,0,7808,62513
+012-first-route,ebro_chase,final,0.0,0.0,10.2,0,0,14554,30182
+013-flat-timing-rebudget,ebro_fec,final,0.0,0.0,10.1,0,0,84110,27304
+013-flat-timing-rebudget,flat,SS func,12.7,0.0,22.7,,,,
+013-flat-timing-rebudget,flat,SS shift,0.0,0.0,-28.5,,,,

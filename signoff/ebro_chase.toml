@@ -52,45 +52,45 @@ reason = "scan flops are swapped and stitched by the layout flow after synthesis
 
 [[timing.port]]
 name     = "soft_*"
-input_ns = [0.0, 0.26]
+input_ns = [0.0, 0.405]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stall_*"
-input_ns = [0.0, 0.275]
+input_ns = [0.0, 0.595]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.335]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "chase_*"
-output_ns = [0.0, 0.105]
+output_ns = [0.0, 0.61]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stat_*"
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.46]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "scan_in"
 modes    = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [0.0, 0.515]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "scan_out"
 modes    = ["func"]
-output_ns = [0.0, 0.41]
+output_ns = [0.0, 0.515]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 

@@ -45,75 +45,75 @@ reason = "scan flops are swapped and stitched by the layout flow after synthesis
 
 [[timing.port]]
 name     = "soft_*"
-input_ns = [0.0, 0.235]
+input_ns = [0.0, 0.54]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "flip_in_*"
-input_ns = [0.0, 0.175]
+input_ns = [0.0, 0.635]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.175]
+input_ns = [0.0, 0.485]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "chase_*"
-input_ns = [0.0, 0.445]
+input_ns = [0.0, 0.57]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "cfg_*"
-input_ns = [0.0, 0.225]
+input_ns = [0.0, 0.62]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "lane_id"
-input_ns = [0.0, 0.225]
+input_ns = [0.0, 0.62]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "dec_*"
-output_ns = [0.0, 0.165]
+output_ns = [0.0, 0.335]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "flip_out_*"
-output_ns = [0.0, 0.125]
+output_ns = [0.0, 0.415]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stall_*"
-output_ns = [0.0, 0.245]
+output_ns = [0.0, 0.61]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "stat_*"
-output_ns = [0.0, 0.275]
+output_ns = [0.0, 0.54]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "scan_in"
 modes    = ["func"]
-input_ns = [0.0, 0.385]
+input_ns = [0.0, 0.52]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
 name     = "scan_out"
 modes    = ["func"]
-output_ns = [0.0, 0.385]
+output_ns = [0.0, 0.52]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
 
