@@ -28,7 +28,8 @@ ABSTRACTS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p).lef)
 BLOCK_GDS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/final.gds)
 
 # Stages that use the router's own commands source them from tools/hooks.
-PNR_HOOKS_cts    := tools/hooks/clock_tree.tcl
+PNR_HOOKS_cts    := tools/hooks/clock_tree.tcl tools/hooks/repair_design.tcl
+PNR_HOOKS_grt    := tools/hooks/repair_design.tcl
 PNR_HOOKS_repair := tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl
 PNR_HOOKS_final  := tools/hooks/write_gds.tcl
 BLOCK_LIBS      = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p)_$(1).lib)
