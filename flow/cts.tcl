@@ -114,7 +114,7 @@ foreach item $memory_clocks {
 # --------------------------------------------------------------------------
 read_constraints
 estimate_parasitics -placement
-repair_design
+source $::env(TOOL_HOOKS)/repair_design.tcl
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -17,8 +17,11 @@ global_route -congestion_report_file congestion.rpt -verbose
 # --------------------------------------------------------------------------
 # Repair on the routes
 # --------------------------------------------------------------------------
+# The test enables are constants under the functional constraints, and
+# repair leaves such nets alone unless told, while sign-off still holds
+# their slews to the cells' limits.
 estimate_parasitics -global_routing
-repair_design
+source $::env(TOOL_HOOKS)/repair_design.tcl
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

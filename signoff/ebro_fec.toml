@@ -44,6 +44,28 @@ ports  = ["scan_out[40]", "scan_out[41]", "scan_out[42]", "scan_out[43]"]
 stage  = "layout"
 reason = "the top's own chains are stitched by the layout flow after synthesis"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register block holds no field above bit 1, and NONSEQ and SEQ transfers are told from IDLE and BUSY by htrans[1] alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.ctrl", "u_ahb_regs.request", "u_core_status.acknowledge", "u_reset.partition_stage"]
+reason = "control bits, the counter-read request and its acknowledge, and core_ready, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.request_index", "u_ahb_regs.request_clear"]
+to     = ["u_core_status.holding", "u_core_status.clear"]
+reason = "the fabric holds the counter index and the clear flag while request is high; the core takes them only on capture, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_status.holding"]
+to     = ["u_ahb_regs.read_data"]
+reason = "the core holds the captured counter while acknowledge is high; the fabric reads it only once the synchronized acknowledge is seen"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ahb_hresetn"]
