@@ -1,5 +1,5 @@
 # ==========================================================================
-# image.tcl : layout picture of the placed level
+# image.tcl : layout picture of a placed or routed level
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -14,7 +14,8 @@ foreach cell $macro_cells {
 foreach lef [partition_lefs] {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/place.def
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+read_def $::env(RESULTS_DIR)/$stage.def
 
 set die   [[ord::get_db_block] getDieArea]
 set width [expr {double([$die dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
