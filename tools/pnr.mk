@@ -143,6 +143,11 @@ pnr-check-final-%: $(PNR_ROOT)/%/final.stamp
 	  $(abspath flow/check_floorplan.tcl) > check_final.out 2>&1 || { grep '^check' check_final.out; exit 1; }
 	@grep '^check' $(PNR_ROOT)/$*/check_final.out
 
+pnr-image-final-%: $(PNR_ROOT)/%/final.stamp
+	cd $(PNR_ROOT)/$* && QT_QPA_PLATFORM=offscreen env $(call pnr_env,$*) IMAGE_STAGE=final \
+	  IMAGE_FILE=$(abspath doc/images/$*_final.png) \
+	  $(OPENROAD) -no_splash -exit $(abspath flow/image.tcl) > image_final.out 2>&1
+
 pnr-image-%: $(PNR_ROOT)/%/place.stamp
 	cd $(PNR_ROOT)/$* && QT_QPA_PLATFORM=offscreen env $(call pnr_env,$*) \
 	  IMAGE_FILE=$(abspath doc/images/$*_place.png) \
