@@ -12,6 +12,23 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # --------------------------------------------------------------------------
+# AOI21xp33 to AOI21xp5
+# --------------------------------------------------------------------------
+# Every V0.M1.AUX.3 marker of the first sign-off runs sat in an AOI21xp33
+# that the router had reached. AOI21xp5 has the same footprint and pins,
+# so the swap moves nothing.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match AOI21xp33_ASAP7_75t_* $name]} {
+    $inst swapMaster [$db findMaster [string map {xp33 xp5} $name]]
+    incr swapped
+  }
+}
+puts "cts: $swapped AOI21xp33 cells swapped to AOI21xp5"
+
+# --------------------------------------------------------------------------
 # Memory clock pins off the tree
 # --------------------------------------------------------------------------
 # Left on the tree, the memories get a macro branch of their own that runs
