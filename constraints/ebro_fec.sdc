@@ -109,7 +109,6 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max $scan_budget [get_ports ahb_hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports ahb_hresetn]
 
-# In shift the reset pins act on the logic directly and are timed as inputs.
 if {$sdc_mode eq "func"} {
   # The core reset pin is asynchronous and reaches only its synchronizer's
   # first stage. Within one core period the release keeps the two or three
@@ -121,6 +120,10 @@ if {$sdc_mode eq "func"} {
   set_max_delay $fabric_period -ignore_clock_latency -from [get_ports ahb_hresetn]
   # An asynchronous pin has no hold relation to the clock.
   set_false_path -hold -from [get_ports ahb_hresetn]
+} else {
+  # The tester holds both resets inactive through every shift cycle,
+  # because with test_mode high a low reset would clear the chains.
+  set_case_analysis 1 [get_ports {rst_n ahb_hresetn}]
 }
 
 # ----------------------------------------------------------------------------

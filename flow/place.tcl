@@ -119,12 +119,11 @@ foreach {root chains} $scan_domains {
 # --------------------------------------------------------------------------
 # Port buffers
 # --------------------------------------------------------------------------
-# A partition drives every output and takes every input through a buffer of
-# its own beside the pin, so that its views hold under the long wires of the
-# top. This comes after stitching, so that scan_out gets one as well.
-if {$level_kind eq "partition"} {
-  buffer_ports
-}
+# Every level drives each output and takes each input through a buffer of
+# its own beside the pin: a partition so that its views hold under the long
+# wires of the top, the top because sign-off asks for one at every port
+# that switches. This comes after stitching, so that scan_out gets one too.
+buffer_ports
 
 # --------------------------------------------------------------------------
 # Buffering and legal placement
