@@ -41,7 +41,10 @@ if {$level_kind eq "partition"} {
 # --------------------------------------------------------------------------
 # Top grid: M8 and M9 over the die, M7 down to the partitions' M6 pins
 # --------------------------------------------------------------------------
-# The M9 straps are the supply pins that the parent connects to.
+# The M9 straps are the supply pins that the parent connects to. At pitches
+# of 10.8 um on M7 and 21.6 um on M8 and M9 the first top run dropped 3.1%
+# on VDD and 3.7% on VSS, against 2%, at the middle of the partitions, so
+# M7 runs at the partitions' own 5.4 um pitch and M8 and M9 at 10.8 um.
 # pdngen's default cuts between M6 and M7 stand closer than the V6 rule
 # allows, so the connections between M6 and M9 get cut pitches.
 if {$level_kind eq "top"} {
@@ -50,9 +53,9 @@ if {$level_kind eq "top"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -62,7 +65,7 @@ if {$level_kind eq "top"} {
 
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ebro_lane ebro_chase} \
     -halo [lrepeat 4 0.0]
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 2.0
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partitions -layers {M7 M8}
 }
