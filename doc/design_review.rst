@@ -55,9 +55,9 @@ names the run or check and says whether it passes.
                                                                   a core reset are never decoded (6).
    R10    The Chase is over its cell estimate           low       Counted at the first synthesis and carried into     runs/002 and runs/011: 22,592 cells
                                                                   the floorplan.
-   R11    A Chase result races a partner row's commit   high      Results return to the row's lane and commit there   run high_error (passes); no directed case
-          on their shared bit, so the bit flips twice             like a decode, dropped if the row was updated       yet
-          and the partner's syndrome disagrees                    since the stall, with the record history applied
+   R11    A Chase result races a partner row's commit   high      Results return to the row's lane and commit there   run high_error; case chase_hit_lane3 of
+          on their shared bit, so the bit flips twice             like a decode, dropped if the row was updated       run r2_late, a record into a Chase commit
+          and the partner's syndrome disagrees                    since the stall, with the record history applied    cycle (both pass)
                                                                   to all their records (4.6 to 4.8).
    R12    A lane-wide shared-bit rule discards valid    high      The rule is kept per destination row: a record is   run r3_shared_bit, same-lane pair (passes)
           records between two rows of one lane                    discarded only if that row itself corrected the
@@ -68,9 +68,9 @@ names the run or check and says whether it passes.
    R14    With flip credits exhausted a Chase result    medium    A result commits in the cycle after it reaches the  lane and top assertions on the reported age;
           can wait past 40 cycles and still commit                lane or is dropped, and a stall-table entry         CHASE_MAX is at most 25 in every case
                                                                   expires at 40 cycles (4.8).
-   R15    The top's IR-drop run has no power for the    medium    The top's run takes each partition's power from     the top's sign-off IR run, not built yet
-          partitions                                              its own sign-off run, drawn at its M6 supply pins
-                                                                  (9). A missing run leaves the top's IR check
+   R15    The top's IR-drop run has no power for the    medium    The top's run takes each partition's power from     the top's whole sign-off run (runs/014):
+          partitions                                              its own sign-off run, drawn at its M6 supply pins     its IR check ran with both partitions'
+                                                                  (9). A missing run leaves the top's IR check          power and missed (3.7%, pending)
                                                                   failing.
    =====  ============================================  ========  ==================================================  ============================================
 

@@ -112,7 +112,14 @@ The ``scan_in`` and ``scan_out`` budgets of a partition are one value, set
 by the tighter of the two. ``lane_id`` is tied at the top and has no
 timed path.
 
-5. Open
+5. RTL freeze
+=============
+
+The RTL is frozen at commit 1340ed7, the RTL of every layout in runs 012
+to 015, together with the budgets above. Later RTL changes need a reason
+from a report, a review or a failing test.
+
+6. Open
 =======
 
 * The layouts on record were built with the budgets before this run. The

@@ -30,3 +30,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013-flat-timing-rebudget,ebro_fec,final,0.0,0.0,10.1,0,0,84110,27304
 013-flat-timing-rebudget,flat,SS func,12.7,0.0,22.7,,,,
 013-flat-timing-rebudget,flat,SS shift,0.0,0.0,-28.5,,,,
+015-rebuilt-checks,ebro_lane,final,0.0,0.0,12.7,0,0,,
+015-rebuilt-checks,ebro_chase,final,0.0,0.0,10.4,0,2,,
+015-rebuilt-checks,ebro_fec,final,0.0,0.0,12.4,0,,,30988
+015-rebuilt-checks,flat,SS func,-2.7,-2.7,19.8,,,,
