@@ -14,7 +14,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # --------------------------------------------------------------------------
 # The router's own repair commands are kept with the tools.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Functional constraints hold scan_en constant, and repair checks no limit
+# on a constant net: routed wires then left the enable's tree over the
+# slew limit (runs/015). It is freed while the routed repair runs. It has
+# no input delay, so freeing it adds no timed path from the port.
+unset_case_analysis [get_ports scan_en]
 source $::env(TOOL_HOOKS)/routed_repair.tcl
+set_case_analysis 0 [get_ports scan_en]
 
 # --------------------------------------------------------------------------
 # Fillers and supplies
