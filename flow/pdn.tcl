@@ -47,15 +47,38 @@ if {$level_kind eq "partition"} {
 # M7 runs at the partitions' own 5.4 um pitch and M8 and M9 at 10.8 um.
 # pdngen's default cuts between M6 and M7 stand closer than the V6 rule
 # allows, so the connections between M6 and M9 get cut pitches.
+# Straps of 1.6 um on M8 and M9 need 1.0 um beside a strap of the other
+# net (the technology LEF's spacing table for wide metal over 1.8 um of
+# run); at 0.4 um the router marked every pair.
+# A macro grid counts its offset from the partition's edge, the core grid
+# from the core's: the partitions' M7 offset is moved by the difference,
+# so that both sets of straps stand on the same lines. Apart, they ended
+# 1.7 um to the side of each other at every partition edge, and signal
+# wires on M7 and V6 there shorted to the strap ends.
 if {$level_kind eq "top"} {
+  set m7_pitch  5.4
+  set m7_offset 2.0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core_x [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $dbu}]
+  set part_x {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend part_x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    }
+  }
+  if {[llength [lsort -unique -real $part_x]] != 1} {
+    error "pdn: the partitions' west edges differ ($part_x); one M7 offset cannot align them"
+  }
+  set part_m7_offset [expr {fmod($core_x + $m7_offset - [lindex $part_x 0], $m7_pitch)}]
+  if {$part_m7_offset < 0} { set part_m7_offset [expr {$part_m7_offset + $m7_pitch}] }
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 4.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
+  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -65,7 +88,7 @@ if {$level_kind eq "top"} {
 
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ebro_lane ebro_chase} \
     -halo [lrepeat 4 0.0]
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 2.0
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $part_m7_offset
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partitions -layers {M7 M8}
 }
