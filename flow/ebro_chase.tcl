@@ -58,3 +58,17 @@ set tree_max_sink_slew  50
 set hold_margin         10
 set memory_leaf_clock   0
 set memory_clock_cell   ""
+
+# --------------------------------------------------------------------------
+# ECO on the routed database
+# --------------------------------------------------------------------------
+# Cell-internal V0 cuts under a routed M1 patch (V0.M1.AUX.3), as boxes in
+# um: the two that sign-off's drc found in this layout, on the default draw
+# of windows and on draws 1 and 2. Both sit under pin A2 of an AOI21xp5,
+# where the router put a VIA12 with an M1 stub on the pin's arm right over
+# the cell's V0. A change upstream of the routed repair moves them, and the
+# stage then stops until the list is taken from a new run.
+set eco_v0_boxes {
+  130.212 26.585 130.230 26.603
+  139.068 10.117 139.086 10.135
+}

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
-load_corners repair
+load_corners eco
 read_constraints
 source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
 set design $::env(DESIGN_NAME)
