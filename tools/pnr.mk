@@ -10,7 +10,7 @@ OPENROAD       ?= openroad
 PNR_THREADS    ?= 4
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PNR_ROOT       ?= build/pnr
-PNR_STAGES     := floorplan macros pins pdn scan_swap place cts grt route repair final
+PNR_STAGES     := floorplan macros pins pdn scan_swap place cts grt route repair eco final
 PNR_LEVELS     := ebro_lane ebro_chase ebro_fec
 PARTITIONS     := ebro_lane ebro_chase
 
@@ -31,6 +31,7 @@ BLOCK_GDS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/final.gds)
 PNR_HOOKS_cts    := tools/hooks/clock_tree.tcl tools/hooks/repair_design.tcl
 PNR_HOOKS_grt    := tools/hooks/repair_design.tcl
 PNR_HOOKS_repair := tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl
+PNR_HOOKS_eco    := tools/hooks/routed_checks.tcl
 PNR_HOOKS_final  := tools/hooks/write_gds.tcl
 BLOCK_LIBS      = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p)_$(1).lib)
 FLOW_COMMON     = flow/common.tcl
@@ -76,7 +77,8 @@ $(foreach level,$(PNR_LEVELS),\
   $(eval $(call pnr_stage,$(level),grt,$(PNR_ROOT)/$(level)/cts.stamp)) \
   $(eval $(call pnr_stage,$(level),route,$(PNR_ROOT)/$(level)/grt.stamp)) \
   $(eval $(call pnr_stage,$(level),repair,$(PNR_ROOT)/$(level)/route.stamp)) \
-  $(eval $(call pnr_stage,$(level),final,$(PNR_ROOT)/$(level)/repair.stamp $(if $(filter ebro_fec,$(level)),$(BLOCK_GDS)))))
+  $(eval $(call pnr_stage,$(level),eco,$(PNR_ROOT)/$(level)/repair.stamp)) \
+  $(eval $(call pnr_stage,$(level),final,$(PNR_ROOT)/$(level)/eco.stamp $(if $(filter ebro_fec,$(level)),$(BLOCK_GDS)))))
 
 $(BLOCK_GDS): $(PNR_ROOT)/%/final.gds: $(PNR_ROOT)/%/final.stamp
 
