@@ -47,9 +47,15 @@ KIT_MODELS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MODEL_GROUPS   := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 RVT_MODELS     := $(foreach group,$(MODEL_GROUPS),$(KIT_MODELS)/asap7sc7p5t_$(group).v)
 VT_MODELS      := $(foreach vt,L SL,$(foreach group,$(MODEL_GROUPS),$(SIM_DIR)/cells/$(vt)_$(group).v))
-EMPTY_MODELS   := $(KIT_MODELS)/empty.v
+EMPTY_MODELS   := $(KIT_MODELS)/empty.v $(foreach vt,L SL,$(SIM_DIR)/cells/$(vt)_empty.v)
 CELL_MODELS    := $(RVT_MODELS) $(VT_MODELS) $(EMPTY_MODELS)
 MACRO_MODELS   := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
+
+# The routed netlists keep LVT and SLVT fillers, whose empty modules are
+# copied from the kit's RVT ones in the same way.
+$(SIM_DIR)/cells/%_empty.v: $(KIT_MODELS)/empty.v
+	@mkdir -p $(@D)
+	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$*/g" $< > $@.tmp && mv -f $@.tmp $@
 
 $(SIM_DIR)/cells/%.v: $(RVT_MODELS)
 	@mkdir -p $(@D)
