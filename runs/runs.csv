@@ -34,3 +34,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 015-rebuilt-checks,ebro_chase,final,0.0,0.0,10.4,0,2,,
 015-rebuilt-checks,ebro_fec,final,0.0,0.0,12.4,0,,,30988
 015-rebuilt-checks,flat,SS func,-2.7,-2.7,19.8,,,,
+016-rebuilt-signoff,ebro_lane,final,0.0,0.0,12.7,0,0,,
+016-rebuilt-signoff,ebro_chase,final,0.0,0.0,10.4,0,0,,
+016-rebuilt-signoff,ebro_fec,final,0.0,0.0,13.0,0,1,,
+016-rebuilt-signoff,flat,SS func,0.0,0.0,19.8,,,,
+016-rebuilt-signoff,flat,FF func,0.0,0.0,7.3,,,,
