@@ -180,9 +180,9 @@ out as M6 pins, and the top reaches them from its M7 straps.
    all        M1, M2   0.018     0.54       rails along the rows
    all        M5       0.12      5.4        straps over the logic
    all        M6       0.288     5.4        straps, partition supply pins
-   top        M7       0.544     10.8       straps, also over the partitions
-   top        M8       1.6       21.6       straps
-   top        M9       1.6       21.6       straps, supply pins
+   top        M7       0.544     5.4        straps, also over the partitions
+   top        M8       1.6       10.8       straps, pairs 1.0 um apart
+   top        M9       1.6       10.8       straps, supply pins, 1.0 um apart
    lane       M5       0.12      5.4        across the register files' M4 rails
    Chase      M5       0.12      5.4        across the banks' M4 rails
    =========  =======  ========  =========  ===================================
@@ -190,7 +190,12 @@ out as M6 pins, and the top reaches them from its M7 straps.
 Each macro grid lays M5 straps across the macro's own M4 rails. The
 partitions' M6 straps end at the core edge, because straps reaching the
 die edge shut in the M6 pins there. The cut pitch is 0.078 um between
-M6 and M7 and 0.114 um between M8 and M9.
+M6 and M7 and 0.114 um between M8 and M9. The M7 straps over the
+partitions belong to a macro grid, whose offset counts from the
+partition's edge; it is set from the core grid's, so that both sets of
+straps stand on the same lines and meet end to end at every partition
+edge. M8 and M9 pairs keep 1.0 um between the nets, the technology LEF's
+spacing for metal this wide.
 
 6. Scan
 =======
