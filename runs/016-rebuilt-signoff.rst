@@ -61,8 +61,9 @@ placed, 13.8% SLVT; top 6.4% SLVT, channels 5.94 um, die 270.702 x
    ==========  ===========================  ==============================================
    lane        SIGNOFF PASS                 none: 27 checks passed, the rest N/A
    Chase       SIGNOFF FAIL                 ir: 1.24% on VDD and 1.27% on VSS against 1%
-   top         SIGNOFF FAIL                 ir: the pending row found nothing to hold;
+   top, 1st    SIGNOFF FAIL                 ir: the pending row found nothing to hold;
                                             drc: one V0.M1.AUX.3 marker; levels open
+   top, 2nd    SIGNOFF OPEN                 drc and levels, both on the pending list
    ==========  ===========================  ==============================================
 
 Lane: setup +38.5 ps and hold +10.4 ps over all corners and modes, scan
@@ -90,7 +91,10 @@ Chase's. Listed for the ECO stage, it could not be cleared that way: with
 the cut held clear the pin had no access point left, and the router ended
 with the net open, so the stage stopped and the list was taken out again.
 The marker stands in signoff/pending. The levels check stays open on the
-Chase's IR miss.
+Chase's IR miss. The top's run was then made again, whole, on the same
+files (the rebuilt top's hand-off files had the same checksums) with the
+pending list of commit a568dfb: SIGNOFF OPEN, 27 checks passed, drc and
+levels open on their rows, every figure as in the first run.
 
 4. Project checks on the routed levels
 ======================================
