@@ -14,7 +14,9 @@ with the frozen budgets of run 013 and the RTL frozen at commit 1340ed7.
 Three fixes came in ahead of this run:
 
 * The routed repair frees scan_en (commit 5bd5e77), so that the enable's
-  tree is repaired against the slew limit on extracted wires.
+  tree is repaired against the slew limit on extracted wires. Before the
+  whole runs, ``signoff run --only electrical`` on the rebuilt lane and
+  Chase (build/signoff/elec-NAME) passed with no pin over the limit.
 * The top's grid puts its 1.6 um M8 and M9 pairs 1.0 um apart, and the
   partitions' M7 straps on the core grid's lines (commit bbd0b15). Before
   it, the rebuilt top ended routing with 101 markers and its extraction

@@ -39,3 +39,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016-rebuilt-signoff,ebro_fec,final,0.0,0.0,13.0,0,1,,
 016-rebuilt-signoff,flat,SS func,0.0,0.0,19.8,,,,
 016-rebuilt-signoff,flat,FF func,0.0,0.0,7.3,,,,
+016-rebuilt-signoff,ebro_fec,final (2nd run),0.0,0.0,13.0,0,1,,
