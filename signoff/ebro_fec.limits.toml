@@ -64,3 +64,7 @@ load_ff = 4
 [[goal]]                           # sustained workload of the testbench
 figure = "bench_output_bits_per_cycle"
 min = 256
+
+[[goal]]                           # 1.6:1 outline around the partitions at their utilization
+figure = "die_area_um2"
+max = 118500

@@ -24,3 +24,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]                           # outline at 54% utilization of the frozen netlist
+figure = "die_area_um2"
+max = 13500
