@@ -26,6 +26,19 @@ set macro_strap_spacing 0.072
 set macro_strap_offset  1.0
 
 # --------------------------------------------------------------------------
+# Power grid over the bank channels
+# --------------------------------------------------------------------------
+# The channels between facing banks hold the clock tree's upper levels and
+# the banks' repair buffers, at up to 30 times the logic's mean power
+# density. The core pattern left their rails up to 5.5 um past the last
+# strap at each bank edge, and its last M6 pair 3.3 um below the core's
+# north edge, where the whole-run drop peaked at 1.24% (runs/016). Every
+# rail end is fed by a strap within half a pitch, and an M6 pair runs along
+# the north edge, across the banks (doc/floorplan.rst, section 5).
+set grid_feed_rail_ends 1
+set grid_north_pair     1
+
+# --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
 set pin_edges {
@@ -58,17 +71,3 @@ set tree_max_sink_slew  50
 set hold_margin         10
 set memory_leaf_clock   0
 set memory_clock_cell   ""
-
-# --------------------------------------------------------------------------
-# ECO on the routed database
-# --------------------------------------------------------------------------
-# Cell-internal V0 cuts under a routed M1 patch (V0.M1.AUX.3), as boxes in
-# um: the two that sign-off's drc found in this layout, on the default draw
-# of windows and on draws 1 and 2. Both sit under pin A2 of an AOI21xp5,
-# where the router put a VIA12 with an M1 stub on the pin's arm right over
-# the cell's V0. A change upstream of the routed repair moves them, and the
-# stage then stops until the list is taken from a new run.
-set eco_v0_boxes {
-  130.212 26.585 130.230 26.603
-  139.068 10.117 139.086 10.135
-}

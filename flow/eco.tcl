@@ -15,6 +15,7 @@ source [file dirname [info script]]/common.tcl
 load_corners repair
 read_constraints
 source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+source [file dirname [info script]]/route_options.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 if {![info exists eco_v0_boxes]} {
@@ -88,7 +89,7 @@ if {[llength $nets]} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route -output_drc eco_drc.rpt -or_seed 1
+  detailed_route -output_drc eco_drc.rpt {*}$route_args
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }

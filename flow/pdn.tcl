@@ -23,6 +23,15 @@ if {$level_kind eq "partition"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # A level may ask for an M6 pair along the north edge of its core, over
+  # the macros there: VDD below, VSS above, inside the core.
+  if {[info exists grid_north_pair] && $grid_north_pair} {
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+      -number_of_straps 1 -starts_with POWER -offset [expr {$core_height - 0.772}]
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -93,5 +102,12 @@ if {$level_kind eq "top"} {
   add_pdn_connect -grid partitions -layers {M7 M8}
 }
 
-pdngen
+# A level may ask that no rail runs more than half a pitch past its last
+# strap. The grid is then built by the hook, which adds short straps at the
+# rail ends beside the macros.
+if {[info exists grid_feed_rail_ends] && $grid_feed_rail_ends} {
+  source $::env(TOOL_HOOKS)/rail_end_grid.tcl
+} else {
+  pdngen
+}
 save_stage pdn

@@ -6,6 +6,7 @@ source [file dirname [info script]]/common.tcl
 load_corners route
 read_constraints
 source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+source [file dirname [info script]]/route_options.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
