@@ -28,6 +28,7 @@ ABSTRACTS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p).lef)
 BLOCK_GDS       = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/final.gds)
 
 # Stages that use the router's own commands source them from tools/hooks.
+PNR_HOOKS_pdn    := tools/hooks/rail_end_grid.tcl
 PNR_HOOKS_cts    := tools/hooks/clock_tree.tcl tools/hooks/repair_design.tcl
 PNR_HOOKS_grt    := tools/hooks/repair_design.tcl
 PNR_HOOKS_repair := tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl
@@ -35,6 +36,11 @@ PNR_HOOKS_eco    := tools/hooks/routed_checks.tcl
 PNR_HOOKS_final  := tools/hooks/write_gds.tcl
 BLOCK_LIBS      = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p)_$(1).lib)
 FLOW_COMMON     = flow/common.tcl
+
+# Flow files that only some stages read count for those stages alone.
+PNR_SHARED_route  := flow/route_options.tcl
+PNR_SHARED_repair := flow/route_options.tcl
+PNR_SHARED_eco    := flow/route_options.tcl
 
 # --------------------------------------------------------------------------
 # Stage rule
@@ -50,7 +56,7 @@ pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) TOOL_HOOKS=$(
   BLOCK_LIBS_FF="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,FF)))" \
   BLOCK_GDS="$(if $(filter ebro_fec,$(1)),$(abspath $(BLOCK_GDS)))"
 
-pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(PNR_HOOKS_$(2)) $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
+pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(PNR_HOOKS_$(2)) $(PNR_SHARED_$(2)) $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
   $(if $(filter ebro_fec,$(1)),$(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,FF))
 
 define pnr_stage

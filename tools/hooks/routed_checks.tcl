@@ -3,6 +3,6 @@
 # ==========================================================================
 
 set wiring_faults [check_wiring]
-set markers_left  [finish_route]
+set markers_left  [finish_route {*}$via_in_pin]
 puts "repair: $wiring_faults wiring faults"
 puts "repair: $markers_left markers left"
