@@ -185,6 +185,8 @@ out as M6 pins, and the top reaches them from its M7 straps.
    top        M9       1.6       10.8       straps, supply pins, 1.0 um apart
    lane       M5       0.12      5.4        across the register files' M4 rails
    Chase      M5       0.12      5.4        across the banks' M4 rails
+   Chase      M5       0.12      rail ends  at both edges of a bank channel
+   Chase      M6       0.288     one pair   along the north edge of the core
    =========  =======  ========  =========  ===================================
 
 Each macro grid lays M5 straps across the macro's own M4 rails. The
@@ -196,6 +198,63 @@ partition's edge; it is set from the core grid's, so that both sets of
 straps stand on the same lines and meet end to end at every partition
 edge. M8 and M9 pairs keep 1.0 um between the nets, the technology LEF's
 spacing for metal this wide.
+
+5.1 Chase bank channels
+-----------------------
+
+The channels between facing banks hold the upper levels of the clock
+tree and the banks' repair buffers. The hottest 5 um square there (the
+north end of the first channel in run 016) draws 11.8 uW/um2, 30 times the
+mean of the Chase's logic, which is 16.8 uA/um2 at 0.7 V. The figures
+below use the sheet resistances of the sign-off extraction (M1 1.268, M2
+0.832, M5 0.463 ohm a square).
+
+A rail pair (M1 and M2, 0.018 um each) has 27.9 ohm/um, and each rail
+serves one row (0.27 um), so it carries ``i = J h`` = 4.5 uA/um in that
+square. A rail fed from both ends by straps ``p`` apart drops
+``i r p^2 / 8``, and a rail end of length ``L`` fed from one side drops
+``i r L^2 / 2``. The M5 straps carry the rails' current to the M6 pairs,
+and a strap end of length ``d`` past the last pair drops
+``J p r5 d^2 / 2`` with ``r5`` = 3.86 ohm/um.
+
+.. table:: Drop terms in the hottest channel square
+
+   ===========================  ==========  ==========  ==============
+   Term                         Length um   Core grid   Channel grid
+   ===========================  ==========  ==========  ==============
+   rail between straps          5.4         0.46 mV     0.46 mV
+   rail end beside a bank       5.5         1.9 mV      under 0.5 mV
+   M5 strap past the last M6    3.3         1.9 mV      under 0.2 mV
+   ===========================  ==========  ==========  ==============
+
+A pitch of 8 um would keep the rail term under 1 mV at this density, so
+the channels keep the core's 5.4 um. The core pattern lost its margin at
+the ends. Its straps fall inside the banks' halos at the channel edges,
+so rails there ran up to 5.5 um past the last strap, and its last M6 pair
+stood 3.3 um below the north edge of the core. The Chase grid therefore
+adds a strap wherever a rail runs more than half a pitch past its last
+strap (both edges of the first and the third channel, four straps a
+net), and one M6 pair along the north edge of the core, which
+crosses the banks above their M4 obstructions and joins every channel
+strap and macro strap at its end. The 2.16 um gaps between bank pairs are
+the two halos and hold no rows, so they take no strap. Each bank draws
+its 7.0 mW through its own M4 rails and the macro grid's M5 straps.
+
+The map below shows the larger drop of the two rails at each cell pin,
+from blue (none) to red (1% of the supply), before and after the change.
+The worst pins moved from 8.88 mV (1.27%, the clock buffers and repair
+buffers at the north end of the first channel) to 1.82 mV (0.26%), in the
+Chase's ir run on the rebuilt layout (runs/017).
+
+.. figure:: images/ebro_chase_ir_run016.png
+   :width: 60%
+
+   Chase drop with the core pattern alone (run 016).
+
+.. figure:: images/ebro_chase_ir_grid.png
+   :width: 60%
+
+   Chase drop with the channel grid (runs/017).
 
 6. Scan
 =======
