@@ -54,14 +54,23 @@ ci:
 SIGNOFF_LEVELS := ebro_lane ebro_chase ebro_fec
 OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift reset-x flat-timing \
                   pnr-check-faults sim-faults flat-timing-fault
+SIGNOFF_TIMES  := build/signoff/steps.txt
+
+# Wall time and peak memory of each step, appended to the list of steps
+step_time = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "$(1) status %x wall %e s peak %M kB"
 
 .PHONY: signoff
 signoff:
+	mkdir -p $(dir $(SIGNOFF_TIMES)) && rm -f $(SIGNOFF_TIMES)
 	status=0; \
-	$(MAKE) pnr-partitions pnr-abstracts || status=1; \
-	$(MAKE) pnr-ebro_fec || status=1; \
+	$(call step_time,synth) $(MAKE) synth || status=1; \
+	$(call step_time,pnr-partitions) $(MAKE) pnr-partitions pnr-abstracts || status=1; \
+	$(call step_time,pnr-ebro_fec) $(MAKE) pnr-ebro_fec || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
+	  $(call step_time,signoff-$$level) $(SIGNOFF) run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(call step_time,$$check) $(MAKE) -k $$check || status=1; \
+	done; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
