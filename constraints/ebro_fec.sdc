@@ -71,7 +71,10 @@ set_case_analysis $scan_level [get_ports test_mode]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's views are written without drivers, as the partitions' are.
+if {![info exists sdc_abstract] || !$sdc_abstract} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports dec_*]
 
