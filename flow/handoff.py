@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# handoff.py : hand-off folder, manifest and sign-off comparison
+# ==========================================================================
+
+import argparse
+import csv
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+CORNERS = ("SS", "TT", "FF")
+PARTITIONS = ("ebro_lane", "ebro_chase")
+TOP = "ebro_fec"
+MODES = ("func", "shift", "abstract")
+FIELDS = ("file", "bytes", "sha256", "source", "commit", "run", "signoff")
+
+
+# --------------------------------------------------------------------------
+# Files of a level
+# --------------------------------------------------------------------------
+def level_files(level, pnr_root):
+    """Pairs of (name in the hand-off folder, source path or None)."""
+    layout = os.path.join(pnr_root, level)
+    files = [
+        (f"{level}.gds", os.path.join(layout, "final.gds")),
+        (f"{level}.def", os.path.join(layout, "final.def")),
+        (f"{level}.v", os.path.join(layout, "final.v")),
+    ]
+
+    # Views written into the hand-off folder itself have no source.
+    if level in PARTITIONS:
+        abstract = os.path.join(layout, "abstract")
+        files.append((f"{level}.lef", os.path.join(abstract, f"{level}.lef")))
+        for corner in CORNERS:
+            name = f"{level}_{corner}.lib"
+            files.append((name, os.path.join(abstract, name)))
+    else:
+        files.append((f"{level}.lef", None))
+        for corner in CORNERS:
+            files.append((f"{level}_{corner}.lib", None))
+
+    for corner in CORNERS:
+        files.append((f"{level}_{corner}.spef", None))
+
+    files.append((f"{level}.sdc", os.path.join("constraints", f"{level}.sdc")))
+    for mode in MODES:
+        name = f"{level}.{mode}.sdc"
+        files.append((name, os.path.join("constraints", name)))
+    return files
+
+
+WRITTEN = "written by the view session"
+
+
+def signoff_key(source, pnr_root):
+    """The path under which a sign-off report names a source file."""
+    if source == WRITTEN:
+        return source
+    if source.startswith("constraints" + os.sep):
+        return source
+    relative = os.path.relpath(os.path.abspath(source), os.path.abspath(pnr_root))
+    return "build/pnr/" + relative.replace(os.sep, "/")
+
+
+# --------------------------------------------------------------------------
+# Sums and reports
+# --------------------------------------------------------------------------
+def copy_with_sum(source, target):
+    digest = hashlib.sha256()
+    with open(source, "rb") as reader, open(target, "wb") as writer:
+        while True:
+            block = reader.read(1 << 22)
+            if not block:
+                break
+            digest.update(block)
+            writer.write(block)
+    return digest.hexdigest()
+
+
+def file_sum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as reader:
+        while True:
+            block = reader.read(1 << 22)
+            if not block:
+                break
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_reports(signoff_root, problems):
+    reports = {}
+    for level in PARTITIONS + (TOP,):
+        path = os.path.join(signoff_root, level, "report.json")
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            reports[level] = (path, report["inputs"])
+        except (OSError, ValueError, KeyError) as error:
+            problems.append(f"sign-off report {path} cannot be read: {error}")
+    return reports
+
+
+def commit_of_checkout():
+    head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"],
+                          capture_output=True, text=True, check=True).stdout.strip()
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True, check=True).stdout.strip()
+    return head + ("+changes" if changes else "")
+
+
+# --------------------------------------------------------------------------
+# Comparison with the sign-off runs
+# --------------------------------------------------------------------------
+def compare(level, rows, reports, pnr_root, problems):
+    collected = set()
+    for row in rows:
+        key = signoff_key(row["source"], pnr_root)
+        collected.add(key)
+        readers = []
+        for name, (path, inputs) in reports.items():
+            if key not in inputs:
+                continue
+            if inputs[key] != row["sha256"]:
+                problems.append(f"{level}/{row['file']} differs from the {key} "
+                                f"that {path} read")
+                readers.append(f"{name} differs")
+            else:
+                readers.append(f"{name} same")
+        row["signoff"] = " ".join(readers) if readers else "not read"
+
+    # Files of this level that its own run read must all be handed off.
+    if level in reports:
+        path, inputs = reports[level]
+        prefix = f"build/pnr/{level}/"
+        for key in sorted(inputs):
+            if key.startswith(prefix) and key not in collected:
+                problems.append(f"{path} read {key}, which the hand-off of {level} lacks")
+
+
+def write_manifest(folder, rows):
+    with open(os.path.join(folder, "manifest.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, extrasaction="ignore")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+# --------------------------------------------------------------------------
+# Commands
+# --------------------------------------------------------------------------
+def collect(args):
+    problems = []
+    folder = os.path.join(args.out, args.level)
+    os.makedirs(folder, exist_ok=True)
+    commit = commit_of_checkout()
+    rows = []
+
+    for name, source in level_files(args.level, args.pnr_root):
+        target = os.path.join(folder, name)
+        origin = source if source else target
+        if not os.path.isfile(origin) or os.path.getsize(origin) == 0:
+            problems.append(f"{args.level}/{name}: {origin} is missing or empty")
+            continue
+        if source:
+            digest = copy_with_sum(source, target)
+        else:
+            digest = file_sum(target)
+        if source and not source.startswith("constraints" + os.sep):
+            source = os.path.abspath(source)
+        rows.append({"file": name, "bytes": os.path.getsize(target), "sha256": digest,
+                     "source": source or WRITTEN, "commit": commit, "run": args.run})
+
+    reports = read_reports(args.signoff_root, problems)
+    compare(args.level, rows, reports, args.pnr_root, problems)
+    write_manifest(folder, rows)
+    return finish(args.level, rows, problems)
+
+
+def check(args):
+    problems = []
+    folder = os.path.join(args.out, args.level)
+    manifest = os.path.join(folder, "manifest.csv")
+    try:
+        with open(manifest, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        print(f"handoff: {args.level}: {manifest} cannot be read: {error}")
+        return 1
+
+    expected = {name for name, _ in level_files(args.level, args.pnr_root)}
+    listed = {row["file"] for row in rows}
+    for name in sorted(expected - listed):
+        problems.append(f"{args.level}/{name} is not in {manifest}")
+
+    for row in rows:
+        path = os.path.join(folder, row["file"])
+        if not os.path.isfile(path):
+            problems.append(f"{args.level}/{row['file']} is missing")
+            continue
+        digest = file_sum(path)
+        if digest != row["sha256"] or os.path.getsize(path) != int(row["bytes"]):
+            problems.append(f"{args.level}/{row['file']} differs from {manifest}")
+        row["sha256"] = digest
+
+    reports = read_reports(args.signoff_root, problems)
+    compare(args.level, rows, reports, args.pnr_root, problems)
+    return finish(args.level, rows, problems)
+
+
+def finish(level, rows, problems):
+    for row in rows:
+        print(f"handoff: {level}/{row['file']:28s} {int(row['bytes']):>11d}  {row['signoff']}")
+    for problem in problems:
+        print(f"handoff: FAIL {problem}")
+    print(f"handoff: {level} {'FAIL' if problems else 'PASS'}, {len(rows)} files, "
+          f"{len(problems)} problems")
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=("collect", "check"))
+    parser.add_argument("--level", required=True, choices=PARTITIONS + (TOP,))
+    parser.add_argument("--pnr-root", required=True)
+    parser.add_argument("--signoff-root", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--run", default="")
+    args = parser.parse_args()
+    return collect(args) if args.command == "collect" else check(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# handoff_fault.sh : lane hand-off with a changed and a missing file
+# ==========================================================================
+# Usage: handoff_fault.sh GOOD_ROOT BAD_ROOT PNR_ROOT SIGNOFF_ROOT
+#
+# The copies are hard links of the collected lane folder, so only the
+# changed SDC takes space. The check must refuse each copy and name the
+# file, or this case fails.
+
+set -uo pipefail
+good=$1
+bad=$2
+pnr=$3
+signoff=$4
+
+if [ ! -s "$good/ebro_lane/manifest.csv" ]; then
+  echo "handoff_fault: $good/ebro_lane has no manifest, run make handoff first" >&2
+  exit 1
+fi
+
+run_check() {
+  python3 flow/handoff.py check --level ebro_lane --pnr-root "$pnr" \
+    --signoff-root "$signoff" --out "$1" > "$1/check.log" 2>&1
+}
+
+# ---------------------------------------------------------------------------
+# Changed SDC
+# ---------------------------------------------------------------------------
+rm -rf "$bad"
+mkdir -p "$bad/changed" "$bad/missing"
+cp -al "$good/ebro_lane" "$bad/changed/ebro_lane"
+sdc=$bad/changed/ebro_lane/ebro_lane.func.sdc
+cp --remove-destination "$good/ebro_lane/ebro_lane.func.sdc" "$sdc"
+echo "set_max_fanout 20 [current_design]" >> "$sdc"
+
+status=0
+if run_check "$bad/changed"; then
+  echo "handoff_fault: the changed SDC passed the check"
+  status=1
+fi
+for reason in "differs from .*manifest.csv" \
+              "differs from the constraints/ebro_lane.func.sdc that"; do
+  grep -q "FAIL ebro_lane/ebro_lane.func.sdc $reason" "$bad/changed/check.log" \
+    || { echo "handoff_fault: no failure for: $reason"; status=1; }
+done
+
+# ---------------------------------------------------------------------------
+# Missing SPEF
+# ---------------------------------------------------------------------------
+cp -al "$good/ebro_lane" "$bad/missing/ebro_lane"
+rm "$bad/missing/ebro_lane/ebro_lane_TT.spef"
+
+if run_check "$bad/missing"; then
+  echo "handoff_fault: the missing SPEF passed the check"
+  status=1
+fi
+grep -q "FAIL ebro_lane/ebro_lane_TT.spef is missing" "$bad/missing/check.log" \
+  || { echo "handoff_fault: no failure for the missing SPEF"; status=1; }
+
+grep -h "FAIL ebro_lane" "$bad/changed/check.log" "$bad/missing/check.log"
+[ $status -eq 0 ] && echo "handoff_fault: both copies refused"
+exit $status
