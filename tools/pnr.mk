@@ -53,6 +53,7 @@ pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) TOOL_HOOKS=$(
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
   BLOCK_LEFS="$(if $(filter ebro_fec,$(1)),$(abspath $(ABSTRACTS)))" \
   BLOCK_LIBS_SS="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,SS)))" \
+  BLOCK_LIBS_TT="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,TT)))" \
   BLOCK_LIBS_FF="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,FF)))" \
   BLOCK_GDS="$(if $(filter ebro_fec,$(1)),$(abspath $(BLOCK_GDS)))"
 

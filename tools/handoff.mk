@@ -1,0 +1,64 @@
+# ==========================================================================
+# handoff.mk : hand-off folders of every level
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Folders
+# --------------------------------------------------------------------------
+HANDOFF_ROOT    ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_RUN     ?= $(shell tail -1 runs/runs.csv | cut -d, -f1)
+HANDOFF_LEVELS  := ebro_lane ebro_chase ebro_fec
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS    = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/$(1)_$(c).spef) \
+  $(if $(filter ebro_fec,$(1)),$(HANDOFF_ROOT)/ebro_fec/ebro_fec.lef)
+
+# --------------------------------------------------------------------------
+# View sessions
+# --------------------------------------------------------------------------
+# One laypnr session a corner, because views written with several corners
+# loaded mix their clock-to-output. The sessions only read under PNR_ROOT
+# and depend on no stage stamp, so that a shared build is never rerun.
+handoff_env = $(call pnr_env,$(1)) VIEW_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) \
+  HANDOFF_LIBERTY=$(if $(filter ebro_fec,$(1)),1,0) SDC_FILE=$(abspath constraints/$(1).abstract.sdc)
+
+define handoff_level
+$(HANDOFF_ROOT)/$(1)/$(1)_%.spef: $(PNR_ROOT)/$(1)/final.odb flow/handoff_views.tcl flow/common.tcl \
+    constraints/$(1).abstract.sdc constraints/$(1).sdc
+	@mkdir -p $(HANDOFF_ROOT)/work/$(1) $(HANDOFF_ROOT)/$(1)
+	cd $(HANDOFF_ROOT)/work/$(1) && env $(call handoff_env,$(1)) HANDOFF_VIEW=$$* \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log views_$$*.log \
+	  $(abspath flow/handoff_views.tcl) > views_$$*.out 2>&1 || { tail -20 views_$$*.out; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+$(HANDOFF_ROOT)/ebro_fec/ebro_fec.lef: $(PNR_ROOT)/ebro_fec/final.odb flow/handoff_views.tcl flow/common.tcl
+	@mkdir -p $(HANDOFF_ROOT)/work/ebro_fec $(HANDOFF_ROOT)/ebro_fec
+	cd $(HANDOFF_ROOT)/work/ebro_fec && env $(call handoff_env,ebro_fec) HANDOFF_VIEW=lef \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log views_lef.log \
+	  $(abspath flow/handoff_views.tcl) > views_lef.out 2>&1 || { tail -20 views_lef.out; exit 1; }
+
+# --------------------------------------------------------------------------
+# Collection and check
+# --------------------------------------------------------------------------
+# Every level is collected even when another fails, and the target fails
+# after the last one.
+HANDOFF_ARGS = --pnr-root $(PNR_ROOT) --signoff-root $(HANDOFF_SIGNOFF) --out $(HANDOFF_ROOT)
+
+.PHONY: handoff handoff-check handoff-fault
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level)))
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+	  python3 flow/handoff.py collect --level $$level --run "$(HANDOFF_RUN)" $(HANDOFF_ARGS) \
+	    > $(HANDOFF_ROOT)/$$level.log 2>&1 || status=1; \
+	  tail -1 $(HANDOFF_ROOT)/$$level.log; grep 'FAIL ' $(HANDOFF_ROOT)/$$level.log; \
+	done; exit $$status
+
+handoff-check:
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+	  python3 flow/handoff.py check --level $$level $(HANDOFF_ARGS) || status=1; \
+	done; exit $$status
+
+# A lane hand-off with its functional SDC changed after collection must be
+# refused, on its manifest and on the lane's sign-off run.
+handoff-fault:
+	bash tests/cases/handoff_fault.sh $(HANDOFF_ROOT) $(HANDOFF_ROOT)/fault $(PNR_ROOT) $(HANDOFF_SIGNOFF)
