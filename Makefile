@@ -12,6 +12,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 include tools/flat.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
