@@ -71,6 +71,15 @@ $(FLAT_VIEWS)/%.v: $(PNR_ROOT)/%/$(FLAT_FROM).odb tools/flat_views.tcl flow/comm
 flat-views: $(foreach l,$(FLAT_LEVELS),$(FLAT_VIEWS)/$(l).v)
 
 # --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+# The judge fails on a negative worst setup or hold slack of a session, on
+# a negative setup or hold slack of any boundary row, on a group with no
+# timed path that it does not excuse by name, and on a missing file or a
+# line it cannot read.
+FLAT_VERDICT    ?= python3 flow/flat_verdict.py
+
+# --------------------------------------------------------------------------
 # One session for each corner and mode
 # --------------------------------------------------------------------------
 # A session fails when an input is missing, when laypnr ends with an error
@@ -104,6 +113,11 @@ flat-timing: $(FLAT_PREPARE)
 	  tail -n +2 $(FLAT_OUT)/$$session/boundary.csv >> $(FLAT_OUT)/boundary.csv; \
 	done
 	@echo "flat: boundary table in $(FLAT_OUT)/boundary.csv"
+	@if $(FLAT_VERDICT) $(FLAT_OUT) $(FLAT_SESSIONS) > $(FLAT_OUT)/verdict.txt 2>&1; then \
+	  cat $(FLAT_OUT)/verdict.txt; \
+	else \
+	  cat $(FLAT_OUT)/verdict.txt; echo "flat: timing verdict failed"; exit 1; \
+	fi
 
 # --------------------------------------------------------------------------
 # Bad input
@@ -126,4 +140,21 @@ flat-timing-fault: $(FLAT_PREPARE)
 	done
 	@echo "flat: fault refused in every session"
 
-.PHONY: flat-views flat-timing flat-timing-fault
+# The boundary table of run 016 with one hold slack made negative (u_lane3
+# scan_in, FF func). The target passes only when the judge refuses it on
+# that row and on nothing else.
+FLAT_VERDICT_CASE  ?= tests/cases/flat_verdict_hold
+FLAT_VERDICT_FAULT ?= $(FLAT_ROOT)/verdict-fault
+
+flat-verdict-fault:
+	@rm -rf $(FLAT_VERDICT_FAULT) && mkdir -p $(FLAT_VERDICT_FAULT)
+	@if $(FLAT_VERDICT) $(FLAT_VERDICT_CASE) $(FLAT_SESSIONS) > $(FLAT_VERDICT_FAULT)/verdict.txt 2>&1; then \
+	  cat $(FLAT_VERDICT_FAULT)/verdict.txt; echo "flat: verdict passed a negative hold"; exit 1; \
+	fi
+	@grep -qx 'flat verdict: FAIL u_lane3 scan_in in FF func: hold_ps -3.0' $(FLAT_VERDICT_FAULT)/verdict.txt \
+	  && grep -qx 'flat verdict: FAIL 1 failures' $(FLAT_VERDICT_FAULT)/verdict.txt \
+	  || { cat $(FLAT_VERDICT_FAULT)/verdict.txt; echo "flat: verdict did not refuse the negative hold alone"; exit 1; }
+	@grep '^flat verdict: FAIL' $(FLAT_VERDICT_FAULT)/verdict.txt
+	@echo "flat: verdict refused the negative hold"
+
+.PHONY: flat-views flat-timing flat-timing-fault flat-verdict-fault
