@@ -49,11 +49,12 @@ ci:
 # is then signed off whole, one at a time and the top last, and records its
 # figures. The project's own checks follow: floorplan and scan targets on
 # the routed databases, scan flush and reset from X on the routed
-# netlists, flat timing across the hierarchy, and each check's bad input.
+# netlists, flat timing across the hierarchy with its verdict, and each
+# check's bad input.
 # Every step runs, and the target fails after the last one if any failed.
 SIGNOFF_LEVELS := ebro_lane ebro_chase ebro_fec
 OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift reset-x flat-timing \
-                  pnr-check-faults sim-faults flat-timing-fault
+                  pnr-check-faults sim-faults flat-timing-fault flat-verdict-fault
 
 .PHONY: signoff
 signoff:
