@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. floorplan.rst : die, partition sizes, channels, pins and grid
+.. floorplan.rst : die, partition sizes, channels, pins, grid and clock
 .. ==========================================================================
 
 ==================
@@ -220,7 +220,227 @@ ports. A chain never ends on the first stage of a synchronizer, and
    ``ebro_fec``    43          fabric_clk               52
    ==============  ==========  =======================  ===================
 
-7. Status
+7. Clock
+========
+
+7.1 Trees
+---------
+
+Every level builds its own tree in the clock tree stage (flow/cts.tcl and
+``tools/hooks/clock_tree.tcl``) with the settings of its ``Clock tree and
+repair`` block, which are the same at every level: a skew target of 25 ps
+and a sink slew of 50 ps, a non-default rule on the root only, and clock
+wires estimated on M5. The tree is routed on M4 to M6 in the partitions
+and on M4 to M7 at the top. The stage leaves every ICG cell and the
+fractional-drive cells out of use, so no tool step inserts a clock gate of
+its own: the gates are the kit ``ICGx1`` cells that the RTL places
+(``ebro_clock_gate``), and each gate drives a subtree of its own. After
+routing, ``tools/hooks/routed_repair.tcl`` evens the routed tree out
+against the 50 ps sink slew (``repair_clock_tree``) before the routed
+timing repair, which keeps a hold margin of 10 ps. The SDCs set 30 ps of
+setup uncertainty on core_clk (75 ps on fabric_clk) and 8 ps of hold
+uncertainty, and derates of 0.95 and 1.05 (0.90 and 1.10 on the
+memories).
+
+The trees are given below. The buffer types are those seen on the clock
+paths of the run-016 flat reports. The routed repair changes some of them
+to LVT or SLVT.
+
+.. table:: Clock trees
+
+   ==============  ====================  ==========================  ===========  ==============================
+   Level           Root                  Buffers                     Clock gates  Memories
+   ==============  ====================  ==========================  ===========  ==============================
+   ``ebro_fec``    ``clk`` (core_clk),   BUFx12f, BUFx16f and        8            none; the partitions' ``clk``
+                   ``ahb_hclk``          BUFx24 the most, BUFx2 to                pins are sinks of the top's
+                   (fabric_clk); first   BUFx10 besides                           core_clk tree
+                   buffer BUFx12f
+   ``ebro_lane``   ``clk``, first        BUFx6f to BUFx24, BUFx16f   39           off the tree, on the nearest
+                   buffer BUFx6f         and BUFx12f the most                     register leaf, one BUFx12f
+                                                                                  each
+   ``ebro_chase``  ``clk``, first        BUFx2 to BUFx12, many in    21           on the tree, on a macro branch
+                   buffer BUFx3          LVT or SLVT after repair                 of their own
+   ==============  ====================  ==========================  ===========  ==============================
+
+The top's eight gates are the flip network's four record gates, the stall
+arbiter's offer gate, the scoreboard's result gate, the status block's
+holding gate and the register port's read gate (fabric_clk). At the slow
+corner the top's tree reaches the lanes' clock pins through three buffer
+levels and a BUFx2 or BUFx4 leaf, at about 175 ps (late), and the Chase's
+through four levels and a BUFx6f leaf, at 221 ps. Each partition's own
+tree then adds 260 to 280 ps to its registers.
+
+Left on the tree, the memories get a macro branch of their own that runs
+ahead of the registers around them. In the lane the flow therefore takes
+the two register files' clock pins off the net before the tree is built
+(``memory_leaf_clock 1``), and joins each afterwards to the nearest
+register leaf of its own clock source, the port or a clock gate's output,
+with a BUFx12f of its own 2.5 um outside the macro's pin edge, since a
+memory clock pin loads as much as 40 flops. Two 25 fF pins on one leaf
+had given 137 ps of routed slew. The Chase keeps its eight banks on the
+tree (``memory_leaf_clock 0``): hung on its few ungated leaves, they sat
+80 to 140 um away from them and missed setup by 323 ps (commit 5d9c59d).
+The top has no memories.
+
+7.2 Insertion delay
+-------------------
+
+The flat timing of run 016 gives the clock arrival at the register clock
+pins of each owner (the ``latency by instance`` section of ``flat.rpt``).
+The means are given below in ps from the ``clk`` port. Early and late
+carry the derates, so the spread between them also holds 10% of the
+insertion itself, about 45 ps at SS.
+
+.. table:: Mean clock arrival at the registers, run 016
+
+   ==============  ============  ===================  ============  ==================
+   Owner           SS mean       SS against the top   FF mean       FF against the top
+   ==============  ============  ===================  ============  ==================
+   top             485.0         0                    273.0         0
+   lanes           436.3-439.0   -48.7 to -46.0       242.1-246.4   -30.9 to -26.6
+   Chase           497.2         +12.2                277.3         +4.3
+   ==============  ============  ===================  ============  ==================
+
+The four lanes lie within 2.7 ps of each other at SS and 4.3 ps at FF,
+so the one lane constraint set sees the same clock at every instance.
+The tables at the end of this section give early, mean and late for each
+owner, and the fabric clock.
+
+7.3 The top's boundary registers
+--------------------------------
+
+On average the top's registers see the clock 46 to 49 ps after the lanes'
+registers and 12 ps before the Chase's at SS (27 to 31 ps after and 4 ps
+before at FF). The boundary registers in the spine sit at the late end of
+the top's tree. The latest register clock pin of the whole design at SS is
+a flip network register (548.6 ps, late), the source of the worst setup
+skew is a scoreboard register (529.0 ps), and at FF the latest are
+registers of the output stage (``u_output``, 310.8 and 310.9 ps). Against
+the lanes' mean these registers come up to about 110 ps (late arrival)
+later. The report gives arrivals by owner only, so no mean is on record
+for the boundary registers as a set.
+
+Lane inputs are launched by these registers and lane outputs captured by
+them. The top's later clock therefore takes time from the top's side of a
+lane input and adds time to the top's side of a lane output. For the Chase
+it is the other way round, by 12 ps. The scan ports have no top register:
+their paths run from the top's port straight to the partition pin, against
+the register nearest the design's mean arrival (``at_mean_arrival``).
+
+7.4 The budget revision and the clock
+-------------------------------------
+
+The one revision of the port budgets (doc/budgets.rst, section 9;
+runs/013) raised every group's setup budget, which is the top's side of
+the path: by 105 to 505 ps (2,820 ps over the ten lane groups, 1,370 ps
+over the six Chase groups). The top's side had overrun its first budget
+by 12 to 440 ps on 17 of the 18 boundary groups of run 013. The Chase's
+``stat_*`` was 63 ps inside its budget and still rose by 160 ps, because
+the rule shares the slack of both sides evenly.
+
+The first budgets already allow 30 ps for the offset between the two trees
+(``t_skew``). The rest of each budget is the flop's clock-to-output or setup
+time, the top logic, and wire at 0.525 ps/um over the distances of the
+first floorplan. Run 013 recorded no clock arrivals, so the offsets of run
+016 (section 7.2), on trees built with the same settings, stand in for
+them. The split that follows is given below.
+
+.. table:: Share of the clock in the budget revision
+
+   ============================  =========  ==============================  ============================
+   Groups                        Raised by  Clock beyond the 30 ps allowed  Wire, repeaters and logic
+   ============================  =========  ==============================  ============================
+   lane inputs: ``soft_*``,      125-460    +16 to +19 ps: the top          the rest: 106 to 444 ps
+   ``flip_in_*``, ``rst_n``,                launches 46 to 49 ps after
+   ``chase_*``, ``cfg_*``                   the lanes' mean
+   lane outputs: ``dec_*``,      170-365    none: the top captures 46 to    all of it, and the 76 to
+   ``flip_out_*``, ``stall_*``,             49 ps later                     79 ps that the clock gives
+   ``stat_*``                                                               back
+   Chase inputs: ``soft_*``,     135-320    none: the top launches 12 ps    all of it, and another 42 ps
+   ``stall_*``, ``rst_n``                   earlier
+   Chase outputs: ``chase_*``,   160-505    none: 12 of the 30 ps allowed   all of it, and another 18 ps
+   ``stat_*``
+   scan, lane and Chase          105-135    no top register                 all of it: wire from the
+                                                                            south edge, port buffers
+   ============================  =========  ==============================  ============================
+
+Clock arrival thus explains at most 16 to 19 ps of each of the five lane
+inputs' increases, 80 to 95 ps of the 4,190 ps moved in all (about 2%).
+Wire, repeaters and logic on the top's side explain the rest: the die is
+433 um high against the 365 um of the first floorplan, a lane pitch is
+64.8 um against 50 um, every partition port has its own buffer, and the
+top's long nets carry chains of repair buffers (ten, BUFx2 to BUFx4f,
+between the Chase's ``scan_out`` pin and the top port on the worst path of
+run 016). Two limits apply. The lanes' ``stall_*`` and ``flip_out_*`` end
+at clock gate enables in the top, whose clock pins see the clock earlier
+than the top's registers, so for them the clock gives back less than the
+table says and may take a part; the report gives no arrival for the gates.
+And if a group's launching register sat at the very end of the top's tree
+(the flip network's 548.6 ps), its clock share would be up to about 80 ps,
+still under a fifth of the 460 ps of ``flip_in_*``.
+
+7.5 A shift of the top's tree
+-----------------------------
+
+At SS in run 016 the top's registers have a mean arrival of 485.0 ps, the
+lanes 436.3 to 439.0 ps and the Chase 497.2 ps, and the two worst setup
+groups of the boundary are the Chase's ``scan_out`` (out, +13.5 ps) and
+lane 3's ``soft_*`` (in, +55.9 ps). All five figures are those of the flat
+reports. The two groups lie in opposite directions, but only the second
+runs through a top register. ``scan_out`` runs from a Chase register, behind
+a clock gate at 535.7 ps, through repair buffers to the top's port, against
+the mean-arrival reference. No shift of the top's registers moves it, except
+through that reference, which moves by an eighth of the shift at most (the
+top holds 3,797 of the design's 30,113 core_clk registers).
+
+A shift of the top's registers by ``s`` (later when positive) takes ``s``
+from every group that the top launches and adds it to every group that the
+top captures. The groups that limit the shift are lane 3's ``soft_*`` in
+(+55.9 ps) and ``flip_in_*`` in (+72.7 ps) on one side, and lane 3's
+``stall_*`` out (+78.5 ps) and ``dec_*`` out (+107.4 ps) on the other. The
+worst setup slack at SS over the groups with a top register, and over the
+whole boundary, is given below for a uniform shift.
+
+.. table:: Shift of the top's registers at SS, estimated from run 016
+
+   =========================================  ==========  ===========  ==============
+   Shift                                      Top to      Partition    Whole boundary
+                                              partition   to top
+   =========================================  ==========  ===========  ==============
+   none (run 016)                             +55.9       +78.5        +13.5
+   11.3 ps earlier (the balance)              +67.2       +67.2        +13.5
+   48.3 ps earlier (to lane 3's mean)         +104.2      +30.2        +13.5
+   12.2 ps later (to the Chase's mean)        +43.7       +90.7        +13.5
+   =========================================  ==========  ===========  ==============
+
+A shift would therefore gain 11 ps at most, on the register-to-register
+groups and none on the worst group of the boundary, and only by moving
+the top's registers earlier. Aligning the top with the lanes' mean would
+cost 48 ps on the lanes' ``stall_*``, and aligning it with the Chase's
+would cost 12 ps on the lanes' ``soft_*``. At FF the 11 ps shift is about
+6 ps, which the worst hold of a top-launched group (the Chase's
+``soft_*``, +52.6 ps) takes easily. The present offset is within 11 ps of
+the best one, so no shift of the top's tree is worth a change to the flow.
+
+The one lever on ``scan_out`` is the Chase's own arrival against the
+reference. A Chase tree earlier by up to about 37 ps would raise that
+group, and the Chase's outputs with it, until the Chase's inputs
+(``stall_*`` +86.9 ps, ``rst_n`` +87.6 ps) met it near +50 ps. That would
+cost about 20 ps of hold at FF on ``chase_*`` out (+57.9 ps). This is a
+change to the Chase's tree and not to the budgets, and it has not been
+tried. Every figure in this section is a linear estimate from the slacks
+of run 016, not a timing run.
+
+7.6 Tables of run 016
+---------------------
+
+The tables below are generated by ``flow/timing_tables.py`` from the flat
+timing output of run 016. They show the lane constraint set met at every
+lane instance, lanes 0 and 3 farthest from the top's registers included.
+
+.. include:: timing_tables.rst
+
+8. Status
 =========
 
 All three levels are placed from their synthesized netlists: the lane at
