@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/check_common.tcl
 read_libraries SS
 # The placed database by default; CHECK_STAGE=final checks the routed one.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
@@ -13,15 +14,6 @@ set block  [ord::get_db_block]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set core   [$block getCoreArea]
-set faults 0
-
-proc result {name passed detail} {
-  global faults
-  if {!$passed} {
-    incr faults
-  }
-  puts [format "check %-14s %s  %s" $name [expr {$passed ? "PASS" : "FAIL"}] $detail]
-}
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
@@ -310,14 +302,7 @@ set stored [$block getMaxRoutingLayer]
 result layers [expr {$top_layer eq $expected_top && [llength $high_pins] == 0 && $stored == $top_level}] \
   "signals $signal_layers, stored top level $stored, pins above it: [llength $high_pins]"
 
-set open_supply 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supply
-    }
-  }
-}
+set open_supply [open_supply_pins $block]
 set supply_layer [expr {$level_kind eq "top" ? "M9" : "M6"}]
 set supply_pins 1
 foreach net [list $power_net $ground_net] {
@@ -338,7 +323,4 @@ foreach net [list $power_net $ground_net] {
 result supplies [expr {$open_supply == 0 && $supply_pins}] \
   "unconnected supply pins $open_supply, block pins on $supply_layer $supply_pins"
 
-puts "check: $faults faults"
-if {$faults > 0} {
-  exit 1
-}
+finish_checks

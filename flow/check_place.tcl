@@ -3,21 +3,13 @@
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/check_common.tcl
 load_stage place
 source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set dbu    [$tech getDbUnitsPerMicron]
-set faults 0
-
-proc result {name passed detail} {
-  global faults
-  if {!$passed} {
-    incr faults
-  }
-  puts [format "check %-14s %s  %s" $name [expr {$passed ? "PASS" : "FAIL"}] $detail]
-}
 
 # --------------------------------------------------------------------------
 # Standard cells
@@ -71,14 +63,7 @@ result macros [expr {[llength $wrong] == 0 && [llength $close] == 0}] \
 # --------------------------------------------------------------------------
 # Supplies
 # --------------------------------------------------------------------------
-set open_supply 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supply
-    }
-  }
-}
+set open_supply [open_supply_pins $block]
 set grids_joined 1
 foreach net [list $power_net $ground_net] {
   if {[catch {check_power_grid -net $net} message]} {
@@ -96,7 +81,4 @@ result supplies [expr {$open_supply == 0 && $grids_joined}] \
 set timed [check_setup -verbose -unconstrained_endpoints -no_clock -loops]
 result constrained $timed "every endpoint timed, every register clocked, no loop"
 
-puts "check: $faults faults"
-if {$faults > 0} {
-  exit 1
-}
+finish_checks
