@@ -82,7 +82,7 @@ define scan_shift_run
 	    --include $2/scan_chains.svh --table $2/chains.txt $3 2>&1 | tee $2/chains.log; test $${PIPESTATUS[0]} -eq 0)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $3 tb/scan_shift_tb.sv > $2/files.f
 	/usr/bin/time -o $2/usage.txt -f '$(TIME_FORMAT)' timeout $(SIM_TIMEOUT) \
-	  $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f $2/files.f +incdir+$2 -D LEVEL_$1 --top scan_shift_tb \
+	  $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f $2/files.f +incdir+$2 +incdir+tb -D LEVEL_$1 --top scan_shift_tb \
 	  > $2/sim.log 2>&1; echo $$? > $2/status
 	@{ echo "scan shift of $1 on $(strip $3)"; echo "run time and memory: $$(tail -1 $2/usage.txt)"; \
 	  cat $2/chains.txt; grep -h '^scan_shift:' $2/sim.log; } > $2/report.txt
@@ -138,7 +138,7 @@ define reset_x_run
 	rm -rf $2 && mkdir -p $2
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $3 tb/reset_x_tb.sv > $2/files.f
 	/usr/bin/time -o $2/usage.txt -f '$(TIME_FORMAT)' timeout $(SIM_TIMEOUT) \
-	  $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f $2/files.f -D LEVEL_$1 $4 --top reset_x_tb \
+	  $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f $2/files.f +incdir+tb -D LEVEL_$1 $4 --top reset_x_tb \
 	  > $2/sim.log 2>&1; echo $$? > $2/status
 	@{ echo "reset from X of $1 on $(if $(word 4,$3),$(words $3) source files,$(strip $3))"; echo "run time and memory: $$(tail -1 $2/usage.txt)"; \
 	  grep -h '^reset_x:' $2/sim.log; } > $2/report.txt
