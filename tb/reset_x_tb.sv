@@ -3,6 +3,7 @@
 // ============================================================================
 
 `timescale 1ns/1ps
+`include "idle_ports.svh"
 
 module reset_x_tb;
 
@@ -38,74 +39,42 @@ module reset_x_tb;
   // Design under test
   // ==========================================================================
 
-`ifdef LEVEL_ebro_lane
-  logic        dec_valid;
-  logic [7:0]  flip_out_valid;
-  logic [11:0] flip_out_credit;
-  logic        stall_valid;
-  logic [3:0]  stat_corrected;
-  logic [2:0]  stat_uncorrectable;
-  logic [2:0]  stat_held;
-  logic [3:0]  stat_race_drop;
-  logic [3:0]  stat_late_flip;
-  logic        stat_chase_commit;
-  logic        stat_chase_drop;
+  // Record, stall and Chase-time fields are qualified by their valid. At the
+  // top the partitions' outputs are checked at their ports as well, behind
+  // the top's own reset path.
+  `define CHECK_LANE(path, prefix) \
+    check({prefix, "dec_valid"},          $isunknown(path.dec_valid)); \
+    check({prefix, "flip_out_valid"},     $isunknown(path.flip_out_valid)); \
+    check({prefix, "flip_out_credit"},    $isunknown(path.flip_out_credit)); \
+    check({prefix, "stall_valid"},        $isunknown(path.stall_valid)); \
+    check({prefix, "stat_corrected"},     $isunknown(path.stat_corrected)); \
+    check({prefix, "stat_uncorrectable"}, $isunknown(path.stat_uncorrectable)); \
+    check({prefix, "stat_held"},          $isunknown(path.stat_held)); \
+    check({prefix, "stat_race_drop"},     $isunknown(path.stat_race_drop)); \
+    check({prefix, "stat_late_flip"},     $isunknown(path.stat_late_flip)); \
+    check({prefix, "stat_chase_commit"},  $isunknown(path.stat_chase_commit)); \
+    check({prefix, "stat_chase_drop"},    $isunknown(path.stat_chase_drop));
 
+  `define CHECK_CHASE(path, prefix) \
+    check({prefix, "chase_valid"},        $isunknown(path.chase_valid)); \
+    check({prefix, "stat_stall_taken"},   $isunknown(path.stat_stall_taken)); \
+    check({prefix, "stat_stall_dropped"}, $isunknown(path.stat_stall_dropped)); \
+    check({prefix, "stat_no_candidate"},  $isunknown(path.stat_no_candidate));
+
+`ifdef LEVEL_ebro_lane
   ebro_lane dut (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .lane_id            (2'd1),
-    .soft_valid         (1'b0),
-    .soft_beat          (4'd0),
-    .soft_chunk         (5'd0),
-    .soft_complete      (1'b0),
-    .soft_sign          (256'd0),
-    .dec_valid          (dec_valid),
-    .dec_data           (),
-    .flip_out_valid     (flip_out_valid),
-    .flip_out_record    (),
-    .flip_in_valid      (8'd0),
-    .flip_in_record     (128'd0),
-    .flip_out_credit    (flip_out_credit),
-    .flip_in_credit     (12'd0),
-    .stall_valid        (stall_valid),
-    .stall_chunk        (),
-    .stall_row          (),
-    .stall_syndrome     (),
-    .chase_valid        (1'b0),
-    .chase_chunk        (5'd0),
-    .chase_row          (3'd0),
-    .chase_flip_valid   (6'd0),
-    .chase_flip_pos     (48'd0),
-    .cfg_decode_enable  (1'b1),
-    .cfg_chase_enable   (1'b1),
-    .stat_corrected     (stat_corrected),
-    .stat_uncorrectable (stat_uncorrectable),
-    .stat_held          (stat_held),
-    .stat_race_drop     (stat_race_drop),
-    .stat_late_flip     (stat_late_flip),
-    .stat_chase_commit  (stat_chase_commit),
-    .stat_chase_drop    (stat_chase_drop),
-    .stat_chase_cycles  (),
-    .test_mode          (1'b0),
-    .scan_en            (1'b0),
-    .scan_in            (8'd0),
-    .scan_out           ()
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .lane_id   (2'd1),
+    `EBRO_LANE_IDLE_PORTS,
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   (8'd0),
+    .scan_out  ()
   );
 
-  // Record, stall and Chase-time fields are qualified by their valid.
   task automatic check_core();
-    check("dec_valid",          $isunknown(dec_valid));
-    check("flip_out_valid",     $isunknown(flip_out_valid));
-    check("flip_out_credit",    $isunknown(flip_out_credit));
-    check("stall_valid",        $isunknown(stall_valid));
-    check("stat_corrected",     $isunknown(stat_corrected));
-    check("stat_uncorrectable", $isunknown(stat_uncorrectable));
-    check("stat_held",          $isunknown(stat_held));
-    check("stat_race_drop",     $isunknown(stat_race_drop));
-    check("stat_late_flip",     $isunknown(stat_late_flip));
-    check("stat_chase_commit",  $isunknown(stat_chase_commit));
-    check("stat_chase_drop",    $isunknown(stat_chase_drop));
+    `CHECK_LANE(dut, "")
   endtask
 
   task automatic check_fabric();
@@ -114,44 +83,18 @@ module reset_x_tb;
   localparam bit HAS_FABRIC = 1'b0;
 
 `elsif LEVEL_ebro_chase
-  logic chase_valid;
-  logic stat_stall_taken;
-  logic stat_stall_dropped;
-  logic stat_no_candidate;
-
   ebro_chase dut (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .soft_valid         (1'b0),
-    .soft_beat          (4'd0),
-    .soft_chunk         (5'd0),
-    .soft_mag           (768'd0),
-    .stall_valid        (1'b0),
-    .stall_lane         (2'd0),
-    .stall_chunk        (5'd0),
-    .stall_row          (3'd0),
-    .stall_syndrome     (17'd0),
-    .chase_valid        (chase_valid),
-    .chase_lane         (),
-    .chase_chunk        (),
-    .chase_row          (),
-    .chase_flip_valid   (),
-    .chase_flip_pos     (),
-    .stat_stall_taken   (stat_stall_taken),
-    .stat_stall_dropped (stat_stall_dropped),
-    .stat_no_candidate  (stat_no_candidate),
-    .test_mode          (1'b0),
-    .scan_en            (1'b0),
-    .scan_in            (8'd0),
-    .scan_out           ()
+    .clk       (clk),
+    .rst_n     (rst_n),
+    `EBRO_CHASE_IDLE_PORTS,
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   (8'd0),
+    .scan_out  ()
   );
 
-  // The result fields are qualified by chase_valid.
   task automatic check_core();
-    check("chase_valid",        $isunknown(chase_valid));
-    check("stat_stall_taken",   $isunknown(stat_stall_taken));
-    check("stat_stall_dropped", $isunknown(stat_stall_dropped));
-    check("stat_no_candidate",  $isunknown(stat_no_candidate));
+    `CHECK_CHASE(dut, "")
   endtask
 
   task automatic check_fabric();
@@ -160,7 +103,6 @@ module reset_x_tb;
   localparam bit HAS_FABRIC = 1'b0;
 
 `elsif LEVEL_ebro_fec
-  logic dec_valid;
   logic ahb_hreadyout;
   logic ahb_hresp;
 
@@ -168,54 +110,26 @@ module reset_x_tb;
   ebro_fec dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .soft_valid    (1'b0),
-    .soft_data     (1024'd0),
-    .dec_valid     (dec_valid),
-    .dec_data      (),
     .ahb_hclk      (ahb_hclk),
     .ahb_hresetn   (ahb_hresetn),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (12'd0),
-    .ahb_htrans    (2'd0),
-    .ahb_hwrite    (1'b0),
-    .ahb_hsize     (3'd2),
-    .ahb_hwdata    (32'd0),
     .ahb_hready    (ahb_hreadyout),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (),
+    `EBRO_FEC_IDLE_PORTS,
     .test_mode     (1'b0),
     .scan_en       (1'b0),
     .scan_in       (44'd0),
     .scan_out      ()
   );
 
-  // The partitions' control outputs are checked at their ports as well,
-  // behind the top's own reset path.
-  `define CHECK_LANE(lane) \
-    check(`"lane.dec_valid`",          $isunknown(dut.lane.dec_valid)); \
-    check(`"lane.flip_out_valid`",     $isunknown(dut.lane.flip_out_valid)); \
-    check(`"lane.flip_out_credit`",    $isunknown(dut.lane.flip_out_credit)); \
-    check(`"lane.stall_valid`",        $isunknown(dut.lane.stall_valid)); \
-    check(`"lane.stat_corrected`",     $isunknown(dut.lane.stat_corrected)); \
-    check(`"lane.stat_uncorrectable`", $isunknown(dut.lane.stat_uncorrectable)); \
-    check(`"lane.stat_held`",          $isunknown(dut.lane.stat_held)); \
-    check(`"lane.stat_race_drop`",     $isunknown(dut.lane.stat_race_drop)); \
-    check(`"lane.stat_late_flip`",     $isunknown(dut.lane.stat_late_flip)); \
-    check(`"lane.stat_chase_commit`",  $isunknown(dut.lane.stat_chase_commit)); \
-    check(`"lane.stat_chase_drop`",    $isunknown(dut.lane.stat_chase_drop));
-
   // dec_data and ahb_hrdata are qualified by dec_valid and the data phase.
   task automatic check_core();
-    check("dec_valid", $isunknown(dec_valid));
-    `CHECK_LANE(u_lane0)
-    `CHECK_LANE(u_lane1)
-    `CHECK_LANE(u_lane2)
-    `CHECK_LANE(u_lane3)
-    check("u_chase.chase_valid",        $isunknown(dut.u_chase.chase_valid));
-    check("u_chase.stat_stall_taken",   $isunknown(dut.u_chase.stat_stall_taken));
-    check("u_chase.stat_stall_dropped", $isunknown(dut.u_chase.stat_stall_dropped));
-    check("u_chase.stat_no_candidate",  $isunknown(dut.u_chase.stat_no_candidate));
+    check("dec_valid", $isunknown(dut.dec_valid));
+    `CHECK_LANE(dut.u_lane0, "u_lane0.")
+    `CHECK_LANE(dut.u_lane1, "u_lane1.")
+    `CHECK_LANE(dut.u_lane2, "u_lane2.")
+    `CHECK_LANE(dut.u_lane3, "u_lane3.")
+    `CHECK_CHASE(dut.u_chase, "u_chase.")
   endtask
 
   task automatic check_fabric();
