@@ -852,19 +852,33 @@ module ebro_fec_tb;
     fabric_sync();
   endtask
 
+  // Runs that need CTRL at its reset value refuse a case that sets it.
+  task automatic start_case(input bit ctrl_at_reset);
+    load_case(case_name);
+    if (ctrl_at_reset && case_cfg !== CTRL_RESET)
+      fail($sformatf("%s needs a case with CTRL at its reset value, %s has %h",
+                     test_name, case_name, case_cfg));
+    start_up(1'b0, 32'h0);
+    write_config(case_cfg);
+    core_sync();
+  endtask
+
+  task automatic end_stream(input string when, input bit core_reset_due);
+    drain();
+    report_stream();
+    if (core_reset_due && core_falls == 0)
+      fail("the case has no core reset after its start");
+    compare_registers(when);
+  endtask
+
   // ==========================================================================
   // Runs on a case stream
   // ==========================================================================
 
   task automatic run_case();
-    load_case(case_name);
-    start_up(1'b0, 32'h0);
-    write_config(case_cfg);
-    core_sync();
+    start_case(1'b0);
     play_case();
-    drain();
-    report_stream();
-    compare_registers("after the stream");
+    end_stream("after the stream", 1'b0);
     if (test_name == "workload") begin
       if (valid_count > 0)
         $display("FIGURE output_bits_per_cycle %0d",
@@ -906,9 +920,7 @@ module ebro_fec_tb;
     write_config(case_cfg);
     core_sync();
     play_case();
-    drain();
-    report_stream();
-    compare_registers(in_test_mode ? "after the second stream in test mode" : "after the second stream");
+    end_stream(in_test_mode ? "after the second stream in test mode" : "after the second stream", 1'b0);
     if (valid_count == earlier_outputs)
       fail("the second stream gives no output");
   endtask
@@ -921,10 +933,7 @@ module ebro_fec_tb;
     int          seen_low;
     int          tries;
     logic [31:0] status;
-    load_case(case_name);
-    start_up(1'b0, 32'h0);
-    write_config(case_cfg);
-    core_sync();
+    start_case(1'b0);
     falls = 0;
     fork
       play_case();
@@ -968,11 +977,7 @@ module ebro_fec_tb;
         end
       end
     join
-    drain();
-    report_stream();
-    if (core_falls == 0)
-      fail("the case has no core reset after its start");
-    compare_registers("after the stream");
+    end_stream("after the stream", 1'b1);
   endtask
 
   // Fabric resets of minimum length in mid-traffic, asserted in each cycle
@@ -982,13 +987,7 @@ module ebro_fec_tb;
     logic [31:0] value;
     logic        error;
     int          waits;
-    load_case(case_name);
-    if (case_cfg !== CTRL_RESET)
-      fail($sformatf("fabric_reset needs a case with CTRL at its reset value, %s has %h",
-                     case_name, case_cfg));
-    start_up(1'b0, 32'h0);
-    write_config(case_cfg);
-    core_sync();
+    start_case(1'b1);
     completed = 0;
     fork
       play_case();
@@ -1027,9 +1026,7 @@ module ebro_fec_tb;
                  fabric_resets, completed);
       end
     join
-    drain();
-    report_stream();
-    compare_registers("after the stream");
+    end_stream("after the stream", 1'b0);
   endtask
 
   // Both resets asserted together. A positive lead starts the fabric reset
@@ -1094,22 +1091,12 @@ module ebro_fec_tb;
   endtask
 
   task automatic run_both_resets();
-    load_case(case_name);
-    if (case_cfg !== CTRL_RESET)
-      fail($sformatf("both_resets needs a case with CTRL at its reset value, %s has %h",
-                     case_name, case_cfg));
-    start_up(1'b0, 32'h0);
-    write_config(case_cfg);
-    core_sync();
+    start_case(1'b1);
     fork
       play_case();
       both_resets_event(0.0, CORE_RESET_MIN, 1'b1);
     join
-    drain();
-    report_stream();
-    if (core_falls == 0)
-      fail("the case has no core reset after its start");
-    compare_registers("after the stream");
+    end_stream("after the stream", 1'b1);
 
     // own traffic: the fabric reset leading a longer core reset, then
     // trailing a core reset of minimum length
@@ -1363,9 +1350,7 @@ module ebro_fec_tb;
         regs_while_counting();
       end
     join
-    drain();
-    report_stream();
-    compare_registers("after the stream");
+    end_stream("after the stream", 1'b0);
     regs_after_stream();
   endtask
 
