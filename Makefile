@@ -55,11 +55,27 @@ ci:
 # Every step runs, and the target fails after the last one if any failed.
 SIGNOFF_LEVELS := ebro_lane ebro_chase ebro_fec
 OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift reset-x flat-timing \
-                  pnr-check-faults sim-faults flat-timing-fault flat-verdict-fault
+                  ir-sum pnr-check-faults sim-faults flat-timing-fault flat-verdict-fault ir-sum-fault
 SIGNOFF_TIMES  := build/signoff/steps.txt
 
 # Wall time and peak memory of each step, appended to the list of steps
 step_time = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "$(1) status %x wall %e s peak %M kB"
+
+# Each partition's own drop plus the top's drop at its supply pins, from
+# the levels' last whole runs, against 3% a rail
+IR_SUM_PARTS := u_lane0 u_lane1 u_lane2 u_lane3 u_chase
+ir_sum_folder = build/signoff/$(if $(filter u_chase,$(1)),ebro_chase,ebro_lane)/ir
+
+.PHONY: ir-sum ir-sum-fault
+ir-sum:
+	python3 flow/ir_sum.py build/signoff/ebro_fec/ir $(foreach i,$(IR_SUM_PARTS),$(i)=$(call ir_sum_folder,$(i)))
+
+# A lane drop of 22 mV under 10 mV of the top's must be refused.
+ir-sum-fault:
+	@if python3 flow/ir_sum.py tests/cases/ir_sum_fault/top u_lane0=tests/cases/ir_sum_fault/lane; then \
+	  echo "ir-sum: a sum of 4.6% passed"; exit 1; \
+	fi
+	@echo "ir-sum: the bad case is refused"
 
 .PHONY: signoff
 signoff:
