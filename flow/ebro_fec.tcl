@@ -81,5 +81,10 @@ set place_density       0.55
 set tree_max_skew       25
 set tree_max_sink_slew  50
 set hold_margin         10
+
+# The top is timed against the partitions' views, and flat timing of the
+# rebuilt layouts read the Chase's scan_out paths 21 ps worse than the
+# top's own view (-7.5 ps, runs/017), so the routed repair keeps 20 ps.
+set setup_margin        20
 set memory_leaf_clock   0
 set memory_clock_cell   ""
