@@ -2,9 +2,9 @@
 .. specification.rst : Ebro-FEC functional and physical specification
 .. ==========================================================================
 
-=========================================
+==========================================
 Ebro-FEC zipper-code decoder specification
-=========================================
+==========================================
 
 1. Design
 =========
