@@ -40,3 +40,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016-rebuilt-signoff,flat,SS func,0.0,0.0,19.8,,,,
 016-rebuilt-signoff,flat,FF func,0.0,0.0,7.3,,,,
 016-rebuilt-signoff,ebro_fec,final (2nd run),0.0,0.0,13.0,0,1,,
+017-chase-grid-pin-access,ebro_lane,final,0.0,0.0,12.7,0,0,,
+017-chase-grid-pin-access,ebro_chase,final,0.0,0.0,10.4,0,0,,
+017-chase-grid-pin-access,flat,SS func,-7.5,-13.8,25.2,,,,
+017-chase-grid-pin-access,ebro_fec,final (setup margin 20 ps),0.0,0.0,12.2,0,0,,
+017-chase-grid-pin-access,flat,SS func (top margin),0.0,0.0,25.2,,,,
+017-chase-grid-pin-access,flat,FF func (top margin),0.0,0.0,9.7,,,,
