@@ -42,6 +42,19 @@ ci:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Floorplan picture of the routed top
+# ----------------------------------------------------------------------------
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: floorplan-picture
+floorplan-picture:
+	python3 flow/floorplan_picture.py build/pnr/ebro_fec/final.def doc/images/ebro_fec_floorplan.png \
+	  --partition ebro_lane build/pnr/ebro_lane/abstract/ebro_lane.lef build/pnr/ebro_lane/final.def \
+	  --partition ebro_chase build/pnr/ebro_chase/abstract/ebro_chase.lef build/pnr/ebro_chase/final.def \
+	  --macro-lef $(KIT_LEF)/fakeram_256x128.lef --macro-lef $(KIT_LEF)/fakeregfile_128x64.lef
+
+# ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 

@@ -502,24 +502,21 @@ lane instance, lanes 0 and 3 farthest from the top's registers included.
 8. Status
 =========
 
-All three levels are placed from their synthesized netlists: the lane at
-53,583 cells, the Chase at 22,592 cells, and the top against the placed
-partitions' slow views. The slacks are at the slow corner with ideal
-clocks and are recorded in ``runs/``. Routing has not been run, so pin
-access under the register files' M5 straps and the M7 demand over the
-lanes are unchecked.
+Every level is routed to GDS and signed off from a clean checkout in
+run 018, with the grid of section 5 and the trees of section 7. The
+routed layouts are shown below.
 
-.. figure:: images/ebro_fec_place.png
+.. figure:: images/ebro_fec_final.png
    :width: 40%
 
-   Placed top with the partition abstracts and the keep-out.
+   Routed top with the four lanes, the Chase and the keep-out.
 
-.. figure:: images/ebro_chase_place.png
+.. figure:: images/ebro_chase_final.png
    :width: 60%
 
-   Placed Chase partition with its eight banks along the north edge.
+   Routed Chase partition with its eight banks along the north edge.
 
-.. figure:: images/ebro_lane_place.png
+.. figure:: images/ebro_lane_final.png
    :width: 60%
 
-   Placed lane with its two register files turned along the north edge.
+   Routed lane with its two register files on the north edge.
