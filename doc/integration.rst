@@ -209,7 +209,7 @@ Liberty views give that tree's delay as the clock-tree path of the pin.
 The top's tree was built with these views in place and balances each
 partition pin against that delay, so that the registers inside the
 partitions are clocked close to the top's own registers. The arrival at the registers
-from the top's ``clk`` port, as the flat timing of run 016 measured it, is
+from the top's ``clk`` port, as the flat timing of run 018 measured it, is
 given below (build/flat/final, section ``latency by instance``, both
 modes alike).
 
@@ -218,19 +218,19 @@ modes alike).
    ==========  =======  ========  =======  =======  ========  =======  =======
    Clock       Owner    SS early  SS mean  SS late  FF early  FF mean  FF late
    ==========  =======  ========  =======  =======  ========  =======  =======
-   core_clk    top      438.2     485.0    548.6    240.7     273.0    310.9
-   core_clk    u_chase  452.0     497.2    542.6    249.5     277.3    310.3
-   core_clk    u_lane0  398.9     439.0    533.4    222.4     246.4    294.9
-   core_clk    u_lane1  397.1     436.3    529.8    218.8     242.1    290.0
-   core_clk    u_lane2  397.1     436.3    529.7    218.9     242.1    290.0
-   core_clk    u_lane3  397.5     436.7    530.1    220.0     243.3    291.2
-   fabric_clk  top      143.3     161.0    180.0    71.6      81.5     91.7
+   core_clk    top      424.3     474.4    535.2    238.9     266.7    297.7
+   core_clk    u_chase  432.0     475.5    525.9    239.4     267.0    297.9
+   core_clk    u_lane0  407.4     448.2    543.2    231.3     255.3    304.2
+   core_clk    u_lane1  393.5     433.4    527.6    216.8     239.8    287.7
+   core_clk    u_lane2  397.9     438.1    532.5    221.4     244.8    293.0
+   core_clk    u_lane3  401.8     442.3    537.1    225.1     248.8    297.4
+   fabric_clk  top      111.4     125.7    139.7    53.9      63.1     70.3
    ==========  =======  ========  =======  =======  ========  =======  =======
 
-The mean arrivals of the six core_clk owners lie within 61 ps of each
-other at SS and 35 ps at FF. The lanes are clocked earliest and the Chase
-latest. A parent that clocks Ebro-FEC must count the top's core_clk
-insertion delay of about 485 ps at SS and 273 ps at FF.
+The mean arrivals of the six core_clk owners lie within 42 ps of each
+other at SS and 27 ps at FF. The lanes are clocked earliest, and the
+Chase level with the top. A parent that clocks Ebro-FEC must count the
+top's core_clk insertion delay of about 474 ps at SS and 267 ps at FF.
 
 4.3 Flat timing
 ---------------
@@ -317,7 +317,7 @@ pins act on the logic directly. Both must be 0 in functional mode and 1
 through every shift cycle. The tester must hold ``rst_n`` and
 ``ahb_hresetn`` high during shift, because with ``test_mode`` high a low
 reset would clear the chains. Every chain was flushed in simulation at
-every level (``make scan-shift``, run 016).
+every level (``make scan-shift``, run 018).
 
 7. Power
 ========
@@ -328,8 +328,7 @@ every level (``make scan-shift``, run 016).
 Every level has one supply pair, ``VDD`` and ``VSS``.
 The partitions bring them out as M6 straps, and the top as its M9 straps,
 1.6 um wide at a 10.8 um pitch with the pair 1.0 um apart. The grid of
-each level is described in doc/floorplan.rst, section 5. The Chase's grid
-is being changed, so its figures below are those of run 016.
+each level is described in doc/floorplan.rst, section 5.
 
 7.2 Static drop and power
 -------------------------
@@ -337,28 +336,26 @@ is being changed, so its figures below are those of run 016.
 The 3% static drop allowed on each rail is shared out as 2% for the top
 and 1% for a partition. The top's analysis draws each partition's power
 at its M6 pins. The drop of each level, and the sum of a partition's drop
-and the top's, are given below (run 016, typical corner, testbench
-workload).
+and the top's, are given below (run 018, typical corner, testbench
+workload). A sum adds the partition's worst drop to the top's drop at the
+point where the top draws that partition's power (``make ir-sum``).
 
-.. table:: Static drop and power, run 016
+.. table:: Static drop and power, run 018
 
    ==============  =========  =========  ==================================
    Level           VDD        VSS        Power
    ==============  =========  =========  ==================================
-   ``ebro_lane``   0.66 %     0.76 %     30.9 mW each
-   ``ebro_chase``  1.24 %     1.27 %     64.4 mW
-   top grid        1.24 %     1.68 %     12.5 mW in the top's own cells
-   lane + top      1.90 %     2.44 %
-   Chase + top     2.48 %     2.95 %
-   whole block                           200.7 mW
+   ``ebro_lane``   0.66 %     0.76 %     30.96 mW each
+   ``ebro_chase``  0.26 %     0.25 %     64.53 mW
+   top grid        1.20 %     1.67 %     12.5 mW in the top's own cells
+   lane + top      1.83 %     2.43 %
+   Chase + top     1.46 %     1.85 %
+   whole block                           200.88 mW
    ==============  =========  =========  ==================================
 
-The sums add each level's worst point, which for the lanes lie apart, so
-they overstate the drop there. For the Chase they nearly coincide,
-because the top's worst drop is inside the Chase at about (140, 335). Both
-sums stay under 3%, but the Chase alone misses its 1% share, and that
-miss is open in signoff/pending. The IR analysis adds 2 mW for each
-register file and 4 mW for each bank to the simulated power.
+The sums add each level's worst point, which need not coincide, so they
+overstate the drop. Every sum stays under 3%. The IR analysis adds 2 mW
+for each register file and 4 mW for each bank to the simulated power.
 
 8. Limits of these views
 ========================
@@ -368,9 +365,9 @@ The points below were not checked, or rest on estimates.
 * The register files and banks have a typical Liberty view only, which
   stands for every corner. Their cells take a derate of 10% instead of 5%,
   and every timing, power and IR figure is an estimate.
-* The DRC deck runs on a sample of windows, a fifth of them (247 of the
-  top's 1,232). One V0.M1.AUX.3 marker stands at the top at
-  (148.09, 210.46) and is open in signoff/pending.
+* The DRC deck runs on a sample of windows, a fifth of them (36 of the
+  lane's 138, 56 of the Chase's 276, 247 of the top's 1,232, runs/018).
+  The other windows were not checked.
 * The flow's extraction uses the kit's rules with no cut resistance,
   because the technology LEF gives none. The sign-off's extraction sets
   it, so the delivered SPEF and the sign-off's SPEF of one layout are not
@@ -383,4 +380,6 @@ The points below were not checked, or rest on estimates.
   receiving flow must also provide.
 * Hold across a partition boundary and paths through a partition are
   judged only by the project's flat timing, not by the sign-off.
-* ``make signoff`` has not run from a clean checkout in this round.
+* The top's IR figure counts the partitions' power only in a whole run,
+  whose levels check needs the partitions' runs. An ir check alone
+  (``--only ir``) without them takes no power for the partitions.

@@ -46,3 +46,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 017-chase-grid-pin-access,ebro_fec,final (setup margin 20 ps),0.0,0.0,12.2,0,0,,
 017-chase-grid-pin-access,flat,SS func (top margin),0.0,0.0,25.2,,,,
 017-chase-grid-pin-access,flat,FF func (top margin),0.0,0.0,9.7,,,,
+018-clean-signoff,ebro_lane,signoff,0.0,0.0,12.1,0,0,7197.7,62626
+018-clean-signoff,ebro_chase,signoff,0.0,0.0,9.5,0,0,3260.2,30523
+018-clean-signoff,ebro_fec,signoff,0.0,0.0,11.3,0,0,3413.3,27876
+018-clean-signoff,flat,SS func,0.0,0.0,25.2,,,,
+018-clean-signoff,flat,FF func,0.0,0.0,9.7,,,,
