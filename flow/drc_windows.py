@@ -13,11 +13,11 @@ import argparse
 import glob
 import math
 import os
-import struct
 import sys
-import zlib
 
 import klayout.db as db
+
+from png import write_png
 
 CUT_LAYERS = [(18, 0), (21, 0), (25, 0), (35, 0), (45, 0)]
 
@@ -48,20 +48,6 @@ def clip_centre(path):
     if box.empty():
         return None
     return box.center()
-
-
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(v for rgb in row for v in rgb) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body))
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 def main():
@@ -101,7 +87,7 @@ def main():
             rgb = (230, 200, 60) if (column, row) in drawn else (40, 40, 60)
             line += [rgb] * (args.scale - 1) + [(0, 0, 0)]
         pixels += [line] * (args.scale - 1) + [[(0, 0, 0)] * len(line)]
-    write_png(args.png, columns * args.scale, rows * args.scale, pixels)
+    write_png(args.png, pixels)
 
 
 if __name__ == "__main__":

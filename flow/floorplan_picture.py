@@ -11,9 +11,9 @@ usage: floorplan_picture.py TOP.def OUT.png --partition NAME LEF DEF ...
 
 import argparse
 import re
-import struct
 import sys
-import zlib
+
+from png import write_png
 
 BACKGROUND = (20, 20, 24)
 DIE = (48, 48, 56)
@@ -81,21 +81,6 @@ def lef_sizes(paths):
                 elif words[:1] == ["SIZE"] and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
-
-
-def write_png(path, pixels):
-    height, width = len(pixels), len(pixels[0])
-    raw = b"".join(b"\x00" + bytes(v for rgb in row for v in rgb) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body))
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 def main():

@@ -11,9 +11,9 @@ fixed scale from 0 to the limit, so maps of different runs compare.
 
 import argparse
 import csv
-import struct
 import sys
-import zlib
+
+from png import write_png
 
 # Scale from blue (no drop) over green and yellow to red (the limit)
 COLORS = [(0.00, (40, 60, 160)), (0.33, (40, 170, 90)),
@@ -46,20 +46,6 @@ def read_drops(path, reference):
     return drops
 
 
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(v for rgb in row for v in rgb) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body))
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("ir_folder")
@@ -89,7 +75,7 @@ def main():
             print(f"  {drop_mv:6.2f} mV  {name}  ({x:.2f}, {y:.2f})")
 
     pixels = [[EMPTY if value is None else color(value / limit_mv) for value in row] for row in grid]
-    write_png(args.png, width, height, pixels)
+    write_png(args.png, pixels)
     print(f"ir_map: {args.png} {width}x{height} px, red at {limit_mv:.1f} mV")
 
 
