@@ -591,5 +591,25 @@ top's grid on M7 to M9 reaches those pins. IR analysis counts 2 mW for each
 ``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128`` on top of the
 simulated power. The top's run takes each partition's power, SRAMs
 included, from that partition's own sign-off run, drawn at its M6 supply
-pins, so a partition whose run is missing leaves the top's IR check
-failing.
+pins. A partition whose run is missing fails the top's levels check,
+while an IR check run alone then takes no power for that partition.
+
+
+10. Known limitations
+=====================
+
+The reference model and the runs found the limits below in the frozen
+design. They are properties of the function, not misses of sign-off.
+
+* Decodes are held from an input error rate of about 0.05% (doc/model.rst,
+  section 7.3). They are caused by the flip credits, since a lane that
+  commits more than four flips to one queue within a window position runs
+  out of credits, while the read-modify-write bandwidth is never more
+  than 54% used. A row held in its last pass leaves the window
+  uncorrected.
+* The decoded error rate against the input error rate is given in
+  doc/model.rst, section 7.1.
+* Most Chase results are dropped, so the Chase partition gains little.
+* The lane is about 2.5 times its planned size of 21,000 cells (52,117 at
+  three decoders), because the syndrome array absorbs eight records a
+  cycle into every row.

@@ -51,3 +51,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018-clean-signoff,ebro_fec,signoff,0.0,0.0,11.3,0,0,3413.3,27876
 018-clean-signoff,flat,SS func,0.0,0.0,25.2,,,,
 018-clean-signoff,flat,FF func,0.0,0.0,9.7,,,,
+019-release,ebro_lane,release,0.0,0.0,12.1,0,0,7197.7,62626
+019-release,ebro_chase,release,0.0,0.0,9.5,0,0,3260.2,30523
+019-release,ebro_fec,release,0.0,0.0,11.3,0,0,3413.3,27876
