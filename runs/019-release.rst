@@ -55,5 +55,9 @@ them to the routed database they were written from. ``make
 handoff-fault`` refused both damaged lane copies (a changed func SDC and
 a missing TT SPEF).
 
+``make handoff`` also ran in the clean clone of run 018 (commit 8cec0ca),
+against that run's reports, and passed at every level. Its 42 files had
+the same sha256 as those collected in the working checkout.
+
 The release is commit 8cec0ca's layouts, with the documents and records
 of the commits that follow it.
