@@ -61,3 +61,12 @@ the same sha256 as those collected in the working checkout.
 
 The release is commit 8cec0ca's layouts, with the documents and records
 of the commits that follow it.
+
+4. After the release runs
+=========================
+
+The reset bench then took its test-port ties from tb/idle_ports.svh,
+which the scan bench shares, instead of three copies. ``make reset-x
+scan-shift sim-faults`` passed again on the same routed netlists: reset
+from X at every level and on the RTL, the flush of every chain, and both
+bad inputs refused. No sign-off run reads this bench.

@@ -5,8 +5,8 @@
 `ifndef IDLE_PORTS_SVH
 `define IDLE_PORTS_SVH
 
-// Clocks, resets, lane_id, the bus ready and the scan ports are left to
-// each bench.
+// Clocks, resets, lane_id and the bus ready are left to each bench, and
+// the test ports too where a bench shifts.
 `define EBRO_LANE_IDLE_PORTS \
     .soft_valid         (1'b0), \
     .soft_beat          (4'd0), \
@@ -73,5 +73,12 @@
     .ahb_hsize     (3'd2), \
     .ahb_hwdata    (32'd0), \
     .ahb_hrdata    ()
+
+// Test ports off
+`define EBRO_TEST_PORTS_OFF \
+    .test_mode (1'b0), \
+    .scan_en   (1'b0), \
+    .scan_in   ('0), \
+    .scan_out  ()
 
 `endif

@@ -67,10 +67,7 @@ module reset_x_tb;
     .rst_n     (rst_n),
     .lane_id   (2'd1),
     `EBRO_LANE_IDLE_PORTS,
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
-    .scan_in   (8'd0),
-    .scan_out  ()
+    `EBRO_TEST_PORTS_OFF
   );
 
   task automatic check_core();
@@ -87,10 +84,7 @@ module reset_x_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     `EBRO_CHASE_IDLE_PORTS,
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
-    .scan_in   (8'd0),
-    .scan_out  ()
+    `EBRO_TEST_PORTS_OFF
   );
 
   task automatic check_core();
@@ -116,10 +110,7 @@ module reset_x_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     `EBRO_FEC_IDLE_PORTS,
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (44'd0),
-    .scan_out      ()
+    `EBRO_TEST_PORTS_OFF
   );
 
   // dec_data and ahb_hrdata are qualified by dec_valid and the data phase.
