@@ -31,7 +31,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
-ci-layout: pnr-ci equiv-place-ebro_lane signoff-early
+ci-layout: level-sections-fault pnr-ci equiv-place-ebro_lane signoff-early
 
 # The three function runs go side by side, then the layout checks; every
 # check runs even when an earlier one fails.
@@ -68,7 +68,8 @@ floorplan-picture:
 # Every step runs, and the target fails after the last one if any failed.
 SIGNOFF_LEVELS := ebro_lane ebro_chase ebro_fec
 OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift reset-x flat-timing \
-                  ir-sum pnr-check-faults sim-faults flat-timing-fault flat-verdict-fault ir-sum-fault
+                  ir-sum pnr-check-faults sim-faults flat-timing-fault flat-verdict-fault ir-sum-fault \
+                  level-sections-fault
 SIGNOFF_TIMES  := build/signoff/steps.txt
 
 # Wall time and peak memory of each step, appended to the list of steps
@@ -89,6 +90,28 @@ ir-sum-fault:
 	  echo "ir-sum: a sum of 4.6% passed"; exit 1; \
 	fi
 	@echo "ir-sum: the bad case is refused"
+
+# ----------------------------------------------------------------------------
+# Level file sections
+# ----------------------------------------------------------------------------
+
+# Every level file must split into sections for every stage, and each bad
+# case in tests/cases/level_sections must be refused.
+LEVEL_FILES := $(addprefix flow/,$(addsuffix .tcl,$(PNR_LEVELS)))
+
+.PHONY: level-sections-fault
+level-sections-fault:
+	@for file in $(LEVEL_FILES); do \
+	  for stage in $(PNR_STAGES); do \
+	    python3 flow/level_sections.py $$file $$stage --stages "$(PNR_STAGES)" > /dev/null || exit 1; \
+	  done; \
+	done
+	@for file in tests/cases/level_sections/*.tcl; do \
+	  if python3 flow/level_sections.py $$file place --stages "$(PNR_STAGES)" > /dev/null 2>&1; then \
+	    echo "level-sections: $$file passed"; exit 1; \
+	  fi; \
+	done
+	@echo "level-sections: $(words $(LEVEL_FILES)) level files split; $(words $(wildcard tests/cases/level_sections/*.tcl)) bad cases refused"
 
 .PHONY: signoff
 signoff:

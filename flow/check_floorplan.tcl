@@ -8,7 +8,7 @@ read_libraries SS
 # The placed database by default; CHECK_STAGE=final checks the routed one.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings all
 
 set block  [ord::get_db_block]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]

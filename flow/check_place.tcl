@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/check_common.tcl
 load_stage place
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings all
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]

@@ -52,6 +52,27 @@ set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
 
 # --------------------------------------------------------------------------
+# Level settings
+# --------------------------------------------------------------------------
+# A level file (flow/DESIGN.tcl) groups its settings into sections headed by
+# the stages that read them. A stage takes only its own sections, and the
+# build counts only their text into the stage's stamp (level_sections.py),
+# so a setting that one stage reads does not rebuild the stages before it.
+# The checks take every section.
+set flow_dir [file dirname [file normalize [info script]]]
+
+proc level_settings {stage} {
+  set ::flow_stage $stage
+  uplevel #0 [list source $::flow_dir/$::env(DESIGN_NAME).tcl]
+}
+
+proc settings {stages body} {
+  if {$::flow_stage eq "all" || [lsearch -exact $stages $::flow_stage] >= 0} {
+    uplevel #0 $body
+  }
+}
+
+# --------------------------------------------------------------------------
 # Stage loader
 # --------------------------------------------------------------------------
 proc read_libraries {corner} {

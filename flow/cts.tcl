@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 load_corners place
 read_sdc $::env(SDC_FILE)
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings cts
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,12 +1,18 @@
 # ==========================================================================
 # ebro_chase.tcl : Chase partition settings
 # ==========================================================================
+# Each section is headed by the stages that read it (common.tcl,
+# level_settings); the checks read every section.
 
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-set level_kind          partition
-set target_utilization  0.52
+settings {floorplan macros pdn} {
+  set level_kind          partition
+}
+settings {floorplan} {
+  set target_utilization  0.52
+}
 
 # --------------------------------------------------------------------------
 # Macros
@@ -14,16 +20,22 @@ set target_utilization  0.52
 # The eight banks stand upright in one row along the north edge, in pairs
 # whose pin edges face each other across a channel of logic. Pairs stand
 # back to back, one halo apart.
-set macro_orientation   {MY R0 MY R0 MY R0 MY R0}
-set macro_halo          1.08
-set macro_grid_halo     0.3
-set pair_channel        20.520
-set pair_gap            [expr {2 * $macro_halo}]
-set macro_gap           [list $pair_channel $pair_gap $pair_channel $pair_gap \
-                              $pair_channel $pair_gap $pair_channel]
-set macro_strap_pitch   5.4
-set macro_strap_spacing 0.072
-set macro_strap_offset  1.0
+settings {macros pins} {
+  set macro_halo          1.08
+}
+settings {macros} {
+  set macro_orientation   {MY R0 MY R0 MY R0 MY R0}
+  set pair_channel        20.520
+  set pair_gap            [expr {2 * $macro_halo}]
+  set macro_gap           [list $pair_channel $pair_gap $pair_channel $pair_gap \
+                                $pair_channel $pair_gap $pair_channel]
+}
+settings {pdn} {
+  set macro_grid_halo     0.3
+  set macro_strap_pitch   5.4
+  set macro_strap_spacing 0.072
+  set macro_strap_offset  1.0
+}
 
 # --------------------------------------------------------------------------
 # Power grid over the bank channels
@@ -35,39 +47,66 @@ set macro_strap_offset  1.0
 # north edge, where the whole-run drop peaked at 1.24% (runs/016). Every
 # rail end is fed by a strap within half a pitch, and an M6 pair runs along
 # the north edge, across the banks (doc/floorplan.rst, section 5).
-set grid_feed_rail_ends 1
-set grid_north_pair     1
+settings {pdn} {
+  set grid_feed_rail_ends 1
+  set grid_north_pair     1
+}
 
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-set pin_edges {
-  left    {soft_*}
-  bottom  {stall_* chase_* stat_* clk rst_n test_mode scan_*}
-}
 # The soft bus enters beside the logic below the banks, not beside the
 # banks, where it could cross them only on M6 and crowded that layer at
 # the west edge (132% of what detailed routing can fill). M2 gives the
 # 778 pins room in the lower part of the edge.
-set pins_below_macros      1
-set pin_layers_horizontal  {M2 M4 M6}
-set pin_layers_vertical    {M5}
+settings {pins} {
+  set pin_edges {
+    left    {soft_*}
+    bottom  {stall_* chase_* stat_* clk rst_n test_mode scan_*}
+  }
+  set pins_below_macros      1
+  set pin_layers_horizontal  {M2 M4 M6}
+  set pin_layers_vertical    {M5}
+}
 
 # --------------------------------------------------------------------------
 # Routing and scan
 # --------------------------------------------------------------------------
-set signal_layers       M1-M6
-set clock_layers        M4-M6
-set scan_domains        {clk {0 1 2 3 4 5 6 7}}
-set scan_band           2.7
-set sync_first_stage    *.stage1*
-set place_density       0.62
+settings {floorplan grt route repair eco} {
+  set signal_layers       M1-M6
+  set clock_layers        M4-M6
+}
+settings {place} {
+  set scan_domains        {clk {0 1 2 3 4 5 6 7}}
+  set scan_band           2.7
+  set sync_first_stage    *.stage1*
+  set place_density       0.62
+}
 
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
-set tree_max_skew       25
-set tree_max_sink_slew  50
-set hold_margin         10
-set memory_leaf_clock   0
-set memory_clock_cell   ""
+settings {cts} {
+  set tree_max_skew       25
+  set memory_leaf_clock   0
+  set memory_clock_cell   ""
+}
+settings {cts repair} {
+  set tree_max_sink_slew  50
+}
+settings {cts grt repair} {
+  set hold_margin         10
+}
+
+# The partitions' routed repair keeps no setup margin of its own.
+settings {repair} {
+  set setup_margin        0
+}
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl).
+settings {eco} {
+  set eco_v0_boxes        {}
+}

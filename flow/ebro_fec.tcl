@@ -1,90 +1,131 @@
 # ==========================================================================
 # ebro_fec.tcl : top level settings and stack
 # ==========================================================================
+# Each section is headed by the stages that read it (common.tcl,
+# level_settings); the checks read every section.
 
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-set level_kind          top
-set aspect_ratio        1.6
-set keepout_size        30.0
-set north_strip         32.4
-set spine_height        12.96
-set south_strip         10.8
-set channel             4.32
-set west_share          0.6
-set core_margin         1.08
+settings {floorplan macros pdn} {
+  set level_kind          top
+}
+settings {floorplan macros} {
+  set aspect_ratio        1.6
+  set keepout_size        30.0
+  set north_strip         32.4
+  set spine_height        12.96
+  set south_strip         10.8
+  set channel             4.32
+  set west_share          0.6
+  set core_margin         1.08
+}
 
 # --------------------------------------------------------------------------
 # Stack, north to south
 # --------------------------------------------------------------------------
 # Lanes 2 and 3 are the lane abstract mirrored about x, so that the one pin
 # plan puts the spine edge of every lane toward the spine.
-set stack {
-  u_chase  R0
-  u_lane0  R0
-  u_lane1  R0
-  spine    {}
-  u_lane2  MX
-  u_lane3  MX
-}
-
-set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
-set stack_height [expr {$north_strip + $south_strip}]
-set partition_span 0.0
-foreach {name orientation} $stack {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set stack_height [expr {$stack_height + $spine_height}]
-    continue
+settings {floorplan macros} {
+  set stack {
+    u_chase  R0
+    u_lane0  R0
+    u_lane1  R0
+    spine    {}
+    u_lane2  MX
+    u_lane3  MX
   }
-  set master [$inst getMaster]
-  set stack_height [expr {$stack_height + double([$master getHeight]) / $dbu + $channel}]
-  set partition_span [expr {max($partition_span, double([$master getWidth]) / $dbu)}]
+
+  set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stack_height [expr {$north_strip + $south_strip}]
+  set partition_span 0.0
+  foreach {name orientation} $stack {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set stack_height [expr {$stack_height + $spine_height}]
+      continue
+    }
+    set master [$inst getMaster]
+    set stack_height [expr {$stack_height + double([$master getHeight]) / $dbu + $channel}]
+    set partition_span [expr {max($partition_span, double([$master getWidth]) / $dbu)}]
+  }
+  set die_height  [expr {ceil($stack_height / $row_height) * $row_height}]
+  set die_width   [expr {round($die_height / $aspect_ratio / $site_width) * $site_width}]
+  set side_room   [expr {$die_width - $partition_span}]
+  set west_strip  [expr {round($side_room * $west_share / $site_width) * $site_width}]
+  set east_strip  [expr {$side_room - $west_strip}]
+  set keepout_west [expr {round($die_width / 3.0 / $site_width) * $site_width}]
 }
-set die_height  [expr {ceil($stack_height / $row_height) * $row_height}]
-set die_width   [expr {round($die_height / $aspect_ratio / $site_width) * $site_width}]
-set side_room   [expr {$die_width - $partition_span}]
-set west_strip  [expr {round($side_room * $west_share / $site_width) * $site_width}]
-set east_strip  [expr {$side_room - $west_strip}]
-set keepout_west [expr {round($die_width / 3.0 / $site_width) * $site_width}]
 
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
-set macro_halo          1.08
+settings {macros pins} {
+  set macro_halo          1.08
+}
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+settings {pdn} {
+  set grid_feed_rail_ends 0
+  set grid_north_pair     0
+}
 
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-set pin_edges {
-  left    {soft_*}
-  right   {dec_*}
-  bottom  {ahb_* scan_* test_mode clk rst_n}
+settings {pins} {
+  set pin_edges {
+    left    {soft_*}
+    right   {dec_*}
+    bottom  {ahb_* scan_* test_mode clk rst_n}
+  }
+  set pins_below_macros      0
+  set pin_layers_horizontal  {M4 M6}
+  set pin_layers_vertical    {M5 M7}
 }
-set pin_layers_horizontal  {M4 M6}
-set pin_layers_vertical    {M5 M7}
 
 # --------------------------------------------------------------------------
 # Routing and scan
 # --------------------------------------------------------------------------
-set signal_layers       M1-M7
-set clock_layers        M4-M7
-set scan_domains        {clk {40 41 42} ahb_hclk {43}}
-set scan_band           2.7
-set sync_first_stage    *.stage1*
-set place_density       0.55
+settings {floorplan grt route repair eco} {
+  set signal_layers       M1-M7
+  set clock_layers        M4-M7
+}
+settings {place} {
+  set scan_domains        {clk {40 41 42} ahb_hclk {43}}
+  set scan_band           2.7
+  set sync_first_stage    *.stage1*
+  set place_density       0.55
+}
 
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
-set tree_max_skew       25
-set tree_max_sink_slew  50
-set hold_margin         10
+settings {cts} {
+  set tree_max_skew       25
+  set memory_leaf_clock   0
+  set memory_clock_cell   ""
+}
+settings {cts repair} {
+  set tree_max_sink_slew  50
+}
+settings {cts grt repair} {
+  set hold_margin         10
+}
 
 # The top is timed against the partitions' views, and flat timing of the
 # rebuilt layouts read the Chase's scan_out paths 21 ps worse than the
 # top's own view (-7.5 ps, runs/017), so the routed repair keeps 20 ps.
-set setup_margin        20
-set memory_leaf_clock   0
-set memory_clock_cell   ""
+settings {repair} {
+  set setup_margin        20
+}
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl).
+settings {eco} {
+  set eco_v0_boxes        {}
+}

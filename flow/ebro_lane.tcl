@@ -1,12 +1,18 @@
 # ==========================================================================
 # ebro_lane.tcl : lane partition settings
 # ==========================================================================
+# Each section is headed by the stages that read it (common.tcl,
+# level_settings); the checks read every section.
 
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-set level_kind          partition
-set target_utilization  0.54
+settings {floorplan macros pdn} {
+  set level_kind          partition
+}
+settings {floorplan} {
+  set target_utilization  0.54
+}
 
 # --------------------------------------------------------------------------
 # Macros
@@ -14,45 +20,78 @@ set target_utilization  0.54
 # The two hard-bit files stand upright, back to back at the middle of the
 # north edge, with their pins facing the logic on either side. Turned by 90
 # degrees their pins fall between the routing tracks.
-set macro_orientation   {R0 MY}
-set macro_gap           2.16
-set macro_halo          1.08
-set macro_grid_halo     0.3
-set macro_strap_pitch   5.4
-set macro_strap_spacing 0.072
-set macro_strap_offset  1.0
+settings {macros} {
+  set macro_orientation   {R0 MY}
+  set macro_gap           2.16
+}
+settings {macros pins} {
+  set macro_halo          1.08
+}
+settings {pdn} {
+  set macro_grid_halo     0.3
+  set macro_strap_pitch   5.4
+  set macro_strap_spacing 0.072
+  set macro_strap_offset  1.0
+  set grid_feed_rail_ends 0
+  set grid_north_pair     0
+}
 
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
 # Lanes 2 and 3 are placed mirrored (MX), so their south edge faces the spine.
-set pin_edges {
-  left    {soft_*}
-  right   {dec_*}
-  bottom  {flip_* stall_* chase_* stat_* cfg_* clk rst_n lane_id* test_mode scan_*}
-}
 # Mirrored about x, a lane's pins can meet the top's M4 tracks or its M6
 # tracks, never both (their pitches of 48 and 64 nm leave no common
 # offset), so its east and west pins are on M4 alone.
-set pin_layers_horizontal  {M4}
-set pin_layers_vertical    {M5}
+settings {pins} {
+  set pin_edges {
+    left    {soft_*}
+    right   {dec_*}
+    bottom  {flip_* stall_* chase_* stat_* cfg_* clk rst_n lane_id* test_mode scan_*}
+  }
+  set pins_below_macros      0
+  set pin_layers_horizontal  {M4}
+  set pin_layers_vertical    {M5}
+}
 
 # --------------------------------------------------------------------------
 # Routing and scan
 # --------------------------------------------------------------------------
-set signal_layers       M1-M6
-set clock_layers        M4-M6
-set scan_chains         8
-set place_density       0.62
-set scan_domains        {clk {0 1 2 3 4 5 6 7}}
-set scan_band           2.7
-set sync_first_stage    *.stage1*
+settings {floorplan grt route repair eco} {
+  set signal_layers       M1-M6
+  set clock_layers        M4-M6
+}
+settings {place} {
+  set place_density       0.62
+  set scan_domains        {clk {0 1 2 3 4 5 6 7}}
+  set scan_band           2.7
+  set sync_first_stage    *.stage1*
+}
 
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
-set tree_max_skew       25
-set tree_max_sink_slew  50
-set hold_margin         10
-set memory_leaf_clock   1
-set memory_clock_cell   BUFx12f_ASAP7_75t_R
+settings {cts} {
+  set tree_max_skew       25
+  set memory_leaf_clock   1
+  set memory_clock_cell   BUFx12f_ASAP7_75t_R
+}
+settings {cts repair} {
+  set tree_max_sink_slew  50
+}
+settings {cts grt repair} {
+  set hold_margin         10
+}
+
+# The partitions' routed repair keeps no setup margin of its own.
+settings {repair} {
+  set setup_margin        0
+}
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl).
+settings {eco} {
+  set eco_v0_boxes        {}
+}

@@ -9,18 +9,16 @@
 # access to that pin keeps clear of it, takes up the pin's net and routes
 # it again. The obstructions are removed before the database is saved.
 # A box that lies in no signal pin means the list belongs to an earlier
-# layout, and the stage stops. With no list the database passes unchanged.
+# layout, and the stage stops. With an empty list the database passes
+# unchanged.
 
 source [file dirname [info script]]/common.tcl
 load_corners repair
 read_constraints
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings eco
 source [file dirname [info script]]/route_options.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-if {![info exists eco_v0_boxes]} {
-  set eco_v0_boxes {}
-}
 if {[llength $eco_v0_boxes] % 4 != 0} {
   error "eco: eco_v0_boxes holds [llength $eco_v0_boxes] numbers, not boxes of four"
 }

@@ -5,7 +5,6 @@
 source [file dirname [info script]]/common.tcl
 load_corners eco
 read_constraints
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
 set design $::env(DESIGN_NAME)
 
 # --------------------------------------------------------------------------

@@ -8,7 +8,7 @@ read_libraries SS
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings floorplan
 
 # --------------------------------------------------------------------------
 # Area to place

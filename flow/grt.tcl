@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 load_corners cts
 read_constraints
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings grt
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # --------------------------------------------------------------------------

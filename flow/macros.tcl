@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 load_stage floorplan
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings macros
 
 set block  [ord::get_db_block]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 load_stage pins
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings pdn
 
 # --------------------------------------------------------------------------
 # Supply nets
@@ -25,7 +25,7 @@ if {$level_kind eq "partition"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   # A level may ask for an M6 pair along the north edge of its core, over
   # the macros there: VDD below, VSS above, inside the core.
-  if {[info exists grid_north_pair] && $grid_north_pair} {
+  if {$grid_north_pair} {
     set core [[ord::get_db_block] getCoreArea]
     set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
     set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
@@ -105,7 +105,7 @@ if {$level_kind eq "top"} {
 # A level may ask that no rail runs more than half a pitch past its last
 # strap. The grid is then built by the hook, which adds short straps at the
 # rail ends beside the macros.
-if {[info exists grid_feed_rail_ends] && $grid_feed_rail_ends} {
+if {$grid_feed_rail_ends} {
   source $::env(TOOL_HOOKS)/rail_end_grid.tcl
 } else {
   pdngen

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 load_stage macros
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings pins
 
 # --------------------------------------------------------------------------
 # Edges
@@ -23,7 +23,7 @@ foreach {edge patterns} $pin_edges {
 # Where a level keeps its west pins off the macro row, the row's south
 # edge less its halo bounds them.
 set exclude {}
-if {[info exists pins_below_macros] && $pins_below_macros} {
+if {$pins_below_macros} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
   set lowest [[$block getDieArea] yMax]

@@ -5,13 +5,10 @@
 source [file dirname [info script]]/common.tcl
 load_corners route
 read_constraints
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings repair
 source [file dirname [info script]]/route_options.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {![info exists setup_margin]} {
-  set setup_margin 0
-}
 
 # --------------------------------------------------------------------------
 # Repair on extracted wires

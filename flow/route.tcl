@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 load_corners grt
 read_constraints
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
+level_settings route
 source [file dirname [info script]]/route_options.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -4,7 +4,6 @@
 
 source [file dirname [info script]]/common.tcl
 load_stage pdn
-source [file dirname [info script]]/$::env(DESIGN_NAME).tcl
 
 set db      [ord::get_db]
 set block   [ord::get_db_block]

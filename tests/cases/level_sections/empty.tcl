@@ -1,0 +1,1 @@
+# Bad level file: no section at all.

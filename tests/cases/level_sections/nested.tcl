@@ -1,0 +1,6 @@
+# Bad level file: a section inside another.
+settings {cts} {
+settings {repair} {
+  set hold_margin 10
+}
+}

@@ -1,0 +1,3 @@
+# Bad level file: the last section is never closed.
+settings {place} {
+  set place_density 0.62
