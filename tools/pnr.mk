@@ -46,8 +46,9 @@ PNR_SHARED_eco    := flow/route_options.tcl
 # Stage rule
 # --------------------------------------------------------------------------
 # A stage runs again only when the content of its inputs changes: the stamp
-# holds the sum of the scripts, the netlist, the constraints and the stamp
-# of the stage before.
+# holds the sum of the scripts, the netlist, the constraints, the sections
+# of the level file that the stage reads, and the stamp of the stage before.
+LEVEL_SECTIONS  = python3 flow/level_sections.py flow/$(1).tcl $(2) --stages "$(PNR_STAGES)"
 pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) TOOL_HOOKS=$(abspath tools/hooks) \
   RESULTS_DIR=$(abspath $(PNR_ROOT)/$(1)) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
@@ -57,13 +58,14 @@ pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) TOOL_HOOKS=$(
   BLOCK_LIBS_FF="$(if $(filter ebro_fec,$(1)),$(abspath $(call BLOCK_LIBS,FF)))" \
   BLOCK_GDS="$(if $(filter ebro_fec,$(1)),$(abspath $(BLOCK_GDS)))"
 
-pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/$(1).tcl $(PNR_HOOKS_$(2)) $(PNR_SHARED_$(2)) $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
+pnr_inputs = flow/$(2).tcl $(FLOW_COMMON) $(PNR_HOOKS_$(2)) $(PNR_SHARED_$(2)) $(SYNTH_NETLIST_$(1)) $(SDC_$(1)) \
   $(if $(filter ebro_fec,$(1)),$(ABSTRACTS) $(call BLOCK_LIBS,SS) $(call BLOCK_LIBS,FF))
 
 define pnr_stage
 $(PNR_ROOT)/$(1)/$(2).stamp: $(3) $(4) FORCE
 	@mkdir -p $(PNR_ROOT)/$(1)
-	@sum=$$$$(cat $(call pnr_inputs,$(1),$(2)) $(3) | sha256sum | cut -c1-64); \
+	@sections=$$$$($(call LEVEL_SECTIONS,$(1),$(2))) || exit 1; \
+	sum=$$$$({ cat $(call pnr_inputs,$(1),$(2)) $(3); printf '%s\n' "$$$$sections"; } | sha256sum | cut -c1-64); \
 	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then \
 	  echo "pnr: $(1) $(2)"; \
 	  cd $(PNR_ROOT)/$(1) && env $(call pnr_env,$(1)) \
