@@ -95,19 +95,20 @@ ir-sum-fault:
 # Level file sections
 # ----------------------------------------------------------------------------
 
-# Every level file must split into sections for every stage, and each bad
-# case in tests/cases/level_sections must be refused.
+# The shared settings and every level file must split into sections for
+# every stage, and each bad case in tests/cases/level_sections, read after
+# the shared settings as the build reads a level file, must be refused.
 LEVEL_FILES := $(addprefix flow/,$(addsuffix .tcl,$(PNR_LEVELS)))
 
 .PHONY: level-sections-fault
 level-sections-fault:
 	@for file in $(LEVEL_FILES); do \
 	  for stage in $(PNR_STAGES); do \
-	    python3 flow/level_sections.py $$file $$stage --stages "$(PNR_STAGES)" > /dev/null || exit 1; \
+	    python3 flow/level_sections.py $$stage flow/levels.tcl $$file --stages "$(PNR_STAGES)" > /dev/null || exit 1; \
 	  done; \
 	done
 	@for file in tests/cases/level_sections/*.tcl; do \
-	  if python3 flow/level_sections.py $$file place --stages "$(PNR_STAGES)" > /dev/null 2>&1; then \
+	  if python3 flow/level_sections.py place flow/levels.tcl $$file --stages "$(PNR_STAGES)" > /dev/null 2>&1; then \
 	    echo "level-sections: $$file passed"; exit 1; \
 	  fi; \
 	done

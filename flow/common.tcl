@@ -54,16 +54,18 @@ set tap_distance      25
 # --------------------------------------------------------------------------
 # Level settings
 # --------------------------------------------------------------------------
-# A level file (flow/DESIGN.tcl) groups its settings into sections headed by
-# the stages that read them. A stage takes only its own sections, and the
-# build counts only their text into the stage's stamp (level_sections.py),
-# so a setting that one stage reads does not rebuild the stages before it.
-# The checks take every section.
+# The shared settings (levels.tcl) and the level file (DESIGN.tcl) group
+# their settings into sections headed by the stages that read them. A stage
+# takes only its own sections, and the build counts only their text into
+# the stage's stamp (level_sections.py), so a setting that one stage reads
+# does not rebuild the stages before it. The checks take every section.
 set flow_dir [file dirname [file normalize [info script]]]
 
 proc level_settings {stage} {
   set ::flow_stage $stage
-  uplevel #0 [list source $::flow_dir/$::env(DESIGN_NAME).tcl]
+  foreach file [list levels.tcl $::env(DESIGN_NAME).tcl] {
+    uplevel #0 [list source $::flow_dir/$file]
+  }
 }
 
 proc settings {stages body} {

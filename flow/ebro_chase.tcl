@@ -20,9 +20,6 @@ settings {floorplan} {
 # The eight banks stand upright in one row along the north edge, in pairs
 # whose pin edges face each other across a channel of logic. Pairs stand
 # back to back, one halo apart.
-settings {macros pins} {
-  set macro_halo          1.08
-}
 settings {macros} {
   set macro_orientation   {MY R0 MY R0 MY R0 MY R0}
   set pair_channel        20.520
@@ -48,8 +45,7 @@ settings {pdn} {
 # rail end is fed by a strap within half a pitch, and an M6 pair runs along
 # the north edge, across the banks (doc/floorplan.rst, section 5).
 settings {pdn} {
-  set grid_feed_rail_ends 1
-  set grid_north_pair     1
+  set grid_options        {feed_rail_ends north_pair}
 }
 
 # --------------------------------------------------------------------------
@@ -78,8 +74,6 @@ settings {floorplan grt route repair eco} {
 }
 settings {place} {
   set scan_domains        {clk {0 1 2 3 4 5 6 7}}
-  set scan_band           2.7
-  set sync_first_stage    *.stage1*
   set place_density       0.62
 }
 
@@ -87,26 +81,11 @@ settings {place} {
 # Clock tree and repair
 # --------------------------------------------------------------------------
 settings {cts} {
-  set tree_max_skew       25
   set memory_leaf_clock   0
   set memory_clock_cell   ""
-}
-settings {cts repair} {
-  set tree_max_sink_slew  50
-}
-settings {cts grt repair} {
-  set hold_margin         10
 }
 
 # The partitions' routed repair keeps no setup margin of its own.
 settings {repair} {
   set setup_margin        0
-}
-
-# --------------------------------------------------------------------------
-# ECO
-# --------------------------------------------------------------------------
-# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl).
-settings {eco} {
-  set eco_v0_boxes        {}
 }

@@ -58,18 +58,10 @@ settings {floorplan macros} {
 }
 
 # --------------------------------------------------------------------------
-# Macros
-# --------------------------------------------------------------------------
-settings {macros pins} {
-  set macro_halo          1.08
-}
-
-# --------------------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------------------
 settings {pdn} {
-  set grid_feed_rail_ends 0
-  set grid_north_pair     0
+  set grid_options        {}
 }
 
 # --------------------------------------------------------------------------
@@ -95,8 +87,6 @@ settings {floorplan grt route repair eco} {
 }
 settings {place} {
   set scan_domains        {clk {40 41 42} ahb_hclk {43}}
-  set scan_band           2.7
-  set sync_first_stage    *.stage1*
   set place_density       0.55
 }
 
@@ -104,15 +94,8 @@ settings {place} {
 # Clock tree and repair
 # --------------------------------------------------------------------------
 settings {cts} {
-  set tree_max_skew       25
   set memory_leaf_clock   0
   set memory_clock_cell   ""
-}
-settings {cts repair} {
-  set tree_max_sink_slew  50
-}
-settings {cts grt repair} {
-  set hold_margin         10
 }
 
 # The top is timed against the partitions' views, and flat timing of the
@@ -120,12 +103,4 @@ settings {cts grt repair} {
 # top's own view (-7.5 ps, runs/017), so the routed repair keeps 20 ps.
 settings {repair} {
   set setup_margin        20
-}
-
-# --------------------------------------------------------------------------
-# ECO
-# --------------------------------------------------------------------------
-# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl).
-settings {eco} {
-  set eco_v0_boxes        {}
 }

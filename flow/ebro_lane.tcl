@@ -24,16 +24,12 @@ settings {macros} {
   set macro_orientation   {R0 MY}
   set macro_gap           2.16
 }
-settings {macros pins} {
-  set macro_halo          1.08
-}
 settings {pdn} {
   set macro_grid_halo     0.3
   set macro_strap_pitch   5.4
   set macro_strap_spacing 0.072
   set macro_strap_offset  1.0
-  set grid_feed_rail_ends 0
-  set grid_north_pair     0
+  set grid_options        {}
 }
 
 # --------------------------------------------------------------------------
@@ -64,34 +60,17 @@ settings {floorplan grt route repair eco} {
 settings {place} {
   set place_density       0.62
   set scan_domains        {clk {0 1 2 3 4 5 6 7}}
-  set scan_band           2.7
-  set sync_first_stage    *.stage1*
 }
 
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
 settings {cts} {
-  set tree_max_skew       25
   set memory_leaf_clock   1
   set memory_clock_cell   BUFx12f_ASAP7_75t_R
-}
-settings {cts repair} {
-  set tree_max_sink_slew  50
-}
-settings {cts grt repair} {
-  set hold_margin         10
 }
 
 # The partitions' routed repair keeps no setup margin of its own.
 settings {repair} {
   set setup_margin        0
-}
-
-# --------------------------------------------------------------------------
-# ECO
-# --------------------------------------------------------------------------
-# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl).
-settings {eco} {
-  set eco_v0_boxes        {}
 }

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Print the settings sections of a level file that one layout stage reads.
+"""Print the settings sections that one layout stage reads.
 
-A level file (flow/ebro_lane.tcl and its kin) groups its settings into
-sections, each headed by the stages that read it:
+The shared settings (flow/levels.tcl) and each level file (flow/ebro_lane.tcl
+and its kin) group their settings into sections, each headed by the stages
+that read it:
 
     settings {cts grt repair} {
       set hold_margin 10
@@ -10,15 +11,17 @@ sections, each headed by the stages that read it:
 
 The header stands alone on its line and the closing brace at the start of
 its own line. Outside the sections only comments and blank lines may
-stand. The build counts the printed text into a stage's stamp, so a
-setting that one stage reads rebuilds that stage and the stages after it,
-not the whole level. Comments outside the sections count for no stage.
+stand. A name is set in one section of the files given, never in two, so
+that a level cannot override a shared value unseen. The build counts the
+printed text into a stage's stamp, so a setting that one stage reads
+rebuilds that stage and the stages after it, not the whole level. Comments
+outside the sections count for no stage.
 
-Usage: level_sections.py LEVEL_FILE STAGE --stages "NAME NAME ..."
+Usage: level_sections.py STAGE FILE [FILE ...] --stages "NAME NAME ..."
 
-Exit 0 with the stage's sections (possibly none) on standard output;
-exit 1 with a message on any line that does not fit the format or any
-stage name that is not in the list.
+Exit 0 with the stage's sections (possibly none) on standard output, file
+by file; exit 1 with a message on any line that does not fit the format, a
+stage name that is not in the list, or a name set in two sections.
 """
 
 import argparse
@@ -26,6 +29,7 @@ import re
 import sys
 
 HEADER = re.compile(r"^settings \{([a-z_ ]+)\} \{$")
+SETTING = re.compile(r"^\s*set\s+([A-Za-z_][A-Za-z0-9_]*)\s")
 
 
 class FormatError(Exception):
@@ -33,7 +37,7 @@ class FormatError(Exception):
 
 
 def sections(lines, known):
-    """Yield (stages, text) for each section, checking the format."""
+    """Yield (first line, stages, text) for each section, checking the format."""
     current = None
     start = 0
     for number, line in enumerate(lines, 1):
@@ -58,34 +62,46 @@ def sections(lines, known):
             depth = text.count("{") - text.count("}")
             if depth != 0:
                 raise FormatError(f"line {start}: braces of the section do not balance")
-            yield current[0], text
+            yield start, current[0], text
             current = None
     if current is not None:
         raise FormatError(f"line {start}: section is not closed")
 
 
+def read(path, known, owners):
+    """Sections of one file; owners maps each name set so far to its place."""
+    with open(path) as handle:
+        found = list(sections(handle.readlines(), known))
+    if not found:
+        raise FormatError("no settings section")
+    for start, _, text in found:
+        for name in sorted({m.group(1) for m in map(SETTING.match, text.splitlines()) if m}):
+            if name in owners:
+                raise FormatError(f"line {start}: {name} is already set at {owners[name]}")
+            owners[name] = f"{path} line {start}"
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("level_file")
     parser.add_argument("stage")
+    parser.add_argument("files", nargs="+")
     parser.add_argument("--stages", required=True, help="the known stage names")
     args = parser.parse_args()
     known = args.stages.split()
     if args.stage not in known:
         print(f"level_sections: {args.stage} is not a known stage", file=sys.stderr)
         return 1
-    try:
-        with open(args.level_file) as handle:
-            found = list(sections(handle.readlines(), known))
-    except (OSError, FormatError) as error:
-        print(f"level_sections: {args.level_file}: {error}", file=sys.stderr)
-        return 1
-    if not found:
-        print(f"level_sections: {args.level_file}: no settings section", file=sys.stderr)
-        return 1
-    for names, text in found:
-        if args.stage in names:
-            sys.stdout.write(text)
+    owners = {}
+    chosen = []
+    for path in args.files:
+        try:
+            found = read(path, known, owners)
+        except (OSError, FormatError) as error:
+            print(f"level_sections: {path}: {error}", file=sys.stderr)
+            return 1
+        chosen += [text for _, names, text in found if args.stage in names]
+    sys.stdout.write("".join(chosen))
     return 0
 
 

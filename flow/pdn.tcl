@@ -6,6 +6,15 @@ source [file dirname [info script]]/common.tcl
 load_stage pins
 level_settings pdn
 
+# The level's grid_options name what it adds to the common pattern:
+# north_pair, an M6 pair along the north edge of the core, and
+# feed_rail_ends, straps at rail ends beside the macros.
+foreach option $grid_options {
+  if {$option ni {north_pair feed_rail_ends}} {
+    error "pdn: unknown grid option $option"
+  }
+}
+
 # --------------------------------------------------------------------------
 # Supply nets
 # --------------------------------------------------------------------------
@@ -23,9 +32,9 @@ if {$level_kind eq "partition"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  # A level may ask for an M6 pair along the north edge of its core, over
-  # the macros there: VDD below, VSS above, inside the core.
-  if {$grid_north_pair} {
+  # An M6 pair along the north edge of the core, over the macros there:
+  # VDD below, VSS above, inside the core.
+  if {"north_pair" in $grid_options} {
     set core [[ord::get_db_block] getCoreArea]
     set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
     set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
@@ -102,10 +111,10 @@ if {$level_kind eq "top"} {
   add_pdn_connect -grid partitions -layers {M7 M8}
 }
 
-# A level may ask that no rail runs more than half a pitch past its last
+# With feed_rail_ends no rail runs more than half a pitch past its last
 # strap. The grid is then built by the hook, which adds short straps at the
 # rail ends beside the macros.
-if {$grid_feed_rail_ends} {
+if {"feed_rail_ends" in $grid_options} {
   source $::env(TOOL_HOOKS)/rail_end_grid.tcl
 } else {
   pdngen

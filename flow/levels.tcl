@@ -1,0 +1,41 @@
+# ==========================================================================
+# levels.tcl : settings that every level shares
+# ==========================================================================
+# Loaded ahead of the level file (flow/DESIGN.tcl), in the same sections
+# headed by the stages that read them (common.tcl, level_settings). A level
+# file never sets these again: level_sections.py refuses a name that two
+# sections set.
+
+# --------------------------------------------------------------------------
+# Macros and placement
+# --------------------------------------------------------------------------
+settings {macros pins} {
+  set macro_halo          1.08
+}
+settings {place} {
+  set scan_band           2.7
+  set sync_first_stage    *.stage1*
+}
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+settings {cts} {
+  set tree_max_skew       25
+}
+settings {cts repair} {
+  set tree_max_sink_slew  50
+}
+settings {cts grt repair} {
+  set hold_margin         10
+}
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl), four
+# numbers (um) a box. The routing stages keep access vias inside M1 pins
+# (flow/route_options.tcl), and no level lists one.
+settings {eco} {
+  set eco_v0_boxes        {}
+}
