@@ -47,8 +47,9 @@ PNR_SHARED_eco    := flow/route_options.tcl
 # --------------------------------------------------------------------------
 # A stage runs again only when the content of its inputs changes: the stamp
 # holds the sum of the scripts, the netlist, the constraints, the sections
-# of the level file that the stage reads, and the stamp of the stage before.
-LEVEL_SECTIONS  = python3 flow/level_sections.py flow/$(1).tcl $(2) --stages "$(PNR_STAGES)"
+# of the shared settings and of the level file that the stage reads, and
+# the stamp of the stage before.
+LEVEL_SECTIONS  = python3 flow/level_sections.py $(2) flow/levels.tcl flow/$(1).tcl --stages "$(PNR_STAGES)"
 pnr_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=$(1) TOOL_HOOKS=$(abspath tools/hooks) \
   RESULTS_DIR=$(abspath $(PNR_ROOT)/$(1)) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
