@@ -15,6 +15,11 @@ set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set core   [$block getCoreArea]
 
+# Limits of the specification: the widest channel between partitions (um)
+# and the SLVT share of the logic cells (%).
+set channel_limit     12.0
+set slvt_limit_pct    28
+
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }

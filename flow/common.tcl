@@ -34,22 +34,12 @@ proc corner_libs {corner} {
 }
 
 # --------------------------------------------------------------------------
-# Shared floorplan sizes (um)
+# Kit grid (um) and supplies
 # --------------------------------------------------------------------------
 set site_width        0.054
 set row_height        0.270
-set partition_width   226.800
-set partition_margin  1.08
-set channel_limit     12.0
-set slvt_limit_pct    28
-
-# --------------------------------------------------------------------------
-# Supplies and layers
-# --------------------------------------------------------------------------
 set power_net         VDD
 set ground_net        VSS
-set tap_master        TAPCELL_ASAP7_75t_R
-set tap_distance      25
 
 # --------------------------------------------------------------------------
 # Level settings

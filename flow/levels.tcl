@@ -7,8 +7,16 @@
 # sections set.
 
 # --------------------------------------------------------------------------
-# Macros and placement
+# Partition outline (um), taps, macros and placement
 # --------------------------------------------------------------------------
+settings {floorplan} {
+  set partition_width     226.800
+  set partition_margin    1.08
+}
+settings {macros} {
+  set tap_master          TAPCELL_ASAP7_75t_R
+  set tap_distance        25
+}
 settings {macros pins} {
   set macro_halo          1.08
 }
