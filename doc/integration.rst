@@ -209,7 +209,7 @@ Liberty views give that tree's delay as the clock-tree path of the pin.
 The top's tree was built with these views in place and balances each
 partition pin against that delay, so that the registers inside the
 partitions are clocked close to the top's own registers. The arrival at the registers
-from the top's ``clk`` port, as the flat timing of run 018 measured it, is
+from the top's ``clk`` port, as the flat timing of run 020 measured it, is
 given below (build/flat/final, section ``latency by instance``, both
 modes alike).
 
@@ -317,7 +317,7 @@ pins act on the logic directly. Both must be 0 in functional mode and 1
 through every shift cycle. The tester must hold ``rst_n`` and
 ``ahb_hresetn`` high during shift, because with ``test_mode`` high a low
 reset would clear the chains. Every chain was flushed in simulation at
-every level (``make scan-shift``, run 018).
+every level (``make scan-shift``, run 020).
 
 7. Power
 ========
@@ -336,11 +336,11 @@ each level is described in doc/floorplan.rst, section 5.
 The 3% static drop allowed on each rail is shared out as 2% for the top
 and 1% for a partition. The top's analysis draws each partition's power
 at its M6 pins. The drop of each level, and the sum of a partition's drop
-and the top's, are given below (run 018, typical corner, testbench
+and the top's, are given below (run 020, typical corner, testbench
 workload). A sum adds the partition's worst drop to the top's drop at the
 point where the top draws that partition's power (``make ir-sum``).
 
-.. table:: Static drop and power, run 018
+.. table:: Static drop and power, run 020
 
    ==============  =========  =========  ==================================
    Level           VDD        VSS        Power
@@ -366,7 +366,7 @@ The points below were not checked, or rest on estimates.
   stands for every corner. Their cells take a derate of 10% instead of 5%,
   and every timing, power and IR figure is an estimate.
 * The DRC deck runs on a sample of windows, a fifth of them (36 of the
-  lane's 138, 56 of the Chase's 276, 247 of the top's 1,232, runs/018).
+  lane's 138, 56 of the Chase's 276, 247 of the top's 1,232, runs/020).
   The other windows were not checked.
 * The flow's extraction uses the kit's rules with no cut resistance,
   because the technology LEF gives none. The sign-off's extraction sets

@@ -12,7 +12,8 @@ Ebro-FEC release 1.0
 Release 1.0 of Ebro-FEC is the hardened top ``ebro_fec`` in ASAP7, with
 four instances of the lane partition and one of the Chase partition,
 built from the RTL frozen at commit 1340ed7 by the scripts of commit
-8cec0ca. ``make handoff`` collects the views of each level into
+64cd488. Its layouts are the same, file for file, as those that the
+scripts of commit 8cec0ca built. ``make handoff`` collects the views of each level into
 build/handoff/NAME, as doc/integration.rst describes them.
 
 .. table:: Views of each level
@@ -36,8 +37,9 @@ against the checksums those runs recorded (``make handoff``).
 ===========
 
 ``make signoff`` from a clean checkout gave SIGNOFF PASS at every level,
-with every own check passing (runs/018). The release runs, ``signoff run
---release`` at each level on the same layouts, are given below (runs/019).
+with every own check passing (runs/020, commit 64cd488, the same layouts
+and figures as runs/018). The release runs, ``signoff run --release`` at
+each level on the same layouts, are given below (runs/021).
 
 .. table:: Release runs
 

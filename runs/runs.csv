@@ -54,3 +54,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 019-release,ebro_lane,release,0.0,0.0,12.1,0,0,7197.7,62626
 019-release,ebro_chase,release,0.0,0.0,9.5,0,0,3260.2,30523
 019-release,ebro_fec,release,0.0,0.0,11.3,0,0,3413.3,27876
+020-stage-settings,ebro_lane,signoff,0.0,0.0,12.1,0,0,7197.7,62626
+020-stage-settings,ebro_chase,signoff,0.0,0.0,9.5,0,0,3260.2,30523
+020-stage-settings,ebro_fec,signoff,0.0,0.0,11.3,0,0,3413.3,27876
+020-stage-settings,flat,SS func,0.0,0.0,25.2,,,,
+020-stage-settings,flat,FF func,0.0,0.0,9.7,,,,
+021-release,ebro_lane,release,0.0,0.0,12.1,0,0,7197.7,62626
+021-release,ebro_chase,release,0.0,0.0,9.5,0,0,3260.2,30523
+021-release,ebro_fec,release,0.0,0.0,11.3,0,0,3413.3,27876
