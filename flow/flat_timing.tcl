@@ -20,6 +20,12 @@ proc section {title} {
   puts $::report "\n== $title\n"
 }
 
+proc csv_line {fields} {
+  join [lmap field $fields {
+    expr {[regexp {[,"]} $field] ? "\"[string map {\" \"\"} $field]\"" : $field}
+  }] ,
+}
+
 proc put {line} {
   puts $::report $line
   puts "flat: $line"
@@ -66,9 +72,11 @@ foreach level $partitions {
 # --------------------------------------------------------------------------
 # Parasitics
 # --------------------------------------------------------------------------
+set spef_files [list top $::env(FLAT_SPEF_$top)]
 read_spef $::env(FLAT_SPEF_$top)
 dict for {inst level} $instances {
   read_spef -path $inst $::env(FLAT_SPEF_$level)
+  lappend spef_files $inst $::env(FLAT_SPEF_$level)
 }
 
 # --------------------------------------------------------------------------
@@ -241,6 +249,9 @@ if {$listed != [dict get $totals none] + [dict get $totals partial]} {
 }
 
 section "parasitic annotation"
+foreach {owner file} $spef_files {
+  put [format "parasitics %-8s %s" $owner $file]
+}
 foreach owner [concat top [dict keys $instances]] {
   set missing [expr {[dict exists $unannotated $owner] ? [llength [dict get $unannotated $owner]] : 0}]
   set open    [expr {[dict exists $dangling $owner] ? [llength [dict get $dangling $owner]] : 0}]
@@ -270,6 +281,25 @@ with_output_to_variable text {
     -fields {fanout capacitance slew} -digits 1
 }
 puts $report $text
+
+# The worst endpoints for setup and for hold, one path each, so that two
+# runs on other parasitics can be compared endpoint by endpoint.
+set endpoint_count 200
+set csv [open $out_dir/endpoints.csv w]
+puts $csv "kind,rank,slack_ps,start,end"
+foreach {kind delay} {setup max hold min} {
+  set rank 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count $endpoint_count \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    incr rank
+    puts $csv [csv_line [list $kind $rank [format %.1f [get_property $path slack]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]]
+  }
+  if {!$rank} {
+    error "flat: no $kind path to list"
+  }
+}
+close $csv
 
 # --------------------------------------------------------------------------
 # Clocks across the hierarchy
@@ -368,12 +398,6 @@ proc worst_through {pins delay} {
     return {none none none}
   }
   return [list [format %.1f [lindex $worst 0]] {*}[lrange $worst 1 2]]
-}
-
-proc csv_line {fields} {
-  join [lmap field $fields {
-    expr {[regexp {[,"]} $field] ? "\"[string map {\" \"\"} $field]\"" : $field}
-  }] ,
 }
 
 section boundary
