@@ -22,40 +22,53 @@ FLAT_SECTIONS   := summary,link,parasitic annotation,setup paths,hold paths,cloc
 # --------------------------------------------------------------------------
 # Inputs
 # --------------------------------------------------------------------------
-# FLAT_FROM=final times the routed hand-off files. Any other stage name
-# (place, cts, grt) times views written from that stage's database, with
-# estimated parasitics and, before the tree, ideal clocks.
+# FLAT_FROM=final times the signed-off files: for each level, the netlist
+# and the parasitics that the level's whole sign-off run (FLAT_SIGNOFF/NAME)
+# wrote and timed, each corner with its own file. FLAT_FROM=flow times the
+# layout flow's routed netlists and SPEF instead, an in-flow estimate whose
+# extraction leaves out the cut resistances. Any other stage name (place,
+# cts, grt) times views written from that stage's database, with estimated
+# parasitics and, before the tree, ideal clocks.
 FLAT_FROM       ?= final
 FLAT_OUT        ?= $(FLAT_ROOT)/$(FLAT_FROM)
 FLAT_VIEWS       = $(FLAT_ROOT)/views/$(FLAT_FROM)
+FLAT_SIGNOFF    ?= build/signoff
 
 ifeq ($(FLAT_FROM),final)
 FLAT_TREES      ?= 1
-FLAT_NETLIST_ebro_fec   ?= $(PNR_ROOT)/ebro_fec/final.v
-FLAT_NETLIST_ebro_lane  ?= $(PNR_ROOT)/ebro_lane/final.v
-FLAT_NETLIST_ebro_chase ?= $(PNR_ROOT)/ebro_chase/final.v
-FLAT_SPEF_ebro_fec      ?= $(PNR_ROOT)/ebro_fec/final.spef
-FLAT_SPEF_ebro_lane     ?= $(PNR_ROOT)/ebro_lane/final.spef
-FLAT_SPEF_ebro_chase    ?= $(PNR_ROOT)/ebro_chase/final.spef
+FLAT_PREPARE    := flat-runs
+define flat_level
+FLAT_RUN_$(1)     ?= $(FLAT_SIGNOFF)/$(1)
+FLAT_NETLIST_$(1) ?= $$(FLAT_RUN_$(1))/layout/final.v
+$(foreach c,$(FLAT_CORNERS),FLAT_SPEF_$(1)_$(c) ?= $$(FLAT_RUN_$(1))/parasitics/$(c).spef
+)
+endef
+else ifeq ($(FLAT_FROM),flow)
+FLAT_TREES      ?= 1
 FLAT_PREPARE    :=
+define flat_level
+FLAT_NETLIST_$(1) ?= $(PNR_ROOT)/$(1)/final.v
+$(foreach c,$(FLAT_CORNERS),FLAT_SPEF_$(1)_$(c) ?= $(PNR_ROOT)/$(1)/final.spef
+)
+endef
 else
 FLAT_TREES      ?= $(if $(filter place,$(FLAT_FROM)),0,1)
-FLAT_NETLIST_ebro_fec   ?= $(FLAT_VIEWS)/ebro_fec.v
-FLAT_NETLIST_ebro_lane  ?= $(FLAT_VIEWS)/ebro_lane.v
-FLAT_NETLIST_ebro_chase ?= $(FLAT_VIEWS)/ebro_chase.v
-FLAT_SPEF_ebro_fec      ?= $(FLAT_VIEWS)/ebro_fec.spef
-FLAT_SPEF_ebro_lane     ?= $(FLAT_VIEWS)/ebro_lane.spef
-FLAT_SPEF_ebro_chase    ?= $(FLAT_VIEWS)/ebro_chase.spef
 FLAT_PREPARE    := flat-views
+define flat_level
+FLAT_NETLIST_$(1) ?= $$(FLAT_VIEWS)/$(1).v
+$(foreach c,$(FLAT_CORNERS),FLAT_SPEF_$(1)_$(c) ?= $$(FLAT_VIEWS)/$(1).spef
+)
+endef
 endif
+$(foreach l,$(FLAT_LEVELS),$(eval $(call flat_level,$(l))))
 
-FLAT_INPUTS      = $(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)) $(FLAT_SPEF_$(l)))
+FLAT_INPUTS      = $(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)) $(foreach c,$(FLAT_CORNERS),$(FLAT_SPEF_$(l)_$(c))))
 
 flat_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_TREES=$(FLAT_TREES) \
-  FLAT_ESTIMATED=$(if $(filter final,$(FLAT_FROM)),0,1) \
+  FLAT_ESTIMATED=$(if $(filter final flow,$(FLAT_FROM)),0,1) \
   FLAT_OUT=$(abspath $(FLAT_OUT)/$(1)_$(2)) FLAT_SDC=$(abspath constraints/$(FLAT_TOP).$(2).sdc) \
-  $(foreach l,$(FLAT_LEVELS),FLAT_NETLIST_$(l)=$(abspath $(FLAT_NETLIST_$(l))) FLAT_SPEF_$(l)=$(abspath $(FLAT_SPEF_$(l)))) \
+  $(foreach l,$(FLAT_LEVELS),FLAT_NETLIST_$(l)=$(abspath $(FLAT_NETLIST_$(l))) FLAT_SPEF_$(l)=$(abspath $(FLAT_SPEF_$(l)_$(1)))) \
   $(foreach p,$(FLAT_PARTITIONS),FLAT_PARTITION_SDC_$(p)=$(abspath constraints/$(p).sdc) FLAT_PORTS_$(p)=$(abspath signoff/$(p).toml))
 
 # --------------------------------------------------------------------------
@@ -69,6 +82,24 @@ $(FLAT_VIEWS)/%.v: $(PNR_ROOT)/%/$(FLAT_FROM).odb tools/flat_views.tcl flow/comm
 	  || { tail -20 $*.out; exit 1; }
 
 flat-views: $(foreach l,$(FLAT_LEVELS),$(FLAT_VIEWS)/$(l).v)
+
+# --------------------------------------------------------------------------
+# Sign-off runs read
+# --------------------------------------------------------------------------
+# Each level's run must be a whole run of that level on the layout now in
+# PNR_ROOT, and hold the netlist and every corner's parasitics.
+FLAT_RUNS       ?= python3 flow/flat_runs.py
+
+flat-runs:
+	$(FLAT_RUNS) --pnr-root $(PNR_ROOT) --corners "$(FLAT_CORNERS)" \
+	  $(foreach l,$(FLAT_LEVELS),$(l)=$(FLAT_RUN_$(l)))
+
+# Bad runs built by tests/cases/flat_runs_fault.sh: each must be refused
+# for its own reason, and the good one taken.
+FLAT_RUNS_FAULT ?= $(FLAT_ROOT)/runs-fault
+
+flat-runs-fault:
+	bash tests/cases/flat_runs_fault.sh $(FLAT_RUNS_FAULT) "$(FLAT_RUNS)"
 
 # --------------------------------------------------------------------------
 # Verdict
@@ -122,15 +153,17 @@ flat-timing: $(FLAT_PREPARE)
 # --------------------------------------------------------------------------
 # Bad input
 # --------------------------------------------------------------------------
-# The Chase SPEF is cut to half its nets. The target passes only when the
+# The Chase SPEF of each corner is cut to half its nets. The target passes only when the
 # flat timing fails, and fails on the unannotated Chase nets.
 FLAT_FAULT_ROOT ?= $(FLAT_ROOT)/fault
 
 flat-timing-fault: $(FLAT_PREPARE)
 	@rm -rf $(FLAT_FAULT_ROOT) && mkdir -p $(FLAT_FAULT_ROOT)
-	bash tests/cases/flat_spef_fault.sh $(FLAT_SPEF_ebro_chase) $(FLAT_FAULT_ROOT)/ebro_chase.spef
+	$(foreach c,$(FLAT_CORNERS),bash tests/cases/flat_spef_fault.sh $(FLAT_SPEF_ebro_chase_$(c)) \
+	  $(FLAT_FAULT_ROOT)/ebro_chase_$(c).spef &&) true
 	@if $(MAKE) --no-print-directory flat-timing FLAT_FROM=$(FLAT_FROM) FLAT_OUT=$(FLAT_FAULT_ROOT) \
-	  FLAT_SPEF_ebro_chase=$(FLAT_FAULT_ROOT)/ebro_chase.spef > $(FLAT_FAULT_ROOT)/make.out 2>&1; then \
+	  $(foreach c,$(FLAT_CORNERS),FLAT_SPEF_ebro_chase_$(c)=$(FLAT_FAULT_ROOT)/ebro_chase_$(c).spef) \
+	  > $(FLAT_FAULT_ROOT)/make.out 2>&1; then \
 	  echo "flat: fault run passed on a cut SPEF"; exit 1; \
 	fi
 	@for session in $(FLAT_SESSIONS); do \
@@ -157,4 +190,4 @@ flat-verdict-fault:
 	@grep '^flat verdict: FAIL' $(FLAT_VERDICT_FAULT)/verdict.txt
 	@echo "flat: verdict refused the negative hold"
 
-.PHONY: flat-views flat-timing flat-timing-fault flat-verdict-fault
+.PHONY: flat-views flat-runs flat-runs-fault flat-timing flat-timing-fault flat-verdict-fault
