@@ -21,7 +21,7 @@ FIELDS = ("file", "bytes", "sha256", "source", "commit", "run", "signoff")
 # --------------------------------------------------------------------------
 # Files of a level
 # --------------------------------------------------------------------------
-def level_files(level, pnr_root):
+def level_files(level, pnr_root, signoff_root):
     """Pairs of (name in the hand-off folder, source path or None)."""
     layout = os.path.join(pnr_root, level)
     files = [
@@ -42,8 +42,10 @@ def level_files(level, pnr_root):
         for corner in CORNERS:
             files.append((f"{level}_{corner}.lib", None))
 
+    # The parasitics are those that the level's sign-off run extracted and
+    # timed, one file a corner.
     for corner in CORNERS:
-        files.append((f"{level}_{corner}.spef", None))
+        files.append((f"{level}_{corner}.spef", parasitics_of(level, corner, signoff_root)))
 
     files.append((f"{level}.sdc", os.path.join("constraints", f"{level}.sdc")))
     for mode in MODES:
@@ -53,6 +55,15 @@ def level_files(level, pnr_root):
 
 
 WRITTEN = "written by the view session"
+
+
+def parasitics_of(level, corner, signoff_root):
+    return os.path.join(signoff_root, level, "parasitics", f"{corner}.spef")
+
+
+def is_parasitics(source, signoff_root):
+    folder = os.path.abspath(signoff_root)
+    return os.path.abspath(source).startswith(folder + os.sep) and source.endswith(".spef")
 
 
 def signoff_key(source, pnr_root):
@@ -99,7 +110,10 @@ def read_reports(signoff_root, problems):
             with open(path) as handle:
                 report = json.load(handle)
             reports[level] = (path, report["inputs"])
-        except (OSError, ValueError, KeyError) as error:
+            if report["not_run"]:
+                problems.append(f"sign-off report {path} is not a whole run, it left out "
+                                f"{' '.join(report['not_run'])}")
+        except (OSError, ValueError, KeyError, TypeError) as error:
             problems.append(f"sign-off report {path} cannot be read: {error}")
     return reports
 
@@ -115,9 +129,21 @@ def commit_of_checkout():
 # --------------------------------------------------------------------------
 # Comparison with the sign-off runs
 # --------------------------------------------------------------------------
-def compare(level, rows, reports, pnr_root, problems):
+def compare(level, rows, reports, pnr_root, signoff_root, problems):
     collected = set()
     for row in rows:
+        # A SPEF must still equal the file in the sign-off run's folder.
+        if row["source"] != WRITTEN and is_parasitics(row["source"], signoff_root):
+            source = row["source"]
+            if not os.path.isfile(source):
+                problems.append(f"{level}/{row['file']}: sign-off parasitics {source} are gone")
+                row["signoff"] = f"{level} parasitics gone"
+            elif file_sum(source) != row["sha256"]:
+                problems.append(f"{level}/{row['file']} differs from the sign-off parasitics {source}")
+                row["signoff"] = f"{level} parasitics differ"
+            else:
+                row["signoff"] = f"{level} parasitics same"
+            continue
         key = signoff_key(row["source"], pnr_root)
         collected.add(key)
         readers = []
@@ -158,7 +184,7 @@ def collect(args):
     commit = commit_of_checkout()
     rows = []
 
-    for name, source in level_files(args.level, args.pnr_root):
+    for name, source in level_files(args.level, args.pnr_root, args.signoff_root):
         target = os.path.join(folder, name)
         origin = source if source else target
         if not os.path.isfile(origin) or os.path.getsize(origin) == 0:
@@ -174,7 +200,7 @@ def collect(args):
                      "source": source or WRITTEN, "commit": commit, "run": args.run})
 
     reports = read_reports(args.signoff_root, problems)
-    compare(args.level, rows, reports, args.pnr_root, problems)
+    compare(args.level, rows, reports, args.pnr_root, args.signoff_root, problems)
     write_manifest(folder, rows)
     return finish(args.level, rows, problems)
 
@@ -190,7 +216,7 @@ def check(args):
         print(f"handoff: {args.level}: {manifest} cannot be read: {error}")
         return 1
 
-    expected = {name for name, _ in level_files(args.level, args.pnr_root)}
+    expected = {name for name, _ in level_files(args.level, args.pnr_root, args.signoff_root)}
     listed = {row["file"] for row in rows}
     for name in sorted(expected - listed):
         problems.append(f"{args.level}/{name} is not in {manifest}")
@@ -206,7 +232,7 @@ def check(args):
         row["sha256"] = digest
 
     reports = read_reports(args.signoff_root, problems)
-    compare(args.level, rows, reports, args.pnr_root, problems)
+    compare(args.level, rows, reports, args.pnr_root, args.signoff_root, problems)
     return finish(args.level, rows, problems)
 
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_views.tcl : hand-off SPEF and top views, one corner
+# handoff_views.tcl : top LEF, or the top Liberty of one corner
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -19,23 +19,49 @@ if {$view eq "lef"} {
 }
 
 # --------------------------------------------------------------------------
-# Extraction
-# --------------------------------------------------------------------------
-# The kit's rules hold a single model, so every corner extracts model 0.
-# With another corner's libraries loaded a few nets are split into other
-# nodes, so the three files are not byte for byte the same.
-read_libraries $view
-read_db $::env(RESULTS_DIR)/final.odb
-define_process_corner -ext_model_index 0 $view
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $folder/${design}_$view.spef
-
-# --------------------------------------------------------------------------
 # Top Liberty
 # --------------------------------------------------------------------------
-if {$::env(HANDOFF_LIBERTY)} {
-  read_constraints
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  read_spef $folder/${design}_$view.spef
-  write_timing_model -library_name ${design}_$view -cell_name $design $folder/${design}_$view.lib
+# Timed on the parasitics that the top's sign-off run extracted for this
+# corner (HANDOFF_SPEF), the same file that the hand-off delivers. A net
+# of the layout that the file leaves unannotated stops the session.
+read_libraries $view
+read_db $::env(RESULTS_DIR)/final.odb
+read_constraints
+read_spef $::env(HANDOFF_SPEF)
+
+# A driver without a load has no wire to annotate and is only counted.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unloaded 0
+set missing  {}
+foreach line [split $text "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $line]
+  }
+  if {[llength $pin] != 1} {
+    error "handoff: annotation line not understood: $line"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ni {"" NULL}} {
+    with_output_to_variable net_text {report_net [get_full_name $net]}
+    if {![regexp {Number of loads: (\d+)} $net_text -> loads]} {
+      error "handoff: no load count for $line"
+    }
+  }
+  if {$loads} {
+    lappend missing $line
+  } else {
+    incr unloaded
+  }
 }
+puts "handoff: $view annotation of $::env(HANDOFF_SPEF): [llength $missing] loaded drivers unannotated, $unloaded without load"
+if {[llength $missing]} {
+  error "handoff: [llength $missing] loaded drivers unannotated, first [lrange $missing 0 9]"
+}
+
+write_timing_model -library_name ${design}_$view -cell_name $design $folder/${design}_$view.lib

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# handoff_fault.sh : lane hand-off with a changed and a missing file
+# handoff_fault.sh : lane hand-off with changed, missing and foreign files
 # ==========================================================================
 # Usage: handoff_fault.sh GOOD_ROOT BAD_ROOT PNR_ROOT SIGNOFF_ROOT
 #
 # The copies are hard links of the collected lane folder, so only the
-# changed SDC takes space. The check must refuse each copy and name the
+# changed SDC and SPEF take space. The check must refuse each copy and name the
 # file, or this case fails.
 
 set -uo pipefail
@@ -28,7 +28,7 @@ run_check() {
 # Changed SDC
 # ---------------------------------------------------------------------------
 rm -rf "$bad"
-mkdir -p "$bad/changed" "$bad/missing"
+mkdir -p "$bad/changed" "$bad/missing" "$bad/spef"
 cp -al "$good/ebro_lane" "$bad/changed/ebro_lane"
 sdc=$bad/changed/ebro_lane/ebro_lane.func.sdc
 cp --remove-destination "$good/ebro_lane/ebro_lane.func.sdc" "$sdc"
@@ -58,6 +58,42 @@ fi
 grep -q "FAIL ebro_lane/ebro_lane_TT.spef is missing" "$bad/missing/check.log" \
   || { echo "handoff_fault: no failure for the missing SPEF"; status=1; }
 
-grep -h "FAIL ebro_lane" "$bad/changed/check.log" "$bad/missing/check.log"
-[ $status -eq 0 ] && echo "handoff_fault: both copies refused"
+# ---------------------------------------------------------------------------
+# SPEF other than the sign-off run's, with a manifest that agrees with it
+# ---------------------------------------------------------------------------
+# Only the comparison with the sign-off run's parasitics can refuse it.
+cp -al "$good/ebro_lane" "$bad/spef/ebro_lane"
+spef=$bad/spef/ebro_lane/ebro_lane_TT.spef
+cp --remove-destination "$good/ebro_lane/ebro_lane_TT.spef" "$spef"
+echo "// changed after the sign-off run" >> "$spef"
+manifest=$bad/spef/ebro_lane/manifest.csv
+rm "$manifest"
+python3 - "$good/ebro_lane/manifest.csv" "$manifest" "$spef" <<'PY'
+import csv, hashlib, os, sys
+good, bad, spef = sys.argv[1:]
+with open(good, newline="") as handle:
+    rows = list(csv.DictReader(handle))
+for row in rows:
+    if row["file"] == os.path.basename(spef):
+        row["sha256"] = hashlib.sha256(open(spef, "rb").read()).hexdigest()
+        row["bytes"] = str(os.path.getsize(spef))
+with open(bad, "w", newline="") as handle:
+    writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+    writer.writeheader()
+    writer.writerows(rows)
+PY
+
+if run_check "$bad/spef"; then
+  echo "handoff_fault: the changed SPEF passed the check"
+  status=1
+fi
+grep -q "FAIL ebro_lane/ebro_lane_TT.spef differs from the sign-off parasitics" "$bad/spef/check.log" \
+  || { echo "handoff_fault: no failure for the changed SPEF"; status=1; }
+if grep -q "FAIL ebro_lane/ebro_lane_TT.spef differs from .*manifest.csv" "$bad/spef/check.log"; then
+  echo "handoff_fault: the changed SPEF was refused on its manifest, not on the sign-off run"
+  status=1
+fi
+
+grep -h "FAIL ebro_lane" "$bad/changed/check.log" "$bad/missing/check.log" "$bad/spef/check.log"
+[ $status -eq 0 ] && echo "handoff_fault: all three copies refused"
 exit $status
