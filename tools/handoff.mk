@@ -10,27 +10,29 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_RUN     ?= $(shell tail -1 runs/runs.csv | cut -d, -f1)
 HANDOFF_LEVELS  := ebro_lane ebro_chase ebro_fec
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_VIEWS    = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/$(1)_$(c).spef) \
-  $(if $(filter ebro_fec,$(1)),$(HANDOFF_ROOT)/ebro_fec/ebro_fec.lef)
+HANDOFF_VIEWS    = $(if $(filter ebro_fec,$(1)),$(HANDOFF_ROOT)/ebro_fec/ebro_fec.lef \
+  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/ebro_fec/ebro_fec_$(c).lib))
 
 # --------------------------------------------------------------------------
 # View sessions
 # --------------------------------------------------------------------------
-# One laypnr session a corner, because views written with several corners
-# loaded mix their clock-to-output. The sessions only read under PNR_ROOT
-# and depend on no stage stamp, so that a shared build is never rerun.
+# The parasitics handed off are those of each level's sign-off run
+# (HANDOFF_SIGNOFF/NAME/parasitics), copied by the collection. Only the
+# top's LEF and its Liberty are written here, the Liberty on the top's
+# signed-off parasitics, one laypnr session a corner, because views
+# written with several corners loaded mix their clock-to-output. The
+# sessions only read under PNR_ROOT and depend on no stage stamp, so that
+# a shared build is never rerun.
 handoff_env = $(call pnr_env,$(1)) VIEW_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) \
-  HANDOFF_LIBERTY=$(if $(filter ebro_fec,$(1)),1,0) SDC_FILE=$(abspath constraints/$(1).abstract.sdc)
+  SDC_FILE=$(abspath constraints/$(1).abstract.sdc)
 
-define handoff_level
-$(HANDOFF_ROOT)/$(1)/$(1)_%.spef: $(PNR_ROOT)/$(1)/final.odb flow/handoff_views.tcl flow/common.tcl \
-    constraints/$(1).abstract.sdc constraints/$(1).sdc
-	@mkdir -p $(HANDOFF_ROOT)/work/$(1) $(HANDOFF_ROOT)/$(1)
-	cd $(HANDOFF_ROOT)/work/$(1) && env $(call handoff_env,$(1)) HANDOFF_VIEW=$$* \
-	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log views_$$*.log \
-	  $(abspath flow/handoff_views.tcl) > views_$$*.out 2>&1 || { tail -20 views_$$*.out; exit 1; }
-endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(HANDOFF_ROOT)/ebro_fec/ebro_fec_%.lib: $(PNR_ROOT)/ebro_fec/final.odb $(HANDOFF_SIGNOFF)/ebro_fec/parasitics/%.spef \
+    flow/handoff_views.tcl flow/common.tcl constraints/ebro_fec.abstract.sdc constraints/ebro_fec.sdc
+	@mkdir -p $(HANDOFF_ROOT)/work/ebro_fec $(HANDOFF_ROOT)/ebro_fec
+	cd $(HANDOFF_ROOT)/work/ebro_fec && env $(call handoff_env,ebro_fec) HANDOFF_VIEW=$* \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_SIGNOFF)/ebro_fec/parasitics/$*.spef) \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log views_$*.log \
+	  $(abspath flow/handoff_views.tcl) > views_$*.out 2>&1 || { tail -20 views_$*.out; exit 1; }
 
 $(HANDOFF_ROOT)/ebro_fec/ebro_fec.lef: $(PNR_ROOT)/ebro_fec/final.odb flow/handoff_views.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF_ROOT)/work/ebro_fec $(HANDOFF_ROOT)/ebro_fec
