@@ -31,7 +31,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
-ci-layout: level-sections-fault pnr-ci equiv-place-ebro_lane signoff-early
+ci-layout: level-sections-fault flat-runs-fault pnr-ci equiv-place-ebro_lane signoff-early
 
 # The three function runs go side by side, then the layout checks; every
 # check runs even when an earlier one fails.
@@ -68,8 +68,8 @@ floorplan-picture:
 # Every step runs, and the target fails after the last one if any failed.
 SIGNOFF_LEVELS := ebro_lane ebro_chase ebro_fec
 OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift reset-x flat-timing \
-                  ir-sum pnr-check-faults sim-faults flat-timing-fault flat-verdict-fault ir-sum-fault \
-                  level-sections-fault
+                  ir-sum pnr-check-faults sim-faults flat-runs-fault flat-timing-fault flat-verdict-fault \
+                  ir-sum-fault level-sections-fault
 SIGNOFF_TIMES  := build/signoff/steps.txt
 
 # Wall time and peak memory of each step, appended to the list of steps
@@ -113,6 +113,37 @@ level-sections-fault:
 	  fi; \
 	done
 	@echo "level-sections: $(words $(LEVEL_FILES)) level files split; $(words $(wildcard tests/cases/level_sections/*.tcl)) bad cases refused"
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# After make signoff: a release run of every level into a folder of its own,
+# one at a time and the top last (its levels check reads the partitions'
+# whole runs under build/signoff), then flat timing on the release runs'
+# parasitics and the hand-off views matched to the release runs. Every step
+# runs, and the target fails after the last one if any failed.
+RELEASE_ROOT   := build/signoff-release
+RELEASE_TIMES  := build/signoff/release-steps.txt
+RELEASE_RUN    ?= $(HANDOFF_RUN)
+release_time    = /usr/bin/time -a -o $(RELEASE_TIMES) -f "$(1) status %x wall %e s peak %M kB"
+
+.PHONY: release
+release:
+	mkdir -p $(RELEASE_ROOT) && rm -f $(RELEASE_TIMES)
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(call release_time,release-$$level) $(SIGNOFF) run signoff/$$level.toml --release \
+	    --out build/signoff/release-$$level || status=1; \
+	  ln -sfn ../signoff/release-$$level $(RELEASE_ROOT)/$$level; \
+	done; \
+	$(call release_time,flat-timing) $(MAKE) flat-timing FLAT_SIGNOFF=$(RELEASE_ROOT) \
+	  FLAT_OUT=build/flat/release || status=1; \
+	$(call release_time,handoff) $(MAKE) handoff HANDOFF_SIGNOFF=$(RELEASE_ROOT) \
+	  HANDOFF_RUN=$(RELEASE_RUN) || status=1; \
+	$(call release_time,handoff-fault) $(MAKE) handoff-fault HANDOFF_SIGNOFF=$(RELEASE_ROOT) || status=1; \
+	cat $(RELEASE_TIMES); \
+	exit $$status
 
 .PHONY: signoff
 signoff:

@@ -19,8 +19,10 @@ delivered as well, for flat timing and for checks inside the top.
 ---------
 
 ``make handoff`` writes the views of each level ``NAME`` into
-``build/handoff/NAME`` from the routed databases under ``PNR_ROOT``. The
-files of each level are given below. None of them is committed.
+``build/handoff/NAME`` from the routed databases under ``PNR_ROOT`` and
+the level's sign-off run under ``HANDOFF_SIGNOFF`` (``build/signoff``, or
+``build/signoff-release`` for the release runs). The files of each level
+are given below. None of them is committed.
 
 .. table:: Views of each level
 
@@ -32,7 +34,7 @@ files of each level are given below. None of them is committed.
    ``NAME.lef``                             abstract, supply pins and obstructions
    ``NAME_SS.lib`` and TT, FF               timing view of one corner
    ``NAME.v``                               routed netlist, scan stitched
-   ``NAME_SS.spef`` and TT, FF              extracted parasitics of one corner
+   ``NAME_SS.spef`` and TT, FF              parasitics that the sign-off run extracted and timed
    ``NAME.func.sdc``, ``NAME.shift.sdc``    constraints of each mode
    ``NAME.abstract.sdc``                    constraints that the timing views were written from
    ``NAME.sdc``                             the body that the three files above source
@@ -48,11 +50,27 @@ several corners gives every view the slow clock-to-output. The
 constraints for the views (``NAME.abstract.sdc``) leave out the driving
 cells, which would otherwise be counted into every arc of the view.
 
-The flow extracts the routed layout once, in its final stage. The hand-off
-extracts it again in one session a corner. The kit's extraction rules hold
-a single process model, so the three SPEF files of a level carry the same
-resistance and capacitance. They differ only in how a few nets are split
-into nodes.
+The SPEF files are copies of the files that the level's sign-off run
+extracted and timed (``HANDOFF_SIGNOFF/NAME/parasitics/CORNER.spef``),
+and the manifest names each one's source. The sign-off run writes the
+same file for SS, TT and FF: the kit's extraction rules hold one process
+model, and the run sets the cut resistances on it. The three files of a
+level are therefore byte for byte the same, and the corner names do not
+stand for three RC models. The delay of each corner comes from its cell
+libraries alone. The SPEF names the nets of ``NAME.v``: the flat timing
+of run 022 annotated every loaded net of the delivered netlists with
+these files.
+
+The top's Liberty views are timed on the top's signed-off SPEF of their
+corner; the session stops when a loaded net of the layout is left
+unannotated. The partitions' Liberty views are the abstracts that the
+top was built and signed off with, written from the flow's own
+extraction (section 8).
+
+The flow itself extracts the routed layout once, in its final stage,
+without cut resistances (``build/pnr/NAME/final.spef``). That file serves
+the in-flow timing and the partition abstracts only and is not handed
+off.
 
 The register files and RAM banks (``fakeregfile_128x64``,
 ``fakeram_256x128``) have no layout in the kit. Their cells in every GDS
@@ -73,13 +91,16 @@ when a file or a report is missing, when a file differs from the one a
 sign-off run read, or when a level's own run read a layout file that the
 hand-off lacks. ``make handoff-check`` repeats the comparison on the
 collected folders, and ``make handoff-fault`` shows that it refuses a lane
-folder with a changed SDC and one with a SPEF removed.
+folder with a changed SDC, one with a SPEF removed, and one whose SPEF
+differs from the sign-off run's file while its manifest agrees with it.
+It also fails when a level's report is not of a whole run, or when a
+handed-off SPEF no longer equals the file in the sign-off run's folder.
 
 The sign-off reads the top's GDS and DEF, the partitions' GDS, LEF and
-Liberty, and the constraints of each mode. It does not read the netlists,
-the SPEF files or the top's own LEF and Liberty, so the check cannot tie
-these to a sign-off run. They are written from ``final.odb``, which the
-same final stage wrote with the DEF.
+Liberty, and the constraints of each mode, and writes the SPEF files. It
+does not read the netlists or the top's own LEF and Liberty, so the check
+cannot tie these to a sign-off run by checksum. They are written from
+``final.odb``, which the same final stage wrote with the DEF.
 
 2. Floorplan
 ============
@@ -370,8 +391,12 @@ The points below were not checked, or rest on estimates.
   The other windows were not checked.
 * The flow's extraction uses the kit's rules with no cut resistance,
   because the technology LEF gives none. The sign-off's extraction sets
-  it, so the delivered SPEF and the sign-off's SPEF of one layout are not
-  the same.
+  it. The delivered SPEF and the flat timing are the sign-off's; the
+  partitions' Liberty views, which the top was built and signed off with,
+  and the in-flow timing rest on the flow's extraction. On the release
+  layouts the flow's files hold 5 to 8% more wire capacitance and 1 to 2%
+  less resistance than the sign-off's, and the flat worst slack moves by
+  at most 2.7 ps between them (runs/022-signoff-parasitics.rst).
 * The top's Liberty view leaves out the constraints with ``-to``, which
   are the bounds on the clock-domain crossings. The view may therefore be
   too tight on those paths.
