@@ -13,21 +13,11 @@
 # exit status is 1 when there is any.
 
 import argparse
-import hashlib
 import json
 import os
 import sys
 
-
-def file_sum(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as reader:
-        while True:
-            block = reader.read(1 << 22)
-            if not block:
-                break
-            digest.update(block)
-    return digest.hexdigest()
+from sums import file_sum
 
 
 def nonempty(path):

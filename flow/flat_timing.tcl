@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/annotation.tcl
 
 set corner      $::env(FLAT_CORNER)
 set mode        $::env(FLAT_MODE)
@@ -193,38 +194,13 @@ if {[llength $wired_boxes]} {
 # placement estimate leaves out the nets of tie cells, whose outputs never
 # switch, so these are only counted in estimated views. Any other net
 # without parasitics fails the run.
-with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-
 set unannotated {}
 set dangling    {}
 set constant    {}
-set totals      {}
-set listed      0
-foreach line [split $text "\n"] {
-  set line [string trim $line]
-  if {$line eq ""} {
-    continue
-  }
-  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
-    dict set totals [expr {$partial eq "" ? "none" : "partial"}] $count
-    continue
-  }
+foreach {line loads} [unannotated_drivers] {
   set pin [get_pins -quiet $line]
   if {![llength $pin]} {
     set pin [get_ports -quiet $line]
-  }
-  if {[llength $pin] != 1} {
-    error "flat: annotation line not understood: $line"
-  }
-  incr listed
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net in {"" NULL}} {
-    set loads 0
-  } else {
-    with_output_to_variable net_text {report_net [get_full_name $net]}
-    if {![regexp {Number of loads: (\d+)} $net_text -> loads]} {
-      error "flat: no load count for $line"
-    }
   }
   set owner top
   foreach inst [dict keys $instances] {
@@ -240,12 +216,6 @@ foreach line [split $text "\n"] {
   } else {
     dict lappend unannotated $owner $line
   }
-}
-if {![dict exists $totals none] || ![dict exists $totals partial]} {
-  error "flat: report_parasitic_annotation gave no totals"
-}
-if {$listed != [dict get $totals none] + [dict get $totals partial]} {
-  error "flat: $listed drivers listed against totals $totals"
 }
 
 section "parasitic annotation"

@@ -11,6 +11,8 @@ import os
 import subprocess
 import sys
 
+from sums import file_sum
+
 CORNERS = ("SS", "TT", "FF")
 PARTITIONS = ("ebro_lane", "ebro_chase")
 TOP = "ebro_fec"
@@ -88,17 +90,6 @@ def copy_with_sum(source, target):
                 break
             digest.update(block)
             writer.write(block)
-    return digest.hexdigest()
-
-
-def file_sum(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as reader:
-        while True:
-            block = reader.read(1 << 22)
-            if not block:
-                break
-            digest.update(block)
     return digest.hexdigest()
 
 

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/annotation.tcl
 
 set view    $::env(HANDOFF_VIEW)
 set folder  $::env(VIEW_DIR)
@@ -30,29 +31,9 @@ read_constraints
 read_spef $::env(HANDOFF_SPEF)
 
 # A driver without a load has no wire to annotate and is only counted.
-with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set unloaded 0
 set missing  {}
-foreach line [split $text "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
-    continue
-  }
-  set pin [get_pins -quiet $line]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $line]
-  }
-  if {[llength $pin] != 1} {
-    error "handoff: annotation line not understood: $line"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  set loads 0
-  if {$net ni {"" NULL}} {
-    with_output_to_variable net_text {report_net [get_full_name $net]}
-    if {![regexp {Number of loads: (\d+)} $net_text -> loads]} {
-      error "handoff: no load count for $line"
-    }
-  }
+foreach {line loads} [unannotated_drivers] {
   if {$loads} {
     lappend missing $line
   } else {
