@@ -27,7 +27,7 @@ handoff_env = $(call pnr_env,$(1)) VIEW_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) \
   SDC_FILE=$(abspath constraints/$(1).abstract.sdc)
 
 $(HANDOFF_ROOT)/ebro_fec/ebro_fec_%.lib: $(PNR_ROOT)/ebro_fec/final.odb $(HANDOFF_SIGNOFF)/ebro_fec/parasitics/%.spef \
-    flow/handoff_views.tcl flow/common.tcl constraints/ebro_fec.abstract.sdc constraints/ebro_fec.sdc
+    flow/handoff_views.tcl flow/annotation.tcl flow/common.tcl constraints/ebro_fec.abstract.sdc constraints/ebro_fec.sdc
 	@mkdir -p $(HANDOFF_ROOT)/work/ebro_fec $(HANDOFF_ROOT)/ebro_fec
 	cd $(HANDOFF_ROOT)/work/ebro_fec && env $(call handoff_env,ebro_fec) HANDOFF_VIEW=$* \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_SIGNOFF)/ebro_fec/parasitics/$*.spef) \
@@ -60,7 +60,23 @@ handoff-check:
 	  python3 flow/handoff.py check --level $$level $(HANDOFF_ARGS) || status=1; \
 	done; exit $$status
 
-# A lane hand-off with its functional SDC changed after collection must be
-# refused, on its manifest and on the lane's sign-off run.
+# Lane hand-offs with a changed SDC, a missing SPEF and a SPEF other than
+# the sign-off run's must be refused (tests/cases/handoff_fault.sh). The
+# top's SS Liberty session, given the top's signed-off SPEF cut to half its
+# nets, must stop on the unannotated nets and write no Liberty.
+HANDOFF_CUT ?= $(HANDOFF_ROOT)/fault/cut
+
 handoff-fault:
 	bash tests/cases/handoff_fault.sh $(HANDOFF_ROOT) $(HANDOFF_ROOT)/fault $(PNR_ROOT) $(HANDOFF_SIGNOFF)
+	@rm -rf $(HANDOFF_CUT)
+	bash tests/cases/flat_spef_fault.sh $(HANDOFF_SIGNOFF)/ebro_fec/parasitics/SS.spef \
+	  $(HANDOFF_CUT)/signoff/ebro_fec/parasitics/SS.spef
+	@if $(MAKE) --no-print-directory $(HANDOFF_CUT)/views/ebro_fec/ebro_fec_SS.lib \
+	  HANDOFF_ROOT=$(HANDOFF_CUT)/views HANDOFF_SIGNOFF=$(HANDOFF_CUT)/signoff > $(HANDOFF_CUT)/make.out 2>&1; then \
+	  echo "handoff: the top Liberty was written on a cut SPEF"; exit 1; \
+	fi
+	@[ ! -e $(HANDOFF_CUT)/views/ebro_fec/ebro_fec_SS.lib ] \
+	  && grep -q 'loaded drivers unannotated, first' $(HANDOFF_CUT)/views/work/ebro_fec/views_SS.out \
+	  || { echo "handoff: the Liberty session did not stop on the cut SPEF"; exit 1; }
+	@grep -h '^handoff: SS annotation' $(HANDOFF_CUT)/views/work/ebro_fec/views_SS.out
+	@echo "handoff: the Liberty session refused the cut SPEF"
