@@ -230,28 +230,28 @@ Liberty views give that tree's delay as the clock-tree path of the pin.
 The top's tree was built with these views in place and balances each
 partition pin against that delay, so that the registers inside the
 partitions are clocked close to the top's own registers. The arrival at the registers
-from the top's ``clk`` port, as the flat timing of run 020 measured it, is
-given below (build/flat/final, section ``latency by instance``, both
-modes alike).
+from the top's ``clk`` port, as the flat timing of run 023 measured it on
+the sign-off runs' parasitics, is given below (build/flat/final, section
+``latency by instance``, both modes alike).
 
 .. table:: Clock arrival at the registers of each instance (ps)
 
    ==========  =======  ========  =======  =======  ========  =======  =======
    Clock       Owner    SS early  SS mean  SS late  FF early  FF mean  FF late
    ==========  =======  ========  =======  =======  ========  =======  =======
-   core_clk    top      424.3     474.4    535.2    238.9     266.7    297.7
-   core_clk    u_chase  432.0     475.5    525.9    239.4     267.0    297.9
-   core_clk    u_lane0  407.4     448.2    543.2    231.3     255.3    304.2
-   core_clk    u_lane1  393.5     433.4    527.6    216.8     239.8    287.7
-   core_clk    u_lane2  397.9     438.1    532.5    221.4     244.8    293.0
-   core_clk    u_lane3  401.8     442.3    537.1    225.1     248.8    297.4
-   fabric_clk  top      111.4     125.7    139.7    53.9      63.1     70.3
+   core_clk    top      425.7     477.0    536.1    242.1     270.6    302.0
+   core_clk    u_chase  434.5     478.8    530.1    242.8     271.1    304.9
+   core_clk    u_lane0  413.3     453.1    547.7    233.9     260.5    309.1
+   core_clk    u_lane1  394.8     433.4    527.0    215.2     240.6    288.0
+   core_clk    u_lane2  399.3     438.4    532.2    220.4     246.2    294.1
+   core_clk    u_lane3  403.3     442.6    536.8    224.1     250.1    298.3
+   fabric_clk  top      110.4     124.9    138.9    53.3      62.8     70.0
    ==========  =======  ========  =======  =======  ========  =======  =======
 
-The mean arrivals of the six core_clk owners lie within 42 ps of each
-other at SS and 27 ps at FF. The lanes are clocked earliest, and the
+The mean arrivals of the six core_clk owners lie within 46 ps of each
+other at SS and 31 ps at FF. The lanes are clocked earliest, and the
 Chase level with the top. A parent that clocks Ebro-FEC must count the
-top's core_clk insertion delay of about 474 ps at SS and 267 ps at FF.
+top's core_clk insertion delay of about 477 ps at SS and 271 ps at FF.
 
 4.3 Flat timing
 ---------------
@@ -259,7 +259,8 @@ top's core_clk insertion delay of about 474 ps at SS and 267 ps at FF.
 The sign-off times the top by the partitions' Liberty views, so it does
 not see paths inside a partition together with the top's tree. ``make
 flat-timing`` times the top with every partition netlist in place, each
-instance with its own SPEF. Its per-instance slack is given below.
+instance with the SPEF of its level's sign-off run at the session's
+corner. Its per-instance slack is given below.
 
 .. include:: timing_tables.rst
 
