@@ -1,13 +1,84 @@
 .. ==========================================================================
-.. release.rst : release notes of Ebro-FEC 1.0
+.. release.rst : release notes of Ebro-FEC
 .. ==========================================================================
 
-====================
-Ebro-FEC release 1.0
-====================
+=======================
+Ebro-FEC release notes
+=======================
+
+Release 1.0.1
+=============
+
+What changed and why
+--------------------
+
+Release 1.0.1 changes how the design is judged and what is handed off,
+not the design: its RTL and layouts are those of release 1.0, file for
+file (the same sha256 for every database, DEF, GDS, netlist and partition
+view). Of the 42 hand-off files, the nine SPEF files and the top's three
+Liberty views changed; the other 30 are release 1.0's, byte for byte.
+
+* Flat timing, the judge of the central requirement that the one lane
+  constraint set holds at every instance, read the layout flow's SPEF,
+  extracted without cut resistances, while the sign-off's extraction sets
+  them. It now reads, for every level, the netlist and each corner's SPEF
+  of the level's whole sign-off run, and fails when a run is missing,
+  partial, of another level or of another layout, or lacks a file
+  (flow/flat_runs.py). The flow's SPEF serves in-flow estimates only
+  (``FLAT_FROM=flow``).
+* The hand-off delivered SPEF files that the flow extracted again. It now
+  delivers, for each level and corner, the SPEF of the sign-off run that
+  the manifest names, and refuses a SPEF that differs from that run's
+  file. The sign-off run writes one file for SS, TT and FF: the kit's
+  extraction rules hold one process model, with the cut resistances set,
+  so the corner names do not stand for three RC models. The top's Liberty
+  views are timed on the top's signed-off SPEF.
+* runs/runs.csv gives the signed worst setup and hold slack of every row,
+  with the source of each figure; met rows whose reports are gone are
+  marked ``not kept``.
+* ``make release`` runs the three release runs, flat timing on their
+  parasitics and the hand-off.
+
+Verdicts
+--------
+
+``make signoff`` from a clean checkout of commit aa7a579 with build/
+empty gave SIGNOFF PASS at every level, with every own check passing,
+flat timing on the signed-off parasitics among them (runs/023).
+``make release`` on the same clone then gave SIGNOFF PASS in every
+release run, passed flat timing on the release runs' parasitics, and
+collected and checked the hand-off (runs/024). The figures of the levels
+are those of release 1.0.
+
+.. table:: Flat timing, release 1.0 against release 1.0.1
+
+   ==========================  =================  =================
+   Figure                      1.0 (flow SPEF)    1.0.1 (sign-off)
+   ==========================  =================  =================
+   SS func worst setup         +8.0 ps            +7.3 ps
+   worst lane group, SS setup  +53.2 ps           +69.2 ps
+   FF func worst hold          +9.7 ps            +7.8 ps
+   worst boundary hold         +36.9 ps           +38.0 ps
+   ==========================  =================  =================
+
+On the same layouts the sign-off extraction gives 5 to 8% less wire
+capacitance and 1 to 2% more resistance; the worst flat slacks move by
+at most 2.7 ps, and none goes negative (runs/022).
+
+Still open
+----------
+
+The points listed for release 1.0 below stand: sampled DRC windows,
+typical-only SRAM views, flat timing as the only judge of paths across a
+partition boundary, and the design's known limitations. The partitions'
+Liberty views, which the top was built and signed off with, are still
+written from the flow's extraction.
+
+Release 1.0
+===========
 
 1. Delivery
-===========
+-----------
 
 Release 1.0 of Ebro-FEC is the hardened top ``ebro_fec`` in ASAP7, with
 four instances of the lane partition and one of the Chase partition,
@@ -34,7 +105,7 @@ commit and the run. The files that the sign-off runs read are checked
 against the checksums those runs recorded (``make handoff``).
 
 2. Verdicts
-===========
+-----------
 
 ``make signoff`` from a clean checkout gave SIGNOFF PASS at every level,
 with every own check passing (runs/020, commit 64cd488, the same layouts
@@ -52,7 +123,7 @@ each level on the same layouts, are given below (runs/021).
    ==============  ============  ==========================================
 
 3. Open items and limitations
-=============================
+-----------------------------
 
 No item of the sign-off is open. The points below were not checked, or
 rest on estimates:

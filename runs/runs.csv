@@ -73,3 +73,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 023-release-1.0.1-signoff,flat,SS shift,5301.3,0.0,22.5,,,,,flat report build/flat/final (run 023)
 023-release-1.0.1-signoff,flat,FF func,261.4,0.0,7.8,,,,,flat report build/flat/final (run 023)
 023-release-1.0.1-signoff,flat,FF shift,5599.9,0.0,7.8,,,,,flat report build/flat/final (run 023)
+024-release,ebro_lane,release,38.1,0.0,12.1,0,0,7197.7,62626,report build/signoff/release-ebro_lane/report.json (run 024)
+024-release,ebro_chase,release,26.6,0.0,9.5,0,0,3260.2,30523,report build/signoff/release-ebro_chase/report.json (run 024)
+024-release,ebro_fec,release,23.9,0.0,11.3,0,0,3413.3,27876,report build/signoff/release-ebro_fec/report.json (run 024)
+024-release,flat,SS func,7.3,0.0,22.5,,,,,flat report build/flat/release (run 024)
+024-release,flat,SS shift,5301.3,0.0,22.5,,,,,flat report build/flat/release (run 024)
+024-release,flat,FF func,261.4,0.0,7.8,,,,,flat report build/flat/release (run 024)
+024-release,flat,FF shift,5599.9,0.0,7.8,,,,,flat report build/flat/release (run 024)
