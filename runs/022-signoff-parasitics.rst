@@ -47,19 +47,18 @@ no loaded net is unannotated, and the excused ``none`` rows are the same
 
 .. table:: Flat figures of release 1.0's layouts
 
-   ==========================  =============  ==============  ======
-   Figure                      Flow SPEF      Sign-off SPEF   Change
-   ==========================  =============  ==============  ======
-   SS func worst setup         +8.0 ps        +7.3 ps         -0.7
-   worst lane group, SS setup  +53.2 ps       +69.2 ps        +16.0
-                               (u_lane3       (u_lane3
-                               ``flip_in_*``)  ``flip_in_*``)
-   FF func worst hold          +9.7 ps        +7.8 ps         -1.9
-   worst boundary hold         +36.9 ps       +38.0 ps        +1.1
-                               (u_lane3       (u_lane3
-                               ``scan_in``)   ``scan_in``)
-   SS shift worst hold         +25.2 ps       +22.5 ps        -2.7
-   ==========================  =============  ==============  ======
+   ==========================  ===============  ===============  ======
+   Figure                      Flow SPEF        Sign-off SPEF    Change
+   ==========================  ===============  ===============  ======
+   SS func worst setup         +8.0 ps          +7.3 ps          -0.7
+   worst lane group, SS setup  +53.2 ps         +69.2 ps         +16.0
+   FF func worst hold          +9.7 ps          +7.8 ps          -1.9
+   worst boundary hold         +36.9 ps         +38.0 ps         +1.1
+   SS shift worst hold         +25.2 ps         +22.5 ps         -2.7
+   ==========================  ===============  ===============  ======
+
+The worst lane group is ``u_lane3`` ``flip_in_*`` on both, and the worst
+boundary hold ``u_lane3`` ``scan_in``.
 
 No slack went negative, so nothing was repaired and no level was signed
 off again for this change.
