@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/flat.mk
 include tools/sim.mk
 include tools/handoff.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
