@@ -601,8 +601,8 @@ while an IR check run alone then takes no power for that partition.
 The reference model and the runs found the limits below in the frozen
 design. They are properties of the function, not misses of sign-off.
 
-* Decodes are held from an input error rate of about 0.05% (doc/model.rst,
-  section 7.3). They are caused by the flip credits, since a lane that
+* In release 1.0, decodes are held from an input error rate of about
+  0.05% (doc/model.rst, section 7.3; section 11 gives release 1.1). They are caused by the flip credits, since a lane that
   commits more than four flips to one queue within a window position runs
   out of credits, while the read-modify-write bandwidth is never more
   than 54% used. A row held in its last pass leaves the window
@@ -613,3 +613,83 @@ design. They are properties of the function, not misses of sign-off.
 * The lane is about 2.5 times its planned size of 21,000 cells (52,117 at
   three decoders), because the syndrome array absorbs eight records a
   cycle into every row.
+
+11. Credit ECO
+==============
+
+Release 1.1 changes the lane's flip queue and credits by an ECO on
+release 1.0's layout (eco/). Everything else in sections 1 to 9 holds for
+both releases. The two are compared below.
+
+.. table:: Flip queue and credits by release
+
+   ================================  ====================  ======================
+   Item                              Release 1.0           Release 1.1 (ECO)
+   ================================  ====================  ======================
+   entries of a lane's queue         16                    32
+   entries owned by each source      4 (``QUEUE_SHARE``)   8
+   credits of a source for a queue   4                     8
+   credit counter                    3 bits                4 bits
+   credits returned to a source      at most 4 a cycle     at most 7 a cycle
+   credit fields at the ports        3 bits a source       3 bits a source
+   ================================  ====================  ======================
+
+11.1 Credit return
+------------------
+
+With eight entries a source, a read-modify-write or an outgoing merge can
+free all eight entries of one source in one cycle, one more than a 3-bit
+field carries. The lane therefore returns at most 7 credits to a source in
+a cycle and keeps the rest for the next cycle. For each source it holds a
+count ``pending`` (0 after reset). With ``freed`` the credits that section
+4.10 frees for that source in the cycle, the lane sends
+``min(7, pending + freed)`` on the source's field, in the cycle and on the
+path of section 3.2, and keeps ``pending + freed`` less that figure. A
+source has at most 8 credits outstanding at one destination, so the sum
+never exceeds 8 and ``pending`` never exceeds 1. A held-over credit reaches
+its source one cycle later than section 3.2 gives, 4 cycles after it was
+freed. The ports ``flip_out_credit`` and ``flip_in_credit`` keep their
+widths and carry the credits returned in the cycle.
+
+11.2 Held decodes and error rate
+--------------------------------
+
+The reference model gives the figures below at three decoders, 160 chunks
+and seed 31. Decodes held for credits start at 0.047% input error rate in
+release 1.0 and at 0.292% in release 1.1. Below 0.39% the few decodes
+still held at eight credits wait mostly for record slots.
+
+.. table:: Held decodes by release, D = 3
+
+   ========  ====================  ====================
+   Input     Release 1.0           Release 1.1
+             HELD (for credits)    HELD (for credits)
+   ========  ====================  ====================
+   0.047%    1 (1)                 0 (0)
+   0.101%    2 (2)                 0 (0)
+   0.143%    10 (10)               0 (0)
+   0.197%    58 (57)               3 (0)
+   0.292%    335 (318)             19 (1)
+   0.487%    1,941 (1,883)         91 (29)
+   0.993%    3,215 (3,067)         688 (443)
+   ========  ====================  ====================
+
+The counts come from ``python3 model/studies.py held`` for release 1.0
+(doc/model.rst, section 7.3) and, after ``make eco-src``, from ``python3
+build/eco/src/model/studies.py held --credits 8`` for release 1.1, with
+``--rates 0.0005 0.001 0.0015 0.002 0.003 0.005 0.01``.
+
+The decoded bit error rate is given below (doc/model.rst, sections 7.1 and
+9.4).
+
+.. table:: Decoded bit error rate by release, D = 3
+
+   ========  ============  ============
+   Input     Release 1.0   Release 1.1
+   ========  ============  ============
+   0.197%    < 1.8e-6      < 1.8e-6
+   0.388%    2.59e-5       1.11e-5
+   0.592%    1.92e-4       9.80e-5
+   0.795%    1.10e-3       6.90e-4
+   0.993%    4.29e-3       3.71e-3
+   ========  ============  ============
