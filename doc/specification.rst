@@ -602,11 +602,11 @@ The reference model and the runs found the limits below in the frozen
 design. They are properties of the function, not misses of sign-off.
 
 * In release 1.0, decodes are held from an input error rate of about
-  0.05% (doc/model.rst, section 7.3; section 11 gives release 1.1). They are caused by the flip credits, since a lane that
-  commits more than four flips to one queue within a window position runs
-  out of credits, while the read-modify-write bandwidth is never more
-  than 54% used. A row held in its last pass leaves the window
-  uncorrected.
+  0.05% (doc/model.rst, section 7.3; section 11 gives release 1.1). They
+  are caused by the flip credits, since a lane that commits more than four
+  flips to one queue within a window position runs out of credits, while
+  the read-modify-write bandwidth is never more than 54% used. A row held
+  in its last pass leaves the window uncorrected.
 * The decoded error rate against the input error rate is given in
   doc/model.rst, section 7.1.
 * Most Chase results are dropped, so the Chase partition gains little.
