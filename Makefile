@@ -32,7 +32,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
-ci-layout: level-sections-fault flat-runs-fault pnr-ci equiv-place-ebro_lane signoff-early
+ci-layout: level-sections-fault flat-runs-fault eco-cases-check pnr-ci equiv-place-ebro_lane signoff-early
 
 # The three function runs go side by side, then the layout checks; every
 # check runs even when an earlier one fails.
