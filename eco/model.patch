@@ -40,7 +40,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  import zipper
  from channel import InjectionChannel, sigma_for_error_rate
  from ebro import chase_search
-@@ -488,6 +489,79 @@
+@@ -488,6 +489,120 @@
      return directed_stream(graph, 34)
  
  
@@ -117,21 +117,64 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    return directed_stream(graph, 30, gap_before={11: 8}, ctrl=0x1)
 +
 +
++def race_traffic_eco():
++    """The traffic of race_traffic with a seed drawn at eight credits, where
++    the seed of race_traffic gives no race.
++
++    A lane 0 row commits a bit in cycle 294 and sends its record to lane 2
++    first in the cycle. The lane 2 row that shares the bit commits it in
++    cycle 296, and its record is the second that lane 2 sends to lane 0 in
++    that cycle, after one of a Chase result. Lane 2 drops the lane 0 record
++    on its arrival in cycle 298. race_traffic gives a race with these
++    offsets at four credits, in cycles 229 to 233. The seed is the first
++    from 2000 with such a race.
++    """
++    line = Line(seed=2043, sigma=sigma_for_error_rate(0.016))
++    stream = Stream(seed=2043)
++    stream.reset(RESET_CYCLES)
++    stream.chunks(line, 30)
++    stream.idle(DRAIN_CYCLES)
++    return stream, 0x3, 3
++
++
++def queue_stress_pairs():
++    """Every stored row of lane 0 in chunks 8 to 23 gets four errors.
++
++    Such rows are often miscorrected, and then both rows that share a bit
++    can flip it outside the race history. The two flips wait in the queue of
++    lane 0 together, one in share 0 and one in the share of the other row's
++    lane. Four of seeds 1 to 299 pair entries 0 and 1 with all three other
++    shares and give a full share 0 while each other share takes a bit that
++    it holds. The seed is the one of the four with the most distinct pairs
++    of entries.
++    """
++    graph = ErrorGraph()
++    rng = np.random.default_rng(206)
++    for chunk in range(8, 24):
++        for local in range(8):
++            row = zipper.global_row(0, local)
++            for column in rng.choice(zipper.HALF, size=4, replace=False):
++                graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
++    return directed_stream(graph, 42)
++
++
  CASES = {
      "workload": workload,
      "workload_d4": workload_d4,
-@@ -507,7 +581,10 @@
+@@ -507,7 +622,12 @@
      "chase_hit_lane3": chase_hit_lane3,
      "queue_stress_lane0": queue_stress_lane0,
      "chase_ties": chase_ties,
 +    "credit_burst": credit_burst,
 +    "credit_spread": credit_spread,
++    "race_traffic_eco": race_traffic_eco,
++    "queue_stress_pairs": queue_stress_pairs,
  }
-+ECO_CASES = ("credit_burst", "credit_spread")
++ECO_CASES = ("credit_burst", "credit_spread", "race_traffic_eco", "queue_stress_pairs")
  
  
  # --------------------------------------------------------------------------
-@@ -529,7 +606,7 @@
+@@ -529,7 +649,7 @@
      write_case(directory, name, stream, outputs, registers, ctrl)
  
      if quiet:
@@ -140,7 +183,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      errors, compared = decoded_errors(stream, outputs, model.slots)
      valid = sum(valid for valid, _ in outputs)
      counters = " ".join("%s=%d" % item for item in zip(REGISTER_NAMES[3:13], registers[3:13]))
-@@ -537,9 +614,11 @@
+@@ -537,9 +657,11 @@
          name, len(stream), valid, errors, compared, counters))
      if verbose:
          statistics = {key: value for key, value in model.statistics.items()
@@ -153,7 +196,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def main():
-@@ -550,8 +629,13 @@
+@@ -550,8 +672,13 @@
      parser.add_argument("--trace", metavar="DIRECTORY",
                          help="also write NAME.trace of commits, records and flips "
                               "(- for standard output)")
@@ -196,7 +239,65 @@ diff -ruN a/model/ebro.py b/model/ebro.py
          self.local_flips = []
          self.chase_register = None
  
-@@ -542,10 +545,32 @@
+@@ -289,6 +292,7 @@
+         for index in share:
+             if self.queue[index] is None:
+                 self.queue[index] = QueueEntry(chunk, local, column, source, cycle)
++                self.note_same_bit(cycle, index)
+                 statistics = self.top.statistics
+                 statistics["flip_entries"].setdefault((self.lane_id, chunk, local), cycle)
+                 statistics["queue_peak"] = max(statistics["queue_peak"],
+@@ -300,19 +304,35 @@
+                 return
+         raise AssertionError("flip queue share %d of lane %d overflows" % (source, self.lane_id))
+ 
++    def note_same_bit(self, cycle, index):
++        """Pairs of entries of two shares that flip one bit."""
++        flip = self.queue[index]
++        fills = [sum(entry is not None for entry in self.queue[QUEUE_SHARE * share:
++                                                               QUEUE_SHARE * (share + 1)])
++                 for share in range(LANES)]
++        for other, entry in enumerate(self.queue):
++            if (entry is not None and entry.source != flip.source
++                    and (entry.chunk, entry.local, entry.column)
++                    == (flip.chunk, flip.local, flip.column)):
++                self.top.statistics["same_bit_pairs"].append(
++                    (cycle, self.lane_id, other, index, fills[entry.source], fills[flip.source]))
++
+     # Flip network input
+     def absorb(self, cycle, records):
+-        for source, record in records:
++        for input_slot, source, record in records:
+             chunk32, local, position = record
+             partner = partner_record(self.lane_id, chunk32, local, position)
+             partner_lane = partner[1] % LANES
+             assert partner_lane == source
+             key = (partner[0], partner[1] // LANES, partner[2])
+-            race = RACE_FILTER and any(sent_cycle >= cycle - HISTORY_CYCLES
+-                                       and destination == source and sent == key
+-                                       for sent_cycle, destination, sent in self.history)
+-            if race:
++            sent_before = [(sent_cycle, slot)
++                           for sent_cycle, destination, slot, sent in self.history
++                           if sent_cycle >= cycle - HISTORY_CYCLES
++                           and destination == source and sent == key]
++            if RACE_FILTER and sent_before:
+                 self.top.count("RACE_DROPS")
++                self.top.statistics["race_drops"].append(
++                    (cycle, self.lane_id, input_slot) + sent_before[0])
+                 self.top.trace(cycle, "L%d race drop src%d %s" % (self.lane_id, source, record))
+                 if position >= HALF:
+                     self.credit_returns[source] += 1
+@@ -375,7 +395,7 @@
+             for destination, record in claim.records:
+                 slot = sent_per_destination[destination]
+                 sent_per_destination[destination] += 1
+-                self.history.append((cycle, destination, record))
++                self.history.append((cycle, destination, slot, record))
+                 self.top.send(cycle, self.lane_id, destination, slot, record)
+             self.top.trace(cycle, "L%d commit %s c%d r%d" % (self.lane_id, label, chunk, local))
+ 
+@@ -542,10 +562,32 @@
              self.credits[lane] += credits_back[lane]
              assert self.credits[lane] <= CREDITS
  
@@ -230,17 +331,26 @@ diff -ruN a/model/ebro.py b/model/ebro.py
  
  # --------------------------------------------------------------------------
  # Chase partition
-@@ -652,7 +677,9 @@
+@@ -652,7 +694,9 @@
                             "queue_peak": 0, "share_peak": 0, "held_slots": 0,
                             "held_local": 0, "held_credits": 0, "chase_no_candidate": 0,
                             "requests_dropped": 0, "rmw_starts": 0, "drop_no_entry": 0,
 -                           "drop_flag": 0, "drop_rules": 0, "drop_oversize": 0, "flip_entries": {}, "row_reads": {}}
 +                           "drop_flag": 0, "drop_rules": 0, "drop_oversize": 0, "flip_entries": {}, "row_reads": {},
 +                           "credit_freed_peak": 0, "credit_field_peak": 0,
-+                           "credit_spread": []}
++                           "credit_spread": [], "race_drops": [], "same_bit_pairs": []}
          self.hard_rams = [[[0] * 128, [0] * 128] for _ in range(LANES)]
          self.magnitude_store = {}
          self.reset_core()
+@@ -756,7 +800,7 @@
+         credits_in = self.credit_network.pop(cycle, [[0] * LANES for _ in range(LANES)])
+         results = self.lane_results.pop(cycle, {})
+         for lane in self.lanes:
+-            records = [(source, record) for _, source, record in sorted(arrivals[lane.lane_id])]
++            records = sorted(arrivals[lane.lane_id])
+             returned = lane.cycle(cycle, beat_a, beat_b, beat_c, records,
+                                   credits_in[lane.lane_id], results.get(lane.lane_id),
+                                   decode_enable, chase_enable)
 diff -ruN a/model/studies.py b/model/studies.py
 --- a/model/studies.py
 +++ b/model/studies.py
@@ -396,7 +506,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          frame = model.lanes[0].frame
          if corrupt_ram:
              word = ((frame - 3) % model.slots) * 8 + 5
-@@ -200,15 +221,96 @@
+@@ -200,15 +221,130 @@
          check("%s array agrees with the stored bits" % name, wrong == 0, "(%d rows differ)" % wrong)
  
  
@@ -417,8 +527,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +
 +
 +def test_credits():
-     import cases
--    from stream import read_case
++    import cases
 +
 +    def case_run(name, guarded=True):
 +        stream, ctrl, decoders = cases.CASES[name]()
@@ -449,6 +558,40 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +          "(field peak %d)" % model.statistics["credit_field_peak"])
 +
 +
++def test_eco_cases():
++    import cases
++
++    def case_model(name):
++        stream, ctrl, decoders = cases.CASES[name]()
++        return checked_run(stream, decoders=decoders, ctrl=ctrl)[0]
++
++    # The lane 0 row corrects the bit a few cycles before the lane 2 row, as in race_traffic.
++    model = with_credits(8, ebro.CREDIT_SPREAD, lambda: case_model("race_traffic_eco"))
++    races = [(cycle, sent)
++             for cycle, lane, input_slot, sent, slot in model.statistics["race_drops"]
++             if lane == 2 and input_slot == 0 and slot == 1
++             and sent > cycle - ebro.RECORD_LATENCY]
++    check("race_traffic_eco races into lane 2 on its second record to lane 0 at 8 credits",
++          races, "(drop and lane 2 commit %s)" % races)
++
++    share = 8
++    model = with_credits(share, ebro.CREDIT_SPREAD, lambda: case_model("queue_stress_pairs"))
++    partners = {}
++    full = set()
++    for _, lane, held, entering, held_fill, _ in model.statistics["same_bit_pairs"]:
++        if lane != 0:
++            continue
++        low, high = sorted((held, entering))
++        partners.setdefault(low, set()).add(high // share)
++        if held_fill == share:
++            full.add((held // share, entering // share))
++    for entry in (0, 1):
++        check("queue_stress_pairs pairs entry %d with shares 1, 2 and 3 at 8 credits" % entry,
++              partners.get(entry, set()) >= {1, 2, 3}, "(%s)" % sorted(partners.get(entry, ())))
++    check("queue_stress_pairs fills share 0 while shares 1, 2 and 3 take its bits at 8 credits",
++          full >= {(0, 1), (0, 2), (0, 3)}, "(full, taking %s)" % sorted(full))
++
++
 +def test_credit_fields():
 +    check("no credit return field carries more than %d" % ebro.CREDIT_FIELD_MAX,
 +          max(FIELD_PEAKS) <= ebro.CREDIT_FIELD_MAX,
@@ -463,9 +606,14 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +
 +
 +def test_case_files(case_directory):
-+    import cases
-+    with tempfile.TemporaryDirectory() as directory:
-+        for name in cases.CASES:
+     import cases
+-    from stream import read_case
+     with tempfile.TemporaryDirectory() as directory:
+         for name in cases.CASES:
+-            cases.build(name, directory, quiet=True)
+-            fresh = read_case(directory, name)
+-            committed = read_case(cases.CASE_DIRECTORY, name)
+-            check("%s case files are current" % name, fresh == committed)
 +            model = cases.build(name, directory, quiet=True)
 +            FIELD_PEAKS.append(model.statistics["credit_field_peak"])
 +            current = all(same_files(os.path.join(directory, name + suffix),
@@ -483,13 +631,9 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +                model = cases.build(name, directory, quiet=True)
 +                FIELD_PEAKS.append(model.statistics["credit_field_peak"])
 +
-     with tempfile.TemporaryDirectory() as directory:
++    with tempfile.TemporaryDirectory() as directory:
 +        with_credits(4, ebro.CREDIT_SPREAD, lambda: build_all(directory))
-         for name in cases.CASES:
--            cases.build(name, directory, quiet=True)
--            fresh = read_case(directory, name)
--            committed = read_case(cases.CASE_DIRECTORY, name)
--            check("%s case files are current" % name, fresh == committed)
++        for name in cases.CASES:
 +            if name in cases.ECO_CASES:
 +                continue
 +            same = all(same_files(os.path.join(directory, name + suffix),
@@ -499,7 +643,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  
  # --------------------------------------------------------------------------
-@@ -227,17 +329,26 @@
+@@ -227,17 +363,26 @@
                          help="shorten or lengthen the model's race history to show where the checks fail")
      parser.add_argument("--quick", action="store_true",
                          help="leave out the regeneration of the case files")
@@ -528,11 +672,12 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          ebro.HISTORY_CYCLES = arguments.race_history
  
      rng = random.Random(3)
-@@ -248,8 +359,12 @@
+@@ -248,8 +393,13 @@
      test_noiseless()
      test_directed()
      test_consistency(arguments.corrupt_ram)
 +    test_credits()
++    test_eco_cases()
      if not arguments.quick:
 -        test_case_files()
 +        import cases
