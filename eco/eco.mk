@@ -31,3 +31,27 @@ eco-cases-check: eco-src
 	diff -r $(ECO_CASE_CHECK) $(ECO_CASES) > build/eco/cases-check.diff \
 	  || { head -20 build/eco/cases-check.diff; echo "eco: eco/cases differ from the patched model"; exit 1; }
 	@echo "eco: eco/cases match the patched model"
+
+# ----------------------------------------------------------------------------
+# Credit burst on both releases
+# ----------------------------------------------------------------------------
+# credit_burst at four credits must pass on release 1.0's RTL with decodes
+# held and fail on the ECO's, and at eight credits the other way round.
+# Each bench run stands alone, so the target judges the four verdicts.
+ECO_BURST      := build/eco/burst
+
+.PHONY: eco-burst
+eco-burst: eco-src
+	rm -rf $(ECO_BURST) && mkdir -p $(ECO_BURST)
+	python3 $(ECO_SRC)/model/cases.py --credits 4 credit_burst --directory $(ECO_BURST)/release-cases
+	python3 eco/burst_configs.py $(ECO_BURST) $(ECO_BURST)/release-cases
+	for rtl in release eco; do \
+	  $(SIGNOFF) run $(ECO_BURST)/$${rtl}_burst.toml --only design,bench -j 4 -v \
+	    --out build/signoff/burst-$$rtl > $(ECO_BURST)/$$rtl.log 2>&1; \
+	  grep -h 'run/test=credit_burst' $(ECO_BURST)/$$rtl.log; \
+	done
+	grep -q 'pass run/test=credit_burst,case_dir=release-cases' $(ECO_BURST)/release.log
+	grep -q 'fail run/test=credit_burst,case_dir=cases: .*HELD reads 00000002 (2), case gives 00000000' $(ECO_BURST)/release.log
+	grep -q 'fail run/test=credit_burst,case_dir=release-cases: .*HELD reads 00000000 (0), case gives 00000002' $(ECO_BURST)/eco.log
+	grep -q 'pass run/test=credit_burst,case_dir=cases' $(ECO_BURST)/eco.log
+	@echo "eco: credit_burst holds 2 decodes on release 1.0's RTL and none on the ECO's"
