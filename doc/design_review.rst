@@ -99,3 +99,46 @@ lane every second beat. The magnitude banks give 1,536 words as 8 x 192 with
 three reads per four cycles against eight free. Sixteen patterns fit on four
 decoders in four cycles, and the Chase round trip is 22 to 25 cycles in the
 model's cases. Record delivery in four cycles meets the 5-cycle rule.
+
+3. Review of the credit ECO
+===========================
+
+The credit ECO of release 1.1 (doc/specification.rst, section 11) was
+reviewed against the requirements, the specification, eco/model.patch and
+the first version of eco/rtl.patch, by working its cases through an
+independent simulation of the patched RTL with mutants of its own. The
+findings are given below. The review found no case in which the patched
+RTL returns or counts credits wrongly: the spread's bound of one held-over
+credit, the counters' widths, the late discard, the oldest-chunk choice
+and a core reset with a credit held over all behaved as specified.
+
+.. table:: Review findings of the credit ECO
+
+   =====  ============================================  ========  ==================================================  ============================================
+   No.    Failing case                                  Severity  Fix                                                 Cover
+   =====  ============================================  ========  ==================================================  ============================================
+   C1     The ECO bench lists were release 1.0's        high      The four new cases run in both ECO bench lists      run 025: bench 16 of 16 on the ECO's RTL
+          twelve runs, so none of the new cases ran,              (designs/ebro_fec_eco.json, ebro_lane_eco.json).    with the four new cases (pass); the review's
+          and an unclamped return field, which loses                                                                  mutants B, C and D are caught by
+          all eight credits of a spread, passed                                                                       credit_spread, race_traffic_eco and
+                                                                                                                      queue_stress_pairs
+   C2     The lane's mutants sit in u_lane0, which      medium    None yet: a case in which lane 0 frees eight        open; the mutants of run 025 were drawn in
+          never frees more than four credits of one               credits of one source in one cycle is needed.       u_lane0 and none hit the spread
+          source in a cycle, so no mutant of its
+          spread logic can be caught
+   C3     A lost held-over credit is not caught: a      medium    None yet: the bench should check after each case    open
+          pending bit cleared every cycle passes every            that every credit counter is back at 8, or
+          run, the source's counter ending at 7                   credit_spread should need all eight back.
+   C4     After an outgoing merge the model reuses the  low       None yet: no stream of 16 model runs has a merge    open; release 1.0 has the same rule in model
+          freed entry for a flip arriving in the same             and an arrival of that source in one cycle. The     and RTL
+          cycle, the RTL only in the next, which can              rule is to be stated in section 4.10 and the model
+          change which word is written first                      made to free at the cycle's end.
+   C5     The ECO's sign-off files hold no [frozen]     low       They are written with the layout ECO.               open
+          table and no targets of their own
+   C6     The patched model's self-check always ends    low       The failure stays listed (doc/model.rst, E1), and   listed miss
+          with one failure (race_traffic at eight                 race_traffic_eco reaches the race at eight
+          credits), which can hide a new one                      credits.
+   C7     doc/interface.rst called flip_out_credit the  low       interface.rst section 3.1 gives both releases.      document
+          credits freed, with no word on the held-over
+          credit
+   =====  ============================================  ========  ==================================================  ============================================

@@ -185,6 +185,12 @@ A record is ``{chunk[4:0], row[2:0], position[7:0]}``, chunk in bits 15 to
 11. The ``stat_`` outputs count the events of one cycle and are registered,
 one cycle after the event.
 
+In release 1.0 ``flip_out_credit`` carries the credits freed in the cycle
+before, at most 4 a source. In release 1.1 (the credit ECO) it carries at
+most 7 a source, ``min(7, pending + freed)``, and a credit held over
+reaches its source one cycle later, in ``f + 4``, usable in ``f + 5``
+(doc/specification.rst, section 11.1). The widths do not change.
+
 3.2 Chase
 ---------
 
