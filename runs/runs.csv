@@ -80,3 +80,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 024-release,flat,SS shift,5301.3,0.0,22.5,,,,,flat report build/flat/release (run 024)
 024-release,flat,FF func,261.4,0.0,7.8,,,,,flat report build/flat/release (run 024)
 024-release,flat,FF shift,5599.9,0.0,7.8,,,,,flat report build/flat/release (run 024)
+025-credit-eco-function,ebro_lane_eco,synth,-148,,,,,7789,67585,record runs/025-credit-eco-function.rst (synthesis estimate of the first RTL patch; synthesis times no hold)
