@@ -11,6 +11,7 @@
     "build/eco/src/rtl/ebro_race_filter.sv",
     "build/eco/src/rtl/ebro_stall_table.sv",
     "build/eco/src/rtl/ebro_lane_commit.sv",
+    "build/eco/src/rtl/ebro_lane_pick.sv",
     "build/eco/src/rtl/ebro_lane_buffer.sv",
     "build/eco/src/rtl/ebro_lane.sv",
     "build/eco/src/rtl/ebro_mag_ram.sv",

@@ -55,3 +55,18 @@ eco-burst: eco-src
 	grep -q 'fail run/test=credit_burst,case_dir=release-cases: .*HELD reads 00000000 (0), case gives 00000002' $(ECO_BURST)/eco.log
 	grep -q 'pass run/test=credit_burst,case_dir=cases' $(ECO_BURST)/eco.log
 	@echo "eco: credit_burst holds 2 decodes on release 1.0's RTL and none on the ECO's"
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence check of the patched lane
+# ----------------------------------------------------------------------------
+# The release's synthesis rules run on the patched copy, with the file list
+# of the ECO's design file and a build folder of their own.
+ECO_SYNTH      := build/eco/synth
+eco_lane_files  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/ebro_lane_eco.json"))["files"]))')
+
+.PHONY: eco-synth eco-equiv
+eco-synth: eco-src
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) 'SYNTH_FILES_ebro_lane=$(eco_lane_files)' synth-ebro_lane
+
+eco-equiv: eco-synth
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) 'SYNTH_FILES_ebro_lane=$(eco_lane_files)' equiv-ebro_lane

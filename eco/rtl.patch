@@ -27,7 +27,81 @@
            share_overflow[s] = 1'b1;
          for (int e = 0; e < SHARE; e++) begin
            load[SHARE * s + e]       = load[SHARE * s + e] | grant[e];
-@@ -380,6 +380,10 @@
+@@ -234,10 +234,8 @@
+     end
+   end
+ 
+-  // An entry wins its half when no other candidate of that half has an
+-  // older chunk, or the same chunk and a lower index. The pairwise compare
+-  // keeps the pick shallow.
+-  logic [ENTRIES-1:0][ENTRIES-1:0] ahead_of;
++  // The pick grows with the square of the entries of a share rather than of
++  // the queue.
+   logic [ENTRIES-1:0]          winner;
+   logic [1:0]                  found;
+   logic [1:0][6:0]             pick_word;
+@@ -245,48 +243,19 @@
+   logic [ENTRIES-1:0]          take;
+   logic [1:0]                  rmw_start;
+ 
+-  always_comb begin
+-    for (int e = 0; e < ENTRIES; e++) begin
+-      for (int f = 0; f < ENTRIES; f++) begin
+-        if (e < f)
+-          ahead_of[e][f] = entry_age[e] <= entry_age[f];
+-        else if (e > f)
+-          ahead_of[e][f] = entry_age[e] < entry_age[f];
+-        else
+-          ahead_of[e][f] = 1'b1;
+-      end
+-    end
+-
+-    for (int e = 0; e < ENTRIES; e++) begin
+-      winner[e] = candidate[e];
+-      for (int f = 0; f < ENTRIES; f++) begin
+-        if (f != e && candidate[f] && entry_half[f] == entry_half[e] && !ahead_of[e][f])
+-          winner[e] = 1'b0;
+-      end
+-    end
+-
+-    found     = '0;
+-    pick_word = '0;
+-    pick_age  = '0;
+-    for (int e = 0; e < ENTRIES; e++) begin
+-      found[entry_half[e]]     = found[entry_half[e]] | winner[e];
+-      pick_word[entry_half[e]] = pick_word[entry_half[e]] | ({7{winner[e]}} & entry_word[e]);
+-      pick_age[entry_half[e]]  = pick_age[entry_half[e]] | ({4{winner[e]}} & entry_age[e]);
+-    end
++  ebro_lane_pick u_pick (
++    .candidate  (candidate),
++    .entry_half (entry_half),
++    .entry_age  (entry_age),
++    .entry_word (entry_word),
++    .winner     (winner),
++    .found      (found),
++    .pick_word  (pick_word),
++    .pick_age   (pick_age),
++    .take       (take)
++  );
+ 
+-    // An entry is taken with a winner of its word, that is of its half, age
+-    // and row. This pairwise match is shallower than a compare against the
+-    // picked word.
+-    for (int e = 0; e < ENTRIES; e++) begin
+-      take[e] = 1'b0;
+-      for (int f = 0; f < ENTRIES; f++)
+-        take[e] = take[e] | (winner[f] && entry_half[f] == entry_half[e] && entry_age[f] == entry_age[e]
+-                             && entry[f].row == entry[e].row);
+-      take[e] = take[e] && candidate[e];
+-    end
+-
+-    rmw_start = own_valid ? 2'b00 : found;
+-  end
++  assign rmw_start = own_valid ? 2'b00 : found;
+ 
+   // ==========================================================================
+   // Queue update
+@@ -380,6 +349,10 @@
    // The credits freed in a cycle, with the lane's race discards of that cycle,
    // are registered here, and the lane sends them on without another stage.
    logic [SOURCES-1:0][3:0]     free_count;
@@ -38,7 +112,7 @@
  
    always_comb begin
      for (int s = 0; s < SOURCES; s++) begin
-@@ -397,12 +401,26 @@
+@@ -397,12 +370,26 @@
        late_count = late_count + 4'(arrival_discard[k]);
    end
  
@@ -68,16 +142,90 @@
    end
  
    // ==========================================================================
-@@ -478,7 +496,7 @@
+@@ -470,17 +457,27 @@
+   // Entries that left in the read cycle keep their fields one cycle longer,
+   // because a freed entry is refilled at the end of a cycle at the earliest.
+   // The merge therefore runs beside the register file access.
+-  logic [ENTRIES-1:0]          keep_queued;
+   logic [ENTRIES-1:0]          keep;
+   logic [127:0]                flip_mask;
+   logic                        merge_enable;
+   logic                        merge_clk;
  
-   // Two entries of one bit cancel. Of the queued entries of a bit only the
-   // highest is kept, and only when their number is odd, so the mask is an
+-  // Two entries of one bit cancel. Of the queued entries of a bit only the
+-  // highest is kept, and only when their number is odd, so the mask is an
 -  // OR of one-hot columns rather than an XOR over sixteen entries. Every
-+  // OR of one-hot columns rather than an XOR over the whole queue. Every
-   // entry of a word leaves in the same cycle, so this is found over the
-   // whole queue in the read cycle and registered with the leaving entries.
+-  // entry of a word leaves in the same cycle, so this is found over the
+-  // whole queue in the read cycle and registered with the leaving entries.
++  // Two entries of one bit cancel, so a bit of the mask is the XOR of the
++  // leaving entries that hold its column. Every entry of a word leaves in
++  // the same cycle, so no entry of another word can cancel one that leaves.
++  // The leaving entries are registered, and the mask is formed beside the
++  // register file read, in groups of MASK_GROUP entries: within a group only
++  // the highest leaving entry of a column is kept, and only when the group
++  // has an odd number of them, so the group's mask is an OR of one-hot
++  // columns, and the groups' masks are XORed.
++  localparam int MASK_GROUP  = 4;
++  localparam int MASK_GROUPS = ENTRIES / MASK_GROUP;
++
++  always_ff @(posedge clk)
++    keep <= leave;
++
++  logic [ENTRIES-1:0]          keep_odd;
++
    always_comb begin : dedupe
-@@ -581,7 +599,16 @@
+     logic same;
+     logic later;
+@@ -488,25 +485,40 @@
+     for (int e = 0; e < ENTRIES; e++) begin
+       later  = 1'b0;
+       parity = 1'b0;
+-      for (int f = 0; f < ENTRIES; f++) begin
+-        same = entry_valid[f] && entry_age[f] == entry_age[e] && entry[f].row == entry[e].row
+-            && entry[f].column == entry[e].column;
++      for (int f = (e / MASK_GROUP) * MASK_GROUP; f < (e / MASK_GROUP + 1) * MASK_GROUP; f++) begin
++        same = keep[f] && entry[f].column == entry[e].column;
+         if (f > e)
+           later = later | same;
+         if (f < e)
+           parity = parity ^ same;
+       end
+-      keep_queued[e] = !later && !parity;
++      keep_odd[e] = keep[e] && !later && !parity;
+     end
+   end
+ 
+-  always_ff @(posedge clk)
+-    keep <= leave & keep_queued;
++  // Each column is decoded in two parts, so that a bit of a group's mask is
++  // an OR of products of two one-hot parts.
++  logic [ENTRIES-1:0][7:0]            column_high;
++  logic [ENTRIES-1:0][15:0]           column_low;
++  logic [MASK_GROUPS-1:0][127:0]      group_mask;
+ 
+   always_comb begin
++    for (int e = 0; e < ENTRIES; e++) begin
++      column_high[e] = {7'd0, keep_odd[e]} << entry[e].column[6:4];
++      column_low[e]  = 16'd1 << entry[e].column[3:0];
++    end
++
++    group_mask = '0;
++    for (int g = 0; g < MASK_GROUPS; g++) begin
++      for (int b = 0; b < 128; b++) begin
++        for (int e = g * MASK_GROUP; e < (g + 1) * MASK_GROUP; e++)
++          group_mask[g][b] = group_mask[g][b] | (column_high[e][b / 16] & column_low[e][b % 16]);
++      end
++    end
++
+     flip_mask = '0;
+-    for (int e = 0; e < ENTRIES; e++)
+-      flip_mask = flip_mask | (keep[e] ? 128'd1 << entry[e].column : 128'd0);
++    for (int g = 0; g < MASK_GROUPS; g++)
++      flip_mask = flip_mask ^ group_mask[g];
+   end
+ 
+   assign merge_enable = own_q1 || (|rmw_q1);
+@@ -581,7 +593,16 @@
    // ---- queue ---------------------------------------------------------------
    for (genvar s = 0; s < SOURCES; s++) begin : g_source_check
      a_credit_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
@@ -132,6 +280,125 @@
    end
  
    for (genvar j = 0; j < CLAIMANTS; j++) begin : g_clear
+--- a/rtl/ebro_lane_pick.sv
++++ b/rtl/ebro_lane_pick.sv
+@@ -0,0 +1,116 @@
++// ============================================================================
++// ebro_lane_pick.sv : flip queue pick and take in two levels
++// ============================================================================
++
++module ebro_lane_pick
++  import ebro_pkg::*;
++#(
++  localparam int ENTRIES = QUEUE_DEPTH,
++  localparam int SHARE   = QUEUE_SHARE,
++  localparam int SOURCES = 4
++) (
++  input  logic [ENTRIES-1:0]              candidate,
++  input  logic [ENTRIES-1:0]              entry_half,
++  input  logic [ENTRIES-1:0][3:0]         entry_age,
++  input  logic [ENTRIES-1:0][6:0]         entry_word,
++  output logic [ENTRIES-1:0]              winner,
++  output logic [1:0]                      found,
++  output logic [1:0][6:0]                 pick_word,
++  output logic [1:0][3:0]                 pick_age,
++  output logic [ENTRIES-1:0]              take
++);
++
++  // Within each source's share an entry wins its half when no other
++  // candidate of that half in the share has an older chunk, or the same
++  // chunk and a lower index. Of the share winners of a half the oldest wins,
++  // ties to the lower share. Shares hold consecutive entries, so this is the
++  // oldest candidate of the half with ties to the lower entry, as one pick
++  // over the whole queue would give.
++  logic [ENTRIES-1:0]              share_winner;
++  logic [SOURCES-1:0][1:0]         share_found;
++  logic [SOURCES-1:0][1:0][6:0]    share_word;
++  logic [SOURCES-1:0][1:0][3:0]    share_age;
++  logic [SOURCES-1:0][1:0]         share_pick;
++  logic [ENTRIES-1:0][SOURCES-1:0] share_match;
++
++  // ---- winner of each share ------------------------------------------------
++  always_comb begin
++    for (int s = 0; s < SOURCES; s++) begin
++      for (int n = 0; n < SHARE; n++) begin
++        share_winner[SHARE * s + n] = candidate[SHARE * s + n];
++        for (int m = 0; m < SHARE; m++) begin
++          if (m != n && candidate[SHARE * s + m] && entry_half[SHARE * s + m] == entry_half[SHARE * s + n]
++              && (m < n ? entry_age[SHARE * s + m] <= entry_age[SHARE * s + n]
++                        : entry_age[SHARE * s + m] < entry_age[SHARE * s + n]))
++            share_winner[SHARE * s + n] = 1'b0;
++        end
++      end
++    end
++  end
++
++  // ---- word and age of each share winner -----------------------------------
++  always_comb begin
++    share_found = '0;
++    share_word  = '0;
++    share_age   = '0;
++    for (int e = 0; e < ENTRIES; e++) begin
++      share_found[e / SHARE][entry_half[e]] = share_found[e / SHARE][entry_half[e]] | share_winner[e];
++      share_word[e / SHARE][entry_half[e]]  = share_word[e / SHARE][entry_half[e]]
++                                            | ({7{share_winner[e]}} & entry_word[e]);
++      share_age[e / SHARE][entry_half[e]]   = share_age[e / SHARE][entry_half[e]]
++                                            | ({4{share_winner[e]}} & entry_age[e]);
++    end
++  end
++
++  // ---- oldest share of each half -------------------------------------------
++  always_comb begin
++    for (int h = 0; h < 2; h++) begin
++      for (int s = 0; s < SOURCES; s++) begin
++        share_pick[s][h] = share_found[s][h];
++        for (int r = 0; r < SOURCES; r++) begin
++          if (r != s && share_found[r][h]
++              && (r < s ? share_age[r][h] <= share_age[s][h] : share_age[r][h] < share_age[s][h]))
++            share_pick[s][h] = 1'b0;
++        end
++      end
++    end
++  end
++
++  // ---- winners and picked words --------------------------------------------
++  always_comb begin
++    for (int e = 0; e < ENTRIES; e++)
++      winner[e] = share_winner[e] && share_pick[e / SHARE][entry_half[e]];
++
++    found     = '0;
++    pick_word = '0;
++    pick_age  = '0;
++    for (int h = 0; h < 2; h++) begin
++      for (int s = 0; s < SOURCES; s++) begin
++        found[h]     = found[h] | share_pick[s][h];
++        pick_word[h] = pick_word[h] | ({7{share_pick[s][h]}} & share_word[s][h]);
++        pick_age[h]  = pick_age[h] | ({4{share_pick[s][h]}} & share_age[s][h]);
++      end
++    end
++  end
++
++  // An entry is taken with a winner of its word, that is of its half, age
++  // and row. Each entry is matched with the word of each share's winner of
++  // its half beside the second level, which then only selects the match.
++  // A share has exactly one winner in a half that has a candidate in it.
++  always_comb begin
++    for (int e = 0; e < ENTRIES; e++) begin
++      for (int s = 0; s < SOURCES; s++)
++        share_match[e][s] = share_found[s][entry_half[e]]
++                         && share_age[s][entry_half[e]] == entry_age[e]
++                         && share_word[s][entry_half[e]][2:0] == entry_word[e][2:0];
++    end
++
++    for (int e = 0; e < ENTRIES; e++) begin
++      take[e] = 1'b0;
++      for (int s = 0; s < SOURCES; s++)
++        take[e] = take[e] | (share_match[e][s] && share_pick[s][entry_half[e]]);
++      take[e] = take[e] && candidate[e];
++    end
++  end
++
++endmodule
 --- a/rtl/ebro_pkg.sv
 +++ b/rtl/ebro_pkg.sv
 @@ -19,9 +19,11 @@
