@@ -14,6 +14,7 @@ include tools/flat.mk
 include tools/sim.mk
 include tools/handoff.mk
 include eco/eco.mk
+include tools/eco_pnr.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
