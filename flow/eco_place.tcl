@@ -17,7 +17,9 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # The routes of every net that the edits touch are brought up to date at
 # the end of the stage.
 remove_fillers
-global_route -start_incremental
+if {$eco_reroute eq "touched"} {
+  global_route -start_incremental -congestion_report_file eco_congestion.rpt
+}
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -198,13 +200,33 @@ puts "eco_place: $swept dead cells swept, $empty empty nets removed"
 # Every cell that was placed stays where it is. A new cell starts at the
 # mean of its placed neighbours, then the placer spreads the new cells
 # among the fixed ones and legalises them.
+# Old logic cells that eco_movable names may move with the new ones.
+proc is_movable {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [is_state $master]} {
+    return 0
+  }
+  foreach pattern $::eco_movable {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set kept_status [dict create]
+set movable 0
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
     dict set kept_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+    if {[is_movable $inst]} {
+      incr movable
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
+puts "eco_place: $movable old logic cells may move"
 
 proc neighbour_mean {inst {fanout 40}} {
   set sum_x 0
@@ -422,7 +444,24 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-global_route -end_incremental
+# --------------------------------------------------------------------------
+# Global routes
+# --------------------------------------------------------------------------
+# With eco_reroute "all", the signal wires go and every net is routed again
+# around the kept clock wires.
+if {$eco_reroute eq "touched"} {
+  global_route -end_incremental
+} else {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_place: wires of $destroyed signal nets removed"
+  global_route -congestion_report_file eco_congestion.rpt -verbose
+}
 
 # --------------------------------------------------------------------------
 # Reports

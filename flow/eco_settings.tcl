@@ -19,3 +19,14 @@ set eco_tree_sink_slew    50
 # --------------------------------------------------------------------------
 set eco_place_args        {-timing_driven -routability_driven}
 set eco_gate_buffer       BUFx8_ASAP7_75t_R
+
+# Old logic cells that may move with the new ones (none: the release's
+# placement is kept)
+set eco_movable           {}
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# touched: only the nets that the edits change are routed again; all: every
+# signal net, around the kept clock wires
+set eco_reroute           all
