@@ -69,3 +69,34 @@ eco-plan: $(ECO_PNR)/plan.stamp
 eco-place: $(ECO_PNR)/eco_place.stamp
 eco-lane: $(ECO_PNR)/final.stamp
 eco-views: $(ECO_VIEWS)
+
+# ---- top assembled again with the ECO lane --------------------------------------
+# The lane keeps its outline and pins, so the top's routed database stands,
+# and its last stage runs again on the ECO lane's views and GDS.
+ECO_TOP        := build/eco/pnr/ebro_fec
+ECO_TOP_LEFS    = $(abspath $(ECO_PNR)/abstract/ebro_lane.lef $(PNR_ROOT)/ebro_chase/abstract/ebro_chase.lef)
+ECO_TOP_LIBS    = $(abspath $(ECO_PNR)/abstract/ebro_lane_$(1).lib $(PNR_ROOT)/ebro_chase/abstract/ebro_chase_$(1).lib)
+ECO_TOP_GDS     = $(abspath $(ECO_PNR)/final.gds $(PNR_ROOT)/ebro_chase/final.gds)
+
+eco_top_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) DESIGN_NAME=ebro_fec TOOL_HOOKS=$(abspath tools/hooks) \
+  RESULTS_DIR=$(abspath $(ECO_TOP)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST_ebro_fec)) \
+  SDC_FILE=$(abspath $(SDC_ebro_fec)) BLOCK_LEFS="$(ECO_TOP_LEFS)" \
+  BLOCK_LIBS_SS="$(call ECO_TOP_LIBS,SS)" BLOCK_LIBS_TT="$(call ECO_TOP_LIBS,TT)" \
+  BLOCK_LIBS_FF="$(call ECO_TOP_LIBS,FF)" BLOCK_GDS="$(ECO_TOP_GDS)"
+
+$(ECO_TOP)/final.stamp: $(ECO_VIEWS) $(ECO_PNR)/final.stamp $(PNR_ROOT)/ebro_fec/final.stamp FORCE
+	@mkdir -p $(ECO_TOP)
+	@sum=$$(cat flow/final.tcl $(FLOW_COMMON) tools/hooks/write_gds.tcl $(PNR_ROOT)/ebro_fec/eco.odb \
+	  $(ECO_VIEWS) $(ECO_PNR)/final.gds | sha256sum | cut -c1-64); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then \
+	  echo "eco: ebro_fec final"; \
+	  cp $(PNR_ROOT)/ebro_fec/eco.odb $(ECO_TOP)/eco.odb; \
+	  cd $(ECO_TOP) && env $(eco_top_env) \
+	    $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log final.log \
+	    $(abspath flow/final.tcl) > final.out 2>&1 || { tail -20 final.out; exit 1; }; \
+	  cd $(CURDIR) && echo $$sum > $@; \
+	fi
+
+.PHONY: eco-top eco
+eco-top: $(ECO_TOP)/final.stamp
+eco: eco-synth eco-top
