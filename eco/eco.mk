@@ -70,3 +70,26 @@ eco-synth: eco-src
 
 eco-equiv: eco-synth
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) 'SYNTH_FILES_ebro_lane=$(eco_lane_files)' equiv-ebro_lane
+
+# ----------------------------------------------------------------------------
+# Scan flush, reset from X and flat timing of the ECO's layouts
+# ----------------------------------------------------------------------------
+# The release's rules run on the ECO's routed netlists, its RTL and its
+# sign-off runs, each in a folder of its own.
+ECO_SIM        := build/eco/sim
+eco_fec_files   = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/ebro_fec_eco.json"))["files"] if not f.startswith("models/")))')
+eco_sim_vars    = SIM_DIR=$(ECO_SIM) SIM_NETLIST_ebro_lane=build/eco/pnr/ebro_lane/final.v \
+                  SIM_NETLIST_ebro_fec=build/eco/pnr/ebro_fec/final.v 'SYNTH_FILES_ebro_fec=$(eco_fec_files)'
+eco_flat_vars   = FLAT_OUT=build/flat/eco FLAT_RUN_ebro_lane=build/signoff/ebro_lane_eco \
+                  FLAT_RUN_ebro_fec=build/signoff/ebro_fec_eco FLAT_RUN_ebro_chase=build/signoff/ebro_chase \
+                  FLAT_NAME_ebro_lane=ebro_lane_eco FLAT_NAME_ebro_fec=ebro_fec_eco
+
+.PHONY: eco-scan-shift eco-reset-x eco-flat
+eco-scan-shift: eco-src
+	$(MAKE) --no-print-directory $(eco_sim_vars) scan-shift-ebro_lane scan-shift-ebro_fec
+
+eco-reset-x: eco-src
+	$(MAKE) --no-print-directory $(eco_sim_vars) reset-x-ebro_lane reset-x-ebro_fec reset-x-rtl
+
+eco-flat:
+	$(MAKE) --no-print-directory $(eco_flat_vars) flat-timing

@@ -2,7 +2,7 @@
 # ==========================================================================
 # flat_runs.py : the sign-off runs whose files the flat timing reads
 # ==========================================================================
-# Usage: flat_runs.py --pnr-root DIR --corners "SS FF" LEVEL=RUN_DIR ...
+# Usage: flat_runs.py --pnr-root DIR --corners "SS FF" LEVEL=RUN_DIR[=NAME] ...
 #
 # The flat timing reads, for every level, the netlist and the parasitics
 # that the level's whole sign-off run wrote and timed. This check refuses
@@ -24,7 +24,7 @@ def nonempty(path):
     return os.path.isfile(path) and os.path.getsize(path) > 0
 
 
-def check_level(level, run, pnr_root, corners, problems):
+def check_level(level, run, pnr_root, corners, problems, expected=None):
     report_path = os.path.join(run, "report.json")
     try:
         with open(report_path) as handle:
@@ -38,13 +38,18 @@ def check_level(level, run, pnr_root, corners, problems):
         problems.append(f"{level}: sign-off report {report_path} cannot be read: {error}")
         return
 
-    if name != level:
+    expected = expected or level
+    if name != expected:
         problems.append(f"{level}: {report_path} is the run of {name}")
     if not isinstance(not_run, list) or not_run:
         problems.append(f"{level}: {report_path} is not a whole run, it left out {not_run}")
 
-    key = f"build/pnr/{level}/final.def"
-    layout = os.path.join(pnr_root, level, "final.def")
+    if expected == level:
+        key = f"build/pnr/{level}/final.def"
+        layout = os.path.join(pnr_root, level, "final.def")
+    else:
+        key = f"build/eco/pnr/{level}/final.def"
+        layout = os.path.join(os.path.dirname(os.path.normpath(pnr_root)), "eco", "pnr", level, "final.def")
     if key not in inputs:
         problems.append(f"{level}: {report_path} names no {key}")
     elif not nonempty(layout):
@@ -66,7 +71,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pnr-root", required=True)
     parser.add_argument("--corners", required=True)
-    parser.add_argument("runs", nargs="+", metavar="LEVEL=RUN_DIR")
+    parser.add_argument("runs", nargs="+", metavar="LEVEL=RUN_DIR[=NAME]")
     args = parser.parse_args()
 
     corners = args.corners.split()
@@ -75,10 +80,11 @@ def main():
         problems.append("no corner given")
     for pair in args.runs:
         level, sep, run = pair.partition("=")
+        run, _, name = run.partition("=")
         if not sep or not level or not run:
             problems.append(f"argument {pair!r} is not LEVEL=RUN_DIR")
             continue
-        check_level(level, run, args.pnr_root, corners, problems)
+        check_level(level, run, args.pnr_root, corners, problems, name or None)
 
     for problem in problems:
         print(f"flat runs: FAIL {problem}")

@@ -6,6 +6,17 @@ include = "signoff/ebro_fec.limits.toml"
 name    = "ebro_fec_eco"
 design  = "designs/ebro_fec_eco.json"
 
+[files]
+synth = "build/synth/ebro_fec/netlist.v"
+def   = "build/eco/pnr/ebro_fec/final.def"
+gds   = "build/eco/pnr/ebro_fec/final.gds"
+
+# The top's own layout is release 1.0's. Only the lanes' views and GDS
+# change, so every part of the start holds.
+[frozen]
+start = "build/pnr/ebro_fec/final.def"
+keep  = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
@@ -15,10 +26,17 @@ name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
-name = "ebro_lane"
+name   = "ebro_lane"
+lef    = "build/eco/pnr/ebro_lane/abstract/ebro_lane.lef"
+gds    = "build/eco/pnr/ebro_lane/final.gds"
+lib    = { slow = "build/eco/pnr/ebro_lane/abstract/ebro_lane_SS.lib", typical = "build/eco/pnr/ebro_lane/abstract/ebro_lane_TT.lib", fast = "build/eco/pnr/ebro_lane/abstract/ebro_lane_FF.lib" }
+report = "build/signoff/ebro_lane_eco/report.json"
 
 [[macro]]
 name = "ebro_chase"
+lef  = "build/pnr/ebro_chase/abstract/ebro_chase.lef"
+gds  = "build/pnr/ebro_chase/final.gds"
+lib  = { slow = "build/pnr/ebro_chase/abstract/ebro_chase_SS.lib", typical = "build/pnr/ebro_chase/abstract/ebro_chase_TT.lib", fast = "build/pnr/ebro_chase/abstract/ebro_chase_FF.lib" }
 
 [[mode]]
 name = "func"

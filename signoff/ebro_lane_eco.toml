@@ -8,6 +8,15 @@ design  = "designs/ebro_lane_eco.json"
 
 [files]
 synth = "build/eco/synth/ebro_lane/netlist.v"
+def   = "build/eco/pnr/ebro_lane/final.def"
+gds   = "build/eco/pnr/ebro_lane/final.gds"
+
+# The ECO starts from release 1.0's routed lane. Its cells stay where they
+# were, and the cells that the ECO no longer needs are removed.
+[frozen]
+start  = "build/pnr/ebro_lane/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the credit ECO replaces the flip queue's logic and adds its registers, so the netlist, the clock tree's sinks and the set of placed cells change; old cells keep their places (eco_place.tcl locks them) and every signal net is routed again"
 
 [[macro]]
 name  = "fakeregfile_128x64"
