@@ -92,7 +92,7 @@ FLAT_RUNS       ?= python3 flow/flat_runs.py
 
 flat-runs:
 	$(FLAT_RUNS) --pnr-root $(PNR_ROOT) --corners "$(FLAT_CORNERS)" \
-	  $(foreach l,$(FLAT_LEVELS),$(l)=$(FLAT_RUN_$(l)))
+	  $(foreach l,$(FLAT_LEVELS),$(l)=$(FLAT_RUN_$(l))$(if $(FLAT_NAME_$(l)),=$(FLAT_NAME_$(l))))
 
 # Bad runs built by tests/cases/flat_runs_fault.sh: each must be refused
 # for its own reason, and the good one taken.
