@@ -40,7 +40,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  import zipper
  from channel import InjectionChannel, sigma_for_error_rate
  from ebro import chase_search
-@@ -488,6 +489,120 @@
+@@ -488,6 +489,168 @@
      return directed_stream(graph, 34)
  
  
@@ -117,6 +117,54 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    return directed_stream(graph, 30, gap_before={11: 8}, ctrl=0x1)
 +
 +
++def credit_return():
++    """Lane 2 sends eight flips to one row of lane 0 in four cycles, and
++    does so again four chunks later.
++
++    The rows of credit_spread are moved up by two, so lane 2 sends the eight
++    flips, lane 3 the first one, and the target is row 20 of chunk 6 (lane
++    0, local row 5). Lane 0 starts read-modify-writes on the beats on which
++    lane 2 reads its own rows, so one idle cycle before chunk 12 moves its
++    starts onto the cycles that lane 2 uses in credit_spread. The start four
++    cycles after the first then takes all eight entries, and lane 0 frees
++    eight credits of lane 2 at once. The same rows in chunks 11 and 12 do
++    this again for row 20 of chunk 10, so lane 2 needs all eight credits
++    back by then. Their other errors lie in chunks 4 and 5, which are never
++    decoded.
++    """
++    graph = ErrorGraph()
++    rows = (
++        # chunk, row, fixed real column, other virtual error
++        (7, 3, 37, 124),
++        (7, 10, 33, 113),
++        (7, 14, 34, 115),
++        (7, 22, 35, 116),
++        (7, 26, 36, 117),
++        (8, 6, 1, 119),
++        (8, 10, 2, 120),
++        (8, 14, 3, 121),
++        (8, 18, 4, 123),
++    )
++    degrees = {}
++    for offset in (0, 4):
++        target = (6 + offset, 20)
++        for chunk, row, fixed, other in rows:
++            chunk += offset
++            column = (target[1] - row) % zipper.ROWS + 32 * (chunk - offset - 7)
++            assert zipper.virtual_source(chunk, row, column)[:2] == target
++            stored = zipper.virtual_source(chunk, row, other)
++            assert stored[0] < 7 and zipper.lane_of(stored[1]) != zipper.lane_of(target[1])
++            partner = zipper.partner_of_real(chunk, row, fixed)
++            assert partner[0] == 9 + offset
++            graph.virtual(chunk, row, column)
++            graph.virtual(chunk, row, other)
++            graph.stored(chunk, row, fixed)
++            degrees[(chunk, row)] = 3
++            degrees[partner[:2]] = 1
++    graph.expect(degrees)
++    return directed_stream(graph, 30, gap_before={11: 8, 12: 1, 15: 8, 16: 1}, ctrl=0x1)
++
++
 +def race_traffic_eco():
 +    """The traffic of race_traffic with a seed drawn at eight credits, where
 +    the seed of race_traffic gives no race.
@@ -161,20 +209,22 @@ diff -ruN a/model/cases.py b/model/cases.py
  CASES = {
      "workload": workload,
      "workload_d4": workload_d4,
-@@ -507,7 +622,12 @@
+@@ -507,7 +670,14 @@
      "chase_hit_lane3": chase_hit_lane3,
      "queue_stress_lane0": queue_stress_lane0,
      "chase_ties": chase_ties,
 +    "credit_burst": credit_burst,
 +    "credit_spread": credit_spread,
++    "credit_return": credit_return,
 +    "race_traffic_eco": race_traffic_eco,
 +    "queue_stress_pairs": queue_stress_pairs,
  }
-+ECO_CASES = ("credit_burst", "credit_spread", "race_traffic_eco", "queue_stress_pairs")
++ECO_CASES = ("credit_burst", "credit_spread", "credit_return", "race_traffic_eco",
++             "queue_stress_pairs")
  
  
  # --------------------------------------------------------------------------
-@@ -529,7 +649,7 @@
+@@ -529,7 +699,7 @@
      write_case(directory, name, stream, outputs, registers, ctrl)
  
      if quiet:
@@ -183,7 +233,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      errors, compared = decoded_errors(stream, outputs, model.slots)
      valid = sum(valid for valid, _ in outputs)
      counters = " ".join("%s=%d" % item for item in zip(REGISTER_NAMES[3:13], registers[3:13]))
-@@ -537,9 +657,11 @@
+@@ -537,9 +707,11 @@
          name, len(stream), valid, errors, compared, counters))
      if verbose:
          statistics = {key: value for key, value in model.statistics.items()
@@ -196,7 +246,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def main():
-@@ -550,8 +672,13 @@
+@@ -550,8 +722,13 @@
      parser.add_argument("--trace", metavar="DIRECTORY",
                          help="also write NAME.trace of commits, records and flips "
                               "(- for standard output)")
@@ -213,7 +263,7 @@ diff -ruN a/model/cases.py b/model/cases.py
 diff -ruN a/model/ebro.py b/model/ebro.py
 --- a/model/ebro.py
 +++ b/model/ebro.py
-@@ -14,13 +14,15 @@
+@@ -14,13 +14,16 @@
  REQUEST_LATENCY = 3
  DECODER_DEPTH = 4
  HISTORY_CYCLES = 2 * RECORD_LATENCY - 1
@@ -221,6 +271,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
 +CREDITS = 8
 +CREDIT_FIELD_MAX = 7
 +CREDIT_SPREAD = True
++CREDIT_HOLDOVER = True
  RECORD_SLOTS = 2
  LOCAL_FLIP_SLOTS = 4
  STALL_ENTRIES = 4
@@ -231,7 +282,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
  CHASE_INTERVAL = 4
  CHASE_LATENCY = 16
  CHASE_POSITIONS = 4
-@@ -194,6 +196,7 @@
+@@ -194,6 +197,7 @@
          self.outgoing = {}
  
          self.credit_returns = [0] * LANES
@@ -239,7 +290,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
          self.local_flips = []
          self.chase_register = None
  
-@@ -289,6 +292,7 @@
+@@ -289,6 +293,7 @@
          for index in share:
              if self.queue[index] is None:
                  self.queue[index] = QueueEntry(chunk, local, column, source, cycle)
@@ -247,7 +298,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
                  statistics = self.top.statistics
                  statistics["flip_entries"].setdefault((self.lane_id, chunk, local), cycle)
                  statistics["queue_peak"] = max(statistics["queue_peak"],
-@@ -300,19 +304,35 @@
+@@ -300,19 +305,35 @@
                  return
          raise AssertionError("flip queue share %d of lane %d overflows" % (source, self.lane_id))
  
@@ -288,7 +339,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
                  self.top.trace(cycle, "L%d race drop src%d %s" % (self.lane_id, source, record))
                  if position >= HALF:
                      self.credit_returns[source] += 1
-@@ -375,7 +395,7 @@
+@@ -375,7 +396,7 @@
              for destination, record in claim.records:
                  slot = sent_per_destination[destination]
                  sent_per_destination[destination] += 1
@@ -297,7 +348,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
                  self.top.send(cycle, self.lane_id, destination, slot, record)
              self.top.trace(cycle, "L%d commit %s c%d r%d" % (self.lane_id, label, chunk, local))
  
-@@ -542,10 +562,32 @@
+@@ -542,10 +563,32 @@
              self.credits[lane] += credits_back[lane]
              assert self.credits[lane] <= CREDITS
  
@@ -316,7 +367,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
 +            assert owed <= CREDITS, "lane %d owes source %d more than its credits" % (
 +                self.lane_id, source)
 +            sent[source] = min(CREDIT_FIELD_MAX, owed) if CREDIT_SPREAD else owed
-+            self.credit_pending[source] = owed - sent[source]
++            self.credit_pending[source] = owed - sent[source] if CREDIT_HOLDOVER else 0
 +            statistics["credit_freed_peak"] = max(statistics["credit_freed_peak"], freed[source])
 +            statistics["credit_field_peak"] = max(statistics["credit_field_peak"], sent[source])
 +            if owed > freed[source] or self.credit_pending[source]:
@@ -331,7 +382,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
  
  # --------------------------------------------------------------------------
  # Chase partition
-@@ -652,7 +694,9 @@
+@@ -652,7 +695,9 @@
                             "queue_peak": 0, "share_peak": 0, "held_slots": 0,
                             "held_local": 0, "held_credits": 0, "chase_no_candidate": 0,
                             "requests_dropped": 0, "rmw_starts": 0, "drop_no_entry": 0,
@@ -342,7 +393,7 @@ diff -ruN a/model/ebro.py b/model/ebro.py
          self.hard_rams = [[[0] * 128, [0] * 128] for _ in range(LANES)]
          self.magnitude_store = {}
          self.reset_core()
-@@ -756,7 +800,7 @@
+@@ -756,7 +801,7 @@
          credits_in = self.credit_network.pop(cycle, [[0] * LANES for _ in range(LANES)])
          results = self.lane_results.pop(cycle, {})
          for lane in self.lanes:
@@ -419,7 +470,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  
  def check(name, condition, detail=""):
-@@ -24,6 +27,23 @@
+@@ -24,6 +27,24 @@
      print("%s %s %s" % (state, name, detail))
  
  
@@ -431,19 +482,20 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    return model, outputs, registers
 +
 +
-+def with_credits(credits, spread, action):
-+    saved = ebro.CREDITS, ebro.QUEUE_SHARE, ebro.CREDIT_SPREAD
++def with_credits(credits, spread, action, holdover=True):
++    saved = ebro.CREDITS, ebro.QUEUE_SHARE, ebro.CREDIT_SPREAD, ebro.CREDIT_HOLDOVER
 +    ebro.CREDITS, ebro.QUEUE_SHARE, ebro.CREDIT_SPREAD = credits, credits, spread
++    ebro.CREDIT_HOLDOVER = holdover
 +    try:
 +        return action()
 +    finally:
-+        ebro.CREDITS, ebro.QUEUE_SHARE, ebro.CREDIT_SPREAD = saved
++        ebro.CREDITS, ebro.QUEUE_SHARE, ebro.CREDIT_SPREAD, ebro.CREDIT_HOLDOVER = saved
 +
 +
  def direct_power(exponent):
      value = 1
      for _ in range(exponent % 255):
-@@ -112,14 +132,14 @@
+@@ -112,14 +133,14 @@
  # --------------------------------------------------------------------------
  
  def test_noiseless():
@@ -460,7 +512,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          errors, compared = decoded_errors(stream, outputs, model.slots, first_chunk=0)
          check("noiseless output equals the data, D=%d" % decoders,
                errors == 0 and compared > 0, "(%d of %d bits)" % (errors, compared))
-@@ -137,26 +157,28 @@
+@@ -137,26 +158,28 @@
  
  def test_directed():
      import cases
@@ -494,7 +546,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          check("%s reaches its condition" % name, condition(model, registers))
  
  
-@@ -173,10 +195,9 @@
+@@ -173,10 +196,9 @@
  
  def test_consistency(corrupt_ram):
      import cases
@@ -506,7 +558,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          frame = model.lanes[0].frame
          if corrupt_ram:
              word = ((frame - 3) % model.slots) * 8 + 5
-@@ -200,15 +221,130 @@
+@@ -200,15 +222,144 @@
          check("%s array agrees with the stored bits" % name, wrong == 0, "(%d rows differ)" % wrong)
  
  
@@ -550,6 +602,20 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +          spread == [(first, 2, 0, 8, 7, 1), (first + 1, 2, 0, 0, 1, 0)], "(%s)" % spread)
 +    check("credit_spread restores row 18 of chunk 6",
 +          row_errors(stream, outputs, model.slots, 6, 18) == 0)
++
++    _, model, _, registers = with_credits(8, ebro.CREDIT_SPREAD, lambda: case_run("credit_return"))
++    returns = [(lane, source, freed, sent)
++               for _, lane, source, freed, sent, _ in model.statistics["credit_spread"]]
++    check("credit_return returns 7 and then 1 credit of lane 2 from lane 0, twice, at 8 credits",
++          returns == [(0, 2, 8, 7), (0, 2, 0, 1)] * 2 and registers[6] == 0,
++          "(%s, HELD %d)" % (returns, registers[6]))
++
++    # The second burst needs every credit back, so a lost held-over credit holds a decode.
++    _, model, _, registers = with_credits(8, ebro.CREDIT_SPREAD, lambda: case_run("credit_return"),
++                                          holdover=False)
++    check("credit_return holds a decode for credits when the held-over credit is lost",
++          registers[6] > 0 and model.statistics["held_credits"] == registers[6],
++          "(HELD %d)" % registers[6])
 +
 +    # Without the spread the guard must see a field of eight.
 +    _, model, _, _ = with_credits(16, False, lambda: case_run("credit_spread", guarded=False))
@@ -643,7 +709,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  
  # --------------------------------------------------------------------------
-@@ -227,17 +363,26 @@
+@@ -227,17 +378,26 @@
                          help="shorten or lengthen the model's race history to show where the checks fail")
      parser.add_argument("--quick", action="store_true",
                          help="leave out the regeneration of the case files")
@@ -672,7 +738,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          ebro.HISTORY_CYCLES = arguments.race_history
  
      rng = random.Random(3)
-@@ -248,8 +393,13 @@
+@@ -248,8 +408,13 @@
      test_noiseless()
      test_directed()
      test_consistency(arguments.corrupt_ram)
