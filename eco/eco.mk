@@ -57,6 +57,31 @@ eco-burst: eco-src
 	@echo "eco: credit_burst holds 2 decodes on release 1.0's RTL and none on the ECO's"
 
 # ----------------------------------------------------------------------------
+# Held-over credit lost
+# ----------------------------------------------------------------------------
+# The second burst of credit_return needs every credit that lane 0 returned
+# to lane 2 in its spread. A copy of the ECO's RTL whose held-over bits
+# never set must hold a decode for credits there, and the ECO's RTL must not.
+ECO_HOLDOVER   := build/eco/holdover
+ECO_LOST_RTL   := $(ECO_HOLDOVER)/rtl
+
+.PHONY: eco-holdover
+eco-holdover: eco-src
+	rm -rf $(ECO_HOLDOVER) && mkdir -p $(ECO_HOLDOVER)
+	cp -r $(ECO_SRC)/rtl $(ECO_LOST_RTL)
+	sed -i "s/pending <= pending_next;/pending <= '0;/" $(ECO_LOST_RTL)/ebro_lane_buffer.sv
+	test "$$(grep -c "pending *<= '0;" $(ECO_LOST_RTL)/ebro_lane_buffer.sv)" = 2
+	python3 eco/holdover_configs.py $(ECO_HOLDOVER) $(ECO_LOST_RTL)
+	for rtl in eco lost; do \
+	  $(SIGNOFF) run $(ECO_HOLDOVER)/$${rtl}_holdover.toml --only design,bench -j 4 -v \
+	    --out build/signoff/holdover-$$rtl > $(ECO_HOLDOVER)/$$rtl.log 2>&1; \
+	  grep -h 'run/test=credit_return' $(ECO_HOLDOVER)/$$rtl.log; \
+	done
+	grep -q 'pass run/test=credit_return,case_dir=cases' $(ECO_HOLDOVER)/eco.log
+	grep -q 'fail run/test=credit_return,case_dir=cases: .*HELD reads 00000001 (1), case gives 00000000 (0)' $(ECO_HOLDOVER)/lost.log
+	@echo "eco: credit_return holds a decode with the held-over credit lost and none on the ECO's RTL"
+
+# ----------------------------------------------------------------------------
 # Synthesis and equivalence check of the patched lane
 # ----------------------------------------------------------------------------
 # The release's synthesis rules run on the patched copy, with the file list
