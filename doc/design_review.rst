@@ -122,13 +122,15 @@ and a core reset with a credit held over all behaved as specified.
           and an unclamped return field, which loses                                                                  mutants B, C and D are caught by
           all eight credits of a spread, passed                                                                       credit_spread, race_traffic_eco and
                                                                                                                       queue_stress_pairs
-   C2     The lane's mutants sit in u_lane0, which      medium    None yet: a case in which lane 0 frees eight        open; the mutants of run 025 were drawn in
-          never frees more than four credits of one               credits of one source in one cycle is needed.       u_lane0 and none hit the spread
-          source in a cycle, so no mutant of its
-          spread logic can be caught
-   C3     A lost held-over credit is not caught: a      medium    None yet: the bench should check after each case    open
-          pending bit cleared every cycle passes every            that every credit counter is back at 8, or
-          run, the source's counter ending at 7                   credit_spread should need all eight back.
+   C2     The lane's mutants sit in u_lane0, which      medium    Case credit_return: lane 0 frees eight credits of   run 026: bench passes; an RTL copy in which
+          never frees more than four credits of one               lane 2 in one cycle and returns them as 7 and 1,    u_lane0 alone keeps no held-over credit
+          source in a cycle, so no mutant of its                  twice (doc/model.rst, section 9.2). Both ECO bench  fails credit_return (HELD 1) and passes the
+          spread logic can be caught                              lists play it.                                      earlier runs
+   C3     A lost held-over credit is not caught: a      medium    credit_return needs all eight credits of lane 2     make eco-holdover (run 026): credit_return
+          pending bit cleared every cycle passes every            back for its second burst, so a lost credit holds   passes on the ECO's RTL and fails with every
+          run, the source's counter ending at 7                   a decode. The testbench cannot read the counters,   held-over bit kept at 0 (HELD reads 1, case
+                                                                  since a sign-off bench must not reach inside the    gives 0)
+                                                                  design.
    C4     After an outgoing merge the model reuses the  low       None yet: no stream of 16 model runs has a merge    open; release 1.0 has the same rule in model
           freed entry for a flip arriving in the same             and an arrival of that source in one cycle. The     and RTL
           cycle, the RTL only in the next, which can              rule is to be stated in section 4.10 and the model
