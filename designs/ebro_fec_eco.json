@@ -60,7 +60,7 @@
   "bench": {
     "top": "ebro_fec_tb",
     "files": [
-      "tb/ebro_fec_tb.sv"
+      "build/eco/src/tb/ebro_fec_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -48,7 +48,7 @@
       "build/eco/src/rtl/ebro_ahb_regs.sv",
       "build/eco/src/rtl/ebro_core_status.sv",
       "build/eco/src/rtl/ebro_fec.sv",
-      "tb/ebro_fec_tb.sv"
+      "build/eco/src/tb/ebro_fec_tb.sv"
     ],
     "inc": [],
     "data": [

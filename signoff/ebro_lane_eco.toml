@@ -143,3 +143,15 @@ load_ff  = 4
 name     = "*"
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
+
+# ----------------------------------------------------------------------------
+# Targets of the credit ECO
+# ----------------------------------------------------------------------------
+
+[[goal]]                           # sustained workload: release 1.0 holds 655 decodes
+figure = "bench_held_decodes"
+max = 65
+
+[[goal]]                           # sustained workload, as release 1.0
+figure = "bench_output_bits_per_cycle"
+min = 256
