@@ -120,6 +120,9 @@ while {[gets $handle line] >= 0} {
     clock {
       lappend clocks [lrange $words 1 3]
     }
+    rename {
+      [$block findInst [lindex $words 1]] rename [lindex $words 2]
+    }
     default {
       error "eco_place: plan line not understood: $line"
     }

@@ -22,6 +22,7 @@ The plan is a list of lines that flow/eco_place.tcl applies:
     endpoint INST PIN NET            reconnect an existing cell's input
     output   PORT NET                the port's buffer takes NET
     clock    INST PIN NET|-          the clock that the ECO gives (- for the root)
+    rename   INST NAME               a register that the ECO names otherwise
 """
 
 import argparse
@@ -34,6 +35,7 @@ from collections import defaultdict
 import numpy as np
 
 WORDS = 64
+SCAN_PORTS = ("scan_out",)
 RARE = 16
 BIASES = [0.5, 0.5, 0.5, 0.5, 0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.5, 0.5, 0.5, 0.5]
 
@@ -196,7 +198,7 @@ class Design:
                     continue
                 result[("state", base_name(name), pin)] = net
         for port, direction in self.ports.items():
-            if direction == "output":
+            if direction == "output" and not port.startswith(SCAN_PORTS):
                 result[("port", port)] = port
         return result
 
@@ -432,6 +434,13 @@ def main():
                 continue
             if name in added_state and pin == "SE":
                 continue
+            # An output whose net the cone reuses from the layout is left
+            # on a net of its own: a full adder may serve one output alone.
+            if net in reused and pin_direction(info, pin) == "output":
+                spare = eco_name(f"{net}_spare", taken)
+                lines.append(f"net {spare}")
+                lines.append(f"connect {new_names[name]} {pin} {spare}")
+                continue
             lines.append(f"connect {new_names[name]} {pin} {routed_net(net)}")
 
     for key in changed:
@@ -442,6 +451,15 @@ def main():
         _, base, pin = key
         if base in routed.by_base:
             lines.append(f"endpoint {routed.by_base[base]} {pin} {net}")
+
+    # A register whose reset value changed has another cell name in the ECO
+    # (for example a credit bit now reset to 1), and takes that name.
+    renamed = 0
+    for name in eco.state:
+        routed_name = routed.by_base.get(base_name(name))
+        if routed_name is not None and routed_name != name:
+            lines.append(f"rename {routed_name} {name}")
+            renamed += 1
 
     with open(args.plan, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -458,6 +476,7 @@ def main():
         handle.write(f"state_added {len(added_state)}\n")
         handle.write(f"cone_cells {len(cone)}\n")
         handle.write(f"nets_reused {len(reused)}\n")
+        handle.write(f"state_renamed {renamed}\n")
         for module, count in sorted(by_module.items()):
             handle.write(f"changed_in {module} {count}\n")
     print(open(args.summary).read(), end="")
