@@ -298,10 +298,32 @@ foreach name $added_names {
 # --------------------------------------------------------------------------
 # A new cell on the root clock takes the leaf net of the nearest old
 # register. New flops join a chain behind their nearest old flop.
+# Only flops on the free-running tree lend their leaf, never those behind
+# a clock gate.
+proc gated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set old_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $is_added [$inst getName]]
-      && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      && [[$inst findITerm CLK] getNet] ne "NULL" && ![gated [[$inst findITerm CLK] getNet]]} {
     lassign [$inst getLocation] x y
     lappend old_flops [list $x $y $inst]
   }

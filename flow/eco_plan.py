@@ -27,6 +27,7 @@ The plan is a list of lines that flow/eco_place.tcl applies:
 
 import argparse
 import gzip
+import os
 import hashlib
 import re
 import sys
@@ -34,10 +35,10 @@ from collections import defaultdict
 
 import numpy as np
 
-WORDS = 64
+WORDS = 256
 SCAN_PORTS = ("scan_out",)
 RARE = 16
-BIASES = [0.5, 0.5, 0.5, 0.5, 0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.5, 0.5, 0.5, 0.5]
+BIASES = [0.5, 0.5, 0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.01, 0.99, 0.003, 0.997, 0.001, 0.999]
 
 
 # --------------------------------------------------------------------------
@@ -220,7 +221,9 @@ def pin_direction(info, pin):
 def leaf_pattern(key):
     seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
     generator = np.random.default_rng(seed)
-    biases = np.array([BIASES[index % len(BIASES)] for index in range(WORDS)])
+    # Each leaf draws its own bias for each word, so that some patterns hold
+    # a few leaves free and the rest almost constant.
+    biases = generator.choice(BIASES, size=WORDS)
     bits = generator.random((WORDS, 64)) < biases[:, None]
     return np.packbits(bits, axis=1, bitorder="little").view(np.uint64).reshape(WORDS)
 
@@ -309,6 +312,147 @@ def scan_master(cell):
     return cell
 
 
+# --------------------------------------------------------------------------
+# Edited netlist
+# --------------------------------------------------------------------------
+def apply_plan(routed, lines, library):
+    """The routed netlist with the plan's edits, clocks on the root and the
+    scan pins of new cells on scan_en, for a functional comparison."""
+    insts = {name: (cell, dict(connections)) for name, (cell, connections) in routed.insts.items()}
+    for line in lines:
+        words = line.split()
+        kind = words[0]
+        if kind == "remove":
+            del insts[words[1]]
+        elif kind == "cell":
+            info = library[words[2]]
+            connections = {}
+            for pin in ("SE", "SI"):
+                if pin in info["pins"]:
+                    connections[pin] = "scan_en"
+            insts[words[1]] = (words[2], connections)
+        elif kind in ("connect", "endpoint"):
+            insts[words[1]][1][words[2]] = words[3]
+        elif kind == "clock":
+            insts[words[1]][1][words[2]] = "clk" if words[3] == "-" else words[3]
+        elif kind == "output":
+            for name, (cell, connections) in insts.items():
+                if connections.get("Y") == words[1] and cell.startswith("BUF"):
+                    connections["A"] = words[2]
+                    break
+            else:
+                raise SystemExit(f"eco_plan: no buffer drives port {words[1]}")
+        elif kind == "rename":
+            insts[words[2]] = insts.pop(words[1])
+    return insts
+
+
+def verilog_net(net, ports):
+    match = re.match(r"^([A-Za-z_]\w*)\[(\d+)\]$", net)
+    if net in ports and match:
+        return net
+    if re.match(r"^[A-Za-z_]\w*$", net):
+        return net
+    return f"\\{net} "
+
+
+def write_netlist(path, routed, insts):
+    buses = defaultdict(list)
+    for port, direction in routed.ports.items():
+        match = re.match(r"^(\w+)\[(\d+)\]$", port)
+        if match:
+            buses[(match.group(1), direction)].append(int(match.group(2)))
+        else:
+            buses[(port, direction)] = []
+    nets = set()
+    for _, connections in insts.values():
+        nets.update(connections.values())
+    with open(path, "w") as handle:
+        handle.write(f"module ebro_lane ({', '.join(sorted({name for name, _ in buses}))});\n")
+        for (name, direction), bits in sorted(buses.items()):
+            width = f"[{max(bits)}:{min(bits)}] " if bits else ""
+            handle.write(f"  {direction} {width}{name};\n")
+        for net in sorted(nets - set(routed.ports)):
+            handle.write(f"  wire {verilog_net(net, routed.ports)};\n")
+        for name, (cell, connections) in sorted(insts.items()):
+            grouped = defaultdict(dict)
+            single = {}
+            for pin, net in connections.items():
+                match = re.match(r"^(\w+)\[(\d+)\]$", pin)
+                if match:
+                    grouped[match.group(1)][int(match.group(2))] = net
+                else:
+                    single[pin] = net
+            parts = [f".{pin}({verilog_net(net, routed.ports)})" for pin, net in sorted(single.items())]
+            for pin, bits in sorted(grouped.items()):
+                items = ", ".join(verilog_net(bits[b], routed.ports) for b in sorted(bits, reverse=True))
+                parts.append(f".{pin}({{{items}}})")
+            handle.write(f"  {cell} {verilog_net(name, {})} ({', '.join(parts)});\n")
+        handle.write("endmodule\n")
+
+
+# --------------------------------------------------------------------------
+# Combinational check of the candidates
+# --------------------------------------------------------------------------
+def leaf_of(design, net):
+    source = design.driver.get(net)
+    if source is None:
+        return ("floating", net)
+    if source[0] == "port":
+        return ("port", source[1])
+    if source[1] in design.state:
+        return ("state", base_name(source[1]), source[2])
+    return None
+
+
+def write_cones(path, design, outputs, leaf_names):
+    """A module of the design's logic alone, with every register, macro and
+    port output as an input, and the given nets as outputs."""
+    cells = set()
+    stack = [net for _, net in outputs]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if leaf_of(design, net) is not None:
+            continue
+        name = design.driver[net][1]
+        if name in cells:
+            continue
+        cells.add(name)
+        cell, connections = design.insts[name]
+        for pin, other in connections.items():
+            if pin_direction(design.library[cell], pin) != "output":
+                stack.append(other)
+
+    def net_name(net):
+        leaf = leaf_of(design, net)
+        if leaf is not None:
+            return leaf_names[leaf]
+        return f"\\{net} "
+
+    inputs = sorted(set(leaf_names.values()))
+    with open(path, "w") as handle:
+        ports = inputs + [name for name, _ in outputs]
+        handle.write(f"module cones ({', '.join(ports)});\n")
+        for name in inputs:
+            handle.write(f"  input {name};\n")
+        for name, _ in outputs:
+            handle.write(f"  output {name};\n")
+        wires = {n for name in cells for n in design.insts[name][1].values() if leaf_of(design, n) is None}
+        for net in sorted(wires):
+            handle.write(f"  wire {net_name(net)};\n")
+        for name in sorted(cells):
+            cell, connections = design.insts[name]
+            parts = ", ".join(f".{pin}({net_name(net)})" for pin, net in sorted(connections.items()))
+            handle.write(f"  {cell} \\{name}  ({parts});\n")
+        for name, net in outputs:
+            handle.write(f"  assign {name} = {net_name(net)};\n")
+        handle.write("endmodule\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True)
@@ -316,6 +460,13 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--reuse", action="store_true",
+                        help="take nets of the layout whose patterns match instead of cone cells")
+    parser.add_argument("--cones", help="folder of the combinational check: its modules (in/) and outputs")
+    parser.add_argument("--differs", help="outputs of the cones that the check found to differ or left open")
+    parser.add_argument("--netlist", help="the edited netlist, for the equivalence check")
+    parser.add_argument("--carry", action="append", default=[],
+                        help="a register whose cone is carried whole (repeatable)")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -349,32 +500,88 @@ def main():
         value = routed_sim.value(net)
         if informative(value):
             existing.setdefault(value.tobytes(), net)
+    candidates = {}
+    if args.reuse:
+        for net, source in eco.driver.items():
+            if source[0] == "inst" and source[1] not in eco.state:
+                match = existing.get(eco_sim.value(net).tobytes())
+                if match is not None:
+                    candidates[net] = match
+
+    # The patterns only propose: the endpoints that they find alike and the
+    # nets that they would reuse are written as two modules of logic for a
+    # combinational equivalence check (--cones), whose differing and
+    # undecided points (--differs) then count as changed and not reusable.
+    alike = [key for key in sorted(eco_ends) if key not in changed]
+    if args.cones and not args.differs:
+        leaves = set()
+        for design, nets in ((eco, [eco_ends[k] for k in alike] + list(candidates)),
+                             (routed, [routed_ends[k] for k in alike] + list(candidates.values()))):
+            for net in nets:
+                leaf = leaf_of(design, net)
+                if leaf is not None:
+                    leaves.add(leaf)
+            for name, (cell, connections) in design.insts.items():
+                for pin, net in connections.items():
+                    leaf = leaf_of(design, net)
+                    if leaf is not None and pin_direction(library[cell], pin) != "output":
+                        leaves.add(leaf)
+        leaf_names = {leaf: f"leaf_{index}" for index, leaf in enumerate(sorted(leaves, key=repr))}
+        pairs = [(f"end_{index}", eco_ends[key], routed_ends[key], repr(key)) for index, key in enumerate(alike)]
+        pairs += [(f"net_{index}", net, match, net) for index, (net, match) in enumerate(sorted(candidates.items()))]
+        write_cones(os.path.join(args.cones, "in", "eco.v"), eco, [(o, n) for o, n, _, _ in pairs], leaf_names)
+        write_cones(os.path.join(args.cones, "in", "routed.v"), routed, [(o, m) for o, _, m, _ in pairs], leaf_names)
+        with open(os.path.join(args.cones, "pairs.tsv"), "w") as handle:
+            for output, _, _, what in pairs:
+                handle.write(f"{output}\t{what}\n")
+        print(f"eco_plan: {len(alike)} endpoints and {len(candidates)} nets written for the check")
+        return
+
+    if args.differs:
+        with open(os.path.join(args.cones, "pairs.tsv")) as handle:
+            pairs = dict(line.rstrip("\n").split("\t") for line in handle)
+        with open(args.differs) as handle:
+            failed = {line.split()[-1] for line in handle if line.strip()}
+        for output in failed:
+            if output not in pairs:
+                raise SystemExit(f"eco_plan: the check names {output}, which is no output of the cones")
+        refused = {pairs[o] for o in failed}
+        changed = sorted(set(changed) | {key for key in alike if repr(key) in refused})
+        candidates = {net: match for net, match in candidates.items() if net not in refused}
+        proved = len(alike) + len(candidates)
+    elif args.reuse:
+        raise SystemExit("eco_plan: --reuse needs the check's --differs")
 
     # cone of every changed endpoint in the ECO netlist
+    # Registers named by --carry take their whole cone from the ECO, with no
+    # net of the layout reused in it.
+    carried = [key for key in eco_ends if key[0] == "state" and key[1] in set(args.carry)]
+    changed = sorted(set(changed) | set(carried))
     cone = set()
     reused = {}
-    stack = [eco_ends[key] for key in changed]
     seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        source = eco.driver.get(net)
-        if source is None or source[0] == "port" or source[1] in eco.state:
-            continue
-        match = existing.get(eco_sim.value(net).tobytes())
-        if match is not None:
-            reused[net] = match
-            continue
-        name = source[1]
-        if name in cone:
-            continue
-        cone.add(name)
-        cell, connections = eco.insts[name]
-        for pin, other in connections.items():
-            if pin_direction(library[cell], pin) != "output":
-                stack.append(other)
+    for keys, reuse in ((carried, False), (changed, True)):
+        stack = [eco_ends[key] for key in keys]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = eco.driver.get(net)
+            if source is None or source[0] == "port" or source[1] in eco.state:
+                continue
+            match = candidates.get(net) if reuse else None
+            if match is not None:
+                reused[net] = match
+                continue
+            name = source[1]
+            if name in cone:
+                continue
+            cone.add(name)
+            cell, connections = eco.insts[name]
+            for pin, other in connections.items():
+                if pin_direction(library[cell], pin) != "output":
+                    stack.append(other)
 
     removed = sorted(n for n in routed.state if base_name(n) not in eco.by_base)
     added_state = sorted(n for n in eco.state if base_name(n) not in routed.by_base)
@@ -463,6 +670,8 @@ def main():
 
     with open(args.plan, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if args.netlist:
+        write_netlist(args.netlist, routed, apply_plan(routed, lines, library))
 
     by_module = defaultdict(int)
     for key in changed:
@@ -477,6 +686,7 @@ def main():
         handle.write(f"cone_cells {len(cone)}\n")
         handle.write(f"nets_reused {len(reused)}\n")
         handle.write(f"state_renamed {renamed}\n")
+        handle.write(f"points_refused {len(refused) if args.differs else 0}\n")
         for module, count in sorted(by_module.items()):
             handle.write(f"changed_in {module} {count}\n")
     print(open(args.summary).read(), end="")
