@@ -35,15 +35,57 @@ $(ECO_PNR)/start.stamp: $(PNR_ROOT)/ebro_lane/final.stamp FORCE
 	  cp $(PNR_ROOT)/ebro_lane/final.odb $(ECO_PNR)/start.odb && echo $$sum > $@; \
 	fi
 
+# The plan is made in three steps. The patterns propose which endpoints
+# are alike and which nets of the layout can stand for nets of the ECO; a
+# combinational check of the two netlists' cones refuses those that differ
+# or stay open; the plan then keeps only what the check proved, and the
+# edited netlist is checked against the ECO's, register by register, where
+# only the chain ends that the layout stitches may differ.
+ECO_CHECK      = $(realpath $(ECO_PNR))/$(1)
+eco_libs_quoted = $(call quoted_list,$(ECO_LIBS))
+eco_plan_args   = --routed $(PNR_ROOT)/ebro_lane/final.v --eco $(ECO_NETLIST) $(addprefix --lib ,$(ECO_LIBS)) \
+                  --reuse $(addprefix --carry ,$(ECO_CARRY)) --plan $(ECO_PNR)/plan.txt --summary $(ECO_PNR)/plan_summary.txt
+
+# Registers whose cones are carried whole: with nets of the layout reused,
+# the sign-off equivalence check left real_update[16] undecided.
+ECO_CARRY      := u_arrival.real_update[16]
+
+ECO_EDITED_JOB := registers: paired\nclock: ['clk']\nconstants: {scan_en: 0$(comma) test_mode: 0}\nignored_cells: ['TAPCELL_ASAP7_75t_R']
+
+# $(1) folder, $(2) golden, $(3) candidate, $(4) top, $(5) extra job lines
+define eco_job
+	sed -e "s|@GOLDEN@|$(2)|" -e "s|@CANDIDATE@|$(3)|" -e "s|@TOP@|$(4)|" -e "s|@LIBS@|$(eco_libs_quoted)|" \
+	    -e "s|@EXTRA@|$(5)|" -e "s|@WALL@|$(EQCHECK_WALL)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    tools/eqcheck/eco_job.yaml.in > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log; [ $$status = 0 ] || [ $$status = 2 ]
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  objects = [o for reason in report["reasons"] for o in reason.get("objects", [])]; \
+	  assert report["verdict"] == "EQUIVALENT" or objects, "no points listed"; \
+	  open(sys.argv[2], "w").write("".join(o + "\n" for o in objects))' $(1)/report.json $(1)/points.txt
+endef
+
 $(ECO_PNR)/plan.stamp: $(ECO_PNR)/start.stamp $(ECO_NETLIST) flow/eco_plan.py FORCE
-	@sum=$$(cat flow/eco_plan.py $(PNR_ROOT)/ebro_lane/final.v $(ECO_NETLIST) $(ECO_PNR)/start.stamp | sha256sum | cut -c1-64); \
+	@sum=$$(cat tools/eco_pnr.mk tools/eqcheck/eco_job.yaml.in flow/eco_plan.py $(PNR_ROOT)/ebro_lane/final.v \
+	  $(ECO_NETLIST) $(ECO_PNR)/start.stamp | sha256sum | cut -c1-64); \
 	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then \
 	  echo "eco: ebro_lane plan"; \
-	  $(PYTHON) flow/eco_plan.py --routed $(PNR_ROOT)/ebro_lane/final.v --eco $(ECO_NETLIST) \
-	    $(addprefix --lib ,$(ECO_LIBS)) --plan $(ECO_PNR)/plan.txt --summary $(ECO_PNR)/plan_summary.txt \
-	    > $(ECO_PNR)/plan.out 2>&1 || { tail -5 $(ECO_PNR)/plan.out; exit 1; }; \
-	  echo $$sum > $@; \
+	  $(MAKE) --no-print-directory eco-plan-steps && echo $$sum > $@; \
 	fi
+
+.PHONY: eco-plan-steps
+eco-plan-steps:
+	rm -rf $(ECO_PNR)/cones $(ECO_PNR)/edited && mkdir -p $(ECO_PNR)/cones/in $(ECO_PNR)/edited/in
+	$(PYTHON) flow/eco_plan.py $(eco_plan_args) --cones $(ECO_PNR)/cones > $(ECO_PNR)/plan.out 2>&1 \
+	  || { tail -5 $(ECO_PNR)/plan.out; exit 1; }
+	$(call eco_job,$(call ECO_CHECK,cones),eco.v,routed.v,cones,)
+	$(PYTHON) flow/eco_plan.py $(eco_plan_args) --cones $(ECO_PNR)/cones --differs $(ECO_PNR)/cones/points.txt \
+	  --netlist $(ECO_PNR)/edited/in/edited.v >> $(ECO_PNR)/plan.out 2>&1 || { tail -5 $(ECO_PNR)/plan.out; exit 1; }
+	cp $(ECO_NETLIST) $(ECO_PNR)/edited/in/eco.v
+	$(call eco_job,$(call ECO_CHECK,edited),eco.v,edited.v,ebro_lane,$(ECO_EDITED_JOB))
+	@if grep -v '^differs scan_out\[[0-9]*\]$$' $(ECO_PNR)/edited/points.txt; then \
+	  echo "eco: the edited netlist differs from the ECO's at the points above"; exit 1; fi
+	@grep -h 'endpoints_changed\|cone_cells\|nets_reused\|points_refused' $(ECO_PNR)/plan_summary.txt
 
 # ---- layout stages ------------------------------------------------------------
 $(eval $(call eco_stage,eco_place,$(ECO_PNR)/plan.stamp,flow/eco_place.tcl $(FLOW_COMMON) $(ECO_SECTIONS) tools/hooks/repair_design.tcl,flow/eco_place.tcl))
@@ -100,3 +142,17 @@ $(ECO_TOP)/final.stamp: $(ECO_VIEWS) $(ECO_PNR)/final.stamp $(PNR_ROOT)/ebro_fec
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP)/final.stamp
 eco: eco-synth eco-top
+
+# One XNOR2 of the carried cones becomes an XOR2 in a copy of the edited
+# netlist. The target passes only when the check then names a point other
+# than the chain ends.
+.PHONY: eco-plan-fault
+eco-plan-fault: $(ECO_PNR)/plan.stamp
+	rm -rf $(ECO_PNR)/edited_fault && mkdir -p $(ECO_PNR)/edited_fault/in
+	cp $(ECO_PNR)/edited/in/eco.v $(ECO_PNR)/edited_fault/in/
+	awk '!done && /^  XNOR2x[0-9p]+_ASAP7_75t_[A-Z]+ .*\.eco/ { sub(/XNOR2/, "XOR2"); print "changed", $$2 > "/dev/stderr"; done = 1 } { print }' \
+	    $(ECO_PNR)/edited/in/edited.v > $(ECO_PNR)/edited_fault/in/edited.v
+	$(call eco_job,$(call ECO_CHECK,edited_fault),eco.v,edited.v,ebro_lane,$(ECO_EDITED_JOB))
+	grep -v '^differs scan_out\[[0-9]*\]$$' $(ECO_PNR)/edited_fault/points.txt > $(ECO_PNR)/edited_fault/refused.txt
+	head -3 $(ECO_PNR)/edited_fault/refused.txt
+	@echo "eco-plan-fault: the changed cell is refused"
