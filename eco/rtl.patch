@@ -72,6 +72,17 @@
 -      pick_word[entry_half[e]] = pick_word[entry_half[e]] | ({7{winner[e]}} & entry_word[e]);
 -      pick_age[entry_half[e]]  = pick_age[entry_half[e]] | ({4{winner[e]}} & entry_age[e]);
 -    end
+-
+-    // An entry is taken with a winner of its word, that is of its half, age
+-    // and row. This pairwise match is shallower than a compare against the
+-    // picked word.
+-    for (int e = 0; e < ENTRIES; e++) begin
+-      take[e] = 1'b0;
+-      for (int f = 0; f < ENTRIES; f++)
+-        take[e] = take[e] | (winner[f] && entry_half[f] == entry_half[e] && entry_age[f] == entry_age[e]
+-                             && entry[f].row == entry[e].row);
+-      take[e] = take[e] && candidate[e];
+-    end
 +  ebro_lane_pick u_pick (
 +    .candidate  (candidate),
 +    .entry_half (entry_half),
@@ -84,17 +95,6 @@
 +    .take       (take)
 +  );
  
--    // An entry is taken with a winner of its word, that is of its half, age
--    // and row. This pairwise match is shallower than a compare against the
--    // picked word.
--    for (int e = 0; e < ENTRIES; e++) begin
--      take[e] = 1'b0;
--      for (int f = 0; f < ENTRIES; f++)
--        take[e] = take[e] | (winner[f] && entry_half[f] == entry_half[e] && entry_age[f] == entry_age[e]
--                             && entry[f].row == entry[e].row);
--      take[e] = take[e] && candidate[e];
--    end
--
 -    rmw_start = own_valid ? 2'b00 : found;
 -  end
 +  assign rmw_start = own_valid ? 2'b00 : found;
@@ -112,7 +112,7 @@
  
    always_comb begin
      for (int s = 0; s < SOURCES; s++) begin
-@@ -397,12 +370,26 @@
+@@ -397,12 +370,32 @@
        late_count = late_count + 4'(arrival_discard[k]);
    end
  
@@ -121,9 +121,15 @@
 +  // no more than one is ever left over and one bit keeps it.
 +  always_comb begin
 +    for (int s = 0; s < SOURCES; s++) begin
-+      credit_total[s] = free_count[s] + 4'(pending[s]);
-+      credit_send[s]  = (credit_total[s] > 4'(CREDIT_MAX)) ? 3'(CREDIT_MAX) : 3'(credit_total[s]);
-+      pending_next[s] = 1'(credit_total[s] - 4'(credit_send[s]));
++      credit_total[s] = 4'(race_credit[3 * s +: 3]) + 4'(pending[s]);
++      for (int i = 0; i < 2; i++)
++        credit_total[s] = credit_total[s] + 4'(arrival_discard[2 * s + i]);
++      for (int j = 0; j < LOCAL_FLIPS; j++)
++        credit_total[s] = credit_total[s] + 4'(arrival_discard[8 + j] && (lane_id == 2'(s)));
++      for (int e = 0; e < SHARE; e++)
++        credit_total[s] = credit_total[s] + 4'(leave[SHARE * s + e]);
++      credit_send[s]  = credit_total[s][3] ? 3'(CREDIT_MAX) : credit_total[s][2:0];
++      pending_next[s] = credit_total[s][3] && !credit_total[s][0];
 +    end
 +  end
 +
@@ -142,7 +148,7 @@
    end
  
    // ==========================================================================
-@@ -470,17 +457,27 @@
+@@ -470,17 +463,27 @@
    // Entries that left in the read cycle keep their fields one cycle longer,
    // because a freed entry is refilled at the end of a cycle at the earliest.
    // The merge therefore runs beside the register file access.
@@ -176,7 +182,7 @@
    always_comb begin : dedupe
      logic same;
      logic later;
-@@ -488,25 +485,40 @@
+@@ -488,25 +491,40 @@
      for (int e = 0; e < ENTRIES; e++) begin
        later  = 1'b0;
        parity = 1'b0;
@@ -225,7 +231,7 @@
    end
  
    assign merge_enable = own_q1 || (|rmw_q1);
-@@ -581,7 +593,16 @@
+@@ -581,7 +599,16 @@
    // ---- queue ---------------------------------------------------------------
    for (genvar s = 0; s < SOURCES; s++) begin : g_source_check
      a_credit_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
