@@ -1,33 +1,73 @@
 --- a/rtl/ebro_lane_buffer.sv
 +++ b/rtl/ebro_lane_buffer.sv
-@@ -140,7 +140,7 @@
+@@ -138,9 +138,12 @@
+   // requests ahead of it. Late flips are given an entry too and leave it
+   // open, so the grants do not wait for the late check. Credits cover every
    // flip until its arrival cycle, so the open entries always suffice.
++  // An entry loads when fewer open entries lie below it than the share has
++  // requests, which keeps the grants out of the entry clock gate enables.
    logic [ENTRIES-1:0]                       entry_valid;
-   logic [SOURCES-1:0][SHARE-1:0][SHARE-1:0] open_entry;
+-  logic [SOURCES-1:0][SHARE-1:0][SHARE-1:0] open_entry;
 -  logic [SOURCES-1:0][2:0]                  open_count;
++  logic [SOURCES-1:0][SHARE-1:0][2:0]       open_below;
 +  logic [SOURCES-1:0][CREDIT_BITS-1:0]      open_count;
++  logic [SOURCES-1:0][2:0]                  request_count;
    logic [ENTRIES-1:0]                       load;
    logic [ENTRIES-1:0]                       insert;
    entry_t [ENTRIES-1:0]                     load_entry;
-@@ -157,7 +157,7 @@
+@@ -149,20 +152,24 @@
+   logic [SOURCES-1:0]                       share_overflow;
+ 
+   always_comb begin : allocate
+-    logic [SHARE-1:0] open;
+     logic [SHARE-1:0] grant;
+     logic [2:0]       ahead;
+     for (int s = 0; s < SOURCES; s++) begin
+-      open          = ~entry_valid[SHARE * s +: SHARE];
        open_count[s] = '0;
        for (int n = 0; n < SHARE; n++) begin
-         open_entry[s][n] = open & (~open + SHARE'(1));
+-        open_entry[s][n] = open & (~open + SHARE'(1));
 -        open_count[s]    = open_count[s] + 3'(!entry_valid[SHARE * s + n]);
-+        open_count[s]    = open_count[s] + CREDIT_BITS'(!entry_valid[SHARE * s + n]);
-         open             = open & ~open_entry[s][n];
+-        open             = open & ~open_entry[s][n];
++        open_below[s][n] = '0;
++        for (int m = 0; m < n; m++)
++          open_below[s][n] = open_below[s][n] + 3'(!entry_valid[SHARE * s + m]);
++        open_count[s] = open_count[s] + CREDIT_BITS'(!entry_valid[SHARE * s + n]);
        end
++
++      request_count[s] = '0;
++      for (int i = 0; i < REQUESTS; i++)
++        request_count[s] = request_count[s] + 3'(request_valid[s][i]);
++      for (int n = 0; n < SHARE; n++)
++        load[SHARE * s + n] = !entry_valid[SHARE * s + n] && open_below[s][n] < request_count[s];
      end
-@@ -180,7 +180,7 @@
-         end
-         if (!request_valid[s][i])
-           grant = '0;
+ 
+-    load           = '0;
+     insert         = '0;
+     load_entry     = '0;
+     load_age       = '0;
+@@ -173,17 +180,11 @@
+         ahead = '0;
+         for (int j = 0; j < i; j++)
+           ahead = ahead + 3'(request_valid[s][j]);
+-        grant = '0;
+-        for (int n = 0; n < SHARE; n++) begin
+-          if (ahead == 3'(n))
+-            grant = open_entry[s][n];
+-        end
+-        if (!request_valid[s][i])
+-          grant = '0;
 -        if (request_valid[s][i] && ahead >= open_count[s])
++        for (int e = 0; e < SHARE; e++)
++          grant[e] = request_valid[s][i] && !entry_valid[SHARE * s + e] && open_below[s][e] == ahead;
 +        if (request_valid[s][i] && CREDIT_BITS'(ahead) >= open_count[s])
            share_overflow[s] = 1'b1;
          for (int e = 0; e < SHARE; e++) begin
-           load[SHARE * s + e]       = load[SHARE * s + e] | grant[e];
-@@ -234,10 +234,8 @@
+-          load[SHARE * s + e]       = load[SHARE * s + e] | grant[e];
+           insert[SHARE * s + e]     = insert[SHARE * s + e] | (grant[e] & arrival_accept[request_input[s][i]]);
+           load_entry[SHARE * s + e] = load_entry[SHARE * s + e]
+                                     | ({$bits(entry_t){grant[e]}} & arrival_entry[request_input[s][i]]);
+@@ -234,10 +235,8 @@
      end
    end
  
@@ -40,7 +80,7 @@
    logic [ENTRIES-1:0]          winner;
    logic [1:0]                  found;
    logic [1:0][6:0]             pick_word;
-@@ -245,48 +243,19 @@
+@@ -245,48 +244,19 @@
    logic [ENTRIES-1:0]          take;
    logic [1:0]                  rmw_start;
  
@@ -72,17 +112,6 @@
 -      pick_word[entry_half[e]] = pick_word[entry_half[e]] | ({7{winner[e]}} & entry_word[e]);
 -      pick_age[entry_half[e]]  = pick_age[entry_half[e]] | ({4{winner[e]}} & entry_age[e]);
 -    end
--
--    // An entry is taken with a winner of its word, that is of its half, age
--    // and row. This pairwise match is shallower than a compare against the
--    // picked word.
--    for (int e = 0; e < ENTRIES; e++) begin
--      take[e] = 1'b0;
--      for (int f = 0; f < ENTRIES; f++)
--        take[e] = take[e] | (winner[f] && entry_half[f] == entry_half[e] && entry_age[f] == entry_age[e]
--                             && entry[f].row == entry[e].row);
--      take[e] = take[e] && candidate[e];
--    end
 +  ebro_lane_pick u_pick (
 +    .candidate  (candidate),
 +    .entry_half (entry_half),
@@ -95,13 +124,24 @@
 +    .take       (take)
 +  );
  
+-    // An entry is taken with a winner of its word, that is of its half, age
+-    // and row. This pairwise match is shallower than a compare against the
+-    // picked word.
+-    for (int e = 0; e < ENTRIES; e++) begin
+-      take[e] = 1'b0;
+-      for (int f = 0; f < ENTRIES; f++)
+-        take[e] = take[e] | (winner[f] && entry_half[f] == entry_half[e] && entry_age[f] == entry_age[e]
+-                             && entry[f].row == entry[e].row);
+-      take[e] = take[e] && candidate[e];
+-    end
+-
 -    rmw_start = own_valid ? 2'b00 : found;
 -  end
 +  assign rmw_start = own_valid ? 2'b00 : found;
  
    // ==========================================================================
    // Queue update
-@@ -380,6 +349,10 @@
+@@ -380,6 +350,10 @@
    // The credits freed in a cycle, with the lane's race discards of that cycle,
    // are registered here, and the lane sends them on without another stage.
    logic [SOURCES-1:0][3:0]     free_count;
@@ -112,7 +152,7 @@
  
    always_comb begin
      for (int s = 0; s < SOURCES; s++) begin
-@@ -397,12 +370,32 @@
+@@ -397,12 +371,32 @@
        late_count = late_count + 4'(arrival_discard[k]);
    end
  
@@ -148,7 +188,7 @@
    end
  
    // ==========================================================================
-@@ -470,17 +463,27 @@
+@@ -470,17 +464,27 @@
    // Entries that left in the read cycle keep their fields one cycle longer,
    // because a freed entry is refilled at the end of a cycle at the earliest.
    // The merge therefore runs beside the register file access.
@@ -182,7 +222,7 @@
    always_comb begin : dedupe
      logic same;
      logic later;
-@@ -488,25 +491,40 @@
+@@ -488,25 +492,40 @@
      for (int e = 0; e < ENTRIES; e++) begin
        later  = 1'b0;
        parity = 1'b0;
@@ -231,7 +271,7 @@
    end
  
    assign merge_enable = own_q1 || (|rmw_q1);
-@@ -581,7 +599,16 @@
+@@ -581,7 +600,16 @@
    // ---- queue ---------------------------------------------------------------
    for (genvar s = 0; s < SOURCES; s++) begin : g_source_check
      a_credit_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
