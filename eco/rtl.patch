@@ -365,7 +365,7 @@
    for (genvar j = 0; j < CLAIMANTS; j++) begin : g_clear
 --- a/rtl/ebro_lane_pick.sv
 +++ b/rtl/ebro_lane_pick.sv
-@@ -0,0 +1,149 @@
+@@ -0,0 +1,150 @@
 +// ============================================================================
 +// ebro_lane_pick.sv : flip queue pick and take in two levels
 +// ============================================================================
@@ -501,7 +501,8 @@
 +  // and row. A tying entry of an oldest share has the age of the picked
 +  // word, so only its row is matched, with the row of each share winner of
 +  // its half beside the second level, which then only selects the match.
-+  // Ties go to the lower share, so no higher share can hold the picked word.
++  // Ties go to the lower share, so only the entry's own share and the shares
++  // below it are matched.
 +  always_comb begin
 +    row_match = '0;
 +    for (int e = 0; e < ENTRIES; e++) begin
