@@ -1,33 +1,73 @@
 --- a/rtl/ebro_lane_buffer.sv
 +++ b/rtl/ebro_lane_buffer.sv
-@@ -140,7 +140,7 @@
+@@ -138,9 +138,12 @@
+   // requests ahead of it. Late flips are given an entry too and leave it
+   // open, so the grants do not wait for the late check. Credits cover every
    // flip until its arrival cycle, so the open entries always suffice.
++  // An entry loads when fewer open entries lie below it than the share has
++  // requests, which keeps the grants out of the entry clock gate enables.
    logic [ENTRIES-1:0]                       entry_valid;
-   logic [SOURCES-1:0][SHARE-1:0][SHARE-1:0] open_entry;
+-  logic [SOURCES-1:0][SHARE-1:0][SHARE-1:0] open_entry;
 -  logic [SOURCES-1:0][2:0]                  open_count;
++  logic [SOURCES-1:0][SHARE-1:0][2:0]       open_below;
 +  logic [SOURCES-1:0][CREDIT_BITS-1:0]      open_count;
++  logic [SOURCES-1:0][2:0]                  request_count;
    logic [ENTRIES-1:0]                       load;
    logic [ENTRIES-1:0]                       insert;
    entry_t [ENTRIES-1:0]                     load_entry;
-@@ -157,7 +157,7 @@
+@@ -149,20 +152,24 @@
+   logic [SOURCES-1:0]                       share_overflow;
+ 
+   always_comb begin : allocate
+-    logic [SHARE-1:0] open;
+     logic [SHARE-1:0] grant;
+     logic [2:0]       ahead;
+     for (int s = 0; s < SOURCES; s++) begin
+-      open          = ~entry_valid[SHARE * s +: SHARE];
        open_count[s] = '0;
        for (int n = 0; n < SHARE; n++) begin
-         open_entry[s][n] = open & (~open + SHARE'(1));
+-        open_entry[s][n] = open & (~open + SHARE'(1));
 -        open_count[s]    = open_count[s] + 3'(!entry_valid[SHARE * s + n]);
-+        open_count[s]    = open_count[s] + CREDIT_BITS'(!entry_valid[SHARE * s + n]);
-         open             = open & ~open_entry[s][n];
+-        open             = open & ~open_entry[s][n];
++        open_below[s][n] = '0;
++        for (int m = 0; m < n; m++)
++          open_below[s][n] = open_below[s][n] + 3'(!entry_valid[SHARE * s + m]);
++        open_count[s] = open_count[s] + CREDIT_BITS'(!entry_valid[SHARE * s + n]);
        end
++
++      request_count[s] = '0;
++      for (int i = 0; i < REQUESTS; i++)
++        request_count[s] = request_count[s] + 3'(request_valid[s][i]);
++      for (int n = 0; n < SHARE; n++)
++        load[SHARE * s + n] = !entry_valid[SHARE * s + n] && open_below[s][n] < request_count[s];
      end
-@@ -180,7 +180,7 @@
-         end
-         if (!request_valid[s][i])
-           grant = '0;
+ 
+-    load           = '0;
+     insert         = '0;
+     load_entry     = '0;
+     load_age       = '0;
+@@ -173,17 +180,11 @@
+         ahead = '0;
+         for (int j = 0; j < i; j++)
+           ahead = ahead + 3'(request_valid[s][j]);
+-        grant = '0;
+-        for (int n = 0; n < SHARE; n++) begin
+-          if (ahead == 3'(n))
+-            grant = open_entry[s][n];
+-        end
+-        if (!request_valid[s][i])
+-          grant = '0;
 -        if (request_valid[s][i] && ahead >= open_count[s])
++        for (int e = 0; e < SHARE; e++)
++          grant[e] = request_valid[s][i] && !entry_valid[SHARE * s + e] && open_below[s][e] == ahead;
 +        if (request_valid[s][i] && CREDIT_BITS'(ahead) >= open_count[s])
            share_overflow[s] = 1'b1;
          for (int e = 0; e < SHARE; e++) begin
-           load[SHARE * s + e]       = load[SHARE * s + e] | grant[e];
-@@ -234,10 +234,8 @@
+-          load[SHARE * s + e]       = load[SHARE * s + e] | grant[e];
+           insert[SHARE * s + e]     = insert[SHARE * s + e] | (grant[e] & arrival_accept[request_input[s][i]]);
+           load_entry[SHARE * s + e] = load_entry[SHARE * s + e]
+                                     | ({$bits(entry_t){grant[e]}} & arrival_entry[request_input[s][i]]);
+@@ -234,10 +235,8 @@
      end
    end
  
@@ -40,7 +80,7 @@
    logic [ENTRIES-1:0]          winner;
    logic [1:0]                  found;
    logic [1:0][6:0]             pick_word;
-@@ -245,48 +243,19 @@
+@@ -245,48 +244,19 @@
    logic [ENTRIES-1:0]          take;
    logic [1:0]                  rmw_start;
  
@@ -101,7 +141,7 @@
  
    // ==========================================================================
    // Queue update
-@@ -380,6 +349,10 @@
+@@ -380,6 +350,10 @@
    // The credits freed in a cycle, with the lane's race discards of that cycle,
    // are registered here, and the lane sends them on without another stage.
    logic [SOURCES-1:0][3:0]     free_count;
@@ -112,7 +152,7 @@
  
    always_comb begin
      for (int s = 0; s < SOURCES; s++) begin
-@@ -397,12 +370,26 @@
+@@ -397,12 +371,32 @@
        late_count = late_count + 4'(arrival_discard[k]);
    end
  
@@ -121,9 +161,15 @@
 +  // no more than one is ever left over and one bit keeps it.
 +  always_comb begin
 +    for (int s = 0; s < SOURCES; s++) begin
-+      credit_total[s] = free_count[s] + 4'(pending[s]);
-+      credit_send[s]  = (credit_total[s] > 4'(CREDIT_MAX)) ? 3'(CREDIT_MAX) : 3'(credit_total[s]);
-+      pending_next[s] = 1'(credit_total[s] - 4'(credit_send[s]));
++      credit_total[s] = 4'(race_credit[3 * s +: 3]) + 4'(pending[s]);
++      for (int i = 0; i < 2; i++)
++        credit_total[s] = credit_total[s] + 4'(arrival_discard[2 * s + i]);
++      for (int j = 0; j < LOCAL_FLIPS; j++)
++        credit_total[s] = credit_total[s] + 4'(arrival_discard[8 + j] && (lane_id == 2'(s)));
++      for (int e = 0; e < SHARE; e++)
++        credit_total[s] = credit_total[s] + 4'(leave[SHARE * s + e]);
++      credit_send[s]  = credit_total[s][3] ? 3'(CREDIT_MAX) : credit_total[s][2:0];
++      pending_next[s] = credit_total[s][3] && !credit_total[s][0];
 +    end
 +  end
 +
@@ -142,7 +188,7 @@
    end
  
    // ==========================================================================
-@@ -470,17 +457,27 @@
+@@ -470,17 +464,27 @@
    // Entries that left in the read cycle keep their fields one cycle longer,
    // because a freed entry is refilled at the end of a cycle at the earliest.
    // The merge therefore runs beside the register file access.
@@ -176,7 +222,7 @@
    always_comb begin : dedupe
      logic same;
      logic later;
-@@ -488,25 +485,40 @@
+@@ -488,25 +492,40 @@
      for (int e = 0; e < ENTRIES; e++) begin
        later  = 1'b0;
        parity = 1'b0;
@@ -225,7 +271,7 @@
    end
  
    assign merge_enable = own_q1 || (|rmw_q1);
-@@ -581,7 +593,16 @@
+@@ -581,7 +600,16 @@
    // ---- queue ---------------------------------------------------------------
    for (genvar s = 0; s < SOURCES; s++) begin : g_source_check
      a_credit_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
@@ -254,24 +300,61 @@
  
    // ---- claimants -----------------------------------------------------------
    logic [CLAIMANTS-1:0][4:0]                 claimant_chunk;
-@@ -574,13 +574,13 @@
+@@ -520,19 +520,23 @@
+   end
+ 
+   // ---- fit of every combination -------------------------------------------
+-  logic [COMBOS-1:0] credit_fits;
++  // Credits of every set of claimants, shared by the fit checks and the
++  // credit update
++  logic [(1 << CLAIMANTS)-1:0][3:0][3:0] set_credit;
++  logic [COMBOS-1:0]                     credit_fits;
+ 
+   always_comb begin
++    set_credit[0] = '0;
++    for (int j = 0; j < CLAIMANTS; j++)
++      for (int m = 0; m < (1 << j); m++)
++        for (int dest = 0; dest < 4; dest++)
++          set_credit[(1 << j) + m][dest] = set_credit[m][dest] + 4'(claim_credit[j][dest]);
++
+     for (int j = 0; j < CLAIMANTS; j++) begin
+       for (int m = 0; m < (1 << j); m++) begin
+         automatic logic fits = claim_shape[(1 << j) - 1 + m];
+         for (int dest = 0; dest < 4; dest++) begin
+-          automatic logic [3:0] credits = 4'(claim_credit[j][dest]);
+-          for (int i = 0; i < j; i++) begin
+-            if (m[i])
+-              credits = credits + 4'(claim_credit[i][dest]);
+-          end
+-          if (credits > 4'(credit[dest]))
++          if (set_credit[(1 << j) + m][dest] > 4'(credit[dest]))
+             fits = 1'b0;
+         end
+         credit_fits[(1 << j) - 1 + m] = fits;
+@@ -572,17 +576,15 @@
+   assign chase_cycles = commit[0] ? chase_age : 6'd0;
+ 
    // ---- credits -------------------------------------------------------------
++  // The credits used are those of the set that commits, selected rather than
++  // added up, because the last commit is late.
    always_ff @(posedge clk) begin
      for (int dest = 0; dest < 4; dest++) begin
 -      automatic logic [2:0] used = '0;
-+      automatic logic [CREDIT_BITS-1:0] used = '0;
-       for (int j = 0; j < CLAIMANTS; j++) begin
-         if (commit[j])
+-      for (int j = 0; j < CLAIMANTS; j++) begin
+-        if (commit[j])
 -          used = used + claim_credit[j][dest];
-+          used = used + CREDIT_BITS'(claim_credit[j][dest]);
-       end
+-      end
        if (!rst_n)
 -        credit[dest] <= 3'(QUEUE_SHARE);
 +        credit[dest] <= CREDIT_BITS'(QUEUE_SHARE);
        else
-         credit[dest] <= credit[dest] - used + credit_return[3*dest +: 3];
+-        credit[dest] <= credit[dest] - used + credit_return[3*dest +: 3];
++        credit[dest] <= credit[dest] + CREDIT_BITS'(credit_return[3*dest +: 3])
++                      - CREDIT_BITS'(set_credit[commit][dest]);
      end
-@@ -846,7 +846,7 @@
+   end
+ 
+@@ -846,7 +848,7 @@
  
    for (genvar dest = 0; dest < 4; dest++) begin : g_credit
      a_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
@@ -282,7 +365,7 @@
    for (genvar j = 0; j < CLAIMANTS; j++) begin : g_clear
 --- a/rtl/ebro_lane_pick.sv
 +++ b/rtl/ebro_lane_pick.sv
-@@ -0,0 +1,116 @@
+@@ -0,0 +1,150 @@
 +// ============================================================================
 +// ebro_lane_pick.sv : flip queue pick and take in two levels
 +// ============================================================================
@@ -290,9 +373,10 @@
 +module ebro_lane_pick
 +  import ebro_pkg::*;
 +#(
-+  localparam int ENTRIES = QUEUE_DEPTH,
-+  localparam int SHARE   = QUEUE_SHARE,
-+  localparam int SOURCES = 4
++  localparam int ENTRIES  = QUEUE_DEPTH,
++  localparam int SHARE    = QUEUE_SHARE,
++  localparam int SOURCES  = 4,
++  localparam int AGES     = 16
 +) (
 +  input  logic [ENTRIES-1:0]              candidate,
 +  input  logic [ENTRIES-1:0]              entry_half,
@@ -311,90 +395,123 @@
 +  // ties to the lower share. Shares hold consecutive entries, so this is the
 +  // oldest candidate of the half with ties to the lower entry, as one pick
 +  // over the whole queue would give.
-+  logic [ENTRIES-1:0]              share_winner;
-+  logic [SOURCES-1:0][1:0]         share_found;
-+  logic [SOURCES-1:0][1:0][6:0]    share_word;
-+  logic [SOURCES-1:0][1:0][3:0]    share_age;
-+  logic [SOURCES-1:0][1:0]         share_pick;
-+  logic [ENTRIES-1:0][SOURCES-1:0] share_match;
++  logic [ENTRIES-1:0]                   share_winner;
++  logic [ENTRIES-1:0]                   share_tie;
++  logic [SOURCES-1:0][1:0]              share_found;
++  logic [SOURCES-1:0][1:0][6:0]         share_word;
++  logic [ENTRIES-1:0][AGES-2:0]         age_within;
++  logic [SOURCES-1:0][1:0][AGES-2:0]    share_within;
++  logic [1:0][AGES-2:0]                 half_within;
++  logic [1:0][SOURCES-1:0][SOURCES-1:0] share_older;
++  logic [SOURCES-1:0][1:0]              share_pick;
++  logic [SOURCES-1:0][1:0]              share_oldest;
++  logic [ENTRIES-1:0][SOURCES-1:0]      row_match;
 +
 +  // ---- winner of each share ------------------------------------------------
++  // An entry ties when no candidate of its half in the share is older.
 +  always_comb begin
 +    for (int s = 0; s < SOURCES; s++) begin
 +      for (int n = 0; n < SHARE; n++) begin
 +        share_winner[SHARE * s + n] = candidate[SHARE * s + n];
++        share_tie[SHARE * s + n]    = candidate[SHARE * s + n];
 +        for (int m = 0; m < SHARE; m++) begin
-+          if (m != n && candidate[SHARE * s + m] && entry_half[SHARE * s + m] == entry_half[SHARE * s + n]
-+              && (m < n ? entry_age[SHARE * s + m] <= entry_age[SHARE * s + n]
-+                        : entry_age[SHARE * s + m] < entry_age[SHARE * s + n]))
-+            share_winner[SHARE * s + n] = 1'b0;
++          if (m != n && candidate[SHARE * s + m] && entry_half[SHARE * s + m] == entry_half[SHARE * s + n]) begin
++            if (m < n ? entry_age[SHARE * s + m] <= entry_age[SHARE * s + n]
++                      : entry_age[SHARE * s + m] < entry_age[SHARE * s + n])
++              share_winner[SHARE * s + n] = 1'b0;
++            if (entry_age[SHARE * s + m] < entry_age[SHARE * s + n])
++              share_tie[SHARE * s + n] = 1'b0;
++          end
 +        end
 +      end
 +    end
 +  end
 +
-+  // ---- word and age of each share winner -----------------------------------
++  // ---- word of each share winner -------------------------------------------
 +  always_comb begin
 +    share_found = '0;
 +    share_word  = '0;
-+    share_age   = '0;
 +    for (int e = 0; e < ENTRIES; e++) begin
-+      share_found[e / SHARE][entry_half[e]] = share_found[e / SHARE][entry_half[e]] | share_winner[e];
++      share_found[e / SHARE][entry_half[e]] = share_found[e / SHARE][entry_half[e]] | candidate[e];
 +      share_word[e / SHARE][entry_half[e]]  = share_word[e / SHARE][entry_half[e]]
 +                                            | ({7{share_winner[e]}} & entry_word[e]);
-+      share_age[e / SHARE][entry_half[e]]   = share_age[e / SHARE][entry_half[e]]
-+                                            | ({4{share_winner[e]}} & entry_age[e]);
 +    end
 +  end
 +
 +  // ---- oldest share of each half -------------------------------------------
++  // The ages of a share's candidates are kept as a thermometer, bit a set
++  // when one of them has age a or less, so that the shares are compared
++  // straight from the entries rather than behind the winner multiplexer. A
++  // share is oldest when no share of the half is older, and picked when it
++  // is also the lowest such share.
 +  always_comb begin
++    for (int e = 0; e < ENTRIES; e++)
++      for (int a = 0; a < AGES - 1; a++)
++        age_within[e][a] = entry_age[e] <= 4'(a);
++
++    share_within = '0;
++    for (int e = 0; e < ENTRIES; e++)
++      share_within[e / SHARE][entry_half[e]] = share_within[e / SHARE][entry_half[e]]
++                                             | ({(AGES - 1){candidate[e]}} & age_within[e]);
++
 +    for (int h = 0; h < 2; h++) begin
++      for (int r = 0; r < SOURCES; r++)
++        for (int s = 0; s < SOURCES; s++)
++          share_older[h][r][s] = |(share_within[r][h] & ~share_within[s][h]);
++
 +      for (int s = 0; s < SOURCES; s++) begin
-+        share_pick[s][h] = share_found[s][h];
++        share_pick[s][h]   = share_found[s][h];
++        share_oldest[s][h] = share_found[s][h];
 +        for (int r = 0; r < SOURCES; r++) begin
-+          if (r != s && share_found[r][h]
-+              && (r < s ? share_age[r][h] <= share_age[s][h] : share_age[r][h] < share_age[s][h]))
++          if (r != s && (r < s ? share_found[r][h] && !share_older[h][s][r] : share_older[h][r][s]))
 +            share_pick[s][h] = 1'b0;
++          if (r != s && share_older[h][r][s])
++            share_oldest[s][h] = 1'b0;
 +        end
 +      end
 +    end
 +  end
 +
-+  // ---- winners and picked words --------------------------------------------
++  // ---- winners, picked words and ages --------------------------------------
 +  always_comb begin
 +    for (int e = 0; e < ENTRIES; e++)
 +      winner[e] = share_winner[e] && share_pick[e / SHARE][entry_half[e]];
 +
-+    found     = '0;
-+    pick_word = '0;
-+    pick_age  = '0;
 +    for (int h = 0; h < 2; h++) begin
++      found[h]       = 1'b0;
++      half_within[h] = '0;
++      pick_word[h]   = '0;
 +      for (int s = 0; s < SOURCES; s++) begin
-+        found[h]     = found[h] | share_pick[s][h];
-+        pick_word[h] = pick_word[h] | ({7{share_pick[s][h]}} & share_word[s][h]);
-+        pick_age[h]  = pick_age[h] | ({4{share_pick[s][h]}} & share_age[s][h]);
++        found[h]       = found[h] | share_found[s][h];
++        half_within[h] = half_within[h] | share_within[s][h];
++        pick_word[h]   = pick_word[h] | ({7{share_pick[s][h]}} & share_word[s][h]);
++      end
++
++      pick_age[h] = '0;
++      if (found[h]) begin
++        pick_age[h] = 4'(AGES - 1);
++        for (int a = AGES - 2; a >= 0; a--)
++          if (half_within[h][a])
++            pick_age[h] = 4'(a);
 +      end
 +    end
 +  end
 +
 +  // An entry is taken with a winner of its word, that is of its half, age
-+  // and row. Each entry is matched with the word of each share's winner of
++  // and row. A tying entry of an oldest share has the age of the picked
++  // word, so only its row is matched, with the row of each share winner of
 +  // its half beside the second level, which then only selects the match.
-+  // A share has exactly one winner in a half that has a candidate in it.
++  // Ties go to the lower share, so only the entry's own share and the shares
++  // below it are matched.
 +  always_comb begin
-+    for (int e = 0; e < ENTRIES; e++) begin
-+      for (int s = 0; s < SOURCES; s++)
-+        share_match[e][s] = share_found[s][entry_half[e]]
-+                         && share_age[s][entry_half[e]] == entry_age[e]
-+                         && share_word[s][entry_half[e]][2:0] == entry_word[e][2:0];
-+    end
-+
++    row_match = '0;
 +    for (int e = 0; e < ENTRIES; e++) begin
 +      take[e] = 1'b0;
-+      for (int s = 0; s < SOURCES; s++)
-+        take[e] = take[e] | (share_match[e][s] && share_pick[s][entry_half[e]]);
-+      take[e] = take[e] && candidate[e];
++      for (int s = 0; s <= e / SHARE; s++) begin
++        row_match[e][s] = share_word[s][entry_half[e]][2:0] == entry_word[e][2:0];
++        take[e]         = take[e] | (share_pick[s][entry_half[e]] && row_match[e][s]);
++      end
++      take[e] = take[e] && share_tie[e] && share_oldest[e / SHARE][entry_half[e]];
 +    end
 +  end
 +
