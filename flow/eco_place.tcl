@@ -451,7 +451,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 source $::env(TOOL_HOOKS)/repair_design.tcl
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -hold_margin $eco_hold_margin
+repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$eco_repair_args
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -14,6 +14,12 @@ set eco_hold_margin       10
 set eco_setup_margin      0
 set eco_tree_sink_slew    50
 
+# Setup repair before routing keeps the logic of the cones as it is. With
+# cones rebuilt (913 of them) it had added 1,861 cells to the busiest area
+# right of the register files, and global routes then read -285 ps with 34%
+# of the lane over capacity; without, -220 ps and 32%.
+set eco_repair_args       {-skip_pin_swap}
+
 # --------------------------------------------------------------------------
 # Placement and clocks of the new cells
 # --------------------------------------------------------------------------
