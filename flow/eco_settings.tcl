@@ -5,7 +5,7 @@
 # --------------------------------------------------------------------------
 # Placement of the new cells
 # --------------------------------------------------------------------------
-set eco_density           0.80
+set eco_density           0.75
 
 # --------------------------------------------------------------------------
 # Repair (ps)
@@ -23,7 +23,12 @@ set eco_repair_args       {-skip_pin_swap}
 # --------------------------------------------------------------------------
 # Placement and clocks of the new cells
 # --------------------------------------------------------------------------
-set eco_place_args        {-timing_driven -routability_driven}
+# At a density of 0.8 with routes aimed at full capacity, detailed routing
+# left 3,493 violations right of the register files (x 132 to 170 um), and
+# global routes put 32% of the lane over 115% of what detailed routing can
+# fill. At 0.75 with routes aimed at 90% no area is over. Padding the new
+# cells pushed them into the channel beside the register files instead.
+set eco_place_args        {-timing_driven -routability_driven -routability_target_rc_metric 0.9}
 set eco_gate_buffer       BUFx8_ASAP7_75t_R
 
 # Old logic cells that may move with the new ones (none: the release's
