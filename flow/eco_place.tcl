@@ -26,8 +26,14 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The database keeps brackets in flat names escaped, as the release's own
+# cells have them. A name from the plan is written the same way.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_net {name} {
-  set net [$::block findNet $name]
+  set net [$::block findNet [db_name $name]]
   if {$net eq "NULL"} {
     error "eco_place: no net $name"
   }
@@ -35,7 +41,7 @@ proc find_net {name} {
 }
 
 proc find_iterm {inst_name pin} {
-  set inst [$::block findInst $inst_name]
+  set inst [$::block findInst [db_name $inst_name]]
   if {$inst eq "NULL"} {
     error "eco_place: no cell $inst_name"
   }
@@ -71,7 +77,7 @@ while {[gets $handle line] >= 0} {
   set words [split $line " "]
   switch -- [lindex $words 0] {
     remove {
-      set inst [$block findInst [lindex $words 1]]
+      set inst [$block findInst [db_name [lindex $words 1]]]
       set scan_in  [[$inst findITerm SI] getNet]
       set scan_out [[$inst findITerm QN] getNet]
       foreach iterm [$scan_out getITerms] {
@@ -87,12 +93,12 @@ while {[gets $handle line] >= 0} {
       if {$master eq "NULL"} {
         error "eco_place: no master [lindex $words 2]"
       }
-      set inst [odb::dbInst_create $block $master [lindex $words 1]]
+      set inst [odb::dbInst_create $block $master [db_name [lindex $words 1]]]
       lappend added $inst
-      dict set is_added [lindex $words 1] 1
+      dict set is_added [$inst getName] 1
     }
     net {
-      odb::dbNet_create $block [lindex $words 1]
+      odb::dbNet_create $block [db_name [lindex $words 1]]
     }
     connect {
       attach [find_iterm [lindex $words 1] [lindex $words 2]] [find_net [lindex $words 3]]
@@ -121,7 +127,7 @@ while {[gets $handle line] >= 0} {
       lappend clocks [lrange $words 1 3]
     }
     rename {
-      [$block findInst [lindex $words 1]] rename [lindex $words 2]
+      [$block findInst [db_name [lindex $words 1]]] rename [db_name [lindex $words 2]]
     }
     default {
       error "eco_place: plan line not understood: $line"
