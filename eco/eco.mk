@@ -118,3 +118,12 @@ eco-reset-x: eco-src
 
 eco-flat:
 	$(MAKE) --no-print-directory $(eco_flat_vars) flat-timing
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO lane
+# ----------------------------------------------------------------------------
+# New cells red, kept cells grey, on release 1.0's routed lane.
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON) flow/eco_picture.py build/pnr/ebro_lane/final.def build/eco/pnr/ebro_lane/final.def \
+	  doc/images/ebro_lane_eco_cells.png --scale 3
