@@ -127,3 +127,25 @@ eco-flat:
 eco-picture:
 	$(PYTHON) flow/eco_picture.py build/pnr/ebro_lane/final.def build/eco/pnr/ebro_lane/final.def \
 	  doc/images/ebro_lane_eco_cells.png --scale 3
+
+# ----------------------------------------------------------------------------
+# The top's own layout under the ECO
+# ----------------------------------------------------------------------------
+# The ECO leaves the top's layout as release 1.0 has it, so its final DEF
+# must equal the release's byte for byte. The fault target moves one cell
+# in a copy and passes only when the comparison refuses it.
+ECO_TOP_DEF     := build/eco/pnr/ebro_fec/final.def
+RELEASE_TOP_DEF := build/pnr/ebro_fec/final.def
+
+.PHONY: eco-top-same eco-top-same-fault
+eco-top-same:
+	cmp $(RELEASE_TOP_DEF) $(ECO_TOP_DEF)
+	@sha256sum $(RELEASE_TOP_DEF) $(ECO_TOP_DEF)
+	@echo "eco: the top's final DEF is release 1.0's"
+
+eco-top-same-fault:
+	mkdir -p build/eco/faults
+	awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\( [0-9]+ /, "( 0 "); done = 1 } { print }' \
+	  $(ECO_TOP_DEF) > build/eco/faults/top_moved.def
+	! cmp -s $(RELEASE_TOP_DEF) build/eco/faults/top_moved.def
+	@echo "eco: a top with one cell moved is refused"
