@@ -6,6 +6,25 @@
 Ebro-FEC release notes
 =======================
 
+Release 1.1 (not released)
+==========================
+
+Release 1.1 is the credit ECO: eight flip credits and eight queue entries
+for each pair of lanes (doc/specification.rst, section 11), made as an ECO
+on release 1.0. The RTL, model, testbench and case changes are patches in
+eco/, applied to a copy, and the lane is built by a script on release
+1.0's routed database (runs/025 to 027). Release 1.0's files are unchanged.
+
+It is not released. The ECO lane's whole sign-off run gives SIGNOFF FAIL
+(run 027): setup misses by 162.2 ps at SS, one scan input misses hold by
+1.5 ps at FF, the clock slew of 23 flops of the new entries and the slew
+of 53 scan-enable pins are over their limits, and the mutants bar is
+missed (24 of 30). The new queue logic fills the gaps that release 1.0's
+locked cells leave right of the register files, at 71% utilization, and
+its paths run long there. The ECO's functional goal is met: the sustained
+workload holds 54 decodes, against 655 in release 1.0. signoff/pending
+lists every miss.
+
 Release 1.0.1
 =============
 
