@@ -135,8 +135,10 @@ and a core reset with a credit held over all behaved as specified.
           freed entry for a flip arriving in the same             and an arrival of that source in one cycle. The     and RTL
           cycle, the RTL only in the next, which can              rule is to be stated in section 4.10 and the model
           change which word is written first                      made to free at the cycle's end.
-   C5     The ECO's sign-off files hold no [frozen]     low       They are written with the layout ECO.               open
-          table and no targets of their own
+   C5     The ECO's sign-off files hold no [frozen]     low       The lane keeps ports, pins, pin order and outline   run 027: lane frozen passes, goals pass
+          table and no targets of their own                       of release 1.0's routed lane, the top every part    (54 held decodes, 256 bits); the top's
+                                                                  of its layout; goals of at most 65 held decodes     frozen stops on a start equal to its
+                                                                  and 256 bits a cycle on the workload.               final DEF (tool row, make eco-top-same)
    C6     The patched model's self-check always ends    low       The failure stays listed (doc/model.rst, E1), and   listed miss
           with one failure (race_traffic at eight                 race_traffic_eco reaches the race at eight
           credits), which can hide a new one                      credits.

@@ -81,3 +81,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 024-release,flat,FF func,261.4,0.0,7.8,,,,,flat report build/flat/release (run 024)
 024-release,flat,FF shift,5599.9,0.0,7.8,,,,,flat report build/flat/release (run 024)
 025-credit-eco-function,ebro_lane_eco,synth,-148,,,,,7789,67585,record runs/025-credit-eco-function.rst (synthesis estimate of the first RTL patch; synthesis times no hold)
+027-credit-eco-layout,ebro_lane_eco,synth,-39,,,,,7127.5,59644,record runs/027-credit-eco-layout.rst (synthesis estimate; synthesis times no hold)
+027-credit-eco-layout,ebro_lane_eco,eco_place,-190.2,-54181.2,8.0,0,,,,flow report build/eco/pnr/ebro_lane/eco_place.out (global routes; run 027)
+027-credit-eco-layout,ebro_lane_eco,route,-179.6,-58775.5,4.9,0,0,,,flow report build/eco/pnr/ebro_lane/eco.out (run 027)
+027-credit-eco-layout,ebro_lane_eco,signoff,-162.2,-37590,-1.5,0,0,8494.7,75359,report build/signoff/ebro_lane_eco/report.json (run 027)
+027-credit-eco-layout,ebro_fec_eco,signoff,23.9,0.0,11.3,0,0,3413.3,27876,"report build/signoff/ebro_fec_eco/report.json (run 027; own paths; the ECO lane view's clock pin misses its minimum period by 179.6 ps)"
+027-credit-eco-layout,flat,SS func,-162.3,-153021.7,19.7,,,,,flat report build/flat/eco (run 027)
+027-credit-eco-layout,flat,SS shift,5321.2,0.0,19.7,,,,,flat report build/flat/eco (run 027)
+027-credit-eco-layout,flat,FF func,268.8,0.0,-1.4,,,,,flat report build/flat/eco (run 027)
+027-credit-eco-layout,flat,FF shift,5606.9,0.0,-1.4,,,,,flat report build/flat/eco (run 027)

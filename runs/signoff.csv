@@ -32,6 +32,24 @@ ebro_fec,setup_slack_ns,0.023928
 ebro_fec,synth_cells,9060
 ebro_fec,timed_endpoints,21619
 ebro_fec,wire_length_um,332871
+ebro_fec_eco,bench_cycles,1141
+ebro_fec_eco,bench_held_decodes,54
+ebro_fec_eco,bench_output_bits_per_cycle,256
+ebro_fec_eco,bench_workload_end_ns,773
+ebro_fec_eco,bench_workload_start_ns,322
+ebro_fec_eco,cell_area_um2,3413.29
+ebro_fec_eco,core_area_um2,115720
+ebro_fec_eco,die_area_um2,117236
+ebro_fec_eco,excepted_endpoints,290
+ebro_fec_eco,exceptions,11
+ebro_fec_eco,hold_slack_ns,0.011265
+ebro_fec_eco,max_delays_ns,11.441
+ebro_fec_eco,period_ns,0.941
+ebro_fec_eco,power_mw,205.204
+ebro_fec_eco,setup_slack_ns,0.023928
+ebro_fec_eco,synth_cells,9060
+ebro_fec_eco,timed_endpoints,21619
+ebro_fec_eco,wire_length_um,332871
 ebro_lane,bench_cycles,1141
 ebro_lane,bench_output_bits_per_cycle,256
 ebro_lane,bench_workload_end_ns,773
@@ -48,3 +66,20 @@ ebro_lane,setup_slack_ns,0.038131
 ebro_lane,synth_cells,52117
 ebro_lane,timed_endpoints,24740
 ebro_lane,wire_length_um,431422
+ebro_lane_eco,bench_cycles,1141
+ebro_lane_eco,bench_held_decodes,54
+ebro_lane_eco,bench_output_bits_per_cycle,256
+ebro_lane_eco,bench_workload_end_ns,773
+ebro_lane_eco,bench_workload_start_ns,322
+ebro_lane_eco,cell_area_um2,8494.66
+ebro_lane_eco,core_area_um2,12737.1
+ebro_lane_eco,die_area_um2,13349.4
+ebro_lane_eco,excepted_endpoints,0
+ebro_lane_eco,exceptions,2
+ebro_lane_eco,hold_slack_ns,-0.001467
+ebro_lane_eco,period_ns,0.941
+ebro_lane_eco,power_mw,32.0431
+ebro_lane_eco,setup_slack_ns,-0.162247
+ebro_lane_eco,synth_cells,59642
+ebro_lane_eco,timed_endpoints,26276
+ebro_lane_eco,wire_length_um,579682
