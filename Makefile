@@ -75,7 +75,16 @@ OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift res
 SIGNOFF_TIMES  := build/signoff/steps.txt
 
 # Wall time and peak memory of each step, appended to the list of steps
-step_time = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "$(1) status %x wall %e s peak %M kB"
+timed     = /usr/bin/time -a -o $(1) -f "$(2) status %x wall %e s peak %M kB"
+step_time = $(call timed,$(SIGNOFF_TIMES),$(1))
+
+# Whole runs of the levels $(2), one at a time, then the checks $(3), each
+# timed into $(1); the recipe fails after the last step if any failed.
+signoff_steps = for level in $(2); do \
+  $(call timed,$(1),signoff-$$level) $(SIGNOFF) run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
+  done; \
+  for check in $(3); do $(call timed,$(1),$$check) $(MAKE) -k $$check || status=1; done; \
+  cat $(1); exit $$status
 
 # Each partition's own drop plus the top's drop at its supply pins, from
 # the levels' last whole runs, against 3% a rail
@@ -154,11 +163,4 @@ signoff:
 	$(call step_time,synth) $(MAKE) synth || status=1; \
 	$(call step_time,pnr-partitions) $(MAKE) pnr-partitions pnr-abstracts || status=1; \
 	$(call step_time,pnr-ebro_fec) $(MAKE) pnr-ebro_fec || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(call step_time,signoff-$$level) $(SIGNOFF) run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(call step_time,$$check) $(MAKE) -k $$check || status=1; \
-	done; \
-	cat $(SIGNOFF_TIMES); \
-	exit $$status
+	$(call signoff_steps,$(SIGNOFF_TIMES),$(SIGNOFF_LEVELS),$(OWN_CHECKS))

@@ -159,19 +159,11 @@ eco-top-same-fault:
 # the last one if any failed.
 ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-flat eco-top-same eco-top-same-fault eco-plan-fault
 ECO_TIMES      := build/signoff/eco_steps.txt
-eco_step_time   = /usr/bin/time -a -o $(ECO_TIMES) -f "$(1) status %x wall %e s peak %M kB"
 
 .PHONY: eco-signoff
 eco-signoff:
 	mkdir -p $(dir $(ECO_TIMES)) && rm -f $(ECO_TIMES)
 	status=0; \
-	$(call eco_step_time,eco-equiv) $(MAKE) eco-equiv || status=1; \
-	$(call eco_step_time,eco-lane) $(MAKE) eco-lane eco-views eco-top || status=1; \
-	for level in ebro_lane_eco ebro_fec_eco; do \
-	  $(call eco_step_time,signoff-$$level) $(SIGNOFF) run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
-	done; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(call eco_step_time,$$check) $(MAKE) -k $$check || status=1; \
-	done; \
-	cat $(ECO_TIMES); \
-	exit $$status
+	$(call timed,$(ECO_TIMES),eco-equiv) $(MAKE) eco-equiv || status=1; \
+	$(call timed,$(ECO_TIMES),eco-lane) $(MAKE) eco-lane eco-views eco-top || status=1; \
+	$(call signoff_steps,$(ECO_TIMES),ebro_lane_eco ebro_fec_eco,$(ECO_OWN_CHECKS))

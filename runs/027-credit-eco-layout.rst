@@ -119,8 +119,9 @@ failed hold. The names are now escaped as the database keeps them.
 5. Results
 ==========
 
-The lane's whole sign-off run (``signoff run signoff/ebro_lane_eco.toml
---record``, 13 minutes) gives SIGNOFF FAIL: 25 checks pass, and slack,
+The layouts and sign-off runs below were made from the tree of commit
+17d98c5. The lane's whole sign-off run (``signoff run
+signoff/ebro_lane_eco.toml --record``, 13 minutes) gives SIGNOFF FAIL: 25 checks pass, and slack,
 clocks and electrical fail. mutants is open on its pending row. The table
 compares it with release 1.0's lane (run 023).
 
