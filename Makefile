@@ -156,8 +156,13 @@ release:
 	cat $(RELEASE_TIMES); \
 	exit $$status
 
-.PHONY: signoff
+# Release 1.0 whole, then the credit ECO on its layouts; the target fails
+# after both if either failed.
+.PHONY: signoff signoff-1.0
 signoff:
+	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+
+signoff-1.0:
 	mkdir -p $(dir $(SIGNOFF_TIMES)) && rm -f $(SIGNOFF_TIMES)
 	status=0; \
 	$(call step_time,synth) $(MAKE) synth || status=1; \
