@@ -40,7 +40,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  import zipper
  from channel import InjectionChannel, sigma_for_error_rate
  from ebro import chase_search
-@@ -488,6 +489,168 @@
+@@ -488,6 +489,199 @@
      return directed_stream(graph, 34)
  
  
@@ -206,10 +206,41 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    return directed_stream(graph, 42)
 +
 +
++def pick_share_age():
++    """Lane 0 weighs a flip of lane 1 in entry 10 against a local flip one
++    chunk younger for the same local row of SRAM 0.
++
++    Rows 1 and 5 of chunk 7 in lane 1 each correct a virtual error stored in
++    SRAM 1 of lane 0 (chunk 3), and their flips fill entries 8 and 9. Lane 0
++    reads its own row in the cycle after and starts no read-modify-write, so
++    both are still queued when the flip of row 9 arrives in that cycle and
++    takes entry 10. That flip is column 11 of row 20 of chunk 6, at age 11.
++    Rows 28 and 20 of lane 0 each correct one real error in their first pass
++    on beat 15, so two local flips wait in share 0 at age 12. The start
++    before entry 10 arrives takes row 28, the lower entry of that tie. At
++    the next start SRAM 0 holds only entry 1 (row 20 of chunk 7, age 12) and
++    entry 10 (row 20 of chunk 6, age 11). Only entry 10 makes share 1 older
++    than share 0, and the start must take it without entry 1. Chunks 3 and 6
++    are never decoded.
++    """
++    graph = ErrorGraph()
++    for local, column in ((0, 67), (1, 71), (2, 11)):
++        row = zipper.global_row(1, local)
++        stored = zipper.virtual_source(7, row, column)
++        assert stored[0] < 7 and zipper.lane_of(stored[1]) == 0
++        graph.virtual(7, row, column)
++        graph.expect({(7, row): 1})
++    for local, column in ((7, 50), (5, 40)):
++        row = zipper.global_row(0, local)
++        graph.stored(7, row, column)
++        graph.expect({(7, row): 1})
++    return directed_stream(graph, 30)
++
++
  CASES = {
      "workload": workload,
      "workload_d4": workload_d4,
-@@ -507,7 +670,14 @@
+@@ -507,7 +701,15 @@
      "chase_hit_lane3": chase_hit_lane3,
      "queue_stress_lane0": queue_stress_lane0,
      "chase_ties": chase_ties,
@@ -218,13 +249,14 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    "credit_return": credit_return,
 +    "race_traffic_eco": race_traffic_eco,
 +    "queue_stress_pairs": queue_stress_pairs,
++    "pick_share_age": pick_share_age,
  }
 +ECO_CASES = ("credit_burst", "credit_spread", "credit_return", "race_traffic_eco",
-+             "queue_stress_pairs")
++             "queue_stress_pairs", "pick_share_age")
  
  
  # --------------------------------------------------------------------------
-@@ -529,7 +699,7 @@
+@@ -529,7 +731,7 @@
      write_case(directory, name, stream, outputs, registers, ctrl)
  
      if quiet:
@@ -233,7 +265,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      errors, compared = decoded_errors(stream, outputs, model.slots)
      valid = sum(valid for valid, _ in outputs)
      counters = " ".join("%s=%d" % item for item in zip(REGISTER_NAMES[3:13], registers[3:13]))
-@@ -537,9 +707,11 @@
+@@ -537,9 +739,11 @@
          name, len(stream), valid, errors, compared, counters))
      if verbose:
          statistics = {key: value for key, value in model.statistics.items()
@@ -246,7 +278,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def main():
-@@ -550,8 +722,13 @@
+@@ -550,8 +754,13 @@
      parser.add_argument("--trace", metavar="DIRECTORY",
                          help="also write NAME.trace of commits, records and flips "
                               "(- for standard output)")
@@ -456,8 +488,13 @@ diff -ruN a/model/studies.py b/model/studies.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -12,10 +12,13 @@
+@@ -9,13 +9,20 @@
+ 
+ import numpy as np
+ 
++import io
  import os
++import re
  import tempfile
  
 +import ebro
@@ -466,11 +503,13 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  RESULTS = []
 +FIELD_PEAKS = []
++QUEUE_EVENT = re.compile(r"^\s*(\d+) L(\d) (queue|rmw[01]|merge) e(\d+) c(-?\d+) r(\d+) col(\d+) ",
++                         re.MULTILINE)
 +CASE_SUFFIXES = (".in.hex", ".out.hex", ".regs.hex", ".cfg.hex")
  
  
  def check(name, condition, detail=""):
-@@ -24,6 +27,24 @@
+@@ -24,6 +31,24 @@
      print("%s %s %s" % (state, name, detail))
  
  
@@ -495,7 +534,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  def direct_power(exponent):
      value = 1
      for _ in range(exponent % 255):
-@@ -112,14 +133,14 @@
+@@ -112,14 +137,14 @@
  # --------------------------------------------------------------------------
  
  def test_noiseless():
@@ -512,7 +551,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          errors, compared = decoded_errors(stream, outputs, model.slots, first_chunk=0)
          check("noiseless output equals the data, D=%d" % decoders,
                errors == 0 and compared > 0, "(%d of %d bits)" % (errors, compared))
-@@ -137,26 +158,28 @@
+@@ -137,26 +162,28 @@
  
  def test_directed():
      import cases
@@ -546,7 +585,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          check("%s reaches its condition" % name, condition(model, registers))
  
  
-@@ -173,10 +196,9 @@
+@@ -173,10 +200,9 @@
  
  def test_consistency(corrupt_ram):
      import cases
@@ -558,7 +597,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          frame = model.lanes[0].frame
          if corrupt_ram:
              word = ((frame - 3) % model.slots) * 8 + 5
-@@ -200,15 +222,144 @@
+@@ -200,15 +226,186 @@
          check("%s array agrees with the stored bits" % name, wrong == 0, "(%d rows differ)" % wrong)
  
  
@@ -624,12 +663,46 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +          "(field peak %d)" % model.statistics["credit_field_peak"])
 +
 +
++def queue_at_start(trace, model, lane, entry):
++    """Entries of the SRAM of `entry` that wait in the queue of `lane` when
++    a start takes `entry`, as (entry, chunk, local row, age), and the
++    entries that the start takes."""
++    events = [(int(cycle), int(event_lane), action, int(index), int(chunk), int(local), int(column))
++              for cycle, event_lane, action, index, chunk, local, column
++              in QUEUE_EVENT.findall(trace)]
++    starts = [(cycle, action, column) for cycle, event_lane, action, index, _, _, column in events
++              if event_lane == lane and action.startswith("rmw") and index == entry]
++    if not starts:
++        return [], []
++    start, action, column = starts[0]
++
++    waiting = {}
++    for cycle, event_lane, event, index, chunk, local, entry_column in events:
++        if event_lane != lane or cycle >= start:
++            continue
++        if event == "queue":
++            waiting[index] = (chunk, local, entry_column)
++        else:
++            waiting.pop(index, None)
++
++    # Ages count chunks from the next outgoing read.
++    reads = sorted((cycle, chunk) for (read_lane, chunk, _), cycle
++                   in model.statistics["row_reads"].items() if read_lane == lane and cycle > start)
++    out_chunk = reads[0][1]
++    held = sorted((index, chunk, local, chunk - out_chunk)
++                  for index, (chunk, local, entry_column) in waiting.items()
++                  if entry_column // 64 == column // 64)
++    taken = sorted(index for cycle, event_lane, event, index, _, _, _ in events
++                   if (cycle, event_lane, event) == (start, lane, action))
++    return held, taken
++
++
 +def test_eco_cases():
 +    import cases
 +
-+    def case_model(name):
++    def case_model(name, trace=None):
 +        stream, ctrl, decoders = cases.CASES[name]()
-+        return checked_run(stream, decoders=decoders, ctrl=ctrl)[0]
++        return checked_run(stream, decoders=decoders, ctrl=ctrl, trace=trace)[0]
 +
 +    # The lane 0 row corrects the bit a few cycles before the lane 2 row, as in race_traffic.
 +    model = with_credits(8, ebro.CREDIT_SPREAD, lambda: case_model("race_traffic_eco"))
@@ -656,6 +729,14 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +              partners.get(entry, set()) >= {1, 2, 3}, "(%s)" % sorted(partners.get(entry, ())))
 +    check("queue_stress_pairs fills share 0 while shares 1, 2 and 3 take its bits at 8 credits",
 +          full >= {(0, 1), (0, 2), (0, 3)}, "(full, taking %s)" % sorted(full))
++
++    # Entry 10 alone gives share 1 its age of 11, and entry 1 gives share 0 an age of 12.
++    trace = io.StringIO()
++    model = with_credits(share, ebro.CREDIT_SPREAD, lambda: case_model("pick_share_age", trace))
++    held, taken = queue_at_start(trace.getvalue(), model, 0, 10)
++    check("pick_share_age starts on entry 10 at age 11 while entry 1 waits at age 12 on the same row "
++          "at 8 credits", held == [(1, 7, 5, 12), (10, 6, 5, 11)] and taken == [10],
++          "(waiting %s, taken %s)" % (held, taken))
 +
 +
 +def test_credit_fields():
@@ -709,7 +790,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  
  # --------------------------------------------------------------------------
-@@ -227,17 +378,26 @@
+@@ -227,17 +424,26 @@
                          help="shorten or lengthen the model's race history to show where the checks fail")
      parser.add_argument("--quick", action="store_true",
                          help="leave out the regeneration of the case files")
@@ -738,7 +819,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          ebro.HISTORY_CYCLES = arguments.race_history
  
      rng = random.Random(3)
-@@ -248,8 +408,13 @@
+@@ -248,8 +454,13 @@
      test_noiseless()
      test_directed()
      test_consistency(arguments.corrupt_ram)
