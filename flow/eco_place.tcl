@@ -21,9 +21,25 @@ if {$eco_reroute eq "touched"} {
   global_route -start_incremental -congestion_report_file eco_congestion.rpt
 }
 
-set start_cells {}
+# Each cell of the start carries its place, master, orientation and status
+# in properties, because repair can give a new cell the name of one that it
+# removed.
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  lassign [$inst getLocation] x y
+  odb::dbIntProperty_create $inst eco_x $x
+  odb::dbIntProperty_create $inst eco_y $y
+  odb::dbStringProperty_create $inst eco_master [[$inst getMaster] getName]
+  odb::dbStringProperty_create $inst eco_orient [$inst getOrient]
+  odb::dbStringProperty_create $inst eco_status [$inst getPlacementStatus]
+}
+
+proc start_of {inst} {
+  if {[odb::dbStringProperty_find $inst eco_master] eq "NULL"} {
+    return {}
+  }
+  return [list [[odb::dbIntProperty_find $inst eco_x] getValue] [[odb::dbIntProperty_find $inst eco_y] getValue] \
+    [[odb::dbStringProperty_find $inst eco_master] getValue] [[odb::dbStringProperty_find $inst eco_orient] getValue] \
+    [[odb::dbStringProperty_find $inst eco_status] getValue]]
 }
 
 # The database keeps brackets in flat names escaped, as the release's own
@@ -223,11 +239,9 @@ proc is_movable {inst} {
   return 0
 }
 
-set kept_status [dict create]
 set movable 0
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
-    dict set kept_status [$inst getName] [$inst getPlacementStatus]
     if {[is_movable $inst]} {
       incr movable
     } else {
@@ -418,35 +432,71 @@ foreach inst $added {
 }
 puts "eco_place: $stitched new flops stitched into the chains"
 
-# Each new clock gate drives its entry's flops through one buffer, as the
-# tree does for the old entries. Gate and buffer go to the flops' middle.
+# Each new clock gate drives its entry's flops through buffers, one for each
+# group of flops within eco_gate_span of one another, because the placer
+# spreads an entry's flops over up to 90 um. Groups are cut in halves along
+# their longer side. The gate goes to its flops' middle.
+proc sink_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($dx, $dy) <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [sink_groups [lrange $sorted $half end] $span]]
+}
+
+set buffer_master [$db findMaster $eco_gate_buffer]
+set gate_master   [$db findMaster $eco_gate_cell]
 set gate_buffers 0
 foreach inst $added {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
   set sum_x 0
   set sum_y 0
-  set sinks 0
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
       incr sum_x $x
       incr sum_y $y
-      incr sinks
     }
   }
-  set x [expr {double($sum_x) / $sinks / $dbu}]
-  set y [expr {double($sum_y) / $sinks / $dbu}]
-  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  set name [$gated getName]
-  insert_buffer -buffer_cell $eco_gate_buffer -net $name -location [list $x $y] \
-    -buffer_name "clkbuf_eco_[string map {. _} $name]" -net_name "clknet_eco_[string map {. _} $name]"
-  incr gate_buffers
+  $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $inst swapMaster $gate_master
+
+  $gated setSigType CLOCK
+  set base [string map {. _ \\ {} [ _ ] _} [$gated getName]]
+  set index 0
+  foreach group [sink_groups $sinks [expr {int($eco_gate_span * $dbu)}]] {
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_eco_${base}_$index"]
+    set net [odb::dbNet_create $block "clknet_eco_${base}_$index"]
+    $net setSigType CLOCK
+    attach [$buffer findITerm A] $gated
+    attach [$buffer findITerm Y] $net
+    set group_x 0
+    set group_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      attach $iterm $net
+      incr group_x $x
+      incr group_y $y
+    }
+    $buffer setLocation [expr {$group_x / [llength $group]}] [expr {$group_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr gate_buffers
+  }
 }
 detailed_placement
-puts "eco_place: $gate_buffers new clock gates buffered"
+puts "eco_place: $gate_buffers buffers behind the new clock gates"
 
 # --------------------------------------------------------------------------
 # Repair on placed wires
@@ -459,20 +509,30 @@ source $::env(TOOL_HOOKS)/repair_design.tcl
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$eco_repair_args
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]
-      && [lindex [dict get $start_cells $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+# Repair on global routes moves cells on its late paths, start cells too,
+# and the slack that it reaches rests on those moves. A start cell that has
+# its own master is therefore held where repair left it, and the others are
+# made legal around it.
+proc lock_kept_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[lindex [start_of $inst] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
+
+proc restore_kept_status {} {
+  foreach inst [$::block getInsts] {
+    set start [start_of $inst]
+    if {$start ne ""} {
+      $inst setPlacementStatus [lindex $start 4]
+    }
+  }
+}
+
+lock_kept_cells
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $kept_status $name]} {
-    $inst setPlacementStatus [dict get $kept_status $name]
-  }
-}
+restore_kept_status
 check_placement -verbose
 
 # --------------------------------------------------------------------------
@@ -495,9 +555,29 @@ if {$eco_reroute eq "touched"} {
 }
 
 # --------------------------------------------------------------------------
+# Repair on the global routes
+# --------------------------------------------------------------------------
+# The routes run around the locked cells, and the slack read on them was
+# 180 ps below the placement's. Here repair may size the start cells too.
+estimate_parasitics -global_routing
+puts [format "eco_place: global routes before repair wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
+  [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+unset_case_analysis [get_ports scan_en]
+source $::env(TOOL_HOOKS)/repair_design.tcl
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$eco_repair_args
+lock_kept_cells
+detailed_placement
+restore_kept_status
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
 set moved 0
+set moved_far 0
 set resized 0
 set kept 0
 set area 0.0
@@ -507,15 +587,23 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE" || [$master getType] eq "BLOCK"} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
+  set start [start_of $inst]
+  if {$start ne ""} {
     incr kept
-    lassign [dict get $start_cells $name] location start_master
-    if {$location ne [$inst getLocation]} {
+    lassign $start x y start_master
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > 0} {
       incr moved
+    }
+    if {$distance >= $dbu} {
+      incr moved_far
     }
     if {$start_master ne [$master getName]} {
       incr resized
+    }
+    foreach property {eco_x eco_y eco_master eco_orient eco_status} {
+      odb::dbProperty_destroy [odb::dbProperty_find $inst $property]
     }
   }
 }
@@ -524,8 +612,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -c
 report_checks -path_delay min -group_path_count 5 -corner FF
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-puts [format "eco_place: added %d swept %d removed_registers %d kept %d moved %d resized %d utilization %.3f wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
-  [llength $added] $swept $removed $kept $moved $resized [expr {$area / $core_area}] \
+puts [format "eco_place: added %d swept %d removed_registers %d kept %d moved %d moved_1um %d resized %d utilization %.3f wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
+  [llength $added] $swept $removed $kept $moved $moved_far $resized [expr {$area / $core_area}] \
   [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 save_stage eco_place
