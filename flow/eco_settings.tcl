@@ -18,8 +18,8 @@ set eco_tree_sink_slew    50
 # cones rebuilt (913 of them) it had added 1,861 cells to the busiest area
 # right of the register files, and global routes then read -285 ps with 34%
 # of the lane over capacity; without, -220 ps and 32%.
-# Repair moves no cells: left free, it placed the crowded die again from
-# where its cells stood and moved 11,016 kept cells.
+# Repair moves no cells for shorter wires. Start cells still shift where it
+# sizes them, 10,813 of them and 1,972 by 1 um or more (run 028).
 set eco_repair_args       {-skip_pin_swap -skip_cell_moves}
 
 # --------------------------------------------------------------------------
@@ -31,8 +31,12 @@ set eco_repair_args       {-skip_pin_swap -skip_cell_moves}
 # fill. At 0.75 with routes aimed at 90% no area is over. Padding the new
 # cells pushed them into the channel beside the register files instead.
 set eco_place_args        {-timing_driven -routability_driven -routability_target_rc_metric 0.9}
-set eco_gate_cell         ICGx3_ASAP7_75t_R
 set eco_gate_buffer       BUFx16f_ASAP7_75t_R
+
+# An ICGx1 took 178 ps to drive its entry's buffers, so the new entries'
+# clocks came about 90 ps after the other flops' and their paths missed by
+# that much.
+set eco_gate_cell         ICGx3_ASAP7_75t_R
 
 # Each buffer behind a new clock gate takes the entry's flops within this
 # span (um). With one BUFx8 for a whole entry, spread over up to 90 um,

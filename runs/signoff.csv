@@ -71,15 +71,15 @@ ebro_lane_eco,bench_held_decodes,54
 ebro_lane_eco,bench_output_bits_per_cycle,256
 ebro_lane_eco,bench_workload_end_ns,773
 ebro_lane_eco,bench_workload_start_ns,322
-ebro_lane_eco,cell_area_um2,8494.66
+ebro_lane_eco,cell_area_um2,8569.86
 ebro_lane_eco,core_area_um2,12737.1
 ebro_lane_eco,die_area_um2,13349.4
 ebro_lane_eco,excepted_endpoints,0
 ebro_lane_eco,exceptions,2
-ebro_lane_eco,hold_slack_ns,-0.001467
+ebro_lane_eco,hold_slack_ns,0.004857
 ebro_lane_eco,period_ns,0.941
-ebro_lane_eco,power_mw,32.0431
-ebro_lane_eco,setup_slack_ns,-0.162247
+ebro_lane_eco,power_mw,31.6149
+ebro_lane_eco,setup_slack_ns,0.000851
 ebro_lane_eco,synth_cells,59642
 ebro_lane_eco,timed_endpoints,26276
-ebro_lane_eco,wire_length_um,579682
+ebro_lane_eco,wire_length_um,577303
