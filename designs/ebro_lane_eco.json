@@ -65,7 +65,7 @@
       "+test=both_resets +case=core_reset +case_dir=eco/cases",
       "+test=regs +case=gaps +case_dir=eco/cases",
       "+test=handshake +case_dir=eco/cases",
-      "+test=r1_below_array +next=credit_burst,credit_spread,credit_return,pick_share_age +case_dir=eco/cases",
+      "+test=r1_below_array +next=credit_burst,credit_spread,credit_return,pick_share_age,chase_race_reopen +case_dir=eco/cases",
       "+test=r2_late +next=chase_parity,chase_hit_lane3 +case_dir=eco/cases",
       "+test=r3_shared_bit +next=race_lane2,race_traffic,race_lane1,race_traffic_eco +case_dir=eco/cases",
       "+test=r4_queue_stress +next=queue_stress_lane3,queue_stress_lane0,queue_stress_pairs +case_dir=eco/cases"

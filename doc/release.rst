@@ -19,11 +19,13 @@ It is not released. The ECO lane's whole sign-off run gives SIGNOFF FAIL
 (run 027): setup misses by 162.2 ps at SS, one scan input misses hold by
 1.5 ps at FF, the clock slew of 23 flops of the new entries and the slew
 of 53 scan-enable pins are over their limits, and the mutants bar is
-missed (24 of 30). The new queue logic fills the gaps that release 1.0's
-locked cells leave right of the register files, at 71% utilization, and
-its paths run long there. The ECO's functional goal is met: the sustained
-workload holds 54 decodes, against 655 in release 1.0. signoff/pending
-lists every miss.
+missed (24 of 30). Two cases added since, ``pick_share_age`` and
+``chase_race_reopen``, bring the mutants check to 26 of 30, which meets
+the bar. The new queue logic fills the gaps that release 1.0's locked
+cells leave right of the register files, at 71% utilization, and its paths
+run long there. The ECO's functional goal is met: the sustained workload
+holds 54 decodes, against 655 in release 1.0. signoff/pending lists every
+miss.
 
 Release 1.0.1
 =============

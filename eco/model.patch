@@ -40,7 +40,30 @@ diff -ruN a/model/cases.py b/model/cases.py
  import zipper
  from channel import InjectionChannel, sigma_for_error_rate
  from ebro import chase_search
-@@ -488,6 +489,199 @@
+@@ -124,14 +125,20 @@
+     raise AssertionError("no quiet magnitudes for row %d of chunk %d" % (row, chunk))
+ 
+ 
+-def directed_stream(graph, chunks, gap_before=None, ctrl=0x3):
++def directed_stream(graph, chunks, gap_before=None, ctrl=0x3, gap_at=None):
+     line = Line(seed=20, injection=graph.injection)
+     stream = Stream(seed=20)
+     stream.reset(RESET_CYCLES)
+     for chunk in range(chunks):
+         if gap_before and chunk in gap_before:
+             stream.idle(gap_before[chunk])
+-        stream.chunks(line, 1)
++        if gap_at and any(key[0] == chunk for key in gap_at):
++            line.next_chunk()
++            for index in range(16):
++                stream.idle(gap_at.get((chunk, index), 0))
++                stream.beat(line, chunk, index)
++        else:
++            stream.chunks(line, 1)
+     stream.idle(DRAIN_CYCLES)
+     return stream, ctrl, 3
+ 
+@@ -488,6 +495,240 @@
      return directed_stream(graph, 34)
  
  
@@ -237,10 +260,51 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    return directed_stream(graph, 30)
 +
 +
++def chase_race_reopen():
++    """A Chase commit races a first-pass fix of the same bit, and a
++    miscorrection then sets another bit of the row.
++
++    Row 4 of chunk 7 (lane 0, local row 1) has a real error at column 45
++    with magnitude 0 and two virtual errors stored in chunks 0 and 1. It
++    stalls in its third pass on beat 8, and its Chase result flips all
++    three in cycle 248. A gap of 16 cycles before beat 13 of chunk 10 moves
++    the first passes of that beat and the next two onto the Chase commit.
++    Row 23 of chunk 9 (lane 3) corrects column 45 on beat 15 and commits
++    one cycle after the Chase result, so each lane drops the other's record
++    from its race history. Row 27 of lane 3 commits an error stored in
++    chunk 6 ahead of row 23 on that beat, so the record of row 23 is the
++    second that lane 3 sends to lane 0 and takes input slot 7.
++
++    Row 2 of chunk 9 (lane 2) has four virtual errors stored in chunks 4
++    and 6, which it miscorrects on beat 13 as virtual column 34 and
++    position 255. Its record sets real column 34 of row 4 before the fourth
++    pass of that row, which the idle cycle before chunk 11 puts one cycle
++    ahead of the drop in lane 0. The decode must commit, because the
++    dropped record changes nothing in the row. Rows 2 and 4 then flip
++    column 34 in turn, and the gap before chunk 13 lets the flip of row 2
++    reach row 4 before its last pass.
++    """
++    graph = ErrorGraph()
++    graph.stored(7, 4, 45, magnitude=0)
++    graph.virtual(7, 4, 100)
++    graph.virtual(7, 4, 113)
++    for column in (48, 50, 83, 93):
++        graph.virtual(9, 2, column)
++    graph.virtual(9, 27, 49)
++    graph.expect({(7, 4): 3, (9, 23): 1, (9, 27): 1})
++
++    syndrome = zipper.syndrome_of_positions(graph.rows[(7, 4)])
++    magnitudes = np.full(zipper.HALF, 7, dtype=np.uint8)
++    magnitudes[45] = 0
++    assert chase_search(syndrome, magnitudes) == tuple(sorted(graph.rows[(7, 4)]))
++    miscorrection = zipper.decode(zipper.syndrome_of_positions(graph.rows[(9, 2)]))
++    assert miscorrection == (34, 255) and zipper.partner_of_real(7, 4, 34)[:2] == (9, 2)
++    return directed_stream(graph, 30, gap_before={11: 1, 13: 2}, gap_at={(10, 13): 16})
++
  CASES = {
      "workload": workload,
      "workload_d4": workload_d4,
-@@ -507,7 +701,15 @@
+@@ -507,7 +748,16 @@
      "chase_hit_lane3": chase_hit_lane3,
      "queue_stress_lane0": queue_stress_lane0,
      "chase_ties": chase_ties,
@@ -250,13 +314,14 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    "race_traffic_eco": race_traffic_eco,
 +    "queue_stress_pairs": queue_stress_pairs,
 +    "pick_share_age": pick_share_age,
++    "chase_race_reopen": chase_race_reopen,
  }
 +ECO_CASES = ("credit_burst", "credit_spread", "credit_return", "race_traffic_eco",
-+             "queue_stress_pairs", "pick_share_age")
++             "queue_stress_pairs", "pick_share_age", "chase_race_reopen")
  
  
  # --------------------------------------------------------------------------
-@@ -529,7 +731,7 @@
+@@ -529,7 +779,7 @@
      write_case(directory, name, stream, outputs, registers, ctrl)
  
      if quiet:
@@ -265,7 +330,7 @@ diff -ruN a/model/cases.py b/model/cases.py
      errors, compared = decoded_errors(stream, outputs, model.slots)
      valid = sum(valid for valid, _ in outputs)
      counters = " ".join("%s=%d" % item for item in zip(REGISTER_NAMES[3:13], registers[3:13]))
-@@ -537,9 +739,11 @@
+@@ -537,9 +787,11 @@
          name, len(stream), valid, errors, compared, counters))
      if verbose:
          statistics = {key: value for key, value in model.statistics.items()
@@ -278,7 +343,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  
  
  def main():
-@@ -550,8 +754,13 @@
+@@ -550,8 +802,13 @@
      parser.add_argument("--trace", metavar="DIRECTORY",
                          help="also write NAME.trace of commits, records and flips "
                               "(- for standard output)")
@@ -488,7 +553,7 @@ diff -ruN a/model/studies.py b/model/studies.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -9,13 +9,20 @@
+@@ -9,13 +9,21 @@
  
  import numpy as np
  
@@ -505,11 +570,12 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +FIELD_PEAKS = []
 +QUEUE_EVENT = re.compile(r"^\s*(\d+) L(\d) (queue|rmw[01]|merge) e(\d+) c(-?\d+) r(\d+) col(\d+) ",
 +                         re.MULTILINE)
++ROW_COMMIT = re.compile(r"^\s*(\d+) L0 commit (chase|d\d) \([\d, ]*\) c7 r1$", re.MULTILINE)
 +CASE_SUFFIXES = (".in.hex", ".out.hex", ".regs.hex", ".cfg.hex")
  
  
  def check(name, condition, detail=""):
-@@ -24,6 +31,24 @@
+@@ -24,6 +32,24 @@
      print("%s %s %s" % (state, name, detail))
  
  
@@ -534,7 +600,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  def direct_power(exponent):
      value = 1
      for _ in range(exponent % 255):
-@@ -112,14 +137,14 @@
+@@ -112,14 +138,14 @@
  # --------------------------------------------------------------------------
  
  def test_noiseless():
@@ -551,7 +617,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          errors, compared = decoded_errors(stream, outputs, model.slots, first_chunk=0)
          check("noiseless output equals the data, D=%d" % decoders,
                errors == 0 and compared > 0, "(%d of %d bits)" % (errors, compared))
-@@ -137,26 +162,28 @@
+@@ -137,26 +163,28 @@
  
  def test_directed():
      import cases
@@ -585,7 +651,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          check("%s reaches its condition" % name, condition(model, registers))
  
  
-@@ -173,10 +200,9 @@
+@@ -173,10 +201,9 @@
  
  def test_consistency(corrupt_ram):
      import cases
@@ -597,7 +663,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          frame = model.lanes[0].frame
          if corrupt_ram:
              word = ((frame - 3) % model.slots) * 8 + 5
-@@ -200,15 +226,186 @@
+@@ -200,15 +227,202 @@
          check("%s array agrees with the stored bits" % name, wrong == 0, "(%d rows differ)" % wrong)
  
  
@@ -738,6 +804,22 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +          "at 8 credits", held == [(1, 7, 5, 12), (10, 6, 5, 11)] and taken == [10],
 +          "(waiting %s, taken %s)" % (held, taken))
 +
++    # Row 4 is read after its Chase commit one cycle before lane 0 drops the record of row 23.
++    trace = io.StringIO()
++    stream, ctrl, decoders = cases.CASES["chase_race_reopen"]()
++    model, _, registers = with_credits(share, ebro.CREDIT_SPREAD, lambda: checked_run(
++        stream, decoders=decoders, ctrl=ctrl, trace=trace))
++    commits = [(int(cycle), kind) for cycle, kind in ROW_COMMIT.findall(trace.getvalue())]
++    chase = [cycle for cycle, kind in commits if kind == "chase"]
++    reads = [cycle - ebro.DECODER_DEPTH for cycle, kind in commits if kind != "chase"]
++    drops = [(cycle, input_slot) for cycle, lane, input_slot, sent, _
++             in model.statistics["race_drops"] if lane == 0 and sent in chase]
++    check("chase_race_reopen reads row 4 of chunk 7 after its Chase commit one cycle before a race "
++          "drop on input slot 7, and the decode commits at 8 credits",
++          len(chase) == 1 and [(read + 1, 7) for read in reads[:1]] == drops and registers[4] == 12,
++          "(Chase commit %s, drops %s, reads %s, CORRECTED %d)" % (chase, drops, reads,
++                                                                   registers[4]))
++
 +
 +def test_credit_fields():
 +    check("no credit return field carries more than %d" % ebro.CREDIT_FIELD_MAX,
@@ -790,7 +872,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  
  # --------------------------------------------------------------------------
-@@ -227,17 +424,26 @@
+@@ -227,17 +441,26 @@
                          help="shorten or lengthen the model's race history to show where the checks fail")
      parser.add_argument("--quick", action="store_true",
                          help="leave out the regeneration of the case files")
@@ -819,7 +901,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          ebro.HISTORY_CYCLES = arguments.race_history
  
      rng = random.Random(3)
-@@ -248,8 +454,13 @@
+@@ -248,8 +471,13 @@
      test_noiseless()
      test_directed()
      test_consistency(arguments.corrupt_ram)

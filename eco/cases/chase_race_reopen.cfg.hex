@@ -1,0 +1,1 @@
+00000003
