@@ -14,41 +14,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# --------------------------------------------------------------------------
-# Port timing of the release
-# --------------------------------------------------------------------------
-# The top's layout is frozen, and it was closed on release 1.0's lane views,
-# whose ports beat their budgets by up to 200 ps. Repair that spent that
-# slack made dec_data[19] 150 ps later and a top path fail by 19 ps. For
-# the ECO's repairs, each port is therefore held to its timing in release
-# 1.0, from the clock port on, with eco_port_margin to give, or less where
-# its budget leaves less. Sign-off keeps the budgets alone.
-read_spef $::env(RESULTS_DIR)/start.spef
-set ports {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $eco_free_ports} {
-    set slack [get_property [get_ports [$bterm getName]] slack_max]
-    if {[string is double -strict $slack] && abs($slack) < 1e6} {
-      lappend ports [list [$bterm getName] [string tolower [$bterm getIoType]] $slack]
-    }
-  }
-}
-foreach port $ports {
-  lassign $port name direction
-  set_${direction}_delay -clock core_clk -max 0 [get_ports $name]
-}
-set handle [open $::env(RESULTS_DIR)/eco_ports.sdc w]
-puts $handle "# Written by eco_place.tcl from release 1.0's routed lane"
-foreach port $ports {
-  lassign $port name direction budget_slack
-  set give [expr {min($eco_port_margin, max(0.0, $budget_slack))}]
-  set delay [expr {[get_property [get_ports $name] slack_max] - $give}]
-  puts $handle [format "set_%s_delay -clock core_clk -max %.1f \[get_ports {%s}\]" $direction $delay $name]
-}
-close $handle
-read_sdc $::env(RESULTS_DIR)/eco_ports.sdc
-puts "eco_place: [llength $ports] ports held to their release timing"
-
 # The routes of every net that the edits touch are brought up to date at
 # the end of the stage.
 remove_fillers

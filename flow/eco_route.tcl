@@ -5,7 +5,6 @@
 source [file dirname [info script]]/common.tcl
 load_corners eco_place
 read_constraints
-read_sdc $::env(RESULTS_DIR)/eco_ports.sdc
 level_settings eco
 source $::flow_dir/eco_settings.tcl
 source $::flow_dir/route_options.tcl

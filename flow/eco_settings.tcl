@@ -22,11 +22,6 @@ set eco_tree_sink_slew    50
 # sizes them, 10,813 of them and 1,972 by 1 um or more (run 028).
 set eco_repair_args       {-skip_pin_swap -skip_cell_moves}
 
-# Ports held to release 1.0's timing during repair, with this much to give
-# (ps), and ports left to their budgets
-set eco_port_margin       10
-set eco_free_ports        {clk scan_en test_mode}
-
 # --------------------------------------------------------------------------
 # Placement and clocks of the new cells
 # --------------------------------------------------------------------------
