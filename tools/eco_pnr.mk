@@ -31,9 +31,8 @@ endef
 $(ECO_PNR)/start.stamp: $(PNR_ROOT)/ebro_lane/final.stamp FORCE
 	@mkdir -p $(ECO_PNR)
 	@sum=$$(sha256sum $(PNR_ROOT)/ebro_lane/final.odb | cut -c1-64); \
-	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ] || [ ! -e $(ECO_PNR)/start.spef ]; then \
-	  cp $(PNR_ROOT)/ebro_lane/final.odb $(ECO_PNR)/start.odb && \
-	  cp $(PNR_ROOT)/ebro_lane/final.spef $(ECO_PNR)/start.spef && echo $$sum > $@; \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then \
+	  cp $(PNR_ROOT)/ebro_lane/final.odb $(ECO_PNR)/start.odb && echo $$sum > $@; \
 	fi
 
 # The plan is made in three steps. The patterns propose which endpoints
@@ -89,7 +88,7 @@ eco-plan-steps:
 	@grep -h 'endpoints_changed\|cone_cells\|nets_reused\|points_refused' $(ECO_PNR)/plan_summary.txt
 
 # ---- layout stages ------------------------------------------------------------
-$(eval $(call eco_stage,eco_place,$(ECO_PNR)/plan.stamp,flow/eco_place.tcl $(FLOW_COMMON) $(ECO_SECTIONS) tools/hooks/repair_design.tcl $(ECO_PNR)/start.spef,flow/eco_place.tcl))
+$(eval $(call eco_stage,eco_place,$(ECO_PNR)/plan.stamp,flow/eco_place.tcl $(FLOW_COMMON) $(ECO_SECTIONS) tools/hooks/repair_design.tcl,flow/eco_place.tcl))
 $(eval $(call eco_stage,eco,$(ECO_PNR)/eco_place.stamp,flow/eco_route.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_route.tcl))
 $(eval $(call eco_stage,final,$(ECO_PNR)/eco.stamp,flow/final.tcl $(FLOW_COMMON) tools/hooks/write_gds.tcl,flow/final.tcl))
 
