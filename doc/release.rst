@@ -15,17 +15,22 @@ on release 1.0. The RTL, model, testbench and case changes are patches in
 eco/, applied to a copy, and the lane is built by a script on release
 1.0's routed database (runs/025 to 027). Release 1.0's files are unchanged.
 
-It is not released. The ECO lane's whole sign-off run gives SIGNOFF FAIL
-(run 027): setup misses by 162.2 ps at SS, one scan input misses hold by
-1.5 ps at FF, the clock slew of 23 flops of the new entries and the slew
-of 53 scan-enable pins are over their limits, and the mutants bar is
-missed (24 of 30). Two cases added since, ``pick_share_age`` and
-``chase_race_reopen``, bring the mutants check to 26 of 30, which meets
-the bar. The new queue logic fills the gaps that release 1.0's locked
-cells leave right of the register files, at 71% utilization, and its paths
-run long there. The ECO's functional goal is met: the sustained workload
-holds 54 decodes, against 655 in release 1.0. signoff/pending lists every
-miss.
+It is not released. ``make signoff`` from a clean checkout of commit
+c879978 (run 029) rebuilt release 1.0, which passed again at every level,
+and then built and signed off the ECO. The ECO lane meets every limit and
+goal (setup +0.85 ps at SS, hold +4.9 ps at FF, clock slew 45.1 ps) but the
+mutants bar, at 25 of 30 in that run. The cases ``pick_share_age`` and
+``chase_race_reopen``, added after it, bring the mutants check to 26 of
+30, which meets the bar (runs/028). The sustained workload holds 54
+decodes, against 655 in release 1.0.
+
+The ECO top misses setup by 19.3 ps at SS on one path, from
+``u_lane3/dec_data[19]`` to the output spine (flat timing -4.2 ps). The
+ECO lane meets its own output budget for that pin with 117 ps to spare,
+but its clock-to-output is 150 ps later than release 1.0's, and the top's
+frozen route of that path takes more than the budget leaves it. The
+ECO's repairs of the lane must therefore keep the release's port timing,
+not only the budgets. signoff/pending lists every miss.
 
 Release 1.0.1
 =============

@@ -90,3 +90,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 027-credit-eco-layout,flat,SS shift,5321.2,0.0,19.7,,,,,flat report build/flat/eco (run 027)
 027-credit-eco-layout,flat,FF func,268.8,0.0,-1.4,,,,,flat report build/flat/eco (run 027)
 027-credit-eco-layout,flat,FF shift,5606.9,0.0,-1.4,,,,,flat report build/flat/eco (run 027)
+028-credit-eco-closure,ebro_lane_eco,eco_place,-21.9,-459.1,10.4,,,,,flow report build/eco/pnr/ebro_lane/eco_place.out (global routes after repair; tree of 632506d)
+028-credit-eco-closure,ebro_lane_eco,route,0.0,0.0,10.4,,0,,,flow report build/eco/pnr/ebro_lane/eco.out (tree of 632506d)
+028-credit-eco-closure,ebro_lane_eco,signoff,0.9,0.0,4.9,0,0,8569.9,76554,report build/signoff/ebro_lane_eco/report.json (tree of 632506d)
+029-clean-signoff-1.1,ebro_lane,signoff,38.1,0.0,12.1,0,0,7197.7,62626,report build/signoff/ebro_lane/report.json (run 029)
+029-clean-signoff-1.1,ebro_chase,signoff,26.6,0.0,9.5,0,0,3260.2,30523,report build/signoff/ebro_chase/report.json (run 029)
+029-clean-signoff-1.1,ebro_fec,signoff,23.9,0.0,11.3,0,0,3413.3,27876,report build/signoff/ebro_fec/report.json (run 029)
+029-clean-signoff-1.1,ebro_lane_eco,signoff,0.9,0.0,4.9,0,0,8569.9,76554,report build/signoff/ebro_lane_eco/report.json (run 029)
+029-clean-signoff-1.1,ebro_fec_eco,signoff,-19.3,-19.3,11.3,0,0,3413.3,27876,report build/signoff/ebro_fec_eco/report.json (run 029; one boundary path from u_lane3/dec_data[19])
+029-clean-signoff-1.1,flat,SS func,-4.2,,21.0,,,,,flat report build/flat/eco (run 029)
+029-clean-signoff-1.1,flat,SS shift,5316.2,0.0,21.0,,,,,flat report build/flat/eco (run 029)
+029-clean-signoff-1.1,flat,FF func,277.3,0.0,4.9,,,,,flat report build/flat/eco (run 029)
+029-clean-signoff-1.1,flat,FF shift,5608.8,0.0,4.9,,,,,flat report build/flat/eco (run 029)

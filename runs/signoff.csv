@@ -45,8 +45,8 @@ ebro_fec_eco,exceptions,11
 ebro_fec_eco,hold_slack_ns,0.011265
 ebro_fec_eco,max_delays_ns,11.441
 ebro_fec_eco,period_ns,0.941
-ebro_fec_eco,power_mw,205.204
-ebro_fec_eco,setup_slack_ns,0.023928
+ebro_fec_eco,power_mw,203.487
+ebro_fec_eco,setup_slack_ns,-0.019253
 ebro_fec_eco,synth_cells,9060
 ebro_fec_eco,timed_endpoints,21619
 ebro_fec_eco,wire_length_um,332871
