@@ -21,7 +21,8 @@ and then built and signed off the ECO. The ECO lane meets every limit and
 goal (setup +0.85 ps at SS, hold +4.9 ps at FF, clock slew 45.1 ps) but the
 mutants bar, at 25 of 30 in that run. The cases ``pick_share_age`` and
 ``chase_race_reopen``, added after it, bring the mutants check to 26 of
-30, which meets the bar (runs/028). The sustained workload holds 54
+30, and the lane's whole run on the same layout then gave SIGNOFF PASS
+(run 029, section 3). The sustained workload holds 54
 decodes, against 655 in release 1.0.
 
 The ECO top misses setup by 19.3 ps at SS on one path, from

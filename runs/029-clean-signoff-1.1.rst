@@ -87,7 +87,12 @@ worst boundary hold is +43.8 ps (``u_lane0`` ``flip_in_*``, FF func).
 
 The same clone was then brought to commit f0831ac, which adds the cases
 ``pick_share_age`` and ``chase_race_reopen`` and changes no flow file,
-and the ECO lane's whole run was made again on the same layout.
+and the ECO lane's whole run was made again on the same layout
+(``signoff run signoff/ebro_lane_eco.toml --record``, 15 minutes). It
+gave SIGNOFF PASS with 29 checks passed: mutants 26 of 30 (86.7%) and
+control 19 of 20, bench 15 of 15 items, and every figure of section 1 as
+before. The ECO top's run was not made again. Its levels check would now
+find the lane passed, and its slack and frozen rows stay open.
 
 4. Not done
 ===========
@@ -96,4 +101,5 @@ and the ECO lane's whole run was made again on the same layout.
   release 1.1 is not released, and no release run or hand-off of it was
   made.
 * The ECO lane's run of section 3 is not part of a run from a clean
-  checkout of one commit.
+  checkout of one commit, and the ECO top's run at that commit was not
+  made.
