@@ -55,6 +55,7 @@ one line added, outside make, in a scratch folder.
    ICGx3, committed as 632506d (section 4)                     -180.8    -21.9
    port paths left as they are (section 5, not kept)           -183.9    -12.9
    ports held to release 1.0's timing (section 5, taken back)  -253.8    -21.1
+   the same, placement stage only (section 5, not committed)   -253.8    -21.1
    ==========================================================  ========  =======
 
 Repair on the global routes moves the cells on its late paths, start cells
@@ -180,8 +181,16 @@ Two fixes were tried, each from the placement stage.
   ECO, to that value with 10 ps to give. Global routes read -21.1 ps, and
   the routed repair closed setup (+1.1 ps, hold +10.2 ps), but its last
   rounds left 19 shorts, extraction refused the layout, and
-  the stage failed after 67 minutes. It was taken back (447a40e), and the
-  miss stands in signoff/pending.
+  the stage failed after 67 minutes. It was taken back (447a40e).
+* Ports held in the placement stage only, with the routed repair on the
+  budgets (not committed): global routes read -21.1 ps and detailed
+  routing -26.8 ps. The routed repair's first clock round was kept with 41
+  routing violations and 40 open connections, every timing round after it
+  was undone for those, and extraction refused the layout with 40 faults.
+
+In both held runs the layout that the routed repair left was faulty, while
+the same repair closed the unheld layout of 632506d cleanly. The miss
+stands in signoff/pending.
 
 6. Mutants
 ==========
@@ -200,10 +209,10 @@ passes on the lane (15 of 15 items) and the top (16 of 16).
 7. Not done
 ===========
 
-* The ECO top misses setup by 19.3 ps on one boundary path, and neither
-  fix of section 5 was kept. The port hold is the fix with a reason, and
-  its routed layout needs the shorts of the last repair rounds cleared
-  before extraction.
+* The ECO top misses setup by 19.3 ps on one boundary path, and no fix of
+  section 5 was kept. The port hold is the fix with a reason. Its routed
+  layouts need the routed repair's clock rounds judged on routing faults
+  too, or the faults cleared before extraction.
 * The whole sign-off runs of this record are of commit 632506d and of
   the clean checkout of c879978 (run 029). No whole run covers the two
   new cases; their mutants and bench figures come from ``--only`` runs.
