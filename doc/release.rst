@@ -13,7 +13,7 @@ Release 1.1 is the credit ECO: eight flip credits and eight queue entries
 for each pair of lanes (doc/specification.rst, section 11), made as an ECO
 on release 1.0. The RTL, model, testbench and case changes are patches in
 eco/, applied to a copy, and the lane is built by a script on release
-1.0's routed database (runs/025 to 027). Release 1.0's files are unchanged.
+1.0's routed database (runs/025 to 029). Release 1.0's files are unchanged.
 
 It is not released. ``make signoff`` from a clean checkout of commit
 c879978 (run 029) rebuilt release 1.0, which passed again at every level,
