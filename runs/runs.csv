@@ -102,3 +102,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 029-clean-signoff-1.1,flat,SS shift,5316.2,0.0,21.0,,,,,flat report build/flat/eco (run 029)
 029-clean-signoff-1.1,flat,FF func,277.3,0.0,4.9,,,,,flat report build/flat/eco (run 029)
 029-clean-signoff-1.1,flat,FF shift,5608.8,0.0,4.9,,,,,flat report build/flat/eco (run 029)
+028-credit-eco-closure,ebro_lane_eco,eco_place,-21.1,-644.9,9.9,,,,,"flow report build/eco/pnr/ebro_lane/eco_place.out (global routes after repair, ports held to release 1.0's timing; commit de09080, taken back)"
+028-credit-eco-closure,ebro_lane_eco,route,,,,,,,,"not kept: the routed repair left 19 shorts and extraction refused the layout (commit de09080, taken back)"
+028-credit-eco-closure,ebro_lane_eco,route,,,,,,,,"not kept: ports held in the placement stage only, -26.8 ps after detailed routing; a routed clock round kept 41 routing violations and 40 open connections, and extraction refused 40 faults (not committed)"
+029-clean-signoff-1.1,ebro_lane_eco,signoff,0.9,0.0,4.9,0,0,8569.9,76554,"report build/signoff/ebro_lane_eco/report.json (run 029 section 3: same layout, clone brought to f0831ac; SIGNOFF PASS, mutants 26 of 30)"
