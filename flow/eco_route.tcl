@@ -37,11 +37,17 @@ global_connect
 check_placement -verbose
 source $::env(TOOL_HOOKS)/routed_checks.tcl
 
+# The extraction reaches the timer through a SPEF file, read for each
+# corner of the session.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef eco_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner eco_route.spef
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner SS
 report_checks -path_delay min -group_path_count 5 -corner FF
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts [format "eco_route: wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
   [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-save_stage eco
+save_stage eco_route

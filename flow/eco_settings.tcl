@@ -48,6 +48,14 @@ set eco_gate_span         60
 set eco_movable           {}
 
 # --------------------------------------------------------------------------
+# Ports held for the frozen top (eco_ports.tcl)
+# --------------------------------------------------------------------------
+# A port may come later than in release 1.0 by the top's setup slack
+# through it, less this margin (ps). On the ECO top of run 029 the stage's
+# own timing read 9 to 14 ps less slack on those pins than sign-off did.
+set eco_port_margin       10
+
+# --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 # touched: only the nets that the edits change are routed again; all: every
