@@ -87,9 +87,36 @@ eco-plan-steps:
 	  echo "eco: the edited netlist differs from the ECO's at the points above"; exit 1; fi
 	@grep -h 'endpoints_changed\|cone_cells\|nets_reused\|points_refused' $(ECO_PNR)/plan_summary.txt
 
+# ---- release 1.0's port timing -------------------------------------------------
+# $(1) table, $(2) level, $(3) level's constraint files, $(4) partition env
+eco_port_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SDC_FILE=$(abspath $(firstword $(3))) \
+  PORT_DB=$(abspath $(PNR_ROOT)/$(2)/final.odb) PORT_SPEF=$(abspath $(PNR_ROOT)/$(2)/final.spef) \
+  PORT_SOURCE=$(if $(filter ebro_fec,$(2)),top,lane) PORT_TABLE=$(1).txt $(4)
+
+define eco_port_table
+$(ECO_PNR)/$(1).stamp: $(PNR_ROOT)/$(2)/final.stamp FORCE
+	@mkdir -p $(ECO_PNR)
+	@sum=$$$$(cat flow/eco_port_timing.tcl $(FLOW_COMMON) $(3) $(PNR_ROOT)/$(2)/final.stamp \
+	  $(if $(filter ebro_fec,$(2)),$(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/final.stamp)) | sha256sum | cut -c1-64); \
+	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then \
+	  echo "eco: $(1)"; \
+	  cd $(ECO_PNR) && env $(call eco_port_env,$(1),$(2),$(3),$(4)) \
+	    $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log $(1).log \
+	    $(abspath flow/eco_port_timing.tcl) > $(1).out 2>&1 || { tail -20 $(1).out; exit 1; }; \
+	  cd $(CURDIR) && echo $$$$sum > $$@; \
+	fi
+endef
+
+$(eval $(call eco_port_table,port_lane,ebro_lane,constraints/ebro_lane.func.sdc constraints/ebro_lane.sdc,))
+$(eval $(call eco_port_table,port_top,ebro_fec,constraints/ebro_fec.func.sdc constraints/ebro_fec.sdc,\
+  BLOCK_LEFS="$(abspath $(ABSTRACTS))" BLOCK_LIBS_SS="$(abspath $(call BLOCK_LIBS,SS))"))
+
 # ---- layout stages ------------------------------------------------------------
+# eco_route routes and repairs; eco holds the ports to what the top leaves
+# them (flow/eco_ports.tcl).
 $(eval $(call eco_stage,eco_place,$(ECO_PNR)/plan.stamp,flow/eco_place.tcl $(FLOW_COMMON) $(ECO_SECTIONS) tools/hooks/repair_design.tcl,flow/eco_place.tcl))
-$(eval $(call eco_stage,eco,$(ECO_PNR)/eco_place.stamp,flow/eco_route.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_route.tcl))
+$(eval $(call eco_stage,eco_route,$(ECO_PNR)/eco_place.stamp,flow/eco_route.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_route.tcl))
+$(eval $(call eco_stage,eco,$(ECO_PNR)/eco_route.stamp $(ECO_PNR)/port_lane.stamp $(ECO_PNR)/port_top.stamp,flow/eco_ports.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/port_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_ports.tcl))
 $(eval $(call eco_stage,final,$(ECO_PNR)/eco.stamp,flow/final.tcl $(FLOW_COMMON) tools/hooks/write_gds.tcl,flow/final.tcl))
 
 # ---- views, one session a corner ----------------------------------------------
