@@ -167,3 +167,38 @@ eco-signoff:
 	$(call timed,$(ECO_TIMES),eco-equiv) $(MAKE) eco-equiv || status=1; \
 	$(call timed,$(ECO_TIMES),eco-lane) $(MAKE) eco-lane eco-views eco-top || status=1; \
 	$(call signoff_steps,$(ECO_TIMES),ebro_lane_eco ebro_fec_eco,$(ECO_OWN_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+# After make signoff: release runs of the ECO lane, the Chase (unchanged
+# since release 1.0) and the ECO top, each into a folder of its own and the
+# top last; flat timing on those runs' parasitics; then the hand-off of the
+# ECO lane and top with release 1.0's Chase, its SPEF files from the
+# release runs, and its fault cases. Every step runs, and the target fails
+# after the last one if any failed. ECO_RELEASE_RUN names the run in the
+# manifests.
+ECO_RELEASE_ROOT  := build/signoff-release-1.1
+ECO_RELEASE_TIMES := build/signoff/release-1.1-steps.txt
+ECO_RELEASE_RUN   ?= $(HANDOFF_RUN)
+ECO_RELEASE_LEVELS := ebro_lane=ebro_lane_eco ebro_chase=ebro_chase ebro_fec=ebro_fec_eco
+eco_release_vars   = HANDOFF_ROOT=build/handoff-1.1 HANDOFF_SIGNOFF=$(ECO_RELEASE_ROOT) \
+                     HANDOFF_LAYOUT_ebro_lane=build/eco/pnr/ebro_lane HANDOFF_LAYOUT_ebro_fec=build/eco/pnr/ebro_fec
+
+.PHONY: release-1.1
+release-1.1:
+	mkdir -p $(ECO_RELEASE_ROOT) && rm -f $(ECO_RELEASE_TIMES)
+	status=0; \
+	for pair in $(ECO_RELEASE_LEVELS); do \
+	  level=$${pair%%=*}; config=$${pair#*=}; \
+	  $(call timed,$(ECO_RELEASE_TIMES),release-$$config) $(SIGNOFF) run signoff/$$config.toml --release \
+	    --out build/signoff/release-$$config || status=1; \
+	  ln -sfn ../signoff/release-$$config $(ECO_RELEASE_ROOT)/$$level; \
+	done; \
+	$(call timed,$(ECO_RELEASE_TIMES),eco-flat) $(MAKE) $(eco_flat_vars) FLAT_OUT=build/flat/release-1.1 \
+	  FLAT_RUN_ebro_lane=$(ECO_RELEASE_ROOT)/ebro_lane FLAT_RUN_ebro_chase=$(ECO_RELEASE_ROOT)/ebro_chase \
+	  FLAT_RUN_ebro_fec=$(ECO_RELEASE_ROOT)/ebro_fec flat-timing || status=1; \
+	$(call timed,$(ECO_RELEASE_TIMES),handoff) $(MAKE) $(eco_release_vars) HANDOFF_RUN=$(ECO_RELEASE_RUN) handoff || status=1; \
+	$(call timed,$(ECO_RELEASE_TIMES),handoff-fault) $(MAKE) $(eco_release_vars) handoff-fault || status=1; \
+	cat $(ECO_RELEASE_TIMES); \
+	exit $$status

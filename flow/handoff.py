@@ -23,9 +23,18 @@ FIELDS = ("file", "bytes", "sha256", "source", "commit", "run", "signoff")
 # --------------------------------------------------------------------------
 # Files of a level
 # --------------------------------------------------------------------------
-def level_files(level, pnr_root, signoff_root):
+def layout_of(level, args):
+    """A level's layout folder: --layout LEVEL=DIR, else PNR_ROOT/LEVEL."""
+    return args.layouts.get(level, os.path.join(args.pnr_root, level))
+
+
+def signoff_of(level, args):
+    return os.path.join(args.signoff_root, level)
+
+
+def level_files(level, args):
     """Pairs of (name in the hand-off folder, source path or None)."""
-    layout = os.path.join(pnr_root, level)
+    layout = layout_of(level, args)
     files = [
         (f"{level}.gds", os.path.join(layout, "final.gds")),
         (f"{level}.def", os.path.join(layout, "final.def")),
@@ -47,7 +56,7 @@ def level_files(level, pnr_root, signoff_root):
     # The parasitics are those that the level's sign-off run extracted and
     # timed, one file a corner.
     for corner in CORNERS:
-        files.append((f"{level}_{corner}.spef", parasitics_of(level, corner, signoff_root)))
+        files.append((f"{level}_{corner}.spef", parasitics_of(level, corner, args)))
 
     files.append((f"{level}.sdc", os.path.join("constraints", f"{level}.sdc")))
     for mode in MODES:
@@ -59,23 +68,28 @@ def level_files(level, pnr_root, signoff_root):
 WRITTEN = "written by the view session"
 
 
-def parasitics_of(level, corner, signoff_root):
-    return os.path.join(signoff_root, level, "parasitics", f"{corner}.spef")
+def parasitics_of(level, corner, args):
+    return os.path.join(signoff_of(level, args), "parasitics", f"{corner}.spef")
 
 
-def is_parasitics(source, signoff_root):
-    folder = os.path.abspath(signoff_root)
-    return os.path.abspath(source).startswith(folder + os.sep) and source.endswith(".spef")
+def is_parasitics(source, args):
+    if not source.endswith(".spef"):
+        return False
+    for level in PARTITIONS + (TOP,):
+        folder = os.path.abspath(signoff_of(level, args))
+        if os.path.abspath(source).startswith(folder + os.sep):
+            return True
+    return False
 
 
-def signoff_key(source, pnr_root):
-    """The path under which a sign-off report names a source file."""
+def signoff_key(source):
+    """The path under which a sign-off report names a source file: from
+    the project's root, as the configurations name it."""
     if source == WRITTEN:
         return source
     if source.startswith("constraints" + os.sep):
         return source
-    relative = os.path.relpath(os.path.abspath(source), os.path.abspath(pnr_root))
-    return "build/pnr/" + relative.replace(os.sep, "/")
+    return os.path.relpath(os.path.abspath(source)).replace(os.sep, "/")
 
 
 # --------------------------------------------------------------------------
@@ -93,10 +107,10 @@ def copy_with_sum(source, target):
     return digest.hexdigest()
 
 
-def read_reports(signoff_root, problems):
+def read_reports(args, problems):
     reports = {}
     for level in PARTITIONS + (TOP,):
-        path = os.path.join(signoff_root, level, "report.json")
+        path = os.path.join(signoff_of(level, args), "report.json")
         try:
             with open(path) as handle:
                 report = json.load(handle)
@@ -120,11 +134,11 @@ def commit_of_checkout():
 # --------------------------------------------------------------------------
 # Comparison with the sign-off runs
 # --------------------------------------------------------------------------
-def compare(level, rows, reports, pnr_root, signoff_root, problems):
+def compare(level, rows, reports, args, problems):
     collected = set()
     for row in rows:
         # A SPEF must still equal the file in the sign-off run's folder.
-        if row["source"] != WRITTEN and is_parasitics(row["source"], signoff_root):
+        if row["source"] != WRITTEN and is_parasitics(row["source"], args):
             source = row["source"]
             if not os.path.isfile(source):
                 problems.append(f"{level}/{row['file']}: sign-off parasitics {source} are gone")
@@ -135,7 +149,7 @@ def compare(level, rows, reports, pnr_root, signoff_root, problems):
             else:
                 row["signoff"] = f"{level} parasitics same"
             continue
-        key = signoff_key(row["source"], pnr_root)
+        key = signoff_key(row["source"])
         collected.add(key)
         readers = []
         for name, (path, inputs) in reports.items():
@@ -149,10 +163,15 @@ def compare(level, rows, reports, pnr_root, signoff_root, problems):
                 readers.append(f"{name} same")
         row["signoff"] = " ".join(readers) if readers else "not read"
 
-    # Files of this level that its own run read must all be handed off.
+    # Files of this level that its own run read must all be handed off,
+    # and its layout (GDS and DEF) must be what that run read.
     if level in reports:
         path, inputs = reports[level]
-        prefix = f"build/pnr/{level}/"
+        prefix = signoff_key(layout_of(level, args)) + "/"
+        for row in rows:
+            key = signoff_key(row["source"])
+            if row["file"].endswith((".gds", ".def")) and key not in inputs:
+                problems.append(f"{level}/{row['file']}: {path} did not read {key}")
         for key in sorted(inputs):
             if key.startswith(prefix) and key not in collected:
                 problems.append(f"{path} read {key}, which the hand-off of {level} lacks")
@@ -175,7 +194,7 @@ def collect(args):
     commit = commit_of_checkout()
     rows = []
 
-    for name, source in level_files(args.level, args.pnr_root, args.signoff_root):
+    for name, source in level_files(args.level, args):
         target = os.path.join(folder, name)
         origin = source if source else target
         if not os.path.isfile(origin) or os.path.getsize(origin) == 0:
@@ -190,8 +209,8 @@ def collect(args):
         rows.append({"file": name, "bytes": os.path.getsize(target), "sha256": digest,
                      "source": source or WRITTEN, "commit": commit, "run": args.run})
 
-    reports = read_reports(args.signoff_root, problems)
-    compare(args.level, rows, reports, args.pnr_root, args.signoff_root, problems)
+    reports = read_reports(args, problems)
+    compare(args.level, rows, reports, args, problems)
     write_manifest(folder, rows)
     return finish(args.level, rows, problems)
 
@@ -207,7 +226,7 @@ def check(args):
         print(f"handoff: {args.level}: {manifest} cannot be read: {error}")
         return 1
 
-    expected = {name for name, _ in level_files(args.level, args.pnr_root, args.signoff_root)}
+    expected = {name for name, _ in level_files(args.level, args)}
     listed = {row["file"] for row in rows}
     for name in sorted(expected - listed):
         problems.append(f"{args.level}/{name} is not in {manifest}")
@@ -222,8 +241,8 @@ def check(args):
             problems.append(f"{args.level}/{row['file']} differs from {manifest}")
         row["sha256"] = digest
 
-    reports = read_reports(args.signoff_root, problems)
-    compare(args.level, rows, reports, args.pnr_root, args.signoff_root, problems)
+    reports = read_reports(args, problems)
+    compare(args.level, rows, reports, args, problems)
     return finish(args.level, rows, problems)
 
 
@@ -245,7 +264,13 @@ def main():
     parser.add_argument("--signoff-root", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", default="")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's layout folder in place of PNR_ROOT/LEVEL")
     args = parser.parse_args()
+    args.layouts = dict(pair.split("=", 1) for pair in args.layout)
+    for level in args.layouts:
+        if level not in PARTITIONS + (TOP,):
+            parser.error(f"unknown level {level}")
     return collect(args) if args.command == "collect" else check(args)
 
 

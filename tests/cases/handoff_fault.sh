@@ -28,7 +28,7 @@ run_check() {
 # Changed SDC
 # ---------------------------------------------------------------------------
 rm -rf "$bad"
-mkdir -p "$bad/changed" "$bad/missing" "$bad/spef"
+mkdir -p "$bad/changed" "$bad/missing" "$bad/spef" "$bad/foreign/layout"
 cp -al "$good/ebro_lane" "$bad/changed/ebro_lane"
 sdc=$bad/changed/ebro_lane/ebro_lane.func.sdc
 cp --remove-destination "$good/ebro_lane/ebro_lane.func.sdc" "$sdc"
@@ -94,6 +94,37 @@ if grep -q "FAIL ebro_lane/ebro_lane_TT.spef differs from .*manifest.csv" "$bad/
   status=1
 fi
 
-grep -h "FAIL ebro_lane" "$bad/changed/check.log" "$bad/missing/check.log" "$bad/spef/check.log"
-[ $status -eq 0 ] && echo "handoff_fault: all three copies refused"
+# ---------------------------------------------------------------------------
+# GDS of a layout that the sign-off run did not read
+# ---------------------------------------------------------------------------
+# The file is the same, byte for byte, but its manifest names another
+# layout folder as its source, as a hand-off of mixed releases would.
+cp -al "$good/ebro_lane" "$bad/foreign/ebro_lane"
+ln "$good/ebro_lane/ebro_lane.gds" "$bad/foreign/layout/final.gds"
+manifest=$bad/foreign/ebro_lane/manifest.csv
+rm "$manifest"
+python3 - "$good/ebro_lane/manifest.csv" "$manifest" "$(cd "$bad/foreign/layout" && pwd)/final.gds" <<'PY'
+import csv, sys
+good, bad, source = sys.argv[1:]
+with open(good, newline="") as handle:
+    rows = list(csv.DictReader(handle))
+for row in rows:
+    if row["file"] == "ebro_lane.gds":
+        row["source"] = source
+with open(bad, "w", newline="") as handle:
+    writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+    writer.writeheader()
+    writer.writerows(rows)
+PY
+
+if run_check "$bad/foreign"; then
+  echo "handoff_fault: the foreign GDS passed the check"
+  status=1
+fi
+grep -q "FAIL ebro_lane/ebro_lane.gds: .*report.json did not read" "$bad/foreign/check.log" \
+  || { echo "handoff_fault: no failure for the foreign GDS"; status=1; }
+
+grep -h "FAIL ebro_lane" "$bad/changed/check.log" "$bad/missing/check.log" "$bad/spef/check.log" \
+  "$bad/foreign/check.log"
+[ $status -eq 0 ] && echo "handoff_fault: all four copies refused"
 exit $status
