@@ -13,13 +13,8 @@
 # those limits. Sign-off keeps the budgets alone.
 
 source [file dirname [info script]]/common.tcl
-load_corners eco_route
-read_constraints
-level_settings eco
-source $::flow_dir/eco_settings.tcl
-source $::flow_dir/route_options.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file dirname [info script]]/eco_routed.tcl
+eco_session eco_route
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
@@ -41,16 +36,6 @@ proc read_table {file} {
 set top_table  [read_table $::env(RESULTS_DIR)/port_top.txt]
 set lane_table [read_table $::env(RESULTS_DIR)/port_lane.txt]
 
-# The extraction reaches the timer through a SPEF file, read for each
-# corner of the session.
-proc time_on_extraction {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $name.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $name.spef
-  }
-}
-
 proc port_slack {name} {
   set slack [get_property [get_ports $name] slack_max]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -59,11 +44,22 @@ proc port_slack {name} {
   return $slack
 }
 
+proc failing_ports {held when} {
+  set failing 0
+  foreach name $held {
+    if {[port_slack $name] < 0} {
+      incr failing
+      puts [format "eco_ports: %s misses its limit by %.1f ps%s" $name [expr {-[port_slack $name]}] $when]
+    }
+  }
+  return $failing
+}
+
 # --------------------------------------------------------------------------
 # The ECO's port timing now, on its budgets and from the clock port on
 # --------------------------------------------------------------------------
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-time_on_extraction eco_ports_before
+eco_time_on_extraction eco_ports_before
 set budget_slack [dict create]
 dict for {name fields} $lane_table {
   dict set budget_slack $name [port_slack $name]
@@ -100,17 +96,11 @@ dict for {name fields} $lane_table {
 }
 close $handle
 read_sdc $::env(RESULTS_DIR)/eco_ports.sdc
-set failing 0
-foreach name $held {
-  if {[port_slack $name] < 0} {
-    incr failing
-    puts [format "eco_ports: %s misses its limit by %.1f ps" $name [expr {-[port_slack $name]}]]
-  }
-}
+set failing [failing_ports $held ""]
 puts "eco_ports: [llength $held] ports held, $failing of them failing"
 
 # --------------------------------------------------------------------------
-# Repair on extracted wires
+# Repair on extracted wires, fillers and supplies
 # --------------------------------------------------------------------------
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -119,17 +109,7 @@ foreach inst [$block getInsts] {
 set setup_margin $eco_setup_margin
 set hold_margin  $eco_hold_margin
 remove_fillers
-unset_case_analysis [get_ports scan_en]
-source $::env(TOOL_HOOKS)/port_repair.tcl
-set_case_analysis 0 [get_ports scan_en]
-
-# --------------------------------------------------------------------------
-# Fillers and supplies
-# --------------------------------------------------------------------------
-filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-source $::env(TOOL_HOOKS)/routed_checks.tcl
+eco_repair_and_fill port_repair.tcl
 
 # --------------------------------------------------------------------------
 # Reports
@@ -155,19 +135,10 @@ dict for {name master} $masters {
     incr removed
   }
 }
-time_on_extraction eco_ports_after
-set failing 0
-foreach name $held {
-  if {[port_slack $name] < 0} {
-    incr failing
-    puts [format "eco_ports: %s misses its limit by %.1f ps after repair" $name [expr {-[port_slack $name]}]]
-  }
-}
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner SS
-report_checks -path_delay min -group_path_count 5 -corner FF
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts [format "eco_ports: held %d failing %d added %d removed %d resized %d wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
-  [llength $held] $failing $added $removed $resized \
-  [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+eco_time_on_extraction eco_ports_after
+set failing [failing_ports $held " after repair"]
+set figures [eco_reports]
+puts [format "eco_ports: held %d failing %d added %d removed %d resized %d %s" \
+  [llength $held] $failing $added $removed $resized $figures]
 
 save_stage eco
