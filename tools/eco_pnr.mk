@@ -115,8 +115,8 @@ $(eval $(call eco_port_table,port_top,ebro_fec,constraints/ebro_fec.func.sdc con
 # eco_route routes and repairs; eco holds the ports to what the top leaves
 # them (flow/eco_ports.tcl).
 $(eval $(call eco_stage,eco_place,$(ECO_PNR)/plan.stamp,flow/eco_place.tcl $(FLOW_COMMON) $(ECO_SECTIONS) tools/hooks/repair_design.tcl,flow/eco_place.tcl))
-$(eval $(call eco_stage,eco_route,$(ECO_PNR)/eco_place.stamp,flow/eco_route.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_route.tcl))
-$(eval $(call eco_stage,eco,$(ECO_PNR)/eco_route.stamp $(ECO_PNR)/port_lane.stamp $(ECO_PNR)/port_top.stamp,flow/eco_ports.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/port_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_ports.tcl))
+$(eval $(call eco_stage,eco_route,$(ECO_PNR)/eco_place.stamp,flow/eco_route.tcl flow/eco_routed.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/routed_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_route.tcl))
+$(eval $(call eco_stage,eco,$(ECO_PNR)/eco_route.stamp $(ECO_PNR)/port_lane.stamp $(ECO_PNR)/port_top.stamp,flow/eco_ports.tcl flow/eco_routed.tcl $(FLOW_COMMON) $(ECO_SECTIONS) flow/route_options.tcl tools/hooks/port_repair.tcl tools/hooks/routed_checks.tcl,flow/eco_ports.tcl))
 $(eval $(call eco_stage,final,$(ECO_PNR)/eco.stamp,flow/final.tcl $(FLOW_COMMON) tools/hooks/write_gds.tcl,flow/final.tcl))
 
 # ---- views, one session a corner ----------------------------------------------
