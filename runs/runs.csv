@@ -106,3 +106,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 028-credit-eco-closure,ebro_lane_eco,route,,,,,,,,"not kept: the routed repair left 19 shorts and extraction refused the layout (commit de09080, taken back)"
 028-credit-eco-closure,ebro_lane_eco,route,,,,,,,,"not kept: ports held in the placement stage only, -26.8 ps after detailed routing; a routed clock round kept 41 routing violations and 40 open connections, and extraction refused 40 faults (not committed)"
 029-clean-signoff-1.1,ebro_lane_eco,signoff,0.9,0.0,4.9,0,0,8569.9,76554,"report build/signoff/ebro_lane_eco/report.json (run 029 section 3: same layout, clone brought to f0831ac; SIGNOFF PASS, mutants 26 of 30)"
+030-eco-ports,ebro_lane_eco,eco,0.0,0.0,10.5,,0,,,"flow report build/eco/pnr/ebro_lane/eco.out (ports held to the frozen top's slack, limits included; 29 cells resized)"
+030-eco-ports,ebro_lane_eco,signoff,0.8,0.0,4.8,0,0,8570.1,76554,report build/signoff/ebro_lane_eco/report.json (run 030)
+030-eco-ports,ebro_fec_eco,signoff,23.9,0.0,11.3,0,0,3413.3,27876,"report build/signoff/ebro_fec_eco/report.json (run 030; frozen tool row open, slack row removed after it)"
+030-eco-ports,flat,SS func,1.0,0.0,21.0,,,,,flat report build/flat/eco (run 030)
+030-eco-ports,flat,SS shift,5322.5,0.0,21.0,,,,,flat report build/flat/eco (run 030)
+030-eco-ports,flat,FF func,275.5,0.0,4.8,,,,,flat report build/flat/eco (run 030)
+030-eco-ports,flat,FF shift,5614.6,0.0,4.8,,,,,flat report build/flat/eco (run 030)

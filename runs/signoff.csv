@@ -45,8 +45,8 @@ ebro_fec_eco,exceptions,11
 ebro_fec_eco,hold_slack_ns,0.011265
 ebro_fec_eco,max_delays_ns,11.441
 ebro_fec_eco,period_ns,0.941
-ebro_fec_eco,power_mw,203.487
-ebro_fec_eco,setup_slack_ns,-0.019253
+ebro_fec_eco,power_mw,203.492
+ebro_fec_eco,setup_slack_ns,0.023928
 ebro_fec_eco,synth_cells,9060
 ebro_fec_eco,timed_endpoints,21619
 ebro_fec_eco,wire_length_um,332871
@@ -71,15 +71,15 @@ ebro_lane_eco,bench_held_decodes,54
 ebro_lane_eco,bench_output_bits_per_cycle,256
 ebro_lane_eco,bench_workload_end_ns,773
 ebro_lane_eco,bench_workload_start_ns,322
-ebro_lane_eco,cell_area_um2,8569.86
+ebro_lane_eco,cell_area_um2,8570.08
 ebro_lane_eco,core_area_um2,12737.1
 ebro_lane_eco,die_area_um2,13349.4
 ebro_lane_eco,excepted_endpoints,0
 ebro_lane_eco,exceptions,2
-ebro_lane_eco,hold_slack_ns,0.004857
+ebro_lane_eco,hold_slack_ns,0.004771
 ebro_lane_eco,period_ns,0.941
-ebro_lane_eco,power_mw,31.6149
-ebro_lane_eco,setup_slack_ns,0.000851
+ebro_lane_eco,power_mw,31.6162
+ebro_lane_eco,setup_slack_ns,0.000847
 ebro_lane_eco,synth_cells,59642
 ebro_lane_eco,timed_endpoints,26276
-ebro_lane_eco,wire_length_um,577303
+ebro_lane_eco,wire_length_um,577309
