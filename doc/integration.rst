@@ -89,10 +89,12 @@ The target compares every collected file with the sha256 that each
 sign-off report (``build/signoff/NAME/report.json``) gives for it. It fails
 when a file or a report is missing, when a file differs from the one a
 sign-off run read, or when a level's own run read a layout file that the
-hand-off lacks. ``make handoff-check`` repeats the comparison on the
-collected folders, and ``make handoff-fault`` shows that it refuses a lane
-folder with a changed SDC, one with a SPEF removed, and one whose SPEF
-differs from the sign-off run's file while its manifest agrees with it.
+hand-off lacks, or a level's GDS or DEF that its own run did not read.
+``make handoff-check`` repeats the comparison on the collected folders,
+and ``make handoff-fault`` shows that it refuses a lane folder with a
+changed SDC, one with a SPEF removed, one whose SPEF differs from the
+sign-off run's file while its manifest agrees with it, and one whose GDS
+names a layout folder that the lane's run did not read.
 It also fails when a level's report is not of a whole run, or when a
 handed-off SPEF no longer equals the file in the sign-off run's folder.
 
@@ -101,6 +103,26 @@ Liberty, and the constraints of each mode, and writes the SPEF files. It
 does not read the netlists or the top's own LEF and Liberty, so the check
 cannot tie these to a sign-off run by checksum. They are written from
 ``final.odb``, which the same final stage wrote with the DEF.
+
+1.3 Release 1.1
+---------------
+
+``make release-1.1`` writes release 1.1's views into
+``build/handoff-1.1``: the lane and the top from the credit ECO
+(``build/eco/pnr``), the Chase from release 1.0, each level with the SPEF
+files of its release run (``build/signoff-release-1.1``). Each level's
+layout folder is a make variable (``HANDOFF_LAYOUT_NAME``). The top's
+outline, pins, floorplan, clock ports and port budgets are those of
+release 1.0, and so is its layout: only the lane's views and GDS change.
+
+The ECO lane meets the same port budgets, but its tree is later and more
+spread: the mean clock arrival at its registers is 323 ps at SS against
+280 ps in release 1.0, and its skew 73 ps against 20 ps (the ECO lane's
+and release 1.0's whole runs). Its outputs leave it 68 ps later on
+average and up to 168 ps later than release 1.0's. The ECO held each port
+to what release 1.0's top had in hand through it, less 10 ps (runs/030),
+so the delivered top meets timing with them; a parent that times a lane
+on its own must use release 1.1's views.
 
 2. Floorplan
 ============

@@ -63,7 +63,11 @@ On run 029's routed lane the stage held 209 ports, of which three failed: ``dec_
 by 36.6 ps, ``dec_data[16]`` by 14.9 ps and ``scan_out[6]`` by 1.5 ps. One
 repair round resized 29 cells, added and removed none, and left no wiring
 fault or router marker; every held port then met its limit, with setup
-+1.9 ps over all ends and hold +10.5 ps in the stage's own timing. The
++1.9 ps over all ends and hold +10.5 ps in the stage's own timing. Read
+again on the final files against release 1.0, ``dec_data[19]`` now leaves
+the lane 78.4 ps later (149.6 before the stage), ``dec_data[16]`` 168.1 ps
+(195.3) and ``scan_out[6]`` 88.6 ps (127.6); the outputs are 68 ps later on
+average, as before, since the stage changed only these paths. The
 layout tool's timing of the new ECO top read +43.1 ps through
 ``dec_data[19]`` and +20.1 ps through ``dec_data[16]``; its worst lane pin
 is ``dec_data[24]`` at +16.5 ps, which the ECO had not changed.
