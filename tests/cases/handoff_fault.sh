@@ -24,6 +24,36 @@ run_check() {
     --signoff-root "$signoff" --out "$1" > "$1/check.log" 2>&1
 }
 
+# set_row COPY FILE FIELD=VALUE...: the good manifest, written into the copy
+# with one file's fields changed ("sha256=" and "bytes=" take the copy's
+# file as it now is)
+set_row() {
+  local copy=$1 file=$2
+  shift 2
+  rm "$copy/ebro_lane/manifest.csv"
+  python3 - "$good/ebro_lane/manifest.csv" "$copy/ebro_lane" "$file" "$@" <<'PY'
+import csv, hashlib, os, sys
+good, folder, name = sys.argv[1:4]
+with open(good, newline="") as handle:
+    rows = list(csv.DictReader(handle))
+path = os.path.join(folder, name)
+for row in rows:
+    if row["file"] != name:
+        continue
+    for change in sys.argv[4:]:
+        field, value = change.split("=", 1)
+        if field == "sha256" and not value:
+            value = hashlib.sha256(open(path, "rb").read()).hexdigest()
+        if field == "bytes" and not value:
+            value = str(os.path.getsize(path))
+        row[field] = value
+with open(os.path.join(folder, "manifest.csv"), "w", newline="") as handle:
+    writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+    writer.writeheader()
+    writer.writerows(rows)
+PY
+}
+
 # ---------------------------------------------------------------------------
 # Changed SDC
 # ---------------------------------------------------------------------------
@@ -66,22 +96,7 @@ cp -al "$good/ebro_lane" "$bad/spef/ebro_lane"
 spef=$bad/spef/ebro_lane/ebro_lane_TT.spef
 cp --remove-destination "$good/ebro_lane/ebro_lane_TT.spef" "$spef"
 echo "// changed after the sign-off run" >> "$spef"
-manifest=$bad/spef/ebro_lane/manifest.csv
-rm "$manifest"
-python3 - "$good/ebro_lane/manifest.csv" "$manifest" "$spef" <<'PY'
-import csv, hashlib, os, sys
-good, bad, spef = sys.argv[1:]
-with open(good, newline="") as handle:
-    rows = list(csv.DictReader(handle))
-for row in rows:
-    if row["file"] == os.path.basename(spef):
-        row["sha256"] = hashlib.sha256(open(spef, "rb").read()).hexdigest()
-        row["bytes"] = str(os.path.getsize(spef))
-with open(bad, "w", newline="") as handle:
-    writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
-    writer.writeheader()
-    writer.writerows(rows)
-PY
+set_row "$bad/spef" ebro_lane_TT.spef sha256= bytes=
 
 if run_check "$bad/spef"; then
   echo "handoff_fault: the changed SPEF passed the check"
@@ -101,21 +116,7 @@ fi
 # layout folder as its source, as a hand-off of mixed releases would.
 cp -al "$good/ebro_lane" "$bad/foreign/ebro_lane"
 ln "$good/ebro_lane/ebro_lane.gds" "$bad/foreign/layout/final.gds"
-manifest=$bad/foreign/ebro_lane/manifest.csv
-rm "$manifest"
-python3 - "$good/ebro_lane/manifest.csv" "$manifest" "$(cd "$bad/foreign/layout" && pwd)/final.gds" <<'PY'
-import csv, sys
-good, bad, source = sys.argv[1:]
-with open(good, newline="") as handle:
-    rows = list(csv.DictReader(handle))
-for row in rows:
-    if row["file"] == "ebro_lane.gds":
-        row["source"] = source
-with open(bad, "w", newline="") as handle:
-    writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
-    writer.writeheader()
-    writer.writerows(rows)
-PY
+set_row "$bad/foreign" ebro_lane.gds "source=$(cd "$bad/foreign/layout" && pwd)/final.gds"
 
 if run_check "$bad/foreign"; then
   echo "handoff_fault: the foreign GDS passed the check"
