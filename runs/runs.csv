@@ -113,3 +113,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 030-eco-ports,flat,SS shift,5322.5,0.0,21.0,,,,,flat report build/flat/eco (run 030)
 030-eco-ports,flat,FF func,275.5,0.0,4.8,,,,,flat report build/flat/eco (run 030)
 030-eco-ports,flat,FF shift,5614.6,0.0,4.8,,,,,flat report build/flat/eco (run 030)
+031-clean-release-1.1,ebro_lane,signoff,38.1,0.0,12.1,0,0,7197.7,62626,report build/signoff/ebro_lane/report.json (run 031)
+031-clean-release-1.1,ebro_chase,signoff,26.6,0.0,9.5,0,0,3260.2,30523,report build/signoff/ebro_chase/report.json (run 031)
+031-clean-release-1.1,ebro_fec,signoff,23.9,0.0,11.3,0,0,3413.3,27876,report build/signoff/ebro_fec/report.json (run 031)
+031-clean-release-1.1,ebro_lane_eco,signoff,0.8,0.0,4.8,0,0,8570.1,76554,report build/signoff/ebro_lane_eco/report.json (run 031)
+031-clean-release-1.1,ebro_fec_eco,signoff,23.9,0.0,11.3,0,0,3413.3,27876,"report build/signoff/ebro_fec_eco/report.json (run 031; SIGNOFF OPEN, frozen tool row)"
+031-clean-release-1.1,flat,SS func,1.0,0.0,21.0,,,,,flat report build/flat/eco (run 031)
+031-clean-release-1.1,flat,SS shift,5322.5,0.0,21.0,,,,,flat report build/flat/eco (run 031)
+031-clean-release-1.1,flat,FF func,275.5,0.0,4.8,,,,,flat report build/flat/eco (run 031)
+031-clean-release-1.1,flat,FF shift,5614.6,0.0,4.8,,,,,flat report build/flat/eco (run 031)
