@@ -6,32 +6,100 @@
 Ebro-FEC release notes
 =======================
 
-Release 1.1 (not released)
-==========================
+Release 1.1
+===========
+
+What changed and why
+--------------------
 
 Release 1.1 is the credit ECO: eight flip credits and eight queue entries
 for each pair of lanes (doc/specification.rst, section 11), made as an ECO
-on release 1.0. The RTL, model, testbench and case changes are patches in
-eco/, applied to a copy, and the lane is built by a script on release
-1.0's routed database (runs/025 to 029). Release 1.0's files are unchanged.
+on release 1.0. Release 1.0 held decodes for credits from an input error
+rate of about 0.05%, while the read-modify-write bandwidth was never more
+than 54% used; release 1.1 holds them from about 0.3%, and the sustained
+workload holds 54 decodes instead of 655. The ports of the lane and the
+top keep their widths: a credit return of more than seven is spread over
+two cycles.
 
-It is not released. ``make signoff`` from a clean checkout of commit
-c879978 (run 029) rebuilt release 1.0, which passed again at every level,
-and then built and signed off the ECO. The ECO lane meets every limit and
-goal (setup +0.85 ps at SS, hold +4.9 ps at FF, clock slew 45.1 ps) but the
-mutants bar, at 25 of 30 in that run. The cases ``pick_share_age`` and
-``chase_race_reopen``, added after it, bring the mutants check to 26 of
-30, and the lane's whole run on the same layout then gave SIGNOFF PASS
-(run 029, section 3). The sustained workload holds 54
-decodes, against 655 in release 1.0.
+The RTL, model, testbench and case changes are patches in eco/, applied
+to a copy. The lane is built by script on release 1.0's routed database:
+the changed registers' cones are carried in, dead logic swept, new cells
+placed around the kept ones, the lane routed again and repaired, and a
+last stage holds each port to its release 1.0 timing plus what release
+1.0's top had in hand through it (runs/025 to 030). The top keeps release
+1.0's layout, byte for byte, with the ECO lane's views and GDS. The Chase
+does not change. Release 1.0's files are unchanged, and ``make signoff``
+rebuilds both releases.
 
-The ECO top misses setup by 19.3 ps at SS on one path, from
-``u_lane3/dec_data[19]`` to the output spine (flat timing -4.2 ps). The
-ECO lane meets its own output budget for that pin with 117 ps to spare,
-but its clock-to-output is 150 ps later than release 1.0's, and the top's
-frozen route of that path takes more than the budget leaves it. The
-ECO's repairs of the lane must therefore keep the release's port timing,
-not only the budgets. signoff/pending lists every miss.
+Verdicts
+--------
+
+``make signoff`` from a clean checkout of commit 335cea9 with build/ empty
+(run 031) rebuilt release 1.0, which gave SIGNOFF PASS at every level again
+with every own check passing, and then built and signed off the ECO.
+
+.. table:: Whole runs of release 1.1, run 031
+
+   ==================  ============  ==========================================
+   Level               Verdict       Main figures
+   ==================  ============  ==========================================
+   ``ebro_lane_eco``   SIGNOFF PASS  setup +0.85 ps, hold +4.8 ps, 31.6 mW
+   ``ebro_chase``      SIGNOFF PASS  release 1.0's run
+   ``ebro_fec_eco``    SIGNOFF OPEN  setup +23.9 ps, hold +11.3 ps, 203.5 mW;
+                                     ``frozen`` open on a ``tool:`` row
+   ==================  ============  ==========================================
+
+Every ECO own check passed: the scan flush and the reset from an unknown
+state on the ECO's routed netlists, flat timing on the ECO's sign-off
+parasitics (SS func +1.0 ps, FF func hold +4.8 ps, every boundary row
+met), the top's DEF against release 1.0's and the plan check's changed
+cell, with their bad inputs refused.
+
+``make release-1.1`` on the same clone (60 minutes) then made the release
+runs, flat timing on their parasitics and the hand-off. The release runs
+of the ECO lane and the Chase gave SIGNOFF PASS. The ECO top's release run
+passed 30 checks and failed ``frozen`` alone: a release run allows nothing
+open, and that check's ``tool:`` row stays open. Flat timing on the release
+runs' parasitics passed every session and boundary row (SS func +1.0 ps,
+FF func hold +4.8 ps). The hand-off collected 14 files at each level into
+build/handoff-1.1, the lane and the top from the ECO and the Chase from
+release 1.0, each with its release run's SPEF files, and passed its check;
+its four bad copies were refused (runs/031).
+
+.. table:: Release 1.0 against release 1.1
+
+   ============================  ==================  ==================
+   Figure                        1.0 (run 023)       1.1 (run 031)
+   ============================  ==================  ==================
+   lane setup, SS                +38.1 ps            +0.85 ps
+   lane hold, FF                 +12.1 ps            +4.8 ps
+   top setup, SS                 +23.9 ps            +23.9 ps
+   top hold, FF                  +11.3 ps            +11.3 ps
+   flat setup, SS func           +7.3 ps             +1.0 ps
+   flat hold, FF func            +7.8 ps             +4.8 ps
+   lane cells placed             62,626              76,554
+   lane routed utilization       61.3%               72.0%
+   lane power, workload          31.0 mW             31.6 mW
+   top power, workload           200.9 mW            203.5 mW
+   lane static drop              0.76%               0.78%
+   top static drop               1.67%               1.70%
+   held decodes, workload        655                 54
+   ============================  ==================  ==================
+
+Still open
+----------
+
+* The ECO top's ``frozen`` check stops with "frozen.start is the final
+  layout itself", because the top's final DEF is release 1.0's byte for
+  byte. It stays in signoff/pending as a ``tool:`` row, and ``make
+  eco-top-same`` compares the two files in its place. A release run, which
+  allows nothing open, fails at the top on that row.
+* The lane's ports are held to release 1.0's top, as its layout tool times
+  it, less 10 ps. A top other than release 1.0's must be timed on release
+  1.1's views (doc/integration.rst, section 1.3).
+* The ECO model's self-check fails one item at eight credits
+  (``race_traffic``), kept as a listed miss.
+* The points of release 1.0.1 and 1.0 below stand.
 
 Release 1.0.1
 =============

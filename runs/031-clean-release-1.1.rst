@@ -108,8 +108,35 @@ lane's mutants check catches 26 of 30 and 19 of 20 control mutants, its
 coverage is 99.8% of lines and 99.6% of branches, and the sustained
 workload holds 54 decodes (release 1.0: 655).
 
-3. Not done
+3. Release runs and hand-off
+============================
+
+``make release-1.1 ECO_RELEASE_RUN=031-clean-release-1.1`` followed on the
+same clone and took 60 minutes.
+
+.. table:: Release runs of release 1.1, run 031
+
+   ==================  ============  ==========================================
+   Level               Verdict       Not passed
+   ==================  ============  ==========================================
+   ``ebro_lane_eco``   SIGNOFF PASS
+   ``ebro_chase``      SIGNOFF PASS
+   ``ebro_fec_eco``    SIGNOFF FAIL  frozen: a release run allows nothing
+                                     open, and the check's ``tool:`` row is
+                                     open (30 checks passed)
+   ==================  ============  ==========================================
+
+Flat timing on the release runs' parasitics passed every session and
+boundary row, with the figures of section 2 (build/flat/release-1.1). The
+hand-off collected 14 files at each level into build/handoff-1.1 and
+passed its check against the release runs at every level, and the four
+bad copies of ``make handoff-fault`` were refused. The target exits with a
+failure, because of the top's release run.
+
+4. Not done
 ===========
 
 * The ECO top's ``frozen`` check stays open on its ``tool:`` row
-  (signoff/pending); ``make eco-top-same`` passed in its place.
+  (signoff/pending); ``make eco-top-same`` passed in its place. For that
+  reason the top's release run fails, and release 1.1 has no release run
+  that passes at the top.

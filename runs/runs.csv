@@ -122,3 +122,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 031-clean-release-1.1,flat,SS shift,5322.5,0.0,21.0,,,,,flat report build/flat/eco (run 031)
 031-clean-release-1.1,flat,FF func,275.5,0.0,4.8,,,,,flat report build/flat/eco (run 031)
 031-clean-release-1.1,flat,FF shift,5614.6,0.0,4.8,,,,,flat report build/flat/eco (run 031)
+031-clean-release-1.1,ebro_lane_eco,release,0.8,0.0,4.8,0,0,8570.1,76554,report build/signoff/release-ebro_lane_eco/report.json (run 031 section 3; SIGNOFF PASS)
+031-clean-release-1.1,ebro_fec_eco,release,23.9,0.0,11.3,0,0,3413.3,27876,"report build/signoff/release-ebro_fec_eco/report.json (run 031 section 3; SIGNOFF FAIL on frozen alone, its tool row)"
