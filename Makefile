@@ -13,8 +13,6 @@ include tools/synth.mk
 include tools/flat.mk
 include tools/sim.mk
 include tools/handoff.mk
-include eco/eco.mk
-include tools/eco_pnr.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -33,7 +31,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
-ci-layout: level-sections-fault flat-runs-fault eco-cases-check pnr-ci equiv-place-ebro_lane signoff-early
+ci-layout: level-sections-fault flat-runs-fault pnr-ci equiv-place-ebro_lane signoff-early
 
 # The three function runs go side by side, then the layout checks; every
 # check runs even when an earlier one fails.
@@ -156,13 +154,8 @@ release:
 	cat $(RELEASE_TIMES); \
 	exit $$status
 
-# Release 1.0 whole, then the credit ECO on its layouts; the target fails
-# after both if either failed.
-.PHONY: signoff signoff-1.0
+.PHONY: signoff
 signoff:
-	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; exit $$status
-
-signoff-1.0:
 	mkdir -p $(dir $(SIGNOFF_TIMES)) && rm -f $(SIGNOFF_TIMES)
 	status=0; \
 	$(call step_time,synth) $(MAKE) synth || status=1; \

@@ -11,6 +11,7 @@
     "rtl/ebro_race_filter.sv",
     "rtl/ebro_stall_table.sv",
     "rtl/ebro_lane_commit.sv",
+    "rtl/ebro_lane_pick.sv",
     "rtl/ebro_lane_buffer.sv",
     "rtl/ebro_lane.sv"
   ],
@@ -64,10 +65,10 @@
       "+test=both_resets +case=core_reset",
       "+test=regs +case=gaps",
       "+test=handshake",
-      "+test=r1_below_array",
+      "+test=r1_below_array +next=credit_burst,credit_spread,credit_return,pick_share_age,chase_race_reopen",
       "+test=r2_late +next=chase_parity,chase_hit_lane3",
-      "+test=r3_shared_bit +next=race_lane2,race_traffic,race_lane1",
-      "+test=r4_queue_stress +next=queue_stress_lane3,queue_stress_lane0"
+      "+test=r3_shared_bit +next=race_lane2,race_traffic,race_lane1,race_traffic_eco",
+      "+test=r4_queue_stress +next=queue_stress_lane3,queue_stress_lane0,queue_stress_pairs"
     ]
   },
   "spec": "doc/specification.rst",

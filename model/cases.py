@@ -11,6 +11,7 @@ import sys
 
 import numpy as np
 
+import ebro
 import zipper
 from channel import InjectionChannel, sigma_for_error_rate
 from ebro import chase_search
@@ -124,14 +125,20 @@ def quiet_chase(graph, chunk, row, rng):
     raise AssertionError("no quiet magnitudes for row %d of chunk %d" % (row, chunk))
 
 
-def directed_stream(graph, chunks, gap_before=None, ctrl=0x3):
+def directed_stream(graph, chunks, gap_before=None, ctrl=0x3, gap_at=None):
     line = Line(seed=20, injection=graph.injection)
     stream = Stream(seed=20)
     stream.reset(RESET_CYCLES)
     for chunk in range(chunks):
         if gap_before and chunk in gap_before:
             stream.idle(gap_before[chunk])
-        stream.chunks(line, 1)
+        if gap_at and any(key[0] == chunk for key in gap_at):
+            line.next_chunk()
+            for index in range(16):
+                stream.idle(gap_at.get((chunk, index), 0))
+                stream.beat(line, chunk, index)
+        else:
+            stream.chunks(line, 1)
     stream.idle(DRAIN_CYCLES)
     return stream, ctrl, 3
 
@@ -488,6 +495,240 @@ def chase_ties():
     return directed_stream(graph, 34)
 
 
+def credit_burst():
+    """Six rows of lane 1 in chunk 7 send a flip each to lane 3 in their
+    first pass.
+
+    The rows are local rows 0 and 1 (beat 13), 2 and 3 (beat 14), 5 and 6
+    (beat 15), each with one virtual error stored in lane 3 in chunk 0 or 1,
+    which is never decoded. With four credits the two rows of beat 15 find
+    none left and are held until their second pass. With eight all six
+    commit in the first pass.
+    """
+    graph = ErrorGraph()
+    source, destination = 1, 3
+    for index, local in enumerate((0, 1, 2, 3, 5, 6)):
+        row = zipper.global_row(source, local)
+        column = 98 + 4 * index
+        stored = zipper.virtual_source(7, row, column)
+        assert stored[0] < 7 and zipper.lane_of(stored[1]) == destination
+        graph.virtual(7, row, column)
+        graph.expect({(7, row): 1})
+    return directed_stream(graph, 30)
+
+
+def credit_spread():
+    """Lane 0 sends eight flips to one row of lane 2 in four cycles, and a
+    read-modify-write takes them all at once.
+
+    The row is row 18 of chunk 6, local row 4 of lane 2, in SRAM 0. It is
+    never decoded. Rows of lane 0 decoded in period 11 on beats 6 and 7
+    (chunk 7, w = 2) and 8 and 9 (chunk 8, w = 3), two a beat, each correct
+    a virtual error stored in that row and one stored in an undecoded chunk
+    of another lane. Row 1 of chunk 7 in lane 1 does the same on beat 5.
+    Every one of these rows has a third error, a real bit that its partner
+    row in chunk 9 corrects in its first pass at the end of period 10, and
+    the gap before chunk 11 lets those records arrive before the reads.
+
+    The flip of lane 1 enters the queue one cycle before the first of lane
+    0, and the read-modify-write that takes it keeps the word busy for the
+    two cycles after. The next start on the word, four cycles after the
+    first, takes the eight entries of lane 0, so lane 2 frees eight credits
+    of lane 0 in one cycle. The Chase is off because the rows stall in their
+    third pass.
+    """
+    graph = ErrorGraph()
+    target = (6, 18)
+    rows = (
+        # chunk, row, fixed real column, other virtual error
+        (7, 1, 37, 124),
+        (7, 8, 33, 113),
+        (7, 12, 34, 115),
+        (7, 20, 35, 116),
+        (7, 24, 36, 117),
+        (8, 4, 1, 119),
+        (8, 8, 2, 120),
+        (8, 12, 3, 121),
+        (8, 16, 4, 123),
+    )
+    degrees = {}
+    for chunk, row, fixed, other in rows:
+        column = (target[1] - row) % zipper.ROWS + 32 * (chunk - 7)
+        assert zipper.virtual_source(chunk, row, column)[:2] == target
+        stored = zipper.virtual_source(chunk, row, other)
+        assert stored[0] < 7 and zipper.lane_of(stored[1]) != zipper.lane_of(target[1])
+        partner = zipper.partner_of_real(chunk, row, fixed)
+        assert partner[0] == 9
+        graph.virtual(chunk, row, column)
+        graph.virtual(chunk, row, other)
+        graph.stored(chunk, row, fixed)
+        degrees[(chunk, row)] = 3
+        degrees[partner[:2]] = 1
+    graph.expect(degrees)
+    return directed_stream(graph, 30, gap_before={11: 8}, ctrl=0x1)
+
+
+def credit_return():
+    """Lane 2 sends eight flips to one row of lane 0 in four cycles, and
+    does so again four chunks later.
+
+    The rows of credit_spread are moved up by two, so lane 2 sends the eight
+    flips, lane 3 the first one, and the target is row 20 of chunk 6 (lane
+    0, local row 5). Lane 0 starts read-modify-writes on the beats on which
+    lane 2 reads its own rows, so one idle cycle before chunk 12 moves its
+    starts onto the cycles that lane 2 uses in credit_spread. The start four
+    cycles after the first then takes all eight entries, and lane 0 frees
+    eight credits of lane 2 at once. The same rows in chunks 11 and 12 do
+    this again for row 20 of chunk 10, so lane 2 needs all eight credits
+    back by then. Their other errors lie in chunks 4 and 5, which are never
+    decoded.
+    """
+    graph = ErrorGraph()
+    rows = (
+        # chunk, row, fixed real column, other virtual error
+        (7, 3, 37, 124),
+        (7, 10, 33, 113),
+        (7, 14, 34, 115),
+        (7, 22, 35, 116),
+        (7, 26, 36, 117),
+        (8, 6, 1, 119),
+        (8, 10, 2, 120),
+        (8, 14, 3, 121),
+        (8, 18, 4, 123),
+    )
+    degrees = {}
+    for offset in (0, 4):
+        target = (6 + offset, 20)
+        for chunk, row, fixed, other in rows:
+            chunk += offset
+            column = (target[1] - row) % zipper.ROWS + 32 * (chunk - offset - 7)
+            assert zipper.virtual_source(chunk, row, column)[:2] == target
+            stored = zipper.virtual_source(chunk, row, other)
+            assert stored[0] < 7 and zipper.lane_of(stored[1]) != zipper.lane_of(target[1])
+            partner = zipper.partner_of_real(chunk, row, fixed)
+            assert partner[0] == 9 + offset
+            graph.virtual(chunk, row, column)
+            graph.virtual(chunk, row, other)
+            graph.stored(chunk, row, fixed)
+            degrees[(chunk, row)] = 3
+            degrees[partner[:2]] = 1
+    graph.expect(degrees)
+    return directed_stream(graph, 30, gap_before={11: 8, 12: 1, 15: 8, 16: 1}, ctrl=0x1)
+
+
+def race_traffic_eco():
+    """The traffic of race_traffic with a seed drawn at eight credits, where
+    the seed of race_traffic gives no race.
+
+    A lane 0 row commits a bit in cycle 294 and sends its record to lane 2
+    first in the cycle. The lane 2 row that shares the bit commits it in
+    cycle 296, and its record is the second that lane 2 sends to lane 0 in
+    that cycle, after one of a Chase result. Lane 2 drops the lane 0 record
+    on its arrival in cycle 298. race_traffic gives a race with these
+    offsets at four credits, in cycles 229 to 233. The seed is the first
+    from 2000 with such a race.
+    """
+    line = Line(seed=2043, sigma=sigma_for_error_rate(0.016))
+    stream = Stream(seed=2043)
+    stream.reset(RESET_CYCLES)
+    stream.chunks(line, 30)
+    stream.idle(DRAIN_CYCLES)
+    return stream, 0x3, 3
+
+
+def queue_stress_pairs():
+    """Every stored row of lane 0 in chunks 8 to 23 gets four errors.
+
+    Such rows are often miscorrected, and then both rows that share a bit
+    can flip it outside the race history. The two flips wait in the queue of
+    lane 0 together, one in share 0 and one in the share of the other row's
+    lane. Four of seeds 1 to 299 pair entries 0 and 1 with all three other
+    shares and give a full share 0 while each other share takes a bit that
+    it holds. The seed is the one of the four with the most distinct pairs
+    of entries.
+    """
+    graph = ErrorGraph()
+    rng = np.random.default_rng(206)
+    for chunk in range(8, 24):
+        for local in range(8):
+            row = zipper.global_row(0, local)
+            for column in rng.choice(zipper.HALF, size=4, replace=False):
+                graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
+    return directed_stream(graph, 42)
+
+
+def pick_share_age():
+    """Lane 0 weighs a flip of lane 1 in entry 10 against a local flip one
+    chunk younger for the same local row of SRAM 0.
+
+    Rows 1 and 5 of chunk 7 in lane 1 each correct a virtual error stored in
+    SRAM 1 of lane 0 (chunk 3), and their flips fill entries 8 and 9. Lane 0
+    reads its own row in the cycle after and starts no read-modify-write, so
+    both are still queued when the flip of row 9 arrives in that cycle and
+    takes entry 10. That flip is column 11 of row 20 of chunk 6, at age 11.
+    Rows 28 and 20 of lane 0 each correct one real error in their first pass
+    on beat 15, so two local flips wait in share 0 at age 12. The start
+    before entry 10 arrives takes row 28, the lower entry of that tie. At
+    the next start SRAM 0 holds only entry 1 (row 20 of chunk 7, age 12) and
+    entry 10 (row 20 of chunk 6, age 11). Only entry 10 makes share 1 older
+    than share 0, and the start must take it without entry 1. Chunks 3 and 6
+    are never decoded.
+    """
+    graph = ErrorGraph()
+    for local, column in ((0, 67), (1, 71), (2, 11)):
+        row = zipper.global_row(1, local)
+        stored = zipper.virtual_source(7, row, column)
+        assert stored[0] < 7 and zipper.lane_of(stored[1]) == 0
+        graph.virtual(7, row, column)
+        graph.expect({(7, row): 1})
+    for local, column in ((7, 50), (5, 40)):
+        row = zipper.global_row(0, local)
+        graph.stored(7, row, column)
+        graph.expect({(7, row): 1})
+    return directed_stream(graph, 30)
+
+
+def chase_race_reopen():
+    """A Chase commit races a first-pass fix of the same bit, and a
+    miscorrection then sets another bit of the row.
+
+    Row 4 of chunk 7 (lane 0, local row 1) has a real error at column 45
+    with magnitude 0 and two virtual errors stored in chunks 0 and 1. It
+    stalls in its third pass on beat 8, and its Chase result flips all
+    three in cycle 248. A gap of 16 cycles before beat 13 of chunk 10 moves
+    the first passes of that beat and the next two onto the Chase commit.
+    Row 23 of chunk 9 (lane 3) corrects column 45 on beat 15 and commits
+    one cycle after the Chase result, so each lane drops the other's record
+    from its race history. Row 27 of lane 3 commits an error stored in
+    chunk 6 ahead of row 23 on that beat, so the record of row 23 is the
+    second that lane 3 sends to lane 0 and takes input slot 7.
+
+    Row 2 of chunk 9 (lane 2) has four virtual errors stored in chunks 4
+    and 6, which it miscorrects on beat 13 as virtual column 34 and
+    position 255. Its record sets real column 34 of row 4 before the fourth
+    pass of that row, which the idle cycle before chunk 11 puts one cycle
+    ahead of the drop in lane 0. The decode must commit, because the
+    dropped record changes nothing in the row. Rows 2 and 4 then flip
+    column 34 in turn, and the gap before chunk 13 lets the flip of row 2
+    reach row 4 before its last pass.
+    """
+    graph = ErrorGraph()
+    graph.stored(7, 4, 45, magnitude=0)
+    graph.virtual(7, 4, 100)
+    graph.virtual(7, 4, 113)
+    for column in (48, 50, 83, 93):
+        graph.virtual(9, 2, column)
+    graph.virtual(9, 27, 49)
+    graph.expect({(7, 4): 3, (9, 23): 1, (9, 27): 1})
+
+    syndrome = zipper.syndrome_of_positions(graph.rows[(7, 4)])
+    magnitudes = np.full(zipper.HALF, 7, dtype=np.uint8)
+    magnitudes[45] = 0
+    assert chase_search(syndrome, magnitudes) == tuple(sorted(graph.rows[(7, 4)]))
+    miscorrection = zipper.decode(zipper.syndrome_of_positions(graph.rows[(9, 2)]))
+    assert miscorrection == (34, 255) and zipper.partner_of_real(7, 4, 34)[:2] == (9, 2)
+    return directed_stream(graph, 30, gap_before={11: 1, 13: 2}, gap_at={(10, 13): 16})
+
 CASES = {
     "workload": workload,
     "workload_d4": workload_d4,
@@ -507,7 +748,16 @@ CASES = {
     "chase_hit_lane3": chase_hit_lane3,
     "queue_stress_lane0": queue_stress_lane0,
     "chase_ties": chase_ties,
+    "credit_burst": credit_burst,
+    "credit_spread": credit_spread,
+    "credit_return": credit_return,
+    "race_traffic_eco": race_traffic_eco,
+    "queue_stress_pairs": queue_stress_pairs,
+    "pick_share_age": pick_share_age,
+    "chase_race_reopen": chase_race_reopen,
 }
+ECO_CASES = ("credit_burst", "credit_spread", "credit_return", "race_traffic_eco",
+             "queue_stress_pairs", "pick_share_age", "chase_race_reopen")
 
 
 # --------------------------------------------------------------------------
@@ -529,7 +779,7 @@ def build(name, directory, trace_directory=None, verbose=False, quiet=False):
     write_case(directory, name, stream, outputs, registers, ctrl)
 
     if quiet:
-        return
+        return model
     errors, compared = decoded_errors(stream, outputs, model.slots)
     valid = sum(valid for valid, _ in outputs)
     counters = " ".join("%s=%d" % item for item in zip(REGISTER_NAMES[3:13], registers[3:13]))
@@ -537,9 +787,11 @@ def build(name, directory, trace_directory=None, verbose=False, quiet=False):
         name, len(stream), valid, errors, compared, counters))
     if verbose:
         statistics = {key: value for key, value in model.statistics.items()
-                      if not isinstance(value, dict)}
+                      if not isinstance(value, (dict, list))}
         statistics["flip_margin"] = model.flip_margin()
+        statistics["credit_spreads"] = len(model.statistics["credit_spread"])
         print("%-16s %s" % ("", " ".join("%s=%s" % item for item in statistics.items())))
+    return model
 
 
 def main():
@@ -550,7 +802,12 @@ def main():
     parser.add_argument("--trace", metavar="DIRECTORY",
                         help="also write NAME.trace of commits, records and flips "
                              "(- for standard output)")
+    parser.add_argument("--credits", type=int, default=ebro.CREDITS,
+                        help="credits and queue share for each pair of lanes")
     arguments = parser.parse_args()
+
+    ebro.CREDITS = arguments.credits
+    ebro.QUEUE_SHARE = arguments.credits
 
     names = arguments.names or list(CASES)
     os.makedirs(arguments.directory, exist_ok=True)

@@ -14,13 +14,16 @@ CREDIT_LATENCY = 3
 REQUEST_LATENCY = 3
 DECODER_DEPTH = 4
 HISTORY_CYCLES = 2 * RECORD_LATENCY - 1
-CREDITS = 4
+CREDITS = 8
+CREDIT_FIELD_MAX = 7
+CREDIT_SPREAD = True
+CREDIT_HOLDOVER = True
 RECORD_SLOTS = 2
 LOCAL_FLIP_SLOTS = 4
 STALL_ENTRIES = 4
 STALL_AGE_LIMIT = 40
 STALL_PASSES_BEFORE = 2
-QUEUE_SHARE = 4
+QUEUE_SHARE = 8
 CHASE_INTERVAL = 4
 CHASE_LATENCY = 16
 CHASE_POSITIONS = 4
@@ -194,6 +197,7 @@ class Lane:
         self.outgoing = {}
 
         self.credit_returns = [0] * LANES
+        self.credit_pending = [0] * LANES
         self.local_flips = []
         self.chase_register = None
 
@@ -289,6 +293,7 @@ class Lane:
         for index in share:
             if self.queue[index] is None:
                 self.queue[index] = QueueEntry(chunk, local, column, source, cycle)
+                self.note_same_bit(cycle, index)
                 statistics = self.top.statistics
                 statistics["flip_entries"].setdefault((self.lane_id, chunk, local), cycle)
                 statistics["queue_peak"] = max(statistics["queue_peak"],
@@ -300,19 +305,35 @@ class Lane:
                 return
         raise AssertionError("flip queue share %d of lane %d overflows" % (source, self.lane_id))
 
+    def note_same_bit(self, cycle, index):
+        """Pairs of entries of two shares that flip one bit."""
+        flip = self.queue[index]
+        fills = [sum(entry is not None for entry in self.queue[QUEUE_SHARE * share:
+                                                               QUEUE_SHARE * (share + 1)])
+                 for share in range(LANES)]
+        for other, entry in enumerate(self.queue):
+            if (entry is not None and entry.source != flip.source
+                    and (entry.chunk, entry.local, entry.column)
+                    == (flip.chunk, flip.local, flip.column)):
+                self.top.statistics["same_bit_pairs"].append(
+                    (cycle, self.lane_id, other, index, fills[entry.source], fills[flip.source]))
+
     # Flip network input
     def absorb(self, cycle, records):
-        for source, record in records:
+        for input_slot, source, record in records:
             chunk32, local, position = record
             partner = partner_record(self.lane_id, chunk32, local, position)
             partner_lane = partner[1] % LANES
             assert partner_lane == source
             key = (partner[0], partner[1] // LANES, partner[2])
-            race = RACE_FILTER and any(sent_cycle >= cycle - HISTORY_CYCLES
-                                       and destination == source and sent == key
-                                       for sent_cycle, destination, sent in self.history)
-            if race:
+            sent_before = [(sent_cycle, slot)
+                           for sent_cycle, destination, slot, sent in self.history
+                           if sent_cycle >= cycle - HISTORY_CYCLES
+                           and destination == source and sent == key]
+            if RACE_FILTER and sent_before:
                 self.top.count("RACE_DROPS")
+                self.top.statistics["race_drops"].append(
+                    (cycle, self.lane_id, input_slot) + sent_before[0])
                 self.top.trace(cycle, "L%d race drop src%d %s" % (self.lane_id, source, record))
                 if position >= HALF:
                     self.credit_returns[source] += 1
@@ -375,7 +396,7 @@ class Lane:
             for destination, record in claim.records:
                 slot = sent_per_destination[destination]
                 sent_per_destination[destination] += 1
-                self.history.append((cycle, destination, record))
+                self.history.append((cycle, destination, slot, record))
                 self.top.send(cycle, self.lane_id, destination, slot, record)
             self.top.trace(cycle, "L%d commit %s c%d r%d" % (self.lane_id, label, chunk, local))
 
@@ -542,9 +563,31 @@ class Lane:
             self.credits[lane] += credits_back[lane]
             assert self.credits[lane] <= CREDITS
 
-        returned = self.credit_returns
+        returned = self.spread_credits(cycle, self.credit_returns)
         self.credit_returns = [0] * LANES
         return returned
+
+    # Credit return fields
+    def spread_credits(self, cycle, freed):
+        """A field carries at most CREDIT_FIELD_MAX credits, the rest wait a cycle."""
+        statistics = self.top.statistics
+        sent = [0] * LANES
+        for source in range(LANES):
+            owed = self.credit_pending[source] + freed[source]
+            assert owed <= CREDITS, "lane %d owes source %d more than its credits" % (
+                self.lane_id, source)
+            sent[source] = min(CREDIT_FIELD_MAX, owed) if CREDIT_SPREAD else owed
+            self.credit_pending[source] = owed - sent[source] if CREDIT_HOLDOVER else 0
+            statistics["credit_freed_peak"] = max(statistics["credit_freed_peak"], freed[source])
+            statistics["credit_field_peak"] = max(statistics["credit_field_peak"], sent[source])
+            if owed > freed[source] or self.credit_pending[source]:
+                statistics["credit_spread"].append(
+                    (cycle, self.lane_id, source, freed[source], sent[source],
+                     self.credit_pending[source]))
+                self.top.trace(cycle, "L%d credit spread src%d freed%d sent%d pending%d" % (
+                    self.lane_id, source, freed[source], sent[source],
+                    self.credit_pending[source]))
+        return sent
 
 
 # --------------------------------------------------------------------------
@@ -652,7 +695,9 @@ class EbroFec:
                            "queue_peak": 0, "share_peak": 0, "held_slots": 0,
                            "held_local": 0, "held_credits": 0, "chase_no_candidate": 0,
                            "requests_dropped": 0, "rmw_starts": 0, "drop_no_entry": 0,
-                           "drop_flag": 0, "drop_rules": 0, "drop_oversize": 0, "flip_entries": {}, "row_reads": {}}
+                           "drop_flag": 0, "drop_rules": 0, "drop_oversize": 0, "flip_entries": {}, "row_reads": {},
+                           "credit_freed_peak": 0, "credit_field_peak": 0,
+                           "credit_spread": [], "race_drops": [], "same_bit_pairs": []}
         self.hard_rams = [[[0] * 128, [0] * 128] for _ in range(LANES)]
         self.magnitude_store = {}
         self.reset_core()
@@ -756,7 +801,7 @@ class EbroFec:
         credits_in = self.credit_network.pop(cycle, [[0] * LANES for _ in range(LANES)])
         results = self.lane_results.pop(cycle, {})
         for lane in self.lanes:
-            records = [(source, record) for _, source, record in sorted(arrivals[lane.lane_id])]
+            records = sorted(arrivals[lane.lane_id])
             returned = lane.cycle(cycle, beat_a, beat_b, beat_c, records,
                                   credits_in[lane.lane_id], results.get(lane.lane_id),
                                   decode_enable, chase_enable)

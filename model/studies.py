@@ -96,6 +96,19 @@ def study_chase(arguments):
             statistics["chase_no_candidate"]))
 
 
+def study_credits(arguments):
+    print("%-8s %-9s %-22s %-6s %-9s %-8s %-7s %-8s %-6s" % (
+        "target", "input", "D=3", "HELD", "credits", "slots", "local", "spreads", "field"))
+    for target in arguments.rates:
+        result = measure(target, arguments.chunks, arguments.seed)
+        statistics = result["statistics"]
+        cell = "%s (%d)" % (rate(result["errors"], result["compared"]), result["errors"])
+        print("%-8.4f %-9.5f %-22s %-6d %-9d %-8d %-7d %-8d %-6d" % (
+            target, result["input"], cell, result["registers"][6], statistics["held_credits"],
+            statistics["held_slots"], statistics["held_local"], len(statistics["credit_spread"]),
+            statistics["credit_field_peak"]))
+
+
 def study_passes(arguments):
     for decoders in (3, 4):
         window = 2 * decoders
@@ -109,7 +122,7 @@ def study_passes(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=("error_rate", "held", "chase", "passes"))
+    parser.add_argument("study", choices=("error_rate", "held", "chase", "passes", "credits"))
     parser.add_argument("--chunks", type=int, default=160)
     parser.add_argument("--seed", type=int, default=31)
     parser.add_argument("--rates", type=float, nargs="+",
@@ -118,13 +131,15 @@ def main():
                         help="decoders per lane of the Chase study")
     parser.add_argument("--credits", type=int, default=ebro.CREDITS,
                         help="credits and queue share for each pair of lanes")
+    parser.add_argument("--no-credit-spread", action="store_true",
+                        help="return all freed credits at once, a measurement only")
     arguments = parser.parse_args()
 
-    # A larger share than four entries only serves to measure the cost of the limit.
     ebro.CREDITS = arguments.credits
-    ebro.QUEUE_SHARE = max(ebro.QUEUE_SHARE, arguments.credits)
+    ebro.QUEUE_SHARE = arguments.credits
+    ebro.CREDIT_SPREAD = not arguments.no_credit_spread
     {"error_rate": study_error_rate, "held": study_held, "chase": study_chase,
-     "passes": study_passes}[
+     "passes": study_passes, "credits": study_credits}[
         arguments.study](arguments)
     return 0
 

@@ -488,7 +488,7 @@ module ebro_lane_commit
   logic                  chase_flagged;
   logic [5:0]            chase_age;
   logic                  table_free;
-  logic [3:0][2:0]       credit;
+  logic [3:0][CREDIT_BITS-1:0] credit;
 
   // ---- claimants -----------------------------------------------------------
   logic [CLAIMANTS-1:0][4:0]                 claimant_chunk;
@@ -520,19 +520,23 @@ module ebro_lane_commit
   end
 
   // ---- fit of every combination -------------------------------------------
-  logic [COMBOS-1:0] credit_fits;
+  // Credits of every set of claimants, shared by the fit checks and the
+  // credit update
+  logic [(1 << CLAIMANTS)-1:0][3:0][3:0] set_credit;
+  logic [COMBOS-1:0]                     credit_fits;
 
   always_comb begin
+    set_credit[0] = '0;
+    for (int j = 0; j < CLAIMANTS; j++)
+      for (int m = 0; m < (1 << j); m++)
+        for (int dest = 0; dest < 4; dest++)
+          set_credit[(1 << j) + m][dest] = set_credit[m][dest] + 4'(claim_credit[j][dest]);
+
     for (int j = 0; j < CLAIMANTS; j++) begin
       for (int m = 0; m < (1 << j); m++) begin
         automatic logic fits = claim_shape[(1 << j) - 1 + m];
         for (int dest = 0; dest < 4; dest++) begin
-          automatic logic [3:0] credits = 4'(claim_credit[j][dest]);
-          for (int i = 0; i < j; i++) begin
-            if (m[i])
-              credits = credits + 4'(claim_credit[i][dest]);
-          end
-          if (credits > 4'(credit[dest]))
+          if (set_credit[(1 << j) + m][dest] > 4'(credit[dest]))
             fits = 1'b0;
         end
         credit_fits[(1 << j) - 1 + m] = fits;
@@ -572,17 +576,15 @@ module ebro_lane_commit
   assign chase_cycles = commit[0] ? chase_age : 6'd0;
 
   // ---- credits -------------------------------------------------------------
+  // The credits used are those of the set that commits, selected rather than
+  // added up, because the last commit is late.
   always_ff @(posedge clk) begin
     for (int dest = 0; dest < 4; dest++) begin
-      automatic logic [2:0] used = '0;
-      for (int j = 0; j < CLAIMANTS; j++) begin
-        if (commit[j])
-          used = used + claim_credit[j][dest];
-      end
       if (!rst_n)
-        credit[dest] <= 3'(QUEUE_SHARE);
+        credit[dest] <= CREDIT_BITS'(QUEUE_SHARE);
       else
-        credit[dest] <= credit[dest] - used + credit_return[3*dest +: 3];
+        credit[dest] <= credit[dest] + CREDIT_BITS'(credit_return[3*dest +: 3])
+                      - CREDIT_BITS'(set_credit[commit][dest]);
     end
   end
 
@@ -846,7 +848,7 @@ module ebro_lane_commit
 
   for (genvar dest = 0; dest < 4; dest++) begin : g_credit
     a_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      credit[dest] <= 3'(QUEUE_SHARE));
+      credit[dest] <= CREDIT_BITS'(QUEUE_SHARE));
   end
 
   for (genvar j = 0; j < CLAIMANTS; j++) begin : g_clear

@@ -19,9 +19,11 @@ package ebro_pkg;
   localparam int CHASE_LIMIT   = 40;
 
   // ---- flip queue ---------------------------------------------------------
-  localparam int QUEUE_SHARE   = 4;
+  localparam int QUEUE_SHARE   = 8;
   localparam int QUEUE_DEPTH   = 4 * QUEUE_SHARE;
   localparam int LOCAL_FLIPS   = 4;
+  localparam int CREDIT_BITS   = $clog2(QUEUE_SHARE + 1);
+  localparam int CREDIT_MAX    = 7;
 
   // ---- record {chunk, row, position} --------------------------------------
   localparam int RECORD_BITS   = 16;

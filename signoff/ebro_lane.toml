@@ -135,3 +135,15 @@ load_ff  = 4
 name     = "*"
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
+
+# ----------------------------------------------------------------------------
+# Targets of the flip credits
+# ----------------------------------------------------------------------------
+
+[[goal]]                           # sustained workload: four credits held 655 decodes
+figure = "bench_held_decodes"
+max = 65
+
+[[goal]]                           # sustained workload
+figure = "bench_output_bits_per_cycle"
+min = 256

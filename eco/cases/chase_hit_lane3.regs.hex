@@ -1,14 +1,0 @@
-45425246
-00000003
-00030001
-00000000
-00000007
-0000000b
-00000000
-00000002
-00000000
-00000001
-00000000
-00000000
-000001e0
-00000000
