@@ -113,9 +113,10 @@ set_input_delay {*}$fabric -max $scan_budget [get_ports ahb_hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports ahb_hresetn]
 
 if {$sdc_mode eq "func"} {
-  # The core reset pin is asynchronous and reaches only its synchronizer's
-  # first stage. Within one core period the release keeps the two or three
-  # edges of delay that the reset sequence counts on.
+  # The core reset pin is asynchronous and reaches only its synchronizer,
+  # whose clear passes the fall on to the logic behind it. One core period
+  # bounds both, so the release keeps the two or three edges of delay that
+  # the reset sequence counts on.
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
   # An asynchronous pin has no hold relation to the clock.
   set_false_path -hold -from [get_ports rst_n]

@@ -278,14 +278,20 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set plain 0
+# The reset synchronizers' stages need an asynchronous clear, which no scan
+# flop has. test_mode bypasses them, so they stay off the chains.
+set plain        0
+set reset_stages 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF|^DHL|^DLL} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master] && [string match *_reset.stage* [$inst getName]]} {
+    incr reset_stages
+  } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
     incr plain
   }
 }
 result scan [expr {[llength $broken] == 0 && [dict size $chained] == $scan_flops && $plain == 0}] \
-  "chains $summary, [dict size $chained] of $scan_flops scan flops, $plain plain flops, faults $broken"
+  "chains $summary, [dict size $chained] of $scan_flops scan flops, $plain plain flops, $reset_stages reset synchronizer stages off the chains, faults $broken"
 
 # --------------------------------------------------------------------------
 # Routing layers and supplies

@@ -66,6 +66,7 @@ module ebro_ahb_regs
   logic        raise;
   logic        answered;
   logic        read_clk;
+  logic        held;
 
   // ---- crossings from the core ---------------------------------------------
   ebro_sync u_core_sync (
@@ -110,17 +111,27 @@ module ebro_ahb_regs
   assign raise      = waiting && core_seen && !request && !acknowledge_seen;
   assign answered   = waiting && core_seen && request && acknowledge_seen;
 
+  // ---- transfer held over the reset -----------------------------------------
+  // Another subordinate can end an address phase to this block while it is
+  // in reset. The transfer then gets an ERROR response once the reset ends,
+  // and the pending error is kept while its data phase waits on this block.
+  // It is dropped while the core is in reset, so that it starts known after
+  // power-up, when ahb_hready can stay low through the whole reset.
+  assign held = accept || (phase == PHASE_ERROR && !hready && core_seen);
+
   // ---- transfer control ----------------------------------------------------
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      phase      <= PHASE_IDLE;
-      ready      <= 1'b0;
+      phase      <= held ? PHASE_ERROR : PHASE_IDLE;
+      ready      <= !held;
       error      <= 1'b0;
       ctrl_write <= 1'b0;
       ctrl       <= 2'b11;
       request    <= 1'b0;
     end else if (!ready) begin
-      if (phase != PHASE_CORE || core_lost || answered) begin
+      if (phase == PHASE_ERROR && !error) begin
+        error <= 1'b1;
+      end else if (phase != PHASE_CORE || core_lost || answered) begin
         ready <= 1'b1;
         phase <= PHASE_IDLE;
       end
@@ -175,8 +186,8 @@ module ebro_ahb_regs
       read_data <= '0;
   end
 
-  // Held low from the first cycle of the block's reset, so no transfer ends
-  // while the block is in reset.
+  // Low from the fall of the reset pin, through the synchronizer's clear, so
+  // no transfer ends while the block is in reset.
   assign hreadyout = ready && rst_n;
   assign hresp     = error;
   assign hrdata    = read_data;

@@ -399,9 +399,20 @@ module ebro_chase (
       reset_seen <= 1'b1;
   end
 
+  // A reset clears the starts before it, so a start is only followed up
+  // once CHASE_LAT cycles out of reset lie behind it.
+  bit [4:0] since_reset = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      since_reset <= '0;
+    else if (since_reset != 5'(ebro_pkg::CHASE_LAT))
+      since_reset <= since_reset + 5'd1;
+  end
+
   // Every start ends 16 cycles later, as a result or as no candidate.
   result_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    $past(reset_seen, ebro_pkg::CHASE_LAT) |->
+    $past(reset_seen, ebro_pkg::CHASE_LAT) && since_reset == 5'(ebro_pkg::CHASE_LAT) |->
     (chase_valid || stat_no_candidate) == $past($past(start, ebro_pkg::CHASE_LAT / 2), ebro_pkg::CHASE_LAT / 2));
 
 endmodule

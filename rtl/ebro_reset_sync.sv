@@ -1,5 +1,5 @@
 // ============================================================================
-// ebro_reset_sync.sv : reset release synchronizer with test bypass
+// ebro_reset_sync.sv : reset synchronizer with test bypass
 // ============================================================================
 
 module ebro_reset_sync (
@@ -12,9 +12,16 @@ module ebro_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk) begin
-    stage1 <= async_rst_n;
-    stage2 <= stage1;
+  // The pin clears both stages at once, so the logic behind them is in
+  // reset from the fall of the pin. Only the release waits for the clock.
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
   end
 
   // Scan controls the reset from the pin, so the chain never captures a
