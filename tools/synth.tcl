@@ -19,9 +19,10 @@ read_liberty {*}$macro_libs
 
 # Flops are limited to those with a scan twin, so the layout flow can swap
 # every one. DFFHQx4 has none, and the scan cells themselves come later.
+# DFFASRHQNx1 stays free for the reset synchronizers, whose asynchronous
+# clear only it has; no other register has an asynchronous reset.
 set_dont_use {
   DFFHQx4_ASAP7_75t_*
-  DFFASRHQNx1_ASAP7_75t_*
   DFFLQ*_ASAP7_75t_*
   SDF*_ASAP7_75t_*
   DHLx*_ASAP7_75t_*
