@@ -11,8 +11,7 @@ HANDOFF_RUN     ?= $(shell tail -1 runs/runs.csv | cut -d, -f1)
 HANDOFF_LEVELS  := ebro_lane ebro_chase ebro_fec
 HANDOFF_CORNERS := SS TT FF
 
-# Each level's layout folder; release 1.1 takes the lane and the top from
-# the credit ECO (build/eco/pnr) and the Chase from release 1.0.
+# Each level's layout folder
 HANDOFF_LAYOUT_ebro_lane  ?= $(PNR_ROOT)/ebro_lane
 HANDOFF_LAYOUT_ebro_chase ?= $(PNR_ROOT)/ebro_chase
 HANDOFF_LAYOUT_ebro_fec   ?= $(PNR_ROOT)/ebro_fec
