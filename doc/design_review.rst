@@ -10,8 +10,8 @@ Ebro-FEC design review
 ===========
 
 The plan was reviewed twice against the requirements by working concrete
-cases through it, and release 1.0 once more for how it is judged and
-handed off (R16, R17). Each finding below gives the failing case, its severity,
+cases through it, and once more for how the design is judged and handed
+off (R16, R17). Each finding below gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. A cover
 names the run or check, the latest run on record in which it ran, and
 whether it passes. The bench of run 023 is the sign-off command's testbench
@@ -34,10 +34,11 @@ and the top (runs/023), which it passed at every level.
    R3     Rows of adjacent chunks correct their shared  high      An incoming record is discarded when its            run r3_shared_bit in the bench of run 023
           bit a few cycles apart, and the bit flips               destination row sent the partner record of the      (passes), whose races land at both ends of
           twice                                                   same bit within 2R - 1 = 7 cycles (4.7).            the history
-   R4     Flip queues overflow from remote lanes and    high      Four queue entries for each source, held by         runs r4_queue_stress and high_error in the
+   R4     Flip queues overflow from remote lanes and    high      Eight queue entries for each source, held by        runs r4_queue_stress and high_error in the
           Chase results                                           credits taken at commit and returned when the       bench of run 023 (pass); buffer assertions
-                                                                  entry leaves (4.10). Chase results commit in the    on share overflow and credit sums
-                                                                  row's lane with its credits (4.8).
+                                                                  entry leaves, at most seven a cycle (4.10). Chase   on share overflow and credit sums
+                                                                  results commit in the row's lane with its credits
+                                                                  (4.8).
    R5     Eight records a cycle on every array row      high      Each row takes one merged update a cycle, and the   runs/002 and runs/004; run 023: the lane is
           need far more cells than the lane estimate              array shifts once a period so that arrival wires    52,117 cells at three decoders
                                                                   to fixed rows (4.2, 4.3). The planned size is
@@ -48,9 +49,9 @@ and the top (runs/023), which it passed at every level.
                                                                                                                       runs at DECODERS = 3 in the bench of run 023
                                                                                                                       (pass)
    R7     The hard-bit SRAMs give only 16 read-modify-  medium    Merging per word, oldest chunk first, the outgoing  run high_error reads HELD over AHB-Lite in
-          writes a lane per chunk period                          merge and credits. Credits hold commits back from   the bench of run 023 (passes); model study
-                                                                  about 0.05% input error rate, counted in HELD       in doc/model.rst
-                                                                  (4.10).
+          writes a lane per chunk period                          merge and credits. Record slots and credits hold    the bench of run 023 (passes); model study
+                                                                  decodes back from about 0.2% input error rate,      in doc/model.rst
+                                                                  counted in HELD (4.10).
    R8     A stalled row with errors only at virtual     high      None to the search: a row's virtual magnitudes lie  model study with an idealized Chase that may
           positions gets no valid Chase candidate                 in 128 stored rows and cannot be fetched at the     pick virtual positions, which was never
                                                                   rate. Every bit is reached through the row that     better (doc/model.rst); no run covers it
@@ -100,49 +101,49 @@ three reads per four cycles against eight free. Sixteen patterns fit on four
 decoders in four cycles, and the Chase round trip is 22 to 25 cycles in the
 model's cases. Record delivery in four cycles meets the 5-cycle rule.
 
-3. Review of the credit ECO
-===========================
+3. Review of the flip credits
+=============================
 
-The credit ECO of release 1.1 (doc/specification.rst, section 11) was
-reviewed against the requirements, the specification, eco/model.patch and
-the first version of eco/rtl.patch, by working its cases through an
-independent simulation of the patched RTL with mutants of its own. The
-findings are given below. The review found no case in which the patched
-RTL returns or counts credits wrongly: the spread's bound of one held-over
-credit, the counters' widths, the late discard, the oldest-chunk choice
-and a core reset with a credit held over all behaved as specified.
+The flip credits and queue entries of eight for each pair of lanes
+(doc/specification.rst, section 4.10) were reviewed against the
+requirements, the specification, the model and the first version of the
+RTL change, by working their cases through an independent simulation of
+the RTL with mutants of its own. The findings are given below. The review
+found no case in which the RTL returns or counts credits wrongly: the bound
+of one credit kept over, the counters' widths, the late discard, the
+oldest-chunk choice and a core reset with a credit kept over all behaved as
+specified.
 
-.. table:: Review findings of the credit ECO
+.. table:: Review findings of the flip credits
 
    =====  ============================================  ========  ==================================================  ============================================
    No.    Failing case                                  Severity  Fix                                                 Cover
    =====  ============================================  ========  ==================================================  ============================================
-   C1     The ECO bench lists were release 1.0's        high      The four new cases run in both ECO bench lists      run 025: bench 16 of 16 on the ECO's RTL
-          twelve runs, so none of the new cases ran,              (designs/ebro_fec_eco.json, ebro_lane_eco.json).    with the four new cases (pass); the review's
-          and an unclamped return field, which loses                                                                  mutants B, C and D are caught by
-          all eight credits of a spread, passed                                                                       credit_spread, race_traffic_eco and
-                                                                                                                      queue_stress_pairs
+   C1     The bench lists held only the twelve runs     high      The new cases run in the bench lists of the lane,   run 025: bench 16 of 16 with the four new
+          without the new cases, so none of them ran,             the Chase and the top (designs/ebro_lane.json,      cases (pass); the review's mutants B, C and
+          and an unclamped return field, which loses              ebro_chase.json, ebro_fec.json).                    D are caught by credit_spread,
+          all eight credits of a spread, passed                                                                       race_traffic_eco and queue_stress_pairs
    C2     The lane's mutants sit in u_lane0, which      medium    Case credit_return: lane 0 frees eight credits of   run 026: bench passes; an RTL copy in which
           never frees more than four credits of one               lane 2 in one cycle and returns them as 7 and 1,    u_lane0 alone keeps no held-over credit
-          source in a cycle, so no mutant of its                  twice (doc/model.rst, section 9.2). Both ECO bench  fails credit_return (HELD 1) and passes the
-          spread logic can be caught                              lists play it.                                      earlier runs
-   C3     A lost held-over credit is not caught: a      medium    credit_return needs all eight credits of lane 2     make eco-holdover (run 026): credit_return
-          pending bit cleared every cycle passes every            back for its second burst, so a lost credit holds   passes on the ECO's RTL and fails with every
-          run, the source's counter ending at 7                   a decode. The testbench cannot read the counters,   held-over bit kept at 0 (HELD reads 1, case
-                                                                  since a sign-off bench must not reach inside the    gives 0)
+          source in a cycle, so no mutant of its                  twice (doc/model.rst, section 6.3). The             fails credit_return (HELD 1) and passes the
+          spread logic can be caught                              r1_below_array run plays it.                        earlier runs
+   C3     A lost held-over credit is not caught: a      medium    credit_return needs all eight credits of lane 2     run 026: credit_return passes on the RTL and
+          pending bit cleared every cycle passes every            back for its second burst, so a lost credit holds   fails with every held-over bit kept at 0
+          run, the source's counter ending at 7                   a decode. The testbench cannot read the counters,   (HELD reads 1, case gives 0)
+                                                                  since a sign-off bench must not reach inside the
                                                                   design.
-   C4     After an outgoing merge the model reuses the  low       None yet: no stream of 16 model runs has a merge    open; release 1.0 has the same rule in model
-          freed entry for a flip arriving in the same             and an arrival of that source in one cycle. The     and RTL
+   C4     After an outgoing merge the model reuses the  low       None yet: no stream of 16 model runs has a merge    open
+          freed entry for a flip arriving in the same             and an arrival of that source in one cycle. The
           cycle, the RTL only in the next, which can              rule is to be stated in section 4.10 and the model
           change which word is written first                      made to free at the cycle's end.
-   C5     The ECO's sign-off files hold no [frozen]     low       The lane keeps ports, pins, pin order and outline   run 027: lane frozen passes, goals pass
-          table and no targets of their own                       of release 1.0's routed lane, the top every part    (54 held decodes, 256 bits); the top's
-                                                                  of its layout; goals of at most 65 held decodes     frozen stops on a start equal to its
-                                                                  and 256 bits a cycle on the workload.               final DEF (tool row, make eco-top-same)
-   C6     The patched model's self-check always ends    low       The failure stays listed (doc/model.rst, E1), and   listed miss
-          with one failure (race_traffic at eight                 race_traffic_eco reaches the race at eight
-          credits), which can hide a new one                      credits.
-   C7     doc/interface.rst called flip_out_credit the  low       interface.rst section 3.1 gives both releases.      document
-          credits freed, with no word on the held-over
+   C5     The sign-off configurations hold no targets   low       Goals of at most 65 held decodes and 256 bits a     run 027: goals pass (54 held decodes, 256
+          for the held decodes                                    cycle on the workload, in the lane and top          bits)
+                                                                  configurations (signoff/ebro_lane.toml,
+                                                                  ebro_fec.toml).
+   C6     The model's self-check always ends with one   low       The failure stays listed (doc/model.rst, E1), and   listed miss
+          failure (race_traffic at eight credits),                race_traffic_eco reaches the race at eight
+          which can hide a new one                                credits.
+   C7     doc/interface.rst called flip_out_credit the  low       interface.rst section 3.1 gives the credits         document
+          credits freed, with no word on the held-over            returned, with the credit kept over.
           credit
    =====  ============================================  ========  ==================================================  ============================================

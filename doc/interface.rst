@@ -153,7 +153,8 @@ from registers.
    ``flip_out_record``      out    128     16 bits a slot
    ``flip_in_valid``        in     8       record slot valid, slot 2 source + i
    ``flip_in_record``       in     128     16 bits a slot
-   ``flip_out_credit``      out    12      3 bits for each source: credits freed
+   ``flip_out_credit``      out    12      3 bits for each source: credits
+                                           returned
    ``flip_in_credit``       in     12      3 bits for each destination: credits
                                            returned
    ``stall_valid``          out    1       stall offer
@@ -185,11 +186,9 @@ A record is ``{chunk[4:0], row[2:0], position[7:0]}``, chunk in bits 15 to
 11. The ``stat_`` outputs count the events of one cycle and are registered,
 one cycle after the event.
 
-In release 1.0 ``flip_out_credit`` carries the credits freed in the cycle
-before, at most 4 a source. In release 1.1 (the credit ECO) it carries at
-most 7 a source, ``min(7, pending + freed)``, and a credit held over
-reaches its source one cycle later, in ``f + 4``, usable in ``f + 5``
-(doc/specification.rst, section 11.1). The widths do not change.
+``flip_out_credit`` carries for each source the credits freed for it in
+the cycle before and any credit kept over, at most 7
+(doc/specification.rst, section 4.10).
 
 3.2 Chase
 ---------

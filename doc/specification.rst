@@ -184,8 +184,9 @@ specification allows.
 
 Credit returns take the same path, also with a latency of 3 cycles from the
 cycle in which the destination frees the entries to the cycle in which they
-are in the source's input register. The source adds them to its counter at
-the end of that cycle, so commits can use them from the next cycle on.
+are in the source's input register, or 4 cycles for a credit kept over
+(section 4.10). The source adds them to its counter at the end of that
+cycle, so commits can use them from the next cycle on.
 
 3.3 Stall arbitration
 ---------------------
@@ -393,9 +394,10 @@ the lane's ``dec_data`` register in ``tA + 2``.
 4.10 Flip queue
 ---------------
 
-Each lane has a flip queue of 16 entries, four owned by each source lane.
-An entry holds the chunk, local row and column of one flip and its source.
-A source starts with four credits for each destination and takes one for
+Each lane has a flip queue of 32 entries, eight owned by each source lane
+(``QUEUE_SHARE``), entry ``8 x source + k``. An entry holds the chunk,
+local row and column of one flip and its source. A source starts with
+eight credits for each destination, in a 4-bit counter, and takes one for
 each flip at its commit. Network flips enter the queue in their absorption
 cycle, local flips in the cycle after the commit.
 
@@ -409,18 +411,27 @@ word is read in the start cycle ``t``, its new value is computed in
 
 The outgoing read merges every entry of its row that is in the queue at the
 read cycle, and removes them. A flip that arrives in or after the outgoing
-read cycle of its row is discarded and counted as late. Each entry's credit
-is returned to its source in the cycle the entry leaves the queue (write
-start, outgoing merge) or, for a discarded flip, in its arrival cycle.
+read cycle of its row is discarded and counted as late. An entry's credit
+is freed in the cycle the entry leaves the queue (write start, outgoing
+merge), and that of a discarded flip in its arrival cycle. The lane returns
+at most 7 credits to a source in a cycle, on the source's 3-bit field of
+``flip_out_credit``, and keeps the rest for the next cycle. With
+``pending`` the credits kept for the source (0 after reset) and ``freed``
+those freed for it in the cycle, it returns ``min(7, pending + freed)`` on
+the path of section 3.2 and keeps the remainder. A source has at most eight
+credits outstanding at one destination, so ``pending`` never exceeds 1. A
+credit kept over is in the source's input register 4 cycles after it was
+freed, one cycle later than section 3.2 gives.
 
 At full rate the two SRAMs give 16 read-modify-writes a lane per chunk
 period, and a lane stores about 1,024 bits of each chunk, so first
 corrections alone would fill that bandwidth at an input bit error rate of
-16 / 1,024 = 1.56%. Credits bind much earlier. Each window position is
-decoded in consecutive beats, a credit comes back at least four cycles after
-its flip leaves the queue, and the reference model counts held commits from
-an input error rate of about 0.05% (doc/model.rst). The ``HELD`` counter
-reports them.
+16 / 1,024 = 1.56%. Record slots and credits bind much earlier, because each
+window position is decoded in consecutive beats and a credit comes back at
+least four cycles after its flip leaves the queue. At three decoders the
+reference model holds decodes from an input error rate of about 0.2%,
+mostly for record slots below 0.39%, and for credits from about 0.3%
+(doc/model.rst, section 7.3). The ``HELD`` counter reports them.
 
 
 5. Chase partition
@@ -601,95 +612,14 @@ while an IR check run alone then takes no power for that partition.
 The reference model and the runs found the limits below in the frozen
 design. They are properties of the function, not misses of sign-off.
 
-* In release 1.0, decodes are held from an input error rate of about
-  0.05% (doc/model.rst, section 7.3; section 11 gives release 1.1). They
-  are caused by the flip credits, since a lane that commits more than four
-  flips to one queue within a window position runs out of credits, while
-  the read-modify-write bandwidth is never more than 54% used. A row held
-  in its last pass leaves the window uncorrected.
+* At three decoders decodes are held from an input error rate of about
+  0.2%, mostly for record slots, and for credits from about 0.3%, since a
+  lane that commits more than eight flips to one queue within a window
+  position runs out of credits (doc/model.rst, section 7.3). Both lie far
+  below the 1.56% at which the read-modify-write bandwidth would run out. A
+  row held in its last pass leaves the window uncorrected.
 * The decoded error rate against the input error rate is given in
-  doc/model.rst, section 7.1.
+  doc/model.rst, section 7.5.
 * Most Chase results are dropped, so the Chase partition gains little.
-* The lane is about 2.5 times its planned size of 21,000 cells (52,117 at
-  three decoders), because the syndrome array absorbs eight records a
-  cycle into every row.
-
-11. Credit ECO
-==============
-
-Release 1.1 changes the lane's flip queue and credits by an ECO on
-release 1.0's layout (eco/). Everything else in sections 1 to 9 holds for
-both releases. The two are compared below.
-
-.. table:: Flip queue and credits by release
-
-   ================================  ====================  ======================
-   Item                              Release 1.0           Release 1.1 (ECO)
-   ================================  ====================  ======================
-   entries of a lane's queue         16                    32
-   entries owned by each source      4 (``QUEUE_SHARE``)   8
-   credits of a source for a queue   4                     8
-   credit counter                    3 bits                4 bits
-   credits returned to a source      at most 4 a cycle     at most 7 a cycle
-   credit fields at the ports        3 bits a source       3 bits a source
-   ================================  ====================  ======================
-
-11.1 Credit return
-------------------
-
-With eight entries a source, a read-modify-write or an outgoing merge can
-free all eight entries of one source in one cycle, one more than a 3-bit
-field carries. The lane therefore returns at most 7 credits to a source in
-a cycle and keeps the rest for the next cycle. For each source it holds a
-count ``pending`` (0 after reset). With ``freed`` the credits that section
-4.10 frees for that source in the cycle, the lane sends
-``min(7, pending + freed)`` on the source's field, in the cycle and on the
-path of section 3.2, and keeps ``pending + freed`` less that figure. A
-source has at most 8 credits outstanding at one destination, so the sum
-never exceeds 8 and ``pending`` never exceeds 1. A held-over credit reaches
-its source one cycle later than section 3.2 gives, 4 cycles after it was
-freed. The ports ``flip_out_credit`` and ``flip_in_credit`` keep their
-widths and carry the credits returned in the cycle.
-
-11.2 Held decodes and error rate
---------------------------------
-
-The reference model gives the figures below at three decoders, 160 chunks
-and seed 31. Decodes held for credits start at 0.047% input error rate in
-release 1.0 and at 0.292% in release 1.1. Below 0.39% the few decodes
-still held at eight credits wait mostly for record slots.
-
-.. table:: Held decodes by release, D = 3
-
-   ========  ====================  ====================
-   Input     Release 1.0           Release 1.1
-             HELD (for credits)    HELD (for credits)
-   ========  ====================  ====================
-   0.047%    1 (1)                 0 (0)
-   0.101%    2 (2)                 0 (0)
-   0.143%    10 (10)               0 (0)
-   0.197%    58 (57)               3 (0)
-   0.292%    335 (318)             19 (1)
-   0.487%    1,941 (1,883)         91 (29)
-   0.993%    3,215 (3,067)         688 (443)
-   ========  ====================  ====================
-
-The counts come from ``python3 model/studies.py held`` for release 1.0
-(doc/model.rst, section 7.3) and, after ``make eco-src``, from ``python3
-build/eco/src/model/studies.py held --credits 8`` for release 1.1, with
-``--rates 0.0005 0.001 0.0015 0.002 0.003 0.005 0.01``.
-
-The decoded bit error rate is given below (doc/model.rst, sections 7.1 and
-9.4).
-
-.. table:: Decoded bit error rate by release, D = 3
-
-   ========  ============  ============
-   Input     Release 1.0   Release 1.1
-   ========  ============  ============
-   0.197%    < 1.8e-6      < 1.8e-6
-   0.388%    2.59e-5       1.11e-5
-   0.592%    1.92e-4       9.80e-5
-   0.795%    1.10e-3       6.90e-4
-   0.993%    4.29e-3       3.71e-3
-   ========  ============  ============
+* The lane is more than twice its planned size of 21,000 cells, because
+  the syndrome array absorbs eight records a cycle into every row.

@@ -149,79 +149,90 @@ The runs are listed below in the order of the plusargs entries. Each row
 gives the cases, what the run adds to the checks of section 2, the rules of
 the specification and interface documents that it covers, and the
 design-review findings (doc/design_review.rst) that it covers. Further
-cases (section 1.4) follow the first in five of the runs.
+cases (section 1.4) follow the first in six of the runs.
 
 .. table:: Runs
 
-   ==========================================================================  ===================  ===========================================  ===========  ========
-   Plusargs                                                                    Cases                Adds                                         Rules        Review
-   ==========================================================================  ===================  ===========================================  ===========  ========
-   ``+test=workload``                                                          workload             sustained traffic at the design error        3.5, 4       R7
-                                                                                                    rate; prints ``FIGURE
-                                                                                                    output_bits_per_cycle`` over the first to
-                                                                                                    last ``dec_valid`` and the power window
-   ``+test=gaps +next=same_row_records,chase_ties``                            gaps,                missing beats anywhere; then records from    int. 1.1,    none
-                                                                               same_row_records,    lane 0 and each other lane for one lane 1    int. 4, 5.2
-                                                                               chase_ties           row in one cycle, for one chunk and for two
-                                                                                                    chunks whose numbers differ in bit 0; then
-                                                                                                    stalled rows whose Chase winners need each
-                                                                                                    step of the least-reliable selection
-   ``+test=high_error +next=core_reset +next_test_mode``                       high_error,          held commits, credit exhaustion and          4.6, 4.10,   R4, R7,
-                                                                               core_reset           Chase results near their limit; then the     6            R11, R14
-                                                                                                    core_reset case in test mode, its
-                                                                                                    mid-stream reset acting from the pin
-   ``+test=core_reset``                                                        core_reset           the case's core reset of 16 cycles in        6, 6.1       R9, R13
-                                                                                                    mid-traffic, released at a random phase;
-                                                                                                    ``STATUS`` polled through it; a counter
-                                                                                                    read in the first cycle after the release
-   ``+test=fabric_reset +case=gaps``                                           gaps                 12 fabric resets of 8 cycles in              6, 6.2       R9
-                                                                                                    mid-traffic, the n-th asserted n cycles
-                                                                                                    into a counter read; three transfers from
-                                                                                                    the first cycle after each release; the
-                                                                                                    core keeps running and counting
-   ``+test=both_resets +case=core_reset``                                      core_reset           both resets asserted together at the         6, 6.2       R9
-                                                                                                    case's core reset at their minimum
-                                                                                                    lengths, then with the fabric reset 6 ns
-                                                                                                    ahead of a 40-cycle core reset and 4 ns
-                                                                                                    behind a 16-cycle one; a transfer in the
-                                                                                                    first cycle after each release, held
-                                                                                                    while the fabric is still in reset
-   ``+test=regs +case=gaps``                                                   gaps                 every register read and written; writes      int. 2,      R9
-                                                                                                    to read-only registers; ``CTRL`` with        2.1, 4
-                                                                                                    ones; every wrong size, three unaligned
-                                                                                                    offsets, six unmapped offsets; IDLE,
-                                                                                                    BUSY, a transfer to another subordinate
-                                                                                                    with 3 wait states; back-to-back
-                                                                                                    transfers across an ERROR; the first
-                                                                                                    access after the fabric reset is a
-                                                                                                    write; counters read while they count;
-                                                                                                    ``CLEAR`` with bit 0 low, idle and while
-                                                                                                    counting; reads during a core reset
-   ``+test=handshake``                                                         own traffic          a core reset of 16 cycles asserted in        3.6, 6.2,    R9
-                                                                                                    each core cycle from 4 before to 30 after    int. 2.1
-                                                                                                    a counter read or a ``CLEAR`` write, then
-                                                                                                    resets of 48 cycles, where a transfer
-                                                                                                    that waits at the reset must end before
-                                                                                                    the release; a counter read after each
-   ``+test=r1_below_array``                                                    r1_below_array       records addressed below the array            4.3, int. 4  R1
-   ``+test=r2_late +next=chase_parity,chase_hit_lane3``                        r2_late,             flips and Chase results at the outgoing      2.2, 3.4,    R2
-                                                                               chase_parity,        read; then a Chase winner from decoder 0     4.8, 4.10,
-                                                                               chase_hit_lane3      whose pattern leaves two errors, one of      5.2
-                                                                                                    them at position 255; then a record from
-                                                                                                    lane 3 on a lane 0 row in its Chase commit
-                                                                                                    cycle, which drops the result
-   ``+test=r3_shared_bit +next=race_lane2,race_traffic,race_lane1``            r3_shared_bit,       shared bits corrected in adjacent chunks;    4.7          R3, R12
-                                                                               race_lane2,          then a race discarded in lane 2, random
-                                                                               race_traffic,        traffic with a race on the second record
-                                                                               race_lane1           that lane 2 sends to lane 0 in a cycle,
-                                                                                                    and a race into lane 0 on the second
-                                                                                                    record from lane 1, seven cycles after
-                                                                                                    the lane 0 commit
-   ``+test=r4_queue_stress +next=queue_stress_lane3,queue_stress_lane0``       r4_queue_stress,     full flip queues and credits; then the       4.10         R4
-                                                                               queue_stress_lane3,  same load on every stored row of lane 3
-                                                                               queue_stress_lane0   and of lane 0, where rows two apart share
-                                                                                                    an error column
-   ==========================================================================  ===================  ===========================================  ===========  ========
+   ========================================================================================================  ===================  ===========================================  ===========  ========
+   Plusargs                                                                                                  Cases                Adds                                         Rules        Review
+   ========================================================================================================  ===================  ===========================================  ===========  ========
+   ``+test=workload``                                                                                        workload             sustained traffic at the design error        3.5, 4       R7
+                                                                                                                                  rate; prints ``FIGURE
+                                                                                                                                  output_bits_per_cycle`` over the first to
+                                                                                                                                  last ``dec_valid`` and the power window
+   ``+test=gaps +next=same_row_records,chase_ties``                                                          gaps,                missing beats anywhere; then records from    int. 1.1,    none
+                                                                                                             same_row_records,    lane 0 and each other lane for one lane 1    int. 4, 5.2
+                                                                                                             chase_ties           row in one cycle, for one chunk and for two
+                                                                                                                                  chunks whose numbers differ in bit 0; then
+                                                                                                                                  stalled rows whose Chase winners need each
+                                                                                                                                  step of the least-reliable selection
+   ``+test=high_error +next=core_reset +next_test_mode``                                                     high_error,          held commits, credit exhaustion and          4.6, 4.10,   R4, R7,
+                                                                                                             core_reset           Chase results near their limit; then the     6            R11, R14
+                                                                                                                                  core_reset case in test mode, its
+                                                                                                                                  mid-stream reset acting from the pin
+   ``+test=core_reset``                                                                                      core_reset           the case's core reset of 16 cycles in        6, 6.1       R9, R13
+                                                                                                                                  mid-traffic, released at a random phase;
+                                                                                                                                  ``STATUS`` polled through it; a counter
+                                                                                                                                  read in the first cycle after the release
+   ``+test=fabric_reset +case=gaps``                                                                         gaps                 12 fabric resets of 8 cycles in              6, 6.2       R9
+                                                                                                                                  mid-traffic, the n-th asserted n cycles
+                                                                                                                                  into a counter read; three transfers from
+                                                                                                                                  the first cycle after each release; the
+                                                                                                                                  core keeps running and counting
+   ``+test=both_resets +case=core_reset``                                                                    core_reset           both resets asserted together at the         6, 6.2       R9
+                                                                                                                                  case's core reset at their minimum
+                                                                                                                                  lengths, then with the fabric reset 6 ns
+                                                                                                                                  ahead of a 40-cycle core reset and 4 ns
+                                                                                                                                  behind a 16-cycle one; a transfer in the
+                                                                                                                                  first cycle after each release, held
+                                                                                                                                  while the fabric is still in reset
+   ``+test=regs +case=gaps``                                                                                 gaps                 every register read and written; writes      int. 2,      R9
+                                                                                                                                  to read-only registers; ``CTRL`` with        2.1, 4
+                                                                                                                                  ones; every wrong size, three unaligned
+                                                                                                                                  offsets, six unmapped offsets; IDLE,
+                                                                                                                                  BUSY, a transfer to another subordinate
+                                                                                                                                  with 3 wait states; back-to-back
+                                                                                                                                  transfers across an ERROR; the first
+                                                                                                                                  access after the fabric reset is a
+                                                                                                                                  write; counters read while they count;
+                                                                                                                                  ``CLEAR`` with bit 0 low, idle and while
+                                                                                                                                  counting; reads during a core reset
+   ``+test=handshake``                                                                                       own traffic          a core reset of 16 cycles asserted in        3.6, 6.2,    R9
+                                                                                                                                  each core cycle from 4 before to 30 after    int. 2.1
+                                                                                                                                  a counter read or a ``CLEAR`` write, then
+                                                                                                                                  resets of 48 cycles, where a transfer
+                                                                                                                                  that waits at the reset must end before
+                                                                                                                                  the release; a counter read after each
+   ``+test=r1_below_array +next=credit_burst,credit_spread,credit_return,pick_share_age,chase_race_reopen``  r1_below_array,      records addressed below the array; then six  4.3, 4.7,    R1, C2,
+                                                                                                             credit_burst,        flips from lane 1 to lane 3 in three beats;  4.10, int.   C3
+                                                                                                             credit_spread,       eight credits of one source freed in one     3.1, int. 4
+                                                                                                             credit_return,       cycle and returned as 7 and 1, into lane 2
+                                                                                                             pick_share_age,      and, twice, into lane 0; a
+                                                                                                             chase_race_reopen    read-modify-write that must start on entry
+                                                                                                                                  10 at age 11 while entry 1 waits at age 12
+                                                                                                                                  on the same row; a record dropped as a race
+                                                                                                                                  one cycle after a decode read of its row,
+                                                                                                                                  which the drop leaves alone
+   ``+test=r2_late +next=chase_parity,chase_hit_lane3``                                                      r2_late,             flips and Chase results at the outgoing      2.2, 3.4,    R2
+                                                                                                             chase_parity,        read; then a Chase winner from decoder 0     4.8, 4.10,
+                                                                                                             chase_hit_lane3      whose pattern leaves two errors, one of      5.2
+                                                                                                                                  them at position 255; then a record from
+                                                                                                                                  lane 3 on a lane 0 row in its Chase commit
+                                                                                                                                  cycle, which drops the result
+   ``+test=r3_shared_bit +next=race_lane2,race_traffic,race_lane1,race_traffic_eco``                         r3_shared_bit,       shared bits corrected in adjacent chunks;    4.7          R3, R12,
+                                                                                                             race_lane2,          then a race discarded in lane 2, random                   C1
+                                                                                                             race_traffic,        traffic at 1.6% errors without a race, a
+                                                                                                             race_lane1,          race into lane 0 on the second record from
+                                                                                                             race_traffic_eco     lane 1, seven cycles after the lane 0
+                                                                                                                                  commit, and random traffic with a race into
+                                                                                                                                  lane 2 on the second record that lane 2
+                                                                                                                                  sends to lane 0 in a cycle
+   ``+test=r4_queue_stress +next=queue_stress_lane3,queue_stress_lane0,queue_stress_pairs``                  r4_queue_stress,     full flip queues and credits; then the same  4.10         R4, C1
+                                                                                                             queue_stress_lane3,  load on every stored row of lane 3 and of
+                                                                                                             queue_stress_lane0,  lane 0, where rows two apart share an error
+                                                                                                             queue_stress_pairs   column, and on lane 0 again with flips of
+                                                                                                                                  one bit in share 0 and in each other share
+   ========================================================================================================  ===================  ===========================================  ===========  ========
 
 The runs take 12 of the 12 allowed entries. The case ``workload_d4`` is
 made for ``DECODERS`` = 4 and cannot run here, because the testbench may
@@ -522,9 +533,9 @@ document. The testbench takes the reading given with each.
   AHB-Lite orders transfers.
 * A read whose core side captured its value just before a core reset may
   return that value or 0. Both are accepted.
-* Commits are held back for lack of credits from an input bit error rate
-  of about 0.05%, far below the 1.56% at which the read-modify-write
-  bandwidth would bind (specification 4.10).
+* Decodes are held back for record slots from an input bit error rate of
+  about 0.2% and for credits from about 0.3%, far below the 1.56% at
+  which the read-modify-write bandwidth would bind (specification 4.10).
 * A fabric reset in mid-traffic returns ``CTRL`` to 0x3 while the core
   runs, against the rule that settings are static while traffic runs. The
   testbench applies fabric resets only to cases whose ``CTRL`` is 0x3.
@@ -554,11 +565,14 @@ The weaknesses below are known.
 * ``scan_en`` is 0 in every run, so scan shifting is tested elsewhere.
   ``test_mode`` is high only in the second case of the ``high_error`` run,
   and the fabric reset is never applied in test mode.
-* The lane 2 race survivor is caught by a random stream, not by a case
-  built for it. Three survivors of section 5 cannot be shown at the ports
-  and have no test, and the stall table survivor of that section is no
-  longer drawn but has no test either. The queue entry survivor of the
-  lane's draw is caught by a random draw of error columns.
+* The lane 2 race survivor has no case built against it: the seed of
+  ``race_traffic`` was drawn for it but gives no race at eight credits,
+  and ``race_traffic_eco``, which gives the race, was drawn with the
+  model alone (doc/model.rst, E1). Three survivors of section 5 cannot be
+  shown at the ports and have no test, and the stall table survivor of
+  that section is no longer drawn but has no test either. The queue cases
+  ``queue_stress_lane0`` and ``queue_stress_pairs`` come from random draws
+  of error columns (doc/model.rst, E2).
 * Four survivors of the lane's draw and one of the Chase's draw have no
   test (section 5.1), and the lane's draw meets its bar exactly.
 * The sign-off command has made the runs only in its mutant check.
