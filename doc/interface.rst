@@ -104,20 +104,32 @@ requires.
 
 .. table:: Transfer outcomes
 
-   ===========================================  ==================================
-   Transfer                                     Outcome
-   ===========================================  ==================================
-   IDLE or BUSY                                 OKAY, no wait state
-   size other than 32 bits, or unaligned        ERROR, no effect
-   offset 0x038 or above                        ERROR, no effect
-   write to a read-only register                OKAY, ignored
-   read of ``CLEAR``                            OKAY, reads 0
-   read of ``ID``, ``CTRL``, ``STATUS``         OKAY, no wait state
-   read of a core-domain register               OKAY, after the handshake
-   write of ``CLEAR``                           OKAY, after the handshake
-   either of the two above, core in reset       OKAY, reads 0, no effect
-   any transfer, fabric in reset                held: ``ahb_hreadyout`` low
-   ===========================================  ==================================
+   ===========================================================  ===========================================
+   Transfer                                                     Outcome
+   ===========================================================  ===========================================
+   IDLE or BUSY                                                 OKAY, no wait state
+   size other than 32 bits, or unaligned                        ERROR, no effect
+   offset 0x038 or above                                        ERROR, no effect
+   write to a read-only register                                OKAY, ignored
+   read of ``CLEAR``                                            OKAY, reads 0
+   read of ``ID``, ``CTRL``, ``STATUS``                         OKAY, no wait state
+   read of a core-domain register                               OKAY, after the handshake
+   write of ``CLEAR``                                           OKAY, after the handshake
+   either of the two above, core in reset                       OKAY, reads 0, no effect
+   any transfer presented while the fabric is in reset          held in its address phase
+                                                                (``ahb_hreadyout`` low), then carried out
+   address phase ended by another subordinate, fabric in reset  ERROR once the block leaves reset, no
+                                                                effect; undefined if ``STATUS`` [0] is low
+                                                                at an ``ahb_hclk`` edge from the address
+                                                                phase to the end of the fabric reset
+   data phase under way when ``ahb_hresetn`` falls              ends after the reset, response and read
+                                                                data undefined; a write of ``CTRL`` or
+                                                                ``CLEAR`` may or may not take effect
+   ===========================================================  ===========================================
+
+The fabric is in reset from the fall of ``ahb_hresetn`` until the register
+block leaves reset, two or three rising edges of ``ahb_hclk`` after the pin
+rises (doc/specification.rst, section 6.2).
 
 A read of a counter while it counts returns the count at one core cycle
 between the address phase and the response; events of that cycle are not

@@ -489,10 +489,13 @@ positions of other rows and are reached when those rows stall.
 6. Resets
 =========
 
-Each reset is asynchronous at its pin, active low, and synchronized in the
-top by two flip-flops on its own clock. All logic behind it uses synchronous
-reset. In ``test_mode`` the synchronizers are bypassed and the pins reset
-the logic directly. The table below gives each reset's effect.
+Each reset pin is asynchronous and active low, and has a two-flop
+synchronizer in the top on its own clock. The fall of the pin clears the
+synchronizer at once, and its release is synchronized, so the internal
+reset ends two or three rising edges of that clock after the pin rises.
+The logic behind the synchronizer uses synchronous reset. In ``test_mode``
+the synchronizers are bypassed and the pins reset the logic directly. The
+table below gives each reset's effect.
 
 .. table:: Resets
 
@@ -514,8 +517,7 @@ synchronizer.
 6.1 Core reset and the soft input
 ---------------------------------
 
-The internal core reset ends two or three rising edges of ``clk`` after
-``rst_n`` rises, depending on the synchronizer. The demapper holds
+The demapper holds
 ``soft_valid`` low while ``rst_n`` is low and for the first two rising edges
 after it rises. The first beat after that is beat 0 of chunk 0, and it must
 be beat 0 of a line chunk. The input stages I1 and I2 have no reset and are
@@ -529,15 +531,32 @@ rises with beat 0 of chunk ``SLOTS``.
 6.2 Fabric reset and AHB-Lite
 -----------------------------
 
-``ahb_hreadyout`` is low while the register block is in reset, which lasts
-two or three rising edges of ``ahb_hclk`` after ``ahb_hresetn`` rises, so
-the first transfer after the reset is held in its address phase until the
-block can take it. This differs from the AHB-Lite recommendation of a high
-``HREADYOUT`` during reset, and the system must drive ``ahb_hready`` from
-this output while no other subordinate owns the data phase. A counter read
-while the core is in reset returns 0 without the handshake. A read that is
-waiting when the core enters reset completes with 0 once the fabric side
-sees the reset.
+The register block is in reset from the fall of ``ahb_hresetn`` until two
+or three rising edges of ``ahb_hclk`` after it rises. ``ahb_hreadyout`` is
+low from the fall of the pin, without waiting for a clock edge, until the
+block leaves reset, and high from the first ``ahb_hclk`` cycle after that.
+With ``ahb_hready`` driven from ``ahb_hreadyout``, a transfer presented
+during the reset is held in its address phase and carried out normally
+once the block leaves reset. This differs from the AHB-Lite recommendation
+of a high ``HREADYOUT`` during reset, and the system must drive
+``ahb_hready`` from this output while no other subordinate owns the data
+phase.
+
+If another subordinate ends the address phase of a transfer to this block
+while the block is in reset, the block keeps ``ahb_hreadyout`` low until
+it leaves reset and then ends that transfer with the two-cycle ERROR
+response (``ahb_hresp`` high with ``ahb_hreadyout`` low for one cycle, then
+both high). A write so answered has no effect. The response to such a
+transfer is undefined if the core is in reset as the fabric side sees it
+(``STATUS`` [0] low) at any ``ahb_hclk`` edge from its address phase to the
+end of the fabric reset. A transfer whose data phase is under way when
+``ahb_hresetn`` falls ends after the reset with an undefined response and
+read data, and a write of ``CTRL`` or ``CLEAR`` in it may or may not take
+effect.
+
+A counter read or a write of ``CLEAR`` while the core is in reset ends
+without the handshake and reads 0. A read that is waiting when the core
+enters reset completes with 0 once the fabric side sees the reset.
 
 
 7. Floorplan
