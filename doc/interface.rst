@@ -56,7 +56,9 @@ for the first two rising edges after it rises.
 ``dec_valid`` is high exactly 6 cycles after each beat of the input, from
 the first beat of chunk ``SLOTS`` after reset on (chunk 14 at three
 decoders). ``dec_data`` then carries the same beat of the chunk ``SLOTS``
-earlier, corrected. ``dec_data`` is not defined while ``dec_valid`` is low.
+earlier, corrected, except the bits of chunks 0 to 5 after a core reset
+that lie in no decoded row (doc/specification.rst, section 6.1).
+``dec_data`` is not defined while ``dec_valid`` is low.
 
 2. Register map
 ===============
@@ -72,12 +74,15 @@ lists every register.
    =======  =================  ======  ===========  ==============================
    0x000    ``ID``             RO      0x45425246   block identifier
    0x004    ``CTRL``           RW      0x00000003   [0] decode enable, [1] Chase
-                                                    enable
+                                                    enable, [31:2] read 0
    0x008    ``STATUS``         RO      see text     [0] core out of reset,
-                                                    [19:16] DECODERS
+                                                    [19:16] DECODERS, other
+                                                    bits read 0
    0x00C    ``CHASE_MAX``      RO      0            longest stall-to-commit time,
                                                     core cycles
    0x010    ``CORRECTED``      RO      0            corrected positions committed
+                                                    by decoders and Chase
+                                                    results
    0x014    ``UNCORRECTABLE``  RO      0            decodes found uncorrectable
    0x018    ``HELD``           RO      0            decodes held for slots or
                                                     credits
@@ -113,9 +118,10 @@ requires.
    write to a read-only register                                OKAY, ignored
    read of ``CLEAR``                                            OKAY, reads 0
    read of ``ID``, ``CTRL``, ``STATUS``                         OKAY, no wait state
+   write of ``CTRL``                                            OKAY, no wait state
    read of a core-domain register                               OKAY, after the handshake
    write of ``CLEAR``                                           OKAY, after the handshake
-   either of the two above, core in reset                       OKAY, reads 0, no effect
+   either of the two above, core in reset                       OKAY, reads 0, no effect, no wait state
    any transfer presented while the fabric is in reset          held in its address phase
                                                                 (``ahb_hreadyout`` low), then carried out
    address phase ended by another subordinate, fabric in reset  ERROR once the block leaves reset, no
@@ -131,10 +137,11 @@ The fabric is in reset from the fall of ``ahb_hresetn`` until the register
 block leaves reset, two or three rising edges of ``ahb_hclk`` after the pin
 rises (doc/specification.rst, section 6.2).
 
-A read of a counter while it counts returns the count at one core cycle
-between the address phase and the response; events of that cycle are not
-included. A clear and an event in the same core cycle leave the counter at
-0. Counters count events of all four lanes added together.
+A counter takes in an event three core cycles after the cycle of the event
+(for a beat, after the edge that takes it). A read returns the count as it
+stands in one core cycle between the address phase and the response. A
+clear leaves the counter at 0, also when it takes in an event in the same
+core cycle. Counters count events of all four lanes added together.
 
 3. Partition ports
 ==================
@@ -178,8 +185,8 @@ from registers.
    ``chase_row``            in     3       local row
    ``chase_flip_valid``     in     6       flip present
    ``chase_flip_pos``       in     48      8 bits a flip, row position
-   ``cfg_decode_enable``    in     1       static
-   ``cfg_chase_enable``     in     1       static
+   ``cfg_decode_enable``    in     1       ``CTRL`` [0], synchronized
+   ``cfg_chase_enable``     in     1       ``CTRL`` [1], synchronized
    ``stat_corrected``       out    4       corrected positions committed
    ``stat_uncorrectable``   out    3       decodes found uncorrectable
    ``stat_held``            out    3       decodes held for slots or credits

@@ -12,12 +12,13 @@ Ebro-FEC zipper-code decoder specification
 Ebro-FEC decodes a zipper code built on an extended BCH(256,239) component
 code with two-error correction over GF(2^8). It accepts 256 soft bits per
 cycle of the 1.0625 GHz core clock and returns 256 decoded bits per cycle
-after a fixed window delay. It is built in ASAP7 from four identical lane
-partitions (``ebro_lane``, instances ``u_lane0`` to ``u_lane3``), one Chase
-partition (``ebro_chase``, instance ``u_chase``) and the top level
-(``ebro_fec``). The ports and registers are listed in the interface document
-(doc/interface.rst). This document gives the function, the timing of every
-pipeline, the resets, the floorplan and the clocking.
+after a fixed delay of ``SLOTS`` chunks (14 at three decoders, 16 at four).
+It is built in ASAP7 from four identical lane partitions (``ebro_lane``,
+instances ``u_lane0`` to ``u_lane3``), one Chase partition (``ebro_chase``,
+instance ``u_chase``) and the top level (``ebro_fec``). The ports and
+registers are listed in the interface document (doc/interface.rst). This
+document gives the function, the timing of every pipeline, the resets, the
+floorplan and the clocking.
 
 The sizing parameter ``DECODERS`` in ``ebro_pkg`` sets the number of decoders
 per lane (3 or 4). It is 3, the value whose lane comes nearest the planned
@@ -172,10 +173,12 @@ Chase partition receives ``soft_mag[767:0]`` (bits 256 to 1023).
 ----------------
 
 Each lane has eight record outputs, two for each destination lane (slot
-``2 x dest + i``), itself included. The top carries them through one register
-stage to the destination's input slot ``2 x source + i``. A record formed in
-a lane's commit cycle ``tc`` is in the lane's output register in ``tc + 1``,
-in the top register in ``tc + 2`` and in the destination's input register in
+``2 x dest + i``), itself included. A cycle's records take the two slots of
+their destination in claimant order, and each claimant's in ascending
+position order. The top carries them through one register stage to the
+destination's input slot ``2 x source + i``. A record formed in a lane's
+commit cycle ``tc`` is in the lane's output register in ``tc + 1``, in the
+top register in ``tc + 2`` and in the destination's input register in
 ``tc + 3``. The destination prepares it there (race filter, target row,
 ``h(p)``, merging) and absorbs it in ``tc + 4``. The record latency ``R`` is
 4 cycles for every pair of lanes, so a correction updates its partner row's
@@ -228,15 +231,26 @@ cycles.
 ------------------
 
 The register block is an AHB-Lite subordinate on ``ahb_hclk``. Its registers
-are in the interface document. Settings cross to the core clock through
-two-stage synchronizers and are static while traffic runs. Counters and the
-``CHASE_MAX`` register live in the core domain and are read through a
-four-phase request and acknowledge handshake, each side through a two-stage
+are in the interface document. ``CTRL`` may change at any time, by a write
+or by a fabric reset. Its value crosses to the core clock through one
+two-stage synchronizer into one register in each lane, so every lane takes
+the new value of a bit in the same core cycle, at most four core cycles
+after ``CTRL`` changes in the register block (at the end of the write, or
+as the block enters its reset). Decodes, stall offers and Chase results
+around that time use the old or the new value of each bit.
+
+Counters and the ``CHASE_MAX`` register live in the core domain. A counter
+takes in an event three core cycles after the cycle of the event (for a
+beat, after the edge that takes it). They are read through a four-phase
+request and acknowledge handshake, each side through a two-stage
 synchronizer. The core side captures the addressed counter into a holding
 register in the cycle in which it sees the request, and the fabric side
-returns that value. An AHB read of a counter therefore returns its value in
-one core cycle between the address phase and the response, and takes four
-to five wait states.
+returns that value, so a read returns the count as it stands in one core
+cycle between the address phase and the response. At the func clock periods
+of section 8, a counter read or a write of ``CLEAR`` takes four to five wait
+states, and five to six when its address phase ends with the data phase of
+another one, because a new request waits until the previous acknowledge has
+fallen back through both synchronizers.
 
 
 4. Lane partition
@@ -365,13 +379,14 @@ section 4.6.
 ------------------------------------
 
 A decode in the row's third pass (window position ``w = W - 3``) that finds
-its row uncorrectable offers
-``{chunk, local row, syndrome}`` to the Chase partition, if stalls are
-enabled (``cfg_chase_enable``) and the lane's stall table has a free entry.
-Of several in one cycle the lowest decoder offers. The stall table has four
-entries. Each holds the row, an age counter started at the offer and a flag
-set by any later update of the row. An entry is freed when its result
-commits or is dropped, or when its age reaches 40 cycles.
+its row uncorrectable offers ``{chunk, local row, syndrome}`` to the Chase
+partition, if stalls are enabled (``cfg_chase_enable``) and the lane's stall
+table has a free entry. A decode whose row was updated from its read to its
+commit does not offer. Of several fresh ones in one cycle the lowest decoder
+offers. The stall table has four entries. Each holds the row, an age counter
+started at the offer and a flag set by any later update of the row. An entry
+is freed when its result commits or is dropped, or when its age reaches 40
+cycles.
 
 A Chase result for a row with no entry, with its flag set, or that fails a
 rule of section 4.6 is dropped. A committed result clears the row's
@@ -512,21 +527,28 @@ table below gives each reset's effect.
 
 The minimum lengths cover the synchronizer, the three-stage partition reset
 path and the handshake, whose other side sees the reset after its own
-synchronizer.
+synchronizer. They hold at the func clock periods of section 8. At longer
+periods each reset must last at least 16 ``clk`` cycles and 8 ``ahb_hclk``
+cycles.
 
 6.1 Core reset and the soft input
 ---------------------------------
 
-The demapper holds
-``soft_valid`` low while ``rst_n`` is low and for the first two rising edges
-after it rises. The first beat after that is beat 0 of chunk 0, and it must
-be beat 0 of a line chunk. The input stages I1 and I2 have no reset and are
-as deep as the synchronizer, so a beat at the third edge is accepted. After
-a core reset alone with the line running, the demapper restarts at a chunk
-boundary. Rows of chunks 0 to 6 after the reset have virtual halves from
-before it, so they are never decoded or offered to the Chase; their bits are
-still corrected through the rows that store or share them. ``dec_valid``
-rises with beat 0 of chunk ``SLOTS``.
+``dec_valid`` may stay high, with the outputs of beats taken before
+``rst_n`` fell, up to the second rising edge of ``clk`` after the fall, and
+is low from the third. The demapper holds ``soft_valid`` low while ``rst_n``
+is low and for the first two rising edges after it rises. The first beat
+after that is beat 0 of chunk 0, and it must be beat 0 of a line chunk. The
+input stages I1 and I2 have no reset and are as deep as the synchronizer, so
+a beat at the third edge is accepted. After a core reset alone with the line
+running, the demapper restarts at a chunk boundary. Rows of chunks 0 to 6
+after the reset have virtual halves from before it, so they are never
+decoded or offered to the Chase. A bit of chunk ``c`` in column ``j`` lies
+only in the row of chunk ``c`` that stores it and in the row of chunk
+``c + d(j)``, so where ``c + d(j)`` is 6 or less the bit lies in no decoded
+row and is output as received (all of chunk 0 except columns 112 to 127,
+down to columns 0 to 31 of chunk 5). ``dec_valid`` rises with beat 0 of
+chunk ``SLOTS``.
 
 6.2 Fabric reset and AHB-Lite
 -----------------------------
@@ -555,8 +577,12 @@ read data, and a write of ``CTRL`` or ``CLEAR`` in it may or may not take
 effect.
 
 A counter read or a write of ``CLEAR`` while the core is in reset ends
-without the handshake and reads 0. A read that is waiting when the core
-enters reset completes with 0 once the fabric side sees the reset.
+without the handshake and with no wait state, and reads 0. A read that is
+waiting when the core enters reset completes with 0 once the fabric side
+sees the reset. ``STATUS`` [0], and whether a counter read or ``CLEAR``
+takes the handshake, follow either edge of ``rst_n`` within four ``clk``
+cycles plus three ``ahb_hclk`` cycles. A counter read in that time returns
+0 or a value that the counter held then.
 
 
 7. Floorplan
@@ -604,6 +630,10 @@ The clocks are given in the table below.
    ``ahb_hclk``     fabric_clk    2.5 ns       8 ns         asynchronous to
                                                             core_clk
    ===============  ============  ===========  ===========  =================
+
+The minimum reset lengths of section 6 and the wait states of section 3.6
+hold at the func periods of the table. ``ahb_hclk`` may stop while no
+transfer to the block is in its data phase.
 
 Scan is full and mux-D, with eight chains in each lane and in the Chase
 partition and four in the top (three on core_clk, one on fabric_clk), 44 in

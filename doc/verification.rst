@@ -137,10 +137,10 @@ the table is the one the testbench uses.
                                 reset
    ===========================  ================================================  ===============
 
-The counter window reaches 8 edges before the address phase because the
-counters count at an internal stage behind the pins that the specification
-does not fix. The limit of 24 wait states is three times the "about eight"
-of section 3.6 of the specification.
+The counter window reaches 8 edges before the address phase, more than the
+three core cycles after which a counter takes in a beat (specification
+3.6). The limit of 24 wait states is four times the six of section 3.6 of
+the specification.
 
 3. Runs
 =======
@@ -514,31 +514,12 @@ for writes and fetches.
 The points below are open in the specification or the interface
 document. The testbench takes the reading given with each.
 
-* The cycle at which a falling ``rst_n`` reaches ``dec_valid`` and
-  ``dec_data`` is not given. The testbench judges no output in the 16
-  cycles from each fall.
-* ``CTRL`` [31:2] and the ``STATUS`` bits other than [0] and [19:16] have
-  no stated value. Only the case file fixes them.
-* The delay of ``STATUS`` [0] after either edge of the core reset is not
-  given. The testbench asks only that it reads 0 at least once during or
-  shortly after a core reset of 16 cycles.
-* The internal stage at which the counters count is not given, so the
-  cycle whose value a counter read returns is known only to within that
-  stage. The testbench allows 8 edges.
-* The number of wait states of a core-domain read is given as about eight,
-  and for a read while the core is in reset as "without the handshake".
-  The testbench uses 2 to 24 and at most 3.
 * The order of a write and a following read of ``CTRL`` in back-to-back
   transfers is not stated. The testbench expects the written value, as
   AHB-Lite orders transfers.
-* A read whose core side captured its value just before a core reset may
-  return that value or 0. Both are accepted.
 * Decodes are held back for record slots from an input bit error rate of
   about 0.2% and for credits from about 0.3%, far below the 1.56% at
   which the read-modify-write bandwidth would bind (specification 4.10).
-* A fabric reset in mid-traffic returns ``CTRL`` to 0x3 while the core
-  runs, against the rule that settings are static while traffic runs. The
-  testbench applies fabric resets only to cases whose ``CTRL`` is 0x3.
 * The case ``workload_d4`` cannot be checked at the top, because the
   testbench may not override ``DECODERS``.
 
@@ -547,11 +528,19 @@ document. The testbench takes the reading given with each.
 
 The weaknesses below are known.
 
-* Outputs are not judged in the 16 cycles after each fall of ``rst_n``.
+* Outputs are not judged in the 16 cycles after each fall of ``rst_n``,
+  although ``dec_valid`` is low from the third edge (specification 6.1).
 * Counter values are checked against the pins only for ``BEATS``. The
   others rest on the model, apart from the rules of section 2.
 * The counter window of 8 edges lets a counter that lags by up to 8 cycles
   pass.
+* A core-domain read may take 2 to 24 wait states with the core running
+  and up to 3 with the core in reset, against four to six and none in
+  specification 3.6 and 6.2.
+* ``STATUS`` [0] need only read 0 once during or shortly after a core
+  reset of 16 cycles, not within the delay of specification 6.2.
+* Fabric resets are applied only in cases whose ``CTRL`` is 0x3, so a
+  fabric reset never changes ``CTRL`` while traffic runs.
 * ``dec_data`` is not compared while ``dec_valid`` is low, and
   ``ahb_hrdata`` only in read responses, because neither is defined then.
   Faults that show only there are not caught.
