@@ -492,13 +492,15 @@ candidate nothing is returned.
 5.3 Why the search stays in the real half
 -----------------------------------------
 
-A row's 256 magnitudes lie in 128 different stored rows, and the banks' free
-slots give eight reads per four cycles, so the virtual-half magnitudes
-cannot be gathered at this rate. Every bit lies in the real half of exactly
-one row, so the search still reaches every bit, through the row that stores
-it. A stalled row with errors only at low-magnitude virtual positions and a
-clean real half gets no valid candidate here. Those errors are real-half
-positions of other rows and are reached when those rows stall.
+The customer's requirements ask for the four least reliable positions of
+the whole 256-bit row, with magnitudes fetched from every lane. The search
+built does not meet this (section 10). A row's 256 magnitudes lie in 128
+different stored rows, and the banks' free slots give eight reads per four
+cycles, so the virtual-half magnitudes cannot be gathered at this rate.
+Every bit lies in the real half of exactly one row, so a bit is searched
+only through the row that stores it, and only when that row stalls. A
+stalled row with errors only at low-magnitude virtual positions and a clean
+real half gets no valid candidate here.
 
 
 6. Resets
@@ -658,8 +660,9 @@ while an IR check run alone then takes no power for that partition.
 10. Known limitations
 =====================
 
-The reference model and the runs found the limits below in the frozen
-design. They are properties of the function, not misses of sign-off.
+The reference model and the runs found the limits below in the design.
+They are properties of the function, not misses of sign-off. The Chase
+search is also a miss against the customer's requirements.
 
 * At three decoders decodes are held from an input error rate of about
   0.2%, mostly for record slots, and for credits from about 0.3%, since a
@@ -670,5 +673,19 @@ design. They are properties of the function, not misses of sign-off.
 * The decoded error rate against the input error rate is given in
   doc/model.rst, section 7.5.
 * Most Chase results are dropped, so the Chase partition gains little.
+* The Chase search does not meet the requirements. They have the Chase
+  partition fetch the virtual row and try 16 test patterns on the four
+  least reliable positions of the whole 256-bit row, with magnitudes
+  fetched from every lane. The partition built picks the four least
+  reliable of the row's 128 real positions only, from its own banks, and
+  costs a virtual flip at 8 without a magnitude (sections 5.2 and 5.3).
+  For an idealized search over all 256 positions, doc/model.rst section 7.2
+  gives: "It is not better than the real-half search at any point of the
+  study, so the restriction of the specification costs nothing measurable
+  at these rates." The study is the error-rate study of that document's
+  section 7.1 (``python3 model/studies.py error_rate --credits 4``, 160
+  chunks at seed 31, three decoders), where the idealized search gives
+  2.77e-5 against 2.59e-5 at 0.388% input. It was made at four credits,
+  not at the design's eight.
 * The lane is more than twice its planned size of 21,000 cells, because
   the syndrome array absorbs eight records a cycle into every row.
