@@ -104,26 +104,6 @@ does not read the netlists or the top's own LEF and Liberty, so the check
 cannot tie these to a sign-off run by checksum. They are written from
 ``final.odb``, which the same final stage wrote with the DEF.
 
-1.3 Release 1.1
----------------
-
-``make release-1.1`` writes release 1.1's views into
-``build/handoff-1.1``: the lane and the top from the credit ECO
-(``build/eco/pnr``), the Chase from release 1.0, each level with the SPEF
-files of its release run (``build/signoff-release-1.1``). Each level's
-layout folder is a make variable (``HANDOFF_LAYOUT_NAME``). The top's
-outline, pins, floorplan, clock ports and port budgets are those of
-release 1.0, and so is its layout: only the lane's views and GDS change.
-
-The ECO lane meets the same port budgets, but its tree is later and more
-spread: the mean clock arrival at its registers is 323 ps at SS against
-280 ps in release 1.0, and its skew 73 ps against 20 ps (the ECO lane's
-and release 1.0's whole runs). Its outputs leave it 68 ps later on
-average and up to 168 ps later than release 1.0's. The ECO held each port
-to what release 1.0's top had in hand through it, less 10 ps (runs/030),
-so the delivered top meets timing with them; a parent that times a lane
-on its own must use release 1.1's views.
-
 2. Floorplan
 ============
 
@@ -292,8 +272,9 @@ corner. Its per-instance slack is given below.
 5.1 Reset behaviour
 -------------------
 
-Each reset is asynchronous at its pin, active low, and synchronized in the
-top by two flops on its own clock. The logic behind it is reset
+Each reset is asynchronous at its pin and active low. Its fall clears a
+two-flop synchronizer in the top at once, and its release passes through
+that synchronizer on the reset's own clock. The logic behind it is reset
 synchronously, and the partitions receive their ``rst_n`` from the top's
 three-stage partition reset path. The behaviour of each reset alone, and
 of both together, is given below.
@@ -316,10 +297,13 @@ of both together, is given below.
                                                      until the block is ready
    ===================  ===========================  ===========================  ========================
 
-While the register block is in reset, ``ahb_hreadyout`` is low, unlike
-the AHB-Lite recommendation. The system must drive ``ahb_hready`` from
-that output while no other subordinate owns the data phase. A counter read
-while the core is in reset returns 0 without the handshake.
+``ahb_hreadyout`` is low from the fall of ``ahb_hresetn`` until the
+register block leaves reset, unlike the AHB-Lite recommendation. The system
+must drive ``ahb_hready`` from that output while no other subordinate owns
+the data phase. A transfer whose address phase another subordinate ends
+during the fabric reset gets an ERROR response once the block leaves
+reset (doc/specification.rst, section 6.2). A counter read while the core
+is in reset returns 0 without the handshake.
 
 5.2 Demapper after a core reset
 -------------------------------
@@ -329,9 +313,10 @@ the first two rising edges of ``clk`` after it rises. The first beat after
 that is beat 0 of chunk 0 and must be beat 0 of a line chunk. After a core
 reset alone with the line running, the demapper restarts at a chunk
 boundary. Rows of chunks 0 to 6 after the reset hold virtual halves from
-before it, so they are never decoded or offered to the Chase, and
-``dec_valid`` rises with beat 0 of chunk ``SLOTS`` (chunk 14 at three
-decoders).
+before it, so they are never decoded or offered to the Chase, and a bit
+that lies in none of the decoded rows is output as received
+(doc/specification.rst, section 6.1). ``dec_valid`` rises with beat 0 of
+chunk ``SLOTS`` (chunk 14 at three decoders).
 
 6. Scan
 =======
@@ -357,7 +342,9 @@ The top brings all 44 chains out on ``scan_in[43:0]`` and
 ``scan_out[43:0]``. Shift runs at 8 ns on both clocks (125 MHz).
 ``scan_en`` high selects the scan input of every flop and opens every
 clock gate. ``test_mode`` bypasses the reset synchronizers, so the reset
-pins act on the logic directly. Both must be 0 in functional mode and 1
+pins act on the logic directly. The four flops of the two reset
+synchronizers have an asynchronous clear, which no scan flop has, and stay
+off the chains. Both must be 0 in functional mode and 1
 through every shift cycle. The tester must hold ``rst_n`` and
 ``ahb_hresetn`` high during shift, because with ``test_mode`` high a low
 reset would clear the chains. Every chain was flushed in simulation at

@@ -537,8 +537,8 @@ cycles.
 ---------------------------------
 
 ``dec_valid`` may stay high, with the outputs of beats taken before
-``rst_n`` fell, up to the second rising edge of ``clk`` after the fall, and
-is low from the third. The demapper holds ``soft_valid`` low while ``rst_n``
+``rst_n`` fell, up to the first rising edge of ``clk`` after the fall, and
+is low from the second. The demapper holds ``soft_valid`` low while ``rst_n``
 is low and for the first two rising edges after it rises. The first beat
 after that is beat 0 of chunk 0, and it must be beat 0 of a line chunk. The
 input stages I1 and I2 have no reset and are as deep as the synchronizer, so
@@ -679,13 +679,10 @@ search is also a miss against the customer's requirements.
   fetched from every lane. The partition built picks the four least
   reliable of the row's 128 real positions only, from its own banks, and
   costs a virtual flip at 8 without a magnitude (sections 5.2 and 5.3).
-  For an idealized search over all 256 positions, doc/model.rst section 7.2
-  gives: "It is not better than the real-half search at any point of the
-  study, so the restriction of the specification costs nothing measurable
-  at these rates." The study is the error-rate study of that document's
-  section 7.1 (``python3 model/studies.py error_rate --credits 4``, 160
-  chunks at seed 31, three decoders), where the idealized search gives
-  2.77e-5 against 2.59e-5 at 0.388% input. It was made at four credits,
-  not at the design's eight.
+  In the model's study of an idealized search over all 256 positions
+  (doc/model.rst section 7.2, ``python3 model/studies.py error_rate``, 160
+  chunks at seed 31, three decoders, eight credits) that search gives a
+  decoded error rate of 5.55e-5 against 1.11e-5 for the real half at
+  0.388% input, and is better only at 1.193% (8.02e-3 against 8.17e-3).
 * The lane is more than twice its planned size of 21,000 cells, because
   the syndrome array absorbs eight records a cycle into every row.

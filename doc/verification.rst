@@ -529,7 +529,7 @@ document. The testbench takes the reading given with each.
 The weaknesses below are known.
 
 * Outputs are not judged in the 16 cycles after each fall of ``rst_n``,
-  although ``dec_valid`` is low from the third edge (specification 6.1).
+  although ``dec_valid`` is low from the second edge (specification 6.1).
 * Counter values are checked against the pins only for ``BEATS``. The
   others rest on the model, apart from the rules of section 2.
 * The counter window of 8 edges lets a counter that lags by up to 8 cycles
