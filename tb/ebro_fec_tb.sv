@@ -170,6 +170,12 @@ module ebro_fec_tb;
   int   fabric_resets;
   int   fabric_releases;
 
+  // Rising edges of ahb_hclk, numbered from 1, and the first edge that
+  // samples ahb_hresetn low (fall) and high again (rise) in the last pulse.
+  int   fabric_edges;
+  int   fabric_fall_edge;
+  int   fabric_rise_edge;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -319,10 +325,16 @@ module ebro_fec_tb;
   // ==========================================================================
 
   always @(posedge ahb_hclk) begin : fabric_pins
-    if (ahb_hresetn !== 1'b1)
+    fabric_edges++;
+    if (ahb_hresetn !== 1'b1) begin
+      if (fabric_low_edges == 0)
+        fabric_fall_edge = fabric_edges;
       fabric_low_edges++;
-    else
+    end else begin
+      if (fabric_low_edges != 0)
+        fabric_rise_edge = fabric_edges;
       fabric_low_edges = 0;
+    end
   end
 
   // The register block is in reset from the second edge after the fall.
@@ -466,6 +478,9 @@ module ebro_fec_tb;
   int          xfer_held  [0:XFER_MAX-1];
   int          xfer_start [0:XFER_MAX-1];
   int          xfer_end   [0:XFER_MAX-1];
+  // the same two events as fabric edges (fabric_edges)
+  int          xfer_start_fabric [0:XFER_MAX-1];
+  int          xfer_end_fabric   [0:XFER_MAX-1];
   bit          ahb_aborted;
 
   function automatic transfer_t nonseq(input logic write, input logic [11:0] addr,
@@ -517,6 +532,8 @@ module ebro_fec_tb;
       xfer_held[i]  = 0;
       xfer_start[i] = -1;
       xfer_end[i]   = -1;
+      xfer_start_fabric[i] = -1;
+      xfer_end_fabric[i]   = -1;
     end
     ahb_aborted = 1'b0;
     error_first = 1'b0;
@@ -572,10 +589,13 @@ module ebro_fec_tb;
           error_first     = 1'b0;
           xfer_done[data] = 1'b1;
           xfer_end[data]  = core_edges;
+          xfer_end_fabric[data] = fabric_edges + 1;
         end
       end
 
-      // address phase held
+      // the address phase ends at the coming edge, or is held
+      if (!stop && ready && address >= 0)
+        xfer_start_fabric[address] = fabric_edges + 1;
       if (!stop && !ready && address >= 0) begin
         xfer_held[address]++;
         if (xfer_held[address] > AHB_TIMEOUT) begin
@@ -1031,6 +1051,162 @@ module ebro_fec_tb;
       end
     join
     end_stream("after the stream", 1'b0);
+    run_fabric_reset_transfers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Transfers caught by a fabric reset
+  // --------------------------------------------------------------------------
+
+  // A read of BEATS or a write of 1 to CTRL (reset value 3).
+  function automatic transfer_t caught_transfer(input bit write);
+    return nonseq(write, write ? ADDR_CTRL : ADDR_BEATS, 32'h1);
+  endfunction
+
+  function automatic string caught_name(input bit write);
+    return write ? "CTRL write" : "BEATS read";
+  endfunction
+
+  // The manager presents the transfer after edge F0, and ahb_hresetn falls
+  // between F0 and F1, before the falling edge at which the manager samples
+  // ahb_hready; the block owns ahb_hready. ahb_hreadyout is low from the fall
+  // of the pin, so the address phase does not end at F1: it is held through
+  // the reset and ends at the first edge after the block has left reset, two
+  // or three edges after the pin rises. The transfer is then carried out
+  // normally. The caller is at a drive point after F0.
+  task automatic reset_at_address(input bit write);
+    string what;
+    bit    low_at_f1;
+    int    ended;
+    int    risen;
+    what = $sformatf("%s presented as ahb_hresetn falls", caught_name(write));
+    low_at_f1 = 1'b0;
+    fork
+      begin
+        xfer[0] = caught_transfer(write);
+        ahb_run(1, 1'b1);
+      end
+      begin
+        #((fabric_period / 2.0 - fabric_drive - 0.1) * $urandom_range(1, 1000) / 1000.0);
+        ahb_hresetn = 1'b0;
+        fabric_resets++;
+        @(negedge ahb_hclk);
+        #(fabric_period / 2.0 - 0.05);
+        low_at_f1 = (ahb_hreadyout === 1'b0);
+        repeat (FABRIC_RESET_MIN) @(posedge ahb_hclk);
+        #(fabric_drive + fabric_phase());
+        ahb_hresetn = 1'b1;
+        fabric_releases++;
+        fabric_sync();
+      end
+    join
+    // F1 is the first edge after the fall, F9 the first after the rise. The
+    // block leaves reset at F10 or F11, and the address phase ends at the
+    // next edge.
+    ended = xfer_start_fabric[0] - fabric_fall_edge + 1;
+    risen = fabric_rise_edge - fabric_fall_edge + 1;
+    if (!low_at_f1)
+      fail($sformatf("%s: ahb_hreadyout is high at F1 with ahb_hresetn low since before F1", what));
+    if (ended < risen + 2 || ended > risen + 3)
+      fail($sformatf("%s: its address phase ends at F%0d, with the pin low from F1 to F%0d; F%0d or F%0d expected",
+                     what, ended, risen - 1, risen + 2, risen + 3));
+    if (!xfer_done[0] || xfer_error[0])
+      fail($sformatf("%s: done %b, ERROR %b", what, xfer_done[0], xfer_error[0]));
+    else if (!write)
+      check_beats(0, 0, what);
+    if (write) begin
+      expect_fast_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, what);
+      reg_write(ADDR_CTRL, CTRL_RESET);
+    end
+  endtask
+
+  // Another subordinate answers a transfer with `waits` wait states, and the
+  // transfer behind it selects the block. ahb_hresetn falls in cycle
+  // `fall_cycle` of the other transfer's data phase, so that the other
+  // subordinate's HREADY ends the block's address phase while the pin is low
+  // (cycle 2, 4 to 6 waits) or on the second or third edge after it rises
+  // (cycle 1, 9 or 10 waits). A block in reset then keeps ahb_hreadyout low
+  // until it leaves reset and answers with the two-cycle ERROR response,
+  // and a write so answered has no effect.
+  task automatic reset_behind_other(input int waits, input int fall_cycle, input bit write);
+    string     what;
+    transfer_t other;
+    int        ended;
+    bit        taken;
+    what = $sformatf("%s behind %0d wait states of another subordinate, ahb_hresetn falling in cycle %0d of them",
+                     caught_name(write), waits, fall_cycle);
+    other             = nonseq(1'b0, ADDR_ID, 32'h0);
+    other.select      = 1'b0;
+    other.other_waits = 4'(waits);
+    xfer[0] = other;
+    xfer[1] = caught_transfer(write);
+    fork
+      ahb_run(2, 1'b1);
+      begin
+        repeat (fall_cycle) @(posedge ahb_hclk);
+        #(fabric_drive);
+        fabric_reset_pulse(FABRIC_RESET_MIN);
+        fabric_sync();
+      end
+    join
+
+    // bus timing of the step
+    ended = xfer_start_fabric[1];
+    if (xfer_start_fabric[0] != fabric_fall_edge - fall_cycle ||
+        (waits <= 6 && !(ended >= fabric_fall_edge && ended < fabric_rise_edge)) ||
+        (waits > 6 && !(ended == fabric_rise_edge + 1 || ended == fabric_rise_edge + 2)))
+      fail($sformatf("%s: bench timing: address phases end at edges %0d and %0d, pin low from %0d to %0d",
+                     what, xfer_start_fabric[0], ended, fabric_fall_edge, fabric_rise_edge - 1));
+
+    // On the third edge after the rise the block may already be out of
+    // reset, and it then carries the transfer out normally.
+    taken = (ended == fabric_rise_edge + 2) && xfer_done[1] && !xfer_error[1];
+    if (!xfer_done[1])
+      fail($sformatf("%s: no response", what));
+    else if (taken && !write)
+      check_beats(1, 0, {what, ", taken out of reset"});
+    else if (!taken && !xfer_error[1])
+      fail($sformatf("%s: ends OKAY with %h, ERROR expected", what, xfer_rdata[1]));
+    else if (!taken && (xfer_end_fabric[1] < fabric_rise_edge + 3 || xfer_end_fabric[1] > fabric_rise_edge + 4))
+      fail($sformatf("%s: ERROR ends on edge %0d after the pin rose; the block leaves reset on the second or third, and its two cycles follow",
+                     what, xfer_end_fabric[1] - fabric_rise_edge + 1));
+    if (write) begin
+      expect_fast_read(ADDR_CTRL, taken ? 32'h1 : CTRL_RESET, 32'hFFFF_FFFF,
+                       {what, taken ? ": CTRL after the write" : ": CTRL after the ERROR"});
+      reg_write(ADDR_CTRL, CTRL_RESET);
+    end
+  endtask
+
+  // Both kinds of step on a clean stream at full rate, after the case.
+  task automatic run_fabric_reset_transfers();
+    int base_resets;
+    base_resets  = fabric_resets;
+    traffic_on   = 1'b1;
+    traffic_stop = 1'b0;
+    fork
+      traffic_loop();
+    join_none
+    core_wait(20);
+    for (int write = 0; write < 2; write++) begin
+      // a STATUS read leaves its value in the read data
+      fabric_sync();
+      expect_fast_read(ADDR_STATUS, 32'h1, 32'h1, "STATUS before a fabric reset");
+      reset_at_address(write[0]);
+      fabric_sync();
+      read_beats(0, "BEATS read after a transfer held through the fabric reset");
+    end
+    for (int write = 0; write < 2; write++)
+      for (int waits = 4; waits <= 10; waits++)
+        if (waits <= 6 || waits >= 9) begin
+          fabric_sync();
+          read_beats(0, "BEATS read before a fabric reset behind another subordinate");
+          reset_behind_other(waits, waits <= 6 ? 2 : 1, write[0]);
+          fabric_sync();
+          read_beats(0, "BEATS read after an ERROR for the fabric reset");
+        end
+    $display("fabric resets across transfers: %0d", fabric_resets - base_resets);
+    traffic_stop = 1'b1;
+    core_wait(2);
   endtask
 
   // Both resets asserted together. A positive lead starts the fabric reset
@@ -1471,6 +1647,9 @@ module ebro_fec_tb;
     valid_mismatch_cycles = 0;
     rule_disagreements    = 0;
     fabric_low_edges      = 0;
+    fabric_edges          = 0;
+    fabric_fall_edge      = 0;
+    fabric_rise_edge      = 0;
     fabric_resets         = 0;
     fabric_releases       = 0;
     watchdog_cycles       = 40000;
