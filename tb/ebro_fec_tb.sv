@@ -31,6 +31,8 @@ module ebro_fec_tb;
   localparam logic [11:0] ADDR_CHASE_MAX     = 12'h00C;
   localparam logic [11:0] ADDR_CORRECTED     = 12'h010;
   localparam logic [11:0] ADDR_STALLS        = 12'h01C;
+  localparam logic [11:0] ADDR_CHASE_COMMITS = 12'h020;
+  localparam logic [11:0] ADDR_CHASE_DROPS   = 12'h024;
   localparam logic [11:0] ADDR_BEATS         = 12'h030;
   localparam logic [11:0] ADDR_CLEAR         = 12'h034;
 
@@ -949,59 +951,91 @@ module ebro_fec_tb;
       fail("the second stream gives no output");
   endtask
 
-  // Mid-stream core resets from the case: STATUS shows each one, and a
-  // counter read in the first cycle after each release is answered.
-  task automatic run_core_reset();
+  // Mid-stream core resets from the case: STATUS shows each one, a counter
+  // read in the first cycle after each release is answered, and the Chase
+  // counters are still 0 some 40 cycles after the release, before any row
+  // can stall: a Chase request or result counted then is left over from
+  // before the reset.
+  task automatic core_reset_stream();
     int          falls;
     int          rises;
     int          seen_low;
     int          tries;
     logic [31:0] status;
-    start_case(1'b0);
-    falls = 0;
+    falls = core_falls;
     fork
       play_case();
-      while (stream_pos >= 0 || falls == 0) begin
-        wait (core_falls > falls || stream_pos < 0);
-        if (core_falls > falls) begin
-          falls++;
-          rises = core_rises;
-          fabric_sync();
+      begin
+        wait (stream_pos >= 0);
+        while (stream_pos >= 0) begin
+          wait (core_falls > falls || stream_pos < 0);
+          if (core_falls > falls) begin
+            falls++;
+            rises = core_rises;
+            fabric_sync();
 
-          // STATUS back to back into the reset
-          for (int i = 0; i < 4; i++)
-            xfer[i] = nonseq(1'b0, ADDR_STATUS, 32'h0);
-          ahb_run(4, 1'b0);
-          seen_low = 0;
-          for (int i = 0; i < 4; i++) begin
-            if (xfer_waits[i] != 0 || xfer_error[i])
-              fail("STATUS read during the core reset has wait states or ERROR");
-            if (xfer_rdata[i][0] === 1'b0)
-              seen_low++;
+            // STATUS back to back into the reset
+            for (int i = 0; i < 4; i++)
+              xfer[i] = nonseq(1'b0, ADDR_STATUS, 32'h0);
+            ahb_run(4, 1'b0);
+            seen_low = 0;
+            for (int i = 0; i < 4; i++) begin
+              if (xfer_waits[i] != 0 || xfer_error[i])
+                fail("STATUS read during the core reset has wait states or ERROR");
+              if (xfer_rdata[i][0] === 1'b0)
+                seen_low++;
+            end
+
+            // first cycle after the release
+            wait (core_rises > rises);
+            fabric_sync();
+            read_beats(0, "first read after the core reset");
+            tries = 0;
+            do begin
+              reg_read(ADDR_STATUS, status);
+              if (status[0] === 1'b0)
+                seen_low++;
+              tries++;
+            end while (status[0] !== 1'b1 && tries < 12);
+            if (status[0] !== 1'b1)
+              fail("STATUS does not show the core out of reset after its release");
+            if (seen_low == 0)
+              fail("STATUS never shows the core in reset during a core reset");
+            read_beats(0, "read after the core reset");
+            wait (high_edges >= 40);
+            fabric_sync();
+            expect_read(ADDR_STALLS, 32'h0, 32'hFFFF_FFFF, "STALLS 40 cycles after the core reset");
+            expect_read(ADDR_CHASE_COMMITS, 32'h0, 32'hFFFF_FFFF,
+                        "CHASE_COMMITS 40 cycles after the core reset");
+            expect_read(ADDR_CHASE_DROPS, 32'h0, 32'hFFFF_FFFF,
+                        "CHASE_DROPS 40 cycles after the core reset");
+          end else begin
+            break;
           end
-
-          // first cycle after the release
-          wait (core_rises > rises);
-          fabric_sync();
-          read_beats(0, "first read after the core reset");
-          tries = 0;
-          do begin
-            reg_read(ADDR_STATUS, status);
-            if (status[0] === 1'b0)
-              seen_low++;
-            tries++;
-          end while (status[0] !== 1'b1 && tries < 12);
-          if (status[0] !== 1'b1)
-            fail("STATUS does not show the core out of reset after its release");
-          if (seen_low == 0)
-            fail("STATUS never shows the core in reset during a core reset");
-          read_beats(0, "read after the core reset");
-        end else begin
-          break;
         end
       end
     join
+  endtask
+
+  // The core_reset case, then chase_reset (tests/cases/chase_reset.py),
+  // whose core resets of minimum length fall around a Chase start, after a
+  // reset from the pin.
+  task automatic run_core_reset();
+    start_case(1'b0);
+    core_reset_stream();
     end_stream("after the stream", 1'b1);
+
+    core_sync();
+    #(core_phase());
+    rst_n = 1'b0;
+    core_falls++;
+    core_wait(4);
+    load_case("chase_reset");
+    fabric_sync();
+    write_config(case_cfg);
+    core_sync();
+    core_reset_stream();
+    end_stream("after chase_reset", 1'b1);
   endtask
 
   // Fabric resets of minimum length in mid-traffic, asserted in each cycle
