@@ -17,7 +17,6 @@ module reset_x_tb;
   localparam int  CORE_RESET    = 16;
   localparam int  FABRIC_RESET  = 8;
   localparam int  AFTER_CYCLES  = 64;
-  localparam int  ASSERT_DELAY  = 16;
 
   // ==========================================================================
   // Clocks and resets
@@ -186,18 +185,6 @@ module reset_x_tb;
       fabric_cycle++;
     end
   end
-
-  // The Chase result_latency assertion compares with start 16 cycles back,
-  // which after a minimum-length reset is the cycle before the partition
-  // reset took effect, where start is still X. It is held off until the
-  // look-back lies inside the reset.
-`ifdef RESET_X_RTL
-  initial begin
-    $assertoff(0, dut.u_chase.result_latency);
-    wait (core_cycle == ASSERT_DELAY);
-    $asserton(0, dut.u_chase.result_latency);
-  end
-`endif
 
   // ==========================================================================
   // Sequence
