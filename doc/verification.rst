@@ -129,8 +129,8 @@ the table is the one the testbench uses.
                                 two reads
    AHB response                 an ERROR takes two cycles, ``ahb_hreadyout`` low  interface 2.1
                                 in the first; no response later than 64 cycles
-   fabric reset                 ``ahb_hreadyout`` low from the third rising edge  specification
-                                with ``ahb_hresetn`` low                          6.2
+   fabric reset                 ``ahb_hreadyout`` low at every falling edge of    specification
+                                ``ahb_hclk`` with ``ahb_hresetn`` low             6.2
    wait states                  none for ``ID``, ``CTRL``, ``STATUS``, IDLE and   interface 2.1,
                                 BUSY; 2 to 24 for a counter with the core         specification
                                 running; at most 3 once the core is seen in       3.6
@@ -170,15 +170,23 @@ cases (section 1.4) follow the first in six of the runs.
                                                                                                              core_reset           Chase results near their limit; then the     6            R11, R14
                                                                                                                                   core_reset case in test mode, its
                                                                                                                                   mid-stream reset acting from the pin
-   ``+test=core_reset``                                                                                      core_reset           the case's core reset of 16 cycles in        6, 6.1       R9, R13
-                                                                                                                                  mid-traffic, released at a random phase;
+   ``+test=core_reset``                                                                                      core_reset,          the case's core reset of 16 cycles in        6, 6.1       R9, R13
+                                                                                                             chase_reset          mid-traffic, released at a random phase;
                                                                                                                                   ``STATUS`` polled through it; a counter
-                                                                                                                                  read in the first cycle after the release
+                                                                                                                                  read in the first cycle after the release;
+                                                                                                                                  then core resets of 16 cycles from 7
+                                                                                                                                  cycles before to 2 after a Chase engine
+                                                                                                                                  start
    ``+test=fabric_reset +case=gaps``                                                                         gaps                 12 fabric resets of 8 cycles in              6, 6.2       R9
                                                                                                                                   mid-traffic, the n-th asserted n cycles
                                                                                                                                   into a counter read; three transfers from
                                                                                                                                   the first cycle after each release; the
-                                                                                                                                  core keeps running and counting
+                                                                                                                                  core keeps running and counting; then a
+                                                                                                                                  read of ``BEATS`` and a write of ``CTRL``
+                                                                                                                                  presented as the pin falls, held and
+                                                                                                                                  carried out after the reset, and the same
+                                                                                                                                  behind 4, 5, 6, 9 and 10 wait states of
+                                                                                                                                  another subordinate, answered ERROR
    ``+test=both_resets +case=core_reset``                                                                    core_reset           both resets asserted together at the         6, 6.2       R9
                                                                                                                                   case's core reset at their minimum
                                                                                                                                   lengths, then with the fabric reset 6 ns

@@ -339,10 +339,10 @@ module ebro_fec_tb;
     end
   end
 
-  // The register block is in reset from the second edge after the fall.
+  // The register block is in reset from the fall of the pin.
   always @(negedge ahb_hclk) begin : fabric_reset_ready
-    if (fabric_low_edges >= 3 && ahb_hreadyout !== 1'b0)
-      fail("ahb_hreadyout is not low while the fabric is in reset");
+    if (ahb_hresetn === 1'b0 && ahb_hreadyout !== 1'b0)
+      fail("ahb_hreadyout is not low while ahb_hresetn is low");
   end
 
   // ==========================================================================

@@ -15,7 +15,7 @@ done
 
 # The reset branch of the transfer control drops its ready <= 1'b0.
 regs=$target/rtl/ebro_ahb_regs.sv
-sed -i "/if (!rst_n) begin/,/end else/{/^\s*ready\s*<= 1'b0;\s*$/d}" "$regs"
+sed -i "/if (!rst_n) begin/,/end else/{/^\s*ready\s*<= .*;\s*$/d}" "$regs"
 removed=$(diff rtl/ebro_ahb_regs.sv "$regs" | grep -c '^<' || true)
 if [ "$removed" -ne 1 ]; then
   echo "reset_x_fault: $removed lines changed in ebro_ahb_regs.sv, 1 expected" >&2
