@@ -159,7 +159,7 @@ $(foreach level,$(SIM_LEVELS),$(eval $(call reset_x_level,$(level))))
 
 .PHONY: reset-x-rtl
 reset-x-rtl: $(CELL_MODELS)
-	$(call reset_x_run,ebro_fec,$(SIM_DIR)/rtl/reset_x,$(rtl_sim_files),-D RESET_X_RTL)
+	$(call reset_x_run,ebro_fec,$(SIM_DIR)/rtl/reset_x,$(rtl_sim_files))
 	@$(call reset_x_pass,$(SIM_DIR)/rtl/reset_x)
 	@grep -h 'run time\|outputs known' $(SIM_DIR)/rtl/reset_x/report.txt
 
@@ -174,7 +174,7 @@ RESET_FAULT_DIR := $(SIM_DIR)/faults/reset_x
 reset-x-fault: reset-x-rtl
 	rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
 	bash tests/cases/reset_x_fault.sh $(RESET_FAULT_DIR) $(rtl_sim_files)
-	$(call reset_x_run,ebro_fec,$(RESET_FAULT_DIR)/run,$(addprefix $(RESET_FAULT_DIR)/,$(rtl_sim_files)),-D RESET_X_RTL)
+	$(call reset_x_run,ebro_fec,$(RESET_FAULT_DIR)/run,$(addprefix $(RESET_FAULT_DIR)/,$(rtl_sim_files)))
 	test "$$(cat $(RESET_FAULT_DIR)/run/status)" != 0
 	grep -q '^reset_x: FAIL$$' $(RESET_FAULT_DIR)/run/sim.log
 	grep -h '^reset_x: ahb_hreadyout .*FAIL$$' $(RESET_FAULT_DIR)/run/sim.log
