@@ -187,7 +187,7 @@ module ebro_chase_engine (
     return 6'(position_magnitude);
   endfunction
 
-  logic       candidate_valid [4];
+  logic [3:0] candidate_valid;
   logic [5:0] candidate_cost  [4];
 
   for (genvar d = 0; d < 4; d++) begin : g_cost
@@ -215,7 +215,10 @@ module ebro_chase_engine (
                               + position_cost(decode_count[d] == 2'd2, decode_high[d][7], high_magnitude);
   end
 
-  logic       candidate_valid_q [4];
+  // Packed, so that bit d is decoder d in every reader. Yosys flattens an
+  // unpacked [4] of single bits with element 0 at bit 3, which crosses the
+  // names of these registers with those of the netlist.
+  logic [3:0] candidate_valid_q;
   logic [5:0] candidate_cost_q  [4];
   logic [1:0] candidate_count_q [4];
   logic [7:0] candidate_low_q   [4];
