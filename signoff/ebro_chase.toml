@@ -28,13 +28,6 @@ sdc  = ["constraints/ebro_chase.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ebro_chase.shift.sdc"]
 
-# Synthesis shares the engine's candidate choice between its registers, so
-# their next states do not pair one to one with the RTL's. The equivalence
-# check proves the synthesized Chase equal to its RTL (make equiv-ebro_chase).
-[[retimed]]
-registers = ["u_engine.best_*", "u_engine.candidate_valid_q*"]
-reason    = "synthesis shares the candidate choice logic between these registers; the equivalence check of the synthesized netlist against the RTL passes"
-
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode"]
