@@ -124,3 +124,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 031-clean-release-1.1,flat,FF shift,5614.6,0.0,4.8,,,,,flat report build/flat/eco (run 031)
 031-clean-release-1.1,ebro_lane_eco,release,0.8,0.0,4.8,0,0,8570.1,76554,report build/signoff/release-ebro_lane_eco/report.json (run 031 section 3; SIGNOFF PASS)
 031-clean-release-1.1,ebro_fec_eco,release,23.9,0.0,11.3,0,0,3413.3,27876,"report build/signoff/release-ebro_fec_eco/report.json (run 031 section 3; SIGNOFF FAIL on frozen alone, its tool row)"
+032-chase-register-names,ebro_chase,synth,-15,,,,,13322.0,22500,"estimate of synthesis, record runs/032-chase-register-names.rst section 3"
