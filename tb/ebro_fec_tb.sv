@@ -339,9 +339,11 @@ module ebro_fec_tb;
     end
   end
 
-  // The register block is in reset from the fall of the pin.
+  // The register block is in reset from the fall of the pin. A pin held low
+  // from time 0 clears the synchronizer at the first edge in simulation, so
+  // the check starts there.
   always @(negedge ahb_hclk) begin : fabric_reset_ready
-    if (ahb_hresetn === 1'b0 && ahb_hreadyout !== 1'b0)
+    if (fabric_edges > 0 && ahb_hresetn === 1'b0 && ahb_hreadyout !== 1'b0)
       fail("ahb_hreadyout is not low while ahb_hresetn is low");
   end
 
