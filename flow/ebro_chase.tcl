@@ -12,6 +12,7 @@ settings {floorplan macros pdn} {
 }
 settings {floorplan} {
   set target_utilization  0.52
+  set frozen_rows         0
 }
 
 # --------------------------------------------------------------------------
@@ -88,4 +89,14 @@ settings {cts} {
 # The partitions' routed repair keeps no setup margin of its own.
 settings {repair} {
   set setup_margin        0
+}
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl), four
+# numbers (um) a box. The routing stages keep access vias inside M1 pins
+# (flow/route_options.tcl), and this level needs none.
+settings {eco} {
+  set eco_v0_boxes        {}
 }

@@ -104,3 +104,13 @@ settings {cts} {
 settings {repair} {
   set setup_margin        20
 }
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl), four
+# numbers (um) a box. The routing stages keep access vias inside M1 pins
+# (flow/route_options.tcl), and this level needs none.
+settings {eco} {
+  set eco_v0_boxes        {}
+}

@@ -10,8 +10,11 @@
 settings {floorplan macros pdn} {
   set level_kind          partition
 }
+# The outline was sized at 54% for release 1.0's netlist and is frozen
+# with it. The flip credits' cells are placed inside the same rows.
 settings {floorplan} {
   set target_utilization  0.54
+  set frozen_rows         210
 }
 
 # --------------------------------------------------------------------------
@@ -73,4 +76,15 @@ settings {cts} {
 # The partitions' routed repair keeps no setup margin of its own.
 settings {repair} {
   set setup_margin        0
+}
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl), four
+# numbers (um) a box. The routing stages keep access vias inside M1 pins
+# (flow/route_options.tcl); the sign-off DRC of this layout still found
+# one V0.M1.AUX.3 cut near the south edge.
+settings {eco} {
+  set eco_v0_boxes        {87.984 1.745 88.002 1.763}
 }

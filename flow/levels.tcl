@@ -37,13 +37,3 @@ settings {cts repair} {
 settings {cts grt repair} {
   set hold_margin         10
 }
-
-# --------------------------------------------------------------------------
-# ECO
-# --------------------------------------------------------------------------
-# V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl), four
-# numbers (um) a box. The routing stages keep access vias inside M1 pins
-# (flow/route_options.tcl), and no level lists one.
-settings {eco} {
-  set eco_v0_boxes        {}
-}
