@@ -165,6 +165,36 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
+# --------------------------------------------------------------------------
+# Port nets
+# --------------------------------------------------------------------------
+# Later repair may move a load onto a port's own net to speed it up (a clock
+# gate's enable, once), which leaves the port without its buffer. Each port
+# net must meet buffers alone here, and is left untouched from here on.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports [$bterm getName]
+      break
+    }
+  }
+  $net setDoNotTouch 1
+}
+if {[llength $bare_ports]} {
+  error "place: ports that meet logic with no buffer: $bare_ports"
+}
+
 set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts [format "place: wns_ps %.1f tns_ps %.1f hold_ps %.1f area_um2 %.1f cells %d scan_en_port_loads %d" \
   [expr {min(0.0, [sta::worst_slack -max])}] [sta::total_negative_slack -max] \
