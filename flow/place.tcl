@@ -170,7 +170,7 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------------
 # Later repair may move a load onto a port's own net to speed it up (a clock
 # gate's enable, once), which leaves the port without its buffer. Each port
-# net must meet buffers alone here, and is left untouched from here on.
+# net must meet buffers or inverters alone here, and is left alone after.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -184,7 +184,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
       lappend bare_ports [$bterm getName]
       break
     }
