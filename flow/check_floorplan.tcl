@@ -41,9 +41,17 @@ if {$level_kind eq "partition"} {
   set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
   set sized_pct [expr {100.0 * [$property getValue] / $core_area}]
   set target_pct [expr {100.0 * $target_utilization}]
-  result utilization [expr {$sized_pct <= $target_pct + 0.05 && $sized_pct > $target_pct - 1.0}] \
-    [format "sized %.2f%% for %.0f%%, placed %.2f%% with buffers and taps" \
-      $sized_pct $target_pct $placed_pct]
+  set rows       [expr {round([microns [$core dy]] / $row_height)}]
+  if {$frozen_rows > 0} {
+    # A frozen outline is held to its rows; the netlist's share is reported.
+    result utilization [expr {$rows == $frozen_rows}] \
+      [format "outline frozen at %d rows (%d), netlist %.2f%% against %.0f%%, placed %.2f%% with buffers and taps" \
+        $frozen_rows $rows $sized_pct $target_pct $placed_pct]
+  } else {
+    result utilization [expr {$sized_pct <= $target_pct + 0.05 && $sized_pct > $target_pct - 1.0}] \
+      [format "sized %.2f%% for %.0f%%, placed %.2f%% with buffers and taps" \
+        $sized_pct $target_pct $placed_pct]
+  }
 } else {
   result utilization 1 [format "placed %.2f%% of the core, partitions included" $placed_pct]
 }

@@ -42,6 +42,9 @@ if {$level_kind eq "partition"} {
   set needed      [expr {($cell_area + $macro_area) / $target_utilization}]
   set rows        [expr {int(ceil($needed / $core_width / $row_height))}]
   set rows        [expr {$rows + $rows % 2}]
+  if {$frozen_rows > 0} {
+    set rows $frozen_rows
+  }
   set core_height [expr {$rows * $row_height}]
   set die_width   $partition_width
   set die_height  [expr {$core_height + 2 * $partition_margin}]

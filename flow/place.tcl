@@ -184,8 +184,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend bare_ports [$bterm getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|TIE)} $master]} {
+      lappend bare_ports "[$bterm getName] ([[$iterm getInst] getName]/[[$iterm getMTerm] getName] $master)"
       break
     }
   }
