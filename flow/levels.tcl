@@ -20,9 +20,12 @@ settings {macros} {
 settings {macros pins} {
   set macro_halo          1.08
 }
+# The test controls are constant in every mode, so the port net check
+# leaves them out, as sign-off does.
 settings {place} {
   set scan_band           2.7
   set sync_first_stage    *.stage1*
+  set constant_ports      {scan_en test_mode}
 }
 
 # --------------------------------------------------------------------------

@@ -180,7 +180,7 @@ foreach clock [all_clocks] {
 set bare_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat $clock_ports $constant_ports]} {
     continue
   }
   foreach iterm [$net getITerms] {
