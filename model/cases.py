@@ -517,6 +517,25 @@ def credit_burst():
     return directed_stream(graph, 30)
 
 
+def credit_rows(graph, degrees, rows, target, offset):
+    """Add rows whose virtual errors all lie in the target row, each with
+    one real error fixed by a partner in chunk 9 + offset and one more
+    virtual error in a chunk that is never decoded. Chunks move by offset."""
+    for chunk, row, fixed, other in rows:
+        chunk += offset
+        column = (target[1] - row) % zipper.ROWS + 32 * (chunk - offset - 7)
+        assert zipper.virtual_source(chunk, row, column)[:2] == target
+        stored = zipper.virtual_source(chunk, row, other)
+        assert stored[0] < 7 and zipper.lane_of(stored[1]) != zipper.lane_of(target[1])
+        partner = zipper.partner_of_real(chunk, row, fixed)
+        assert partner[0] == 9 + offset
+        graph.virtual(chunk, row, column)
+        graph.virtual(chunk, row, other)
+        graph.stored(chunk, row, fixed)
+        degrees[(chunk, row)] = 3
+        degrees[partner[:2]] = 1
+
+
 def credit_spread():
     """Lane 0 sends eight flips to one row of lane 2 in four cycles, and a
     read-modify-write takes them all at once.
@@ -552,18 +571,7 @@ def credit_spread():
         (8, 16, 4, 123),
     )
     degrees = {}
-    for chunk, row, fixed, other in rows:
-        column = (target[1] - row) % zipper.ROWS + 32 * (chunk - 7)
-        assert zipper.virtual_source(chunk, row, column)[:2] == target
-        stored = zipper.virtual_source(chunk, row, other)
-        assert stored[0] < 7 and zipper.lane_of(stored[1]) != zipper.lane_of(target[1])
-        partner = zipper.partner_of_real(chunk, row, fixed)
-        assert partner[0] == 9
-        graph.virtual(chunk, row, column)
-        graph.virtual(chunk, row, other)
-        graph.stored(chunk, row, fixed)
-        degrees[(chunk, row)] = 3
-        degrees[partner[:2]] = 1
+    credit_rows(graph, degrees, rows, target, 0)
     graph.expect(degrees)
     return directed_stream(graph, 30, gap_before={11: 8}, ctrl=0x1)
 
@@ -598,20 +606,7 @@ def credit_return():
     )
     degrees = {}
     for offset in (0, 4):
-        target = (6 + offset, 20)
-        for chunk, row, fixed, other in rows:
-            chunk += offset
-            column = (target[1] - row) % zipper.ROWS + 32 * (chunk - offset - 7)
-            assert zipper.virtual_source(chunk, row, column)[:2] == target
-            stored = zipper.virtual_source(chunk, row, other)
-            assert stored[0] < 7 and zipper.lane_of(stored[1]) != zipper.lane_of(target[1])
-            partner = zipper.partner_of_real(chunk, row, fixed)
-            assert partner[0] == 9 + offset
-            graph.virtual(chunk, row, column)
-            graph.virtual(chunk, row, other)
-            graph.stored(chunk, row, fixed)
-            degrees[(chunk, row)] = 3
-            degrees[partner[:2]] = 1
+        credit_rows(graph, degrees, rows, (6 + offset, 20), offset)
     graph.expect(degrees)
     return directed_stream(graph, 30, gap_before={11: 8, 12: 1, 15: 8, 16: 1}, ctrl=0x1)
 

@@ -451,6 +451,15 @@ module ebro_fec_tb;
     soft_valid = 1'b0;
   endtask
 
+  // Own traffic in the background, stopped by traffic_stop.
+  task automatic start_traffic();
+    traffic_on   = 1'b1;
+    traffic_stop = 1'b0;
+    fork
+      traffic_loop();
+    join_none
+  endtask
+
   task automatic core_reset_pulse(input int cycles);
     pulse_request = cycles;
     wait (pulse_left > 0);
@@ -1217,11 +1226,7 @@ module ebro_fec_tb;
   task automatic run_fabric_reset_transfers();
     int base_resets;
     base_resets  = fabric_resets;
-    traffic_on   = 1'b1;
-    traffic_stop = 1'b0;
-    fork
-      traffic_loop();
-    join_none
+    start_traffic();
     core_wait(20);
     for (int write = 0; write < 2; write++) begin
       // a STATUS read leaves its value in the read data
@@ -1316,11 +1321,7 @@ module ebro_fec_tb;
 
     // own traffic: the fabric reset leading a longer core reset, then
     // trailing a core reset of minimum length
-    traffic_on   = 1'b1;
-    traffic_stop = 1'b0;
-    fork
-      traffic_loop();
-    join_none
+    start_traffic();
     core_wait(40);
     fabric_sync();
     both_resets_event(6.0, 40, 1'b0);
@@ -1495,11 +1496,7 @@ module ebro_fec_tb;
     base = beats_since_reset;
 
     // clear while counting
-    traffic_on   = 1'b1;
-    traffic_stop = 1'b0;
-    fork
-      traffic_loop();
-    join_none
+    start_traffic();
     core_wait(20);
     fabric_sync();
     read_beats(base, "BEATS counting after CLEAR");
