@@ -51,13 +51,18 @@ def gaps():
     return stream, 0x3, 3
 
 
-def high_error():
-    line = Line(seed=13, sigma=sigma_for_error_rate(0.012))
-    stream = Stream(seed=13)
+def random_traffic(seed, error_rate, chunks):
+    """Random errors at one rate on every lane, with every unit on."""
+    line = Line(seed=seed, sigma=sigma_for_error_rate(error_rate))
+    stream = Stream(seed=seed)
     stream.reset(RESET_CYCLES)
-    stream.chunks(line, 44)
+    stream.chunks(line, chunks)
     stream.idle(DRAIN_CYCLES)
     return stream, 0x3, 3
+
+
+def high_error():
+    return random_traffic(13, 0.012, 44)
 
 
 def core_reset():
@@ -240,16 +245,21 @@ def r3_shared_bit():
     return directed_stream(graph, 30, gap_before={13: 8})
 
 
-def r4_queue_stress():
-    """Every stored row of lane 1 in chunks 8 to 23 gets four errors."""
+def stressed_lane(lane, seed):
+    """Four errors in every stored row of one lane in chunks 8 to 23."""
     graph = ErrorGraph()
-    rng = np.random.default_rng(24)
+    rng = np.random.default_rng(seed)
     for chunk in range(8, 24):
         for local in range(8):
-            row = zipper.global_row(1, local)
+            row = zipper.global_row(lane, local)
             for column in rng.choice(zipper.HALF, size=4, replace=False):
                 graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
     return directed_stream(graph, 42)
+
+
+def r4_queue_stress():
+    """Every stored row of lane 1 in chunks 8 to 23 gets four errors."""
+    return stressed_lane(1, 24)
 
 
 def chase_parity():
@@ -314,24 +324,12 @@ def race_lane2():
 def race_traffic():
     """Random traffic at 1.6% errors whose seed gives a race into lane 2 on
     the second record that lane 2 sent to lane 0 in one cycle."""
-    line = Line(seed=2067, sigma=sigma_for_error_rate(0.016))
-    stream = Stream(seed=2067)
-    stream.reset(RESET_CYCLES)
-    stream.chunks(line, 30)
-    stream.idle(DRAIN_CYCLES)
-    return stream, 0x3, 3
+    return random_traffic(2067, 0.016, 30)
 
 
 def queue_stress_lane3():
     """Every stored row of lane 3 in chunks 8 to 23 gets four errors."""
-    graph = ErrorGraph()
-    rng = np.random.default_rng(26)
-    for chunk in range(8, 24):
-        for local in range(8):
-            row = zipper.global_row(3, local)
-            for column in rng.choice(zipper.HALF, size=4, replace=False):
-                graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
-    return directed_stream(graph, 42)
+    return stressed_lane(3, 26)
 
 
 def race_lane1():
@@ -517,6 +515,20 @@ def credit_burst():
     return directed_stream(graph, 30)
 
 
+# Rows of credit_spread: chunk, row, fixed real column, other virtual error
+SPREAD_ROWS = (
+    (7, 1, 37, 124),
+    (7, 8, 33, 113),
+    (7, 12, 34, 115),
+    (7, 20, 35, 116),
+    (7, 24, 36, 117),
+    (8, 4, 1, 119),
+    (8, 8, 2, 120),
+    (8, 12, 3, 121),
+    (8, 16, 4, 123),
+)
+
+
 def credit_rows(graph, degrees, rows, target, offset):
     """Add rows whose virtual errors all lie in the target row, each with
     one real error fixed by a partner in chunk 9 + offset and one more
@@ -557,21 +569,8 @@ def credit_spread():
     third pass.
     """
     graph = ErrorGraph()
-    target = (6, 18)
-    rows = (
-        # chunk, row, fixed real column, other virtual error
-        (7, 1, 37, 124),
-        (7, 8, 33, 113),
-        (7, 12, 34, 115),
-        (7, 20, 35, 116),
-        (7, 24, 36, 117),
-        (8, 4, 1, 119),
-        (8, 8, 2, 120),
-        (8, 12, 3, 121),
-        (8, 16, 4, 123),
-    )
     degrees = {}
-    credit_rows(graph, degrees, rows, target, 0)
+    credit_rows(graph, degrees, SPREAD_ROWS, (6, 18), 0)
     graph.expect(degrees)
     return directed_stream(graph, 30, gap_before={11: 8}, ctrl=0x1)
 
@@ -592,18 +591,7 @@ def credit_return():
     decoded.
     """
     graph = ErrorGraph()
-    rows = (
-        # chunk, row, fixed real column, other virtual error
-        (7, 3, 37, 124),
-        (7, 10, 33, 113),
-        (7, 14, 34, 115),
-        (7, 22, 35, 116),
-        (7, 26, 36, 117),
-        (8, 6, 1, 119),
-        (8, 10, 2, 120),
-        (8, 14, 3, 121),
-        (8, 18, 4, 123),
-    )
+    rows = tuple((chunk, row + 2, fixed, other) for chunk, row, fixed, other in SPREAD_ROWS)
     degrees = {}
     for offset in (0, 4):
         credit_rows(graph, degrees, rows, (6 + offset, 20), offset)
@@ -623,12 +611,7 @@ def race_traffic_eco():
     offsets at four credits, in cycles 229 to 233. The seed is the first
     from 2000 with such a race.
     """
-    line = Line(seed=2043, sigma=sigma_for_error_rate(0.016))
-    stream = Stream(seed=2043)
-    stream.reset(RESET_CYCLES)
-    stream.chunks(line, 30)
-    stream.idle(DRAIN_CYCLES)
-    return stream, 0x3, 3
+    return random_traffic(2043, 0.016, 30)
 
 
 def queue_stress_pairs():
@@ -642,14 +625,7 @@ def queue_stress_pairs():
     it holds. The seed is the one of the four with the most distinct pairs
     of entries.
     """
-    graph = ErrorGraph()
-    rng = np.random.default_rng(206)
-    for chunk in range(8, 24):
-        for local in range(8):
-            row = zipper.global_row(0, local)
-            for column in rng.choice(zipper.HALF, size=4, replace=False):
-                graph.stored(chunk, row, int(column), magnitude=int(rng.integers(0, 8)))
-    return directed_stream(graph, 42)
+    return stressed_lane(0, 206)
 
 
 def pick_share_age():
