@@ -14,8 +14,8 @@ strip, 1.6 times as high as it is wide. From the north it holds the north
 strip with the monitor's keep-out, the Chase partition, lanes 0 and 1, the
 spine channel, lanes 2 and 3 and the south strip. Every partition is
 226.8 um wide and spans from the west strip to the east strip. The layout
-scripts in ``flow/`` compute each size below from the synthesized
-netlist, so the numbers move with every synthesis.
+scripts in ``flow/`` compute the Chase's and the top's sizes from the
+synthesized netlists, and keep the lane's frozen rows (section 2.1).
 
 Each partition is then moved down from its place in the stack, row by row,
 until its pins sit on the top's routing tracks (section 4). The Chase moves
@@ -51,21 +51,24 @@ The die is 270.702 um by 433.080 um (ratio 1.600). The west strip is
 --------------
 
 A partition's core is 224.64 um wide (4,160 sites) inside a margin of
-1.08 um. Its height is the smallest even number of rows whose area holds
-the netlist's cells and SRAMs at the target utilization. Plain flops are
-counted at the area of their scan twin (DFFHQNx1 0.2916 um2, SDFHx1
+1.08 um. The Chase's height is the smallest even number of rows whose area
+holds the netlist's cells and SRAMs at the target utilization. Plain flops
+are counted at the area of their scan twin (DFFHQNx1 0.2916 um2, SDFHx1
 0.3645 um2), because the swap comes after the die is fixed. Buffers, taps
-and the clock tree come on top.
+and the clock tree come on top. The lane keeps the 210 rows for which
+release 1.0's netlist was sized at 53.6%, because its outline is frozen
+(``frozen_rows`` in flow/ebro_lane.tcl). The flip credits' cells fill it
+to 59.6%.
 
-The sizing of the latest placement is given below.
+The sizing of the placement of run 034 is given below.
 
 .. table:: Partition sizing
 
    ==============  ========  ===========  ===========  ========  ==========  ==========
    Partition       Target    Cells um2    SRAMs um2    Rows      Sized       Placed
    ==============  ========  ===========  ===========  ========  ==========  ==========
-   ``ebro_lane``   54 %      6,294.2      561.8        254       53.75 %     58.10 %
-   ``ebro_chase``  52 %      2,509.6      11,235.8     528       51.84 %     53.33 %
+   ``ebro_lane``   54 %      7,024.1      561.8        210       59.56 %     64.2 %
+   ``ebro_chase``  52 %      2,501.7      11,235.8     436       51.95 %     53.7 %
    ==============  ========  ===========  ===========  ========  ==========  ==========
 
 The placed figure counts the port buffers, repair buffers and taps as

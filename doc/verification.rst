@@ -250,36 +250,36 @@ are not testbench matters.
 4. Results
 ==========
 
-The twelve runs were made at commit a0a7a86, whose RTL is that of commit
-8346bf6, built with Verilator 5.046 (``--binary --timing``, the build of
-the sign-off mutant check) and with the simulator, each with
-``+period_ns=0.941``. Every run passes in both. The results of the
-Verilator build are given below, with the outputs compared over both cases
-of a run, the core cycles that each run prints and its time on one thread.
+The twelve runs below are those of the top's whole sign-off run of run
+034 (commit c1e5dd3), built with Verilator 5.046 by the sign-off bench
+check (``--binary --timing``), each with ``+period_ns=0.941``. Every run
+passes. The table gives the outputs compared over the cases of a run, the
+core cycles that each run prints and its time on one thread. The simulator
+was not run on this commit.
 
-.. table:: Results at commit a0a7a86
+.. table:: Results of run 034
 
-   ====================================================  ======  ==========  =======  ========
-   Run                                                   Result  Compared    Cycles   Time s
-                                                                 outputs
-   ====================================================  ======  ==========  =======  ========
-   ``test=workload``                                     pass    480         1141     0.32
-   ``test=gaps,next=same_row_records``                   pass    832         2452     0.66
-   ``test=high_error,next=core_reset,next_test_mode``    pass    999         2529     0.70
-   ``test=core_reset``                                   pass    519         1430     0.40
-   ``test=fabric_reset,case=gaps``                       pass    576         1576     0.44
-   ``test=both_resets,case=core_reset``                  pass    519         1740     0.46
-   ``test=regs,case=gaps``                               pass    576         3080     0.74
-   ``test=handshake``                                    pass    zero data   5736     1.22
-   ``test=r1_below_array``                               pass    416         1085     0.29
-   ``test=r2_late,next=chase_parity``                    pass    576         1881     0.46
-   ``test=r3_shared_bit,next=race_lane2,race_traffic``   pass    768         2688     0.36
-   ``test=r4_queue_stress,next=queue_stress_lane3``      pass    896         2184     0.61
-   ====================================================  ======  ==========  =======  ========
+   ===============================================================  ======  ==========  =======  ========
+   Run                                                              Result  Compared    Cycles   Time s
+                                                                            outputs
+   ===============================================================  ======  ==========  =======  ========
+   ``test=workload``                                                pass    480         1141     0.20
+   ``test=gaps,next=same_row_records,chase_ties``                   pass    2560        3396     0.77
+   ``test=high_error,next=core_reset,next_test_mode``               pass    1479        2529     0.56
+   ``test=core_reset``                                              pass    1294        4676     1.62
+   ``test=fabric_reset,case=gaps``                                  pass    576         2703     0.67
+   ``test=both_resets,case=core_reset``                             pass    519         1732     0.37
+   ``test=regs,case=gaps``                                          pass    576         3080     0.75
+   ``test=handshake``                                               pass    zero data   5736     1.33
+   ``test=r1_below_array,next=credit_burst,...,chase_race_reopen``  pass    6336        5533     1.24
+   ``test=r2_late,next=chase_parity,chase_hit_lane3``               pass    1728        2736     0.86
+   ``test=r3_shared_bit,next=race_lane2,...,race_traffic_eco``      pass    3840        4450     0.92
+   ``test=r4_queue_stress,next=...,queue_stress_pairs``             pass    4480        4331     1.12
+   ===============================================================  ======  ==========  =======  ========
 
-The twelve runs take 6.7 s together. The workload prints
+The twelve runs take 10.4 s together. The workload prints
 ``FIGURE output_bits_per_cycle 256``, ``FIGURE cycles 1141`` and its steady
-window from 322 ns to 773 ns (``FIGURE workload_start_ns`` and
+window from 320 ns to 771 ns (``FIGURE workload_start_ns`` and
 ``FIGURE workload_end_ns``), which can serve as the window of the power
 activity. The handshake run applies 67 core resets across counter reads
 and ``CLEAR`` writes, and the fabric-reset run 12 fabric resets, 5 of which

@@ -125,3 +125,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 031-clean-release-1.1,ebro_lane_eco,release,0.8,0.0,4.8,0,0,8570.1,76554,report build/signoff/release-ebro_lane_eco/report.json (run 031 section 3; SIGNOFF PASS)
 031-clean-release-1.1,ebro_fec_eco,release,23.9,0.0,11.3,0,0,3413.3,27876,"report build/signoff/release-ebro_fec_eco/report.json (run 031 section 3; SIGNOFF FAIL on frozen alone, its tool row)"
 032-chase-register-names,ebro_chase,synth,-15,,,,,13322.0,22500,"estimate of synthesis, record runs/032-chase-register-names.rst section 3"
+033-release-1.2-first-layout,ebro_lane,signoff,23.1,0.0,12.5,0,1,8030.4,70459,report build/signoff/ebro_lane/report.json (run 033 section 3; SIGNOFF FAIL on gatesim and drc)
+033-release-1.2-first-layout,ebro_chase,signoff,28.4,0.0,9.0,0,0,3247.7,30668,report build/signoff/ebro_chase/report.json (run 033 section 3; SIGNOFF FAIL on electrical)
+033-release-1.2-first-layout,ebro_fec,signoff,90.5,0.0,9.7,0,1,3414.9,27628,report build/signoff/ebro_fec/report.json (run 033 section 3; SIGNOFF FAIL on drc and levels)
+034-release-1.2,ebro_lane,signoff,26.3,0.0,11.1,0,0,8017.6,70257,report build/signoff/ebro_lane/report.json (run 034)
+034-release-1.2,ebro_chase,signoff,14.3,0.0,12.2,0,0,3259.5,30616,report build/signoff/ebro_chase/report.json (run 034)
+034-release-1.2,ebro_fec,signoff,88.4,0.0,12.4,0,0,3528.0,29164,report build/signoff/ebro_fec/report.json (run 034)
+034-release-1.2,flat,SS func,14.3,0.0,28.7,,,,,flat report build/flat/final (run 034)
+034-release-1.2,flat,SS shift,5309.4,0.0,28.7,,,,,flat report build/flat/final (run 034)
+034-release-1.2,flat,FF func,259.6,0.0,11.1,,,,,flat report build/flat/final (run 034)
+034-release-1.2,flat,FF shift,5581.9,0.0,11.1,,,,,flat report build/flat/final (run 034)
