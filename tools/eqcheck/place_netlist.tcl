@@ -29,6 +29,11 @@ write_verilog -remove_cells $physical $::env(NETLIST_FILE)
 set removed 0
 foreach bterm [$block getBTerms] {
   if {[regsub {\[\d+\]$} [$bterm getName] {}] in $::env(SCAN_OUTPUTS)} {
+    # Placement marks port nets do-not-touch, which forbids the removal.
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
     incr removed
   }
