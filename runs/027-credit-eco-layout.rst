@@ -17,8 +17,8 @@ scripts and databases are unchanged, and ``make pnr`` still rebuilds them.
   the flip mask is the XOR of four-entry groups whose duplicate check spans
   the group, and the allocation, credit sum and commit unit were
   restructured for depth. Every register and its next-state function are
-  those of the first patch (run 025), proved by eqcheck netlist against
-  netlist with registers paired.
+  those of the first patch (run 025), proved by the equivalence checker,
+  netlist against netlist with registers paired.
 * eco/tb.patch: the testbench prints ``FIGURE held_decodes`` for the
   sustained workload, and the ECO's sign-off files hold the ECO's goals.
 * flow/eco_plan.py, flow/eco_place.tcl, flow/eco_route.tcl and
@@ -57,7 +57,7 @@ endpoint (a data pin of one of them, or an output port) whose function
 differs, or that is new, is changed, and its fan-in cone is carried over
 from the ECO's netlist. Random patterns propose which endpoints keep their
 function and which nets of the layout can stand for nets of the cones.
-eqcheck then compares both sets as two modules of logic, and only what it
+The equivalence checker then compares both sets as two modules of logic, and only what it
 proves is kept. The edited netlist is checked against the ECO's with
 registers paired, where only the eight ``scan_out`` ports may differ.
 
@@ -70,7 +70,7 @@ registers paired, where only the eight ``scan_out`` ports may differ.
                                                    6,311 registers differ
    patterns alone, no reuse                        62 registers differ, and
                                                    global routing overflows
-   proposals proved by eqcheck                     293 of 30,075 points
+   proposals proved equivalent                     293 of 30,075 points
                                                    refused (end of run);
                                                    sign-off equiv passes at
                                                    placement
