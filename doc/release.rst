@@ -6,6 +6,93 @@
 Ebro-FEC release notes
 =======================
 
+Release 1.2
+===========
+
+What changed and why
+--------------------
+
+Release 1.2 is a new layout of every level from one set of sources, which
+hold the eight flip credits of release 1.1 and the repairs below. The
+credit ECO's patches and scripts are no longer part of the build; they run
+at commit 10a0194.
+
+* Fabric reset. The reset synchronizers' flops are now cleared by their
+  pin, so each reset acts from the fall of its pin and only its release is
+  synchronized. ``ahb_hreadyout`` falls with ``ahb_hresetn``, and a
+  transfer presented as the pin falls is held in its address phase and
+  carried out after the reset. Before, the block took address phases for
+  two more fabric edges and then answered them OKAY with another
+  register's data. A transfer whose address phase another subordinate
+  ends during the fabric reset now gets an ERROR response after the reset
+  (doc/specification.rst, section 6.2), and the block takes an address
+  phase from its first cycle out of reset.
+* The Chase's ``result_latency`` assertion no longer fires after a core
+  reset of minimum length; it follows a start only once 16 cycles out of
+  reset lie behind it.
+* The Chase's sign-off no longer leaves 32 engine registers out of its RTL
+  comparison. They differed because four valid bits of the engine were
+  named in opposite orders by the RTL's reader and by synthesis (runs/032);
+  they are now a packed vector.
+* The lane keeps release 1.0's outline (210 rows, 13,349 um2), which the
+  credit change fills to 59.6% at the floorplan.
+* Placement leaves every port net on its buffer, so later repair cannot
+  move a load onto it (runs/033).
+
+Verdicts
+--------
+
+``make signoff`` on a clean checkout of commit c1e5dd3, after the layout
+targets had built every level from the RTL (run 034), gave SIGNOFF PASS at
+every level, and every own check passed, flat timing on the signed-off
+parasitics among them. ``make release`` on the same clone (66 minutes)
+then gave SIGNOFF PASS in the release run of every level, passed flat
+timing on the release runs' parasitics (SS func +14.3 ps, FF func hold
++11.1 ps, every boundary row met), and collected the hand-off of 14 files
+at each level into build/handoff and checked it; its four bad copies were
+refused.
+
+.. table:: Release 1.1 against release 1.2
+
+   ============================  ==================  ==================
+   Figure                        1.1 (run 031)       1.2 (run 034)
+   ============================  ==================  ==================
+   lane setup, SS                +0.85 ps            +26.3 ps
+   lane hold, FF                 +4.8 ps             +11.1 ps
+   Chase setup, SS               +26.6 ps            +14.3 ps
+   Chase hold, FF                +9.5 ps             +12.2 ps
+   top setup, SS                 +23.9 ps            +88.4 ps
+   top hold, FF                  +11.3 ps            +12.4 ps
+   flat setup, SS func           +1.0 ps             +14.3 ps
+   flat hold, FF func            +4.8 ps             +11.1 ps
+   lane cells placed             76,554              70,257
+   lane routed utilization       72.0%               67.7%
+   lane power, workload          31.6 mW             31.3 mW
+   top power, workload           203.5 mW            202.8 mW
+   lane static drop              0.78%               0.67%
+   top static drop               1.70%               1.69%
+   held decodes, workload        54                  54
+   ============================  ==================  ==================
+
+The top's outline, pins, floorplan and port budgets are those of release
+1.0. Its layout and the partitions' views are new, so a parent must take
+release 1.2's views, and its core_clk insertion delay is about 494 ps at
+SS (doc/integration.rst, section 4.2).
+
+Still open
+----------
+
+* The Chase search covers the row's 128 real positions, not the whole
+  virtual row of the requirements (doc/specification.rst, section 10).
+* The lane's outline is frozen at release 1.0's, which the credit change
+  fills to 59.6% against the 54% at which it was sized.
+* A transfer that another subordinate ends during the fabric reset gets an
+  undefined response if the core is also in reset then.
+* The model's self-check fails one item (``race_traffic`` at eight
+  credits), kept as a listed miss.
+* Sampled DRC windows, typical-only SRAM views and the partitions' Liberty
+  views from the flow's extraction stand as in release 1.0.1.
+
 Release 1.1
 ===========
 

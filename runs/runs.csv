@@ -135,3 +135,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 034-release-1.2,flat,SS shift,5309.4,0.0,28.7,,,,,flat report build/flat/final (run 034)
 034-release-1.2,flat,FF func,259.6,0.0,11.1,,,,,flat report build/flat/final (run 034)
 034-release-1.2,flat,FF shift,5581.9,0.0,11.1,,,,,flat report build/flat/final (run 034)
+034-release-1.2,ebro_lane,release,26.3,0.0,11.1,0,0,8017.6,70257,report build/signoff/release-ebro_lane/report.json (run 034 section 3; SIGNOFF PASS)
+034-release-1.2,ebro_chase,release,14.3,0.0,12.2,0,0,3259.5,30616,report build/signoff/release-ebro_chase/report.json (run 034 section 3; SIGNOFF PASS)
+034-release-1.2,ebro_fec,release,88.4,0.0,12.4,0,0,3528.0,29164,report build/signoff/release-ebro_fec/report.json (run 034 section 3; SIGNOFF PASS)
