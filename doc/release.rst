@@ -100,8 +100,8 @@ What changed and why
 --------------------
 
 Release 1.1 is the credit ECO: eight flip credits and eight queue entries
-for each pair of lanes (doc/specification.rst, section 11), made as an ECO
-on release 1.0. Release 1.0 held decodes for credits from an input error
+for each pair of lanes (doc/specification.rst, sections 3.2 and 4.10),
+made as an ECO on release 1.0. Release 1.0 held decodes for credits from an input error
 rate of about 0.05%, while the read-modify-write bandwidth was never more
 than 54% used; release 1.1 holds them from about 0.3%, and the sustained
 workload holds 54 decodes instead of 655. The ports of the lane and the
