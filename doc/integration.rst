@@ -301,9 +301,10 @@ of both together, is given below.
 register block leaves reset, unlike the AHB-Lite recommendation. The system
 must drive ``ahb_hready`` from that output while no other subordinate owns
 the data phase. A transfer whose address phase another subordinate ends
-during the fabric reset gets an ERROR response once the block leaves
-reset (doc/specification.rst, section 6.2). A counter read while the core
-is in reset returns 0 without the handshake.
+during the fabric reset gets the two-cycle ERROR response at once, with
+``ahb_hreadyout`` high in its second cycle, whatever the core's reset
+(doc/specification.rst, section 6.2). A counter read while the core is in
+reset returns 0 without the handshake.
 
 5.2 Demapper after a core reset
 -------------------------------

@@ -124,10 +124,7 @@ requires.
    either of the two above, core in reset                       OKAY, reads 0, no effect, no wait state
    any transfer presented while the fabric is in reset          held in its address phase
                                                                 (``ahb_hreadyout`` low), then carried out
-   address phase ended by another subordinate, fabric in reset  ERROR once the block leaves reset, no
-                                                                effect; undefined if ``STATUS`` [0] is low
-                                                                at an ``ahb_hclk`` edge from the address
-                                                                phase to the end of the fabric reset
+   address phase ended by another subordinate, fabric in reset  ERROR at once, in reset, no effect
    data phase under way when ``ahb_hresetn`` falls              ends after the reset, response and read
                                                                 data undefined; a write of ``CTRL`` or
                                                                 ``CLEAR`` may or may not take effect

@@ -555,28 +555,33 @@ chunk ``SLOTS``.
 6.2 Fabric reset and AHB-Lite
 -----------------------------
 
-The register block is in reset from the fall of ``ahb_hresetn`` until two
-or three rising edges of ``ahb_hclk`` after it rises. ``ahb_hreadyout`` is
-low from the fall of the pin, without waiting for a clock edge, until the
-block leaves reset, and high from the first ``ahb_hclk`` cycle after that.
-With ``ahb_hready`` driven from ``ahb_hreadyout``, a transfer presented
-during the reset is held in its address phase and carried out normally
-once the block leaves reset. This differs from the AHB-Lite recommendation
-of a high ``HREADYOUT`` during reset, and the system must drive
-``ahb_hready`` from this output while no other subordinate owns the data
-phase.
+The register block is in reset from the fall of ``ahb_hresetn`` until two or
+three rising edges of ``ahb_hclk`` after it rises. ``ahb_hreadyout`` is low
+from the fall of the pin, without waiting for a clock edge, until the block
+leaves reset, and high from the first ``ahb_hclk`` cycle after that, apart
+from the ERROR response described below. With ``ahb_hready`` driven from
+``ahb_hreadyout``, a transfer presented during the reset is held in its
+address phase and carried out normally once the block leaves reset. This
+differs from the AHB-Lite recommendation of a high ``HREADYOUT`` during
+reset, and the system must drive ``ahb_hready`` from this output while no
+other subordinate owns the data phase.
 
 If another subordinate ends the address phase of a transfer to this block
-while the block is in reset, the block keeps ``ahb_hreadyout`` low until
-it leaves reset and then ends that transfer with the two-cycle ERROR
-response (``ahb_hresp`` high with ``ahb_hreadyout`` low for one cycle, then
-both high). A write so answered has no effect. The response to such a
-transfer is undefined if the core is in reset as the fabric side sees it
-(``STATUS`` [0] low) at any ``ahb_hclk`` edge from its address phase to the
-end of the fabric reset. A transfer whose data phase is under way when
-``ahb_hresetn`` falls ends after the reset with an undefined response and
-read data, and a write of ``CTRL`` or ``CLEAR`` in it may or may not take
-effect.
+while the block is in reset, the block answers that transfer at once with
+the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low
+for one cycle, then both high), whether or not the core is in reset.
+``ahb_hreadyout`` is then high in the second cycle although the block can
+still be in reset, and a transfer to this block whose address phase ends at
+the close of that cycle is answered in the same way if the block is still in
+reset at that edge. A transfer so answered has no effect. The two flops that
+give this response have no reset, so after power-up ``ahb_hreadyout`` and
+``ahb_hresp`` are unknown until the second rising edge of ``ahb_hclk``, and
+from then on follow the rules above, provided no transfer is presented to
+the block in the first cycle.
+
+A transfer whose data phase is under way when ``ahb_hresetn`` falls ends
+after the reset with an undefined response and read data, and a write of
+``CTRL`` or ``CLEAR`` in it may or may not take effect.
 
 A counter read or a write of ``CLEAR`` while the core is in reset ends
 without the handshake and with no wait state, and reads 0. A read that is

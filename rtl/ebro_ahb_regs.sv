@@ -66,7 +66,8 @@ module ebro_ahb_regs
   logic        raise;
   logic        answered;
   logic        read_clk;
-  logic        held;
+  logic        reset_error_first;
+  logic        reset_error_second;
 
   // ---- crossings from the core ---------------------------------------------
   ebro_sync u_core_sync (
@@ -111,19 +112,22 @@ module ebro_ahb_regs
   assign raise      = waiting && core_seen && !request && !acknowledge_seen;
   assign answered   = waiting && core_seen && request && acknowledge_seen;
 
-  // ---- transfer held over the reset -----------------------------------------
+  // ---- transfer ended during the reset ------------------------------------
   // Another subordinate can end an address phase to this block while it is
-  // in reset. The transfer then gets an ERROR response once the reset ends,
-  // and the pending error is kept while its data phase waits on this block.
-  // It is dropped while the core is in reset, so that it starts known after
-  // power-up, when ahb_hready can stay low through the whole reset.
-  assign held = accept || (phase == PHASE_ERROR && !hready && core_seen);
+  // in reset. The transfer gets the two-cycle ERROR response at once, from
+  // two flops that reload at every edge, so that they start known after
+  // power-up without a reset of their own. ahb_hreadyout is high in the
+  // second cycle, in reset, as the response requires.
+  always_ff @(posedge hclk) begin
+    reset_error_first  <= !rst_n && accept;
+    reset_error_second <= reset_error_first;
+  end
 
   // ---- transfer control ----------------------------------------------------
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      phase      <= held ? PHASE_ERROR : PHASE_IDLE;
-      ready      <= !held;
+      phase      <= PHASE_IDLE;
+      ready      <= 1'b1;
       error      <= 1'b0;
       ctrl_write <= 1'b0;
       ctrl       <= 2'b11;
@@ -187,9 +191,9 @@ module ebro_ahb_regs
   end
 
   // Low from the fall of the reset pin, through the synchronizer's clear, so
-  // no transfer ends while the block is in reset.
-  assign hreadyout = ready && rst_n;
-  assign hresp     = error;
+  // no transfer ends while the block is in reset, other than by ERROR.
+  assign hreadyout = reset_error_second || (ready && rst_n && !reset_error_first);
+  assign hresp     = error || reset_error_first || reset_error_second;
   assign hrdata    = read_data;
 
   // ---- checks --------------------------------------------------------------
@@ -209,7 +213,8 @@ module ebro_ahb_regs
       reset_seen <= 1'b1;
   end
 
-  assert property (@(posedge hclk) disable iff (!reset_seen) !rst_n |-> !hreadyout);
+  assert property (@(posedge hclk) disable iff (!reset_seen) !rst_n && !reset_error_second |-> !hreadyout);
+  assert property (@(posedge hclk) disable iff (!reset_seen) hreadyout && !rst_n |-> hresp);
   assert property (@(posedge hclk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !request && acknowledge_seen |=> !request);
 
