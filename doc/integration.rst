@@ -322,9 +322,10 @@ chunk ``SLOTS`` (chunk 14 at three decoders).
 6. Scan
 =======
 
-Scan is full and mux-D on SDFH flops. SDFH has only QN, so the shift data
-inverts at every stage of a chain. The chains of each level and their
-ports at the top are given below.
+Scan is mux-D and covers every flop except the four of the two reset
+synchronizers, whose asynchronous clear no scan flop has. The scan flops are
+SDFH, which has only QN, so the shift data inverts at every stage of a
+chain. The chains of each level and their ports at the top are given below.
 
 .. table:: Scan chains
 
@@ -340,16 +341,14 @@ ports at the top are given below.
    ==============  =============  ==========  ================  =====================
 
 The top brings all 44 chains out on ``scan_in[43:0]`` and
-``scan_out[43:0]``. Shift runs at 8 ns on both clocks (125 MHz).
-``scan_en`` high selects the scan input of every flop and opens every
-clock gate. ``test_mode`` bypasses the reset synchronizers, so the reset
-pins act on the logic directly. The four flops of the two reset
-synchronizers have an asynchronous clear, which no scan flop has, and stay
-off the chains. Both must be 0 in functional mode and 1
-through every shift cycle. The tester must hold ``rst_n`` and
+``scan_out[43:0]``. Shift runs at 8 ns on both clocks (125 MHz). ``scan_en``
+high selects the scan input of every flop and opens every clock gate.
+``test_mode`` bypasses the reset synchronizers, so the reset pins act on the
+logic directly. ``scan_en`` and ``test_mode`` must be 0 in functional mode
+and 1 through every shift cycle. The tester must hold ``rst_n`` and
 ``ahb_hresetn`` high during shift, because with ``test_mode`` high a low
-reset would clear the chains. Every chain was flushed in simulation at
-every level (``make scan-shift``, run 034).
+reset would clear the chains. Every chain was flushed in simulation at every
+level (``make scan-shift``, run 034).
 
 7. Power
 ========

@@ -642,9 +642,10 @@ The minimum reset lengths of section 6 and the wait states of section 3.6
 hold at the func periods of the table. ``ahb_hclk`` may stop while no
 transfer to the block is in its data phase.
 
-Scan is full and mux-D, with eight chains in each lane and in the Chase
-partition and four in the top (three on core_clk, one on fabric_clk), 44 in
-all. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the reset
+Scan is mux-D and covers every flop except the four of the two reset
+synchronizers, whose asynchronous clear no scan flop has. There are eight
+chains in each lane and in the Chase partition and four in the top (three on
+core_clk, one on fabric_clk), 44 in all. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the reset
 synchronizers. A chain never ends on the first stage of a synchronizer.
 
 
