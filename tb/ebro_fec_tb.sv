@@ -10,17 +10,18 @@ module ebro_fec_tb;
   // Constants
   // ==========================================================================
 
-  localparam int MAX_CYCLES       = 16384;
-  localparam int HISTORY          = 65536;
-  localparam int REG_COUNT        = 14;
-  localparam int OUTPUT_LATENCY   = 6;
-  localparam int CORE_RESET_MIN   = 16;
-  localparam int FABRIC_RESET_MIN = 8;
-  localparam int CHASE_LIMIT      = 40;
-  localparam int DRAIN_CYCLES     = 48;
-  localparam int COUNTER_LAG      = 8;
-  localparam int AHB_TIMEOUT      = 64;
-  localparam int REPORT_LIMIT     = 12;
+  localparam int MAX_CYCLES        = 16384;
+  localparam int HISTORY           = 65536;
+  localparam int REG_COUNT         = 14;
+  localparam int OUTPUT_LATENCY    = 6;
+  localparam int CORE_RESET_MIN    = 16;
+  localparam int FABRIC_RESET_MIN  = 8;
+  localparam int BEHIND_CORE_RESET = 23;
+  localparam int CHASE_LIMIT       = 40;
+  localparam int DRAIN_CYCLES      = 48;
+  localparam int COUNTER_LAG       = 8;
+  localparam int AHB_TIMEOUT       = 64;
+  localparam int REPORT_LIMIT      = 12;
 
   localparam logic [31:0] ID_VALUE   = 32'h4542_5246;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
@@ -138,6 +139,7 @@ module ebro_fec_tb;
   // ==========================================================================
 
   int   core_edges;
+  real  core_edge_ns;
   int   last_fall;
   int   last_rise;
   bit   fall_seen;
@@ -256,6 +258,7 @@ module ebro_fec_tb;
     beat_total_history[core_edges % HISTORY] = beats_total;
     edge_pos = stream_pos;
     core_edges++;
+    core_edge_ns = $realtime;
   end
 
   function automatic bit judging();
@@ -339,12 +342,23 @@ module ebro_fec_tb;
     end
   end
 
-  // The register block is in reset from the fall of the pin. A pin held low
-  // from time 0 clears the synchronizer at the first edge in simulation, so
-  // the check starts there.
+  // The register block is in reset from the fall of the pin, and only the
+  // second cycle of an ERROR response may show ahb_hreadyout high then. The
+  // flops behind that response have no reset, so both outputs are left
+  // unjudged before the second rising edge.
+  logic hresp_last;
+  logic hreadyout_last;
+
   always @(negedge ahb_hclk) begin : fabric_reset_ready
-    if (fabric_edges > 0 && ahb_hresetn === 1'b0 && ahb_hreadyout !== 1'b0)
-      fail("ahb_hreadyout is not low while ahb_hresetn is low");
+    bit error_second;
+    error_second = ahb_hresp === 1'b1 && hresp_last === 1'b1 && hreadyout_last === 1'b0;
+    if (fabric_edges >= 2 && ahb_hresetn === 1'b0 &&
+        (ahb_hreadyout !== 1'b0 || $isunknown(ahb_hresp)) &&
+        !(ahb_hreadyout === 1'b1 && error_second))
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b while ahb_hresetn is low, after ahb_hreadyout %b ahb_hresp %b",
+                     ahb_hreadyout, ahb_hresp, hreadyout_last, hresp_last));
+    hresp_last     = ahb_hresp;
+    hreadyout_last = ahb_hreadyout;
   end
 
   // ==========================================================================
@@ -486,6 +500,8 @@ module ebro_fec_tb;
   transfer_t   xfer       [0:XFER_MAX-1];
   logic [31:0] xfer_rdata [0:XFER_MAX-1];
   logic        xfer_error [0:XFER_MAX-1];
+  // ahb_hresp high in a cycle with ahb_hready low before the response
+  bit          xfer_error_first [0:XFER_MAX-1];
   bit          xfer_done  [0:XFER_MAX-1];
   int          xfer_waits [0:XFER_MAX-1];
   int          xfer_held  [0:XFER_MAX-1];
@@ -540,6 +556,7 @@ module ebro_fec_tb;
     for (int i = 0; i < count; i++) begin
       xfer_done[i]  = 1'b0;
       xfer_error[i] = 1'b0;
+      xfer_error_first[i] = 1'b0;
       xfer_rdata[i] = '0;
       xfer_waits[i] = 0;
       xfer_held[i]  = 0;
@@ -599,6 +616,7 @@ module ebro_fec_tb;
             if (xfer_error[data] && !error_first)
               fail($sformatf("ERROR response to 0x%03h lacks its first cycle", xfer[data].addr));
           end
+          xfer_error_first[data] = error_first;
           error_first     = 1'b0;
           xfer_done[data] = 1'b1;
           xfer_end[data]  = core_edges;
@@ -1165,14 +1183,31 @@ module ebro_fec_tb;
     end
   endtask
 
+  // In its fabric reset the block answers with ahb_hresp high and
+  // ahb_hreadyout low in the cycle after the address phase, then both high,
+  // so the data phase ends two edges after the address phase.
+  task automatic check_reset_error(input int index, input string what);
+    if (!xfer_done[index])
+      fail($sformatf("%s: no response", what));
+    else if (!xfer_error[index])
+      fail($sformatf("%s: ends OKAY with %h after %0d wait states, ERROR in the reset expected",
+                     what, xfer_rdata[index], xfer_waits[index]));
+    else if (xfer_waits[index] != 1 || !xfer_error_first[index] ||
+             xfer_end_fabric[index] != xfer_start_fabric[index] + 2)
+      fail($sformatf("%s: ERROR from edge %0d to %0d with %0d wait states, ahb_hresp %b in the first; edge %0d and one wait state expected",
+                     what, xfer_start_fabric[index], xfer_end_fabric[index], xfer_waits[index],
+                     xfer_error_first[index], xfer_start_fabric[index] + 2));
+  endtask
+
   // Another subordinate answers a transfer with `waits` wait states, and the
   // transfer behind it selects the block. ahb_hresetn falls in cycle
   // `fall_cycle` of the other transfer's data phase, so that the other
   // subordinate's HREADY ends the block's address phase while the pin is low
   // (cycle 2, 4 to 6 waits) or on the second or third edge after it rises
-  // (cycle 1, 9 or 10 waits). A block in reset then keeps ahb_hreadyout low
-  // until it leaves reset and answers with the two-cycle ERROR response,
-  // and a write so answered has no effect.
+  // (cycle 1, 9 or 10 waits). A block in reset answers with the two-cycle
+  // ERROR at once, and a write so answered has no effect. On the second and
+  // third edge after the rise the block may already be out of reset, and it
+  // then carries the transfer out normally.
   task automatic reset_behind_other(input int waits, input int fall_cycle, input bit write);
     string     what;
     transfer_t other;
@@ -1203,18 +1238,15 @@ module ebro_fec_tb;
       fail($sformatf("%s: bench timing: address phases end at edges %0d and %0d, pin low from %0d to %0d",
                      what, xfer_start_fabric[0], ended, fabric_fall_edge, fabric_rise_edge - 1));
 
-    // On the third edge after the rise the block may already be out of
-    // reset, and it then carries the transfer out normally.
-    taken = (ended == fabric_rise_edge + 2) && xfer_done[1] && !xfer_error[1];
-    if (!xfer_done[1])
-      fail($sformatf("%s: no response", what));
-    else if (taken && !write)
+    taken = waits > 6 && xfer_done[1] && !xfer_error[1];
+    $display("%s: address phase F%0d, ahb_hresetn low F1 to F%0d, %s", what, ended - fabric_fall_edge + 1,
+             fabric_rise_edge - fabric_fall_edge, taken ? "carried out" : "ERROR");
+    if (taken && !write)
       check_beats(1, 0, {what, ", taken out of reset"});
-    else if (!taken && !xfer_error[1])
-      fail($sformatf("%s: ends OKAY with %h, ERROR expected", what, xfer_rdata[1]));
-    else if (!taken && (xfer_end_fabric[1] < fabric_rise_edge + 3 || xfer_end_fabric[1] > fabric_rise_edge + 4))
-      fail($sformatf("%s: ERROR ends on edge %0d after the pin rose; the block leaves reset on the second or third, and its two cycles follow",
-                     what, xfer_end_fabric[1] - fabric_rise_edge + 1));
+    else if (!taken)
+      check_reset_error(1, what);
+    if (taken && (write ? xfer_waits[1] != 0 : xfer_waits[1] > 24))
+      fail($sformatf("%s: taken out of reset with %0d wait states", what, xfer_waits[1]));
     if (write) begin
       expect_fast_read(ADDR_CTRL, taken ? 32'h1 : CTRL_RESET, 32'hFFFF_FFFF,
                        {what, taken ? ": CTRL after the write" : ": CTRL after the ERROR"});
@@ -1311,6 +1343,134 @@ module ebro_fec_tb;
     join
   endtask
 
+  // --------------------------------------------------------------------------
+  // Transfers ended behind another subordinate in both resets
+  // --------------------------------------------------------------------------
+
+  // A write of 0 to CTRL, a write of 1 to CLEAR, a read of BEATS or of ID.
+  function automatic transfer_t both_resets_transfer(input int kind);
+    case (kind)
+      0:       return nonseq(1'b1, ADDR_CTRL, 32'h0);
+      1:       return nonseq(1'b1, ADDR_CLEAR, 32'h1);
+      2:       return nonseq(1'b0, ADDR_BEATS, 32'h0);
+      default: return nonseq(1'b0, ADDR_ID, 32'h0);
+    endcase
+  endfunction
+
+  function automatic string both_resets_name(input int kind);
+    case (kind)
+      0:       return "CTRL write of 0";
+      1:       return "CLEAR write of 1";
+      2:       return "BEATS read";
+      default: return "ID read";
+    endcase
+  endfunction
+
+  // Offset of a point `delay` ns ahead within the core cycle.
+  function automatic real core_offset(input real delay);
+    real offset;
+    offset = $realtime + delay - core_edge_ns;
+    while (offset >= core_period)
+      offset -= core_period;
+    return offset;
+  endfunction
+
+  // The other subordinate's HREADY ends the block's address phase at F6,
+  // fabric edges being counted from F0, the last edge before ahb_hresetn
+  // falls. With core_first, rst_n falls between F0 and F1 and ahb_hresetn
+  // 1.3 ns later, and ahb_hresetn rises between F8 and F9, 0.3 ns ahead of
+  // rst_n. Otherwise rst_n falls two fabric cycles after ahb_hresetn. rst_n
+  // is low for 23 core cycles in both orders. The block must answer with
+  // the two-cycle ERROR in its reset, and the transfer must have no effect.
+  //
+  // The other transfer's address phase must end at F0 or earlier, because
+  // the block owns ahb_hready from the fall of the pin until that data phase
+  // starts, so the other subordinate takes 5 or 6 wait states. Every reset
+  // edge is kept 0.1 ns clear of the clock edges.
+  task automatic both_resets_behind_other(input int kind, input bit core_first, input int waits);
+    string     what;
+    transfer_t other;
+    real       delay;
+    real       fall_ns;
+    real       fall_offset;
+    logic      core_pin_f6;
+    logic      fabric_pin_f6;
+    int        tries;
+    what = $sformatf("%s behind %0d wait states of another subordinate, %s", both_resets_name(kind), waits,
+                     core_first ? "rst_n falling 1.3 ns ahead of ahb_hresetn" :
+                                  "rst_n falling two fabric cycles after ahb_hresetn");
+    other             = nonseq(1'b0, ADDR_ID, 32'h0);
+    other.select      = 1'b0;
+    other.other_waits = 4'(waits);
+    xfer[0] = other;
+    xfer[1] = both_resets_transfer(kind);
+    fork
+      ahb_run(2, 1'b1);
+
+      // resets, from F0
+      begin
+        repeat (waits - 4) @(posedge ahb_hclk);
+        tries = 0;
+        do begin
+          delay = core_first ? 0.1 + 0.9 * $urandom_range(0, 1000) / 1000.0
+                             : 0.1 + 2.2 * $urandom_range(0, 1000) / 1000.0;
+          fall_offset = core_offset(core_first ? delay : delay + 2.0 * fabric_period);
+          tries++;
+        end while ((fall_offset < 0.1 || fall_offset > core_period - 0.1) && tries < 100);
+        fork
+          begin
+            #(core_first ? delay : delay + 2.0 * fabric_period);
+            soft_valid = 1'b0;
+            rst_n      = 1'b0;
+            core_falls++;
+            fall_ns = $realtime;
+            repeat (BEHIND_CORE_RESET) @(posedge clk);
+            #(fall_offset);
+            rst_n = 1'b1;
+            core_rises++;
+          end
+          begin
+            #(core_first ? delay + 1.3 : delay);
+            ahb_hresetn = 1'b0;
+            fabric_resets++;
+            repeat (FABRIC_RESET_MIN) @(posedge ahb_hclk);
+            if (core_first)
+              #(fall_ns + BEHIND_CORE_RESET * core_period - 0.3 - $realtime);
+            else
+              #(fabric_drive + fabric_phase());
+            ahb_hresetn = 1'b1;
+            fabric_releases++;
+          end
+        join
+      end
+
+      // both pins at F6
+      begin
+        repeat (waits + 2) @(posedge ahb_hclk);
+        core_pin_f6   = rst_n;
+        fabric_pin_f6 = ahb_hresetn;
+      end
+    join
+
+    // bus and reset timing of the step
+    if (xfer_start_fabric[1] != fabric_fall_edge + 5 || fabric_rise_edge != fabric_fall_edge + 8 ||
+        core_pin_f6 !== 1'b0 || fabric_pin_f6 !== 1'b0 || tries >= 100)
+      fail($sformatf("%s: bench timing: address phase ends at edge %0d, ahb_hresetn low from %0d to %0d, pins at F6 %b %b",
+                     what, xfer_start_fabric[1], fabric_fall_edge, fabric_rise_edge - 1,
+                     core_pin_f6, fabric_pin_f6));
+
+    check_reset_error(1, what);
+    $display("%s: address phase F%0d, %s ends at F%0d, ahb_hresetn low F1 to F%0d",
+             what, xfer_start_fabric[1] - fabric_fall_edge + 1, xfer_error[1] ? "ERROR" : "OKAY",
+             xfer_end_fabric[1] - fabric_fall_edge + 1, fabric_rise_edge - fabric_fall_edge);
+
+    // no effect once both resets are over
+    core_wait(40);
+    fabric_sync();
+    expect_fast_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, {what, ": CTRL after both resets"});
+    read_beats(0, {what, ": BEATS after both resets"});
+  endtask
+
   task automatic run_both_resets();
     start_case(1'b1);
     fork
@@ -1328,6 +1488,16 @@ module ebro_fec_tb;
     core_wait(40);
     fabric_sync();
     both_resets_event(-4.0, CORE_RESET_MIN, 1'b0);
+
+    // every kind of transfer behind another subordinate, in both orders
+    for (int kind = 0; kind < 4; kind++)
+      for (int order = 0; order < 2; order++) begin
+        core_wait(40);
+        fabric_sync();
+        both_resets_behind_other(kind, order == 0, 5 + (kind + order) % 2);
+      end
+    $display("transfers ended in both resets: 8, fabric resets in the run: %0d", fabric_resets);
+
     core_wait(40);
     fabric_sync();
     read_beats(0, "end of both_resets");
@@ -1658,6 +1828,7 @@ module ebro_fec_tb;
     messages              = 0;
     data_reports          = 0;
     core_edges            = 0;
+    core_edge_ns          = 0.0;
     last_fall             = 0;
     last_rise             = 0;
     fall_seen             = 1'b0;
