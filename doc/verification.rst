@@ -90,6 +90,61 @@ while ``rst_n`` is low and keeps ``scan_en`` at 0, so every reset of the
 second case acts straight from the pin, as section 6 of the specification
 describes. The fabric reset is not applied again in that phase.
 
+1.5 Transfers ended in the fabric reset
+---------------------------------------
+
+Another subordinate can end the address phase of a transfer to the block
+while the block is in its fabric reset. The block must then answer at once
+with the two-cycle ERROR response, and the transfer must have no effect
+(specification 6.2, interface 2.1). The testbench plays that subordinate
+with a transfer that does not select the block and holds ``ahb_hready``
+low for a set number of wait states, and presents the transfer to the
+block behind it. Fabric edges are named from F1, the first rising edge of
+``ahb_hclk`` that samples ``ahb_hresetn`` low, so F0 is the last edge
+before the fall. In every step the pin rises between F8 and F9. The steps
+run on own traffic at full rate with ``CTRL`` at 0x3 and are listed below.
+
+.. table:: Transfers ended in the fabric reset
+
+   ================  ==========================  ===========  =================  =============  ============================
+   Run               Transfers                   Wait states  Pin falls          Address phase  Response
+   ================  ==========================  ===========  =================  =============  ============================
+   ``fabric_reset``  read of ``BEATS``, write    4, 5, 6      in the second      F4, F5, F6     ERROR ending two edges
+                     of 1 to ``CTRL``                         wait state                        after the address phase
+   ``fabric_reset``  the same                    9, 10        in the first wait  F10, F11       the same ERROR, or carried
+                                                              state                             out
+   ``both_resets``   write of 0 to ``CTRL``,     5, 6         with ``rst_n``,    F6             ERROR from F6 to F8
+                     write of 1 to ``CLEAR``,                 both orders
+                     read of ``BEATS``, read of
+                     ``ID``
+   ================  ==========================  ===========  =================  =============  ============================
+
+An ERROR in the reset must show ``ahb_hresp`` high with ``ahb_hreadyout``
+low in the cycle after the address phase and both high in the next, so the
+data phase ends exactly two edges after the address phase, while the pin
+is still low where the address phase ends by F6. After such an ERROR
+``CTRL`` must read 0x3 once the block is out of reset. A transfer carried
+out instead, which is allowed only on the second and third edge after the
+rise (section 6), must act as in section 2.
+
+In the ``both_resets`` steps both reset pins are low at F6. In one order
+``rst_n`` falls between F0 and F1 and ``ahb_hresetn`` 1.3 ns later, and
+``ahb_hresetn`` rises 0.3 ns ahead of ``rst_n``. In the other order
+``rst_n`` falls two fabric cycles after ``ahb_hresetn``. ``rst_n`` is low
+for 23 core cycles in both, and every reset edge is kept 0.1 ns clear of
+the clock edges. Each of the four transfers is run in both orders. The
+other subordinate takes 5 or 6 wait states rather than 4, because with 4
+its own address phase would end at F1, when the block already holds
+``ahb_hready`` low. 40 core cycles after the core release ``CTRL`` must
+read 0x3 and ``BEATS`` must equal the beats at the pins since that
+release, which a late ``CLEAR`` would lower.
+
+The ``both_resets`` run failed on the RTL of release 1.2, where each of the
+eight transfers ended OKAY at F11 after 4 wait states, with no effect. The
+``fabric_reset`` run failed there too, because that RTL gave the ERROR only
+after the block had left reset. Both runs pass on the current RTL
+(section 4.2).
+
 2. Checks
 =========
 
@@ -129,8 +184,18 @@ the table is the one the testbench uses.
                                 two reads
    AHB response                 an ERROR takes two cycles, ``ahb_hreadyout`` low  interface 2.1
                                 in the first; no response later than 64 cycles
-   fabric reset                 ``ahb_hreadyout`` low at every falling edge of    specification
-                                ``ahb_hclk`` with ``ahb_hresetn`` low             6.2
+   fabric reset                 ``ahb_hreadyout`` low and ``ahb_hresp`` known at  specification
+                                every falling edge of ``ahb_hclk`` with           6.2
+                                ``ahb_hresetn`` low, from the second rising edge
+                                on, except that ``ahb_hreadyout`` may be high
+                                with ``ahb_hresp`` high after a cycle with
+                                ``ahb_hresp`` high and ``ahb_hreadyout`` low
+                                (the second cycle of an ERROR)
+   ERROR in the fabric reset    a transfer whose address phase another            specification
+                                subordinate ends in the fabric reset gets         6.2, interface
+                                ``ahb_hresp`` high in the next two cycles, with   2.1
+                                ``ahb_hreadyout`` low in the first only, and has
+                                no effect
    wait states                  none for ``ID``, ``CTRL``, ``STATUS``, IDLE and   interface 2.1,
                                 BUSY; 2 to 24 for a counter with the core         specification
                                 running; at most 3 once the core is seen in       3.6
@@ -177,23 +242,30 @@ cases (section 1.4) follow the first in six of the runs.
                                                                                                                                   then core resets of 16 cycles from 7
                                                                                                                                   cycles before to 2 after a Chase engine
                                                                                                                                   start
-   ``+test=fabric_reset +case=gaps``                                                                         gaps                 12 fabric resets of 8 cycles in              6, 6.2       R9
-                                                                                                                                  mid-traffic, the n-th asserted n cycles
+   ``+test=fabric_reset +case=gaps``                                                                         gaps                 12 fabric resets of 8 cycles in              6, 6.2,      R9
+                                                                                                                                  mid-traffic, the n-th asserted n cycles      int. 2.1
                                                                                                                                   into a counter read; three transfers from
                                                                                                                                   the first cycle after each release; the
                                                                                                                                   core keeps running and counting; then a
                                                                                                                                   read of ``BEATS`` and a write of ``CTRL``
                                                                                                                                   presented as the pin falls, held and
                                                                                                                                   carried out after the reset, and the same
-                                                                                                                                  behind 4, 5, 6, 9 and 10 wait states of
-                                                                                                                                  another subordinate, answered ERROR
-   ``+test=both_resets +case=core_reset``                                                                    core_reset           both resets asserted together at the         6, 6.2       R9
-                                                                                                                                  case's core reset at their minimum
+                                                                                                                                  behind 4, 5 and 6 wait states of another
+                                                                                                                                  subordinate, answered ERROR in the reset,
+                                                                                                                                  and behind 9 and 10, answered ERROR or
+                                                                                                                                  carried out (section 1.5)
+   ``+test=both_resets +case=core_reset``                                                                    core_reset           both resets asserted together at the         6, 6.2,      R9
+                                                                                                                                  case's core reset at their minimum           int. 2.1
                                                                                                                                   lengths, then with the fabric reset 6 ns
                                                                                                                                   ahead of a 40-cycle core reset and 4 ns
                                                                                                                                   behind a 16-cycle one; a transfer in the
                                                                                                                                   first cycle after each release, held
-                                                                                                                                  while the fabric is still in reset
+                                                                                                                                  while the fabric is still in reset; then
+                                                                                                                                  writes of ``CTRL`` and ``CLEAR`` and reads
+                                                                                                                                  of ``BEATS`` and ``ID`` whose address
+                                                                                                                                  phase another subordinate ends with both
+                                                                                                                                  resets low, in both orders, answered
+                                                                                                                                  ERROR in the reset (section 1.5)
    ``+test=regs +case=gaps``                                                                                 gaps                 every register read and written; writes      int. 2,      R9
                                                                                                                                   to read-only registers; ``CTRL`` with        2.1, 4
                                                                                                                                   ones; every wrong size, three unaligned
@@ -304,8 +376,9 @@ and AHB-Lite check passed. The lane RTL was changed in commit a9862ca.
 Each check was made to fail once on a bad input, with altered case files
 and with a development stand-in of the block that was not kept. The checks
 of a second case are those of the first, and they failed on the mutants of
-section 5 in the second case alone. The cases
-and the check that caught each are given below.
+section 5 in the second case alone. The last three bad inputs are copies
+of the register block, the first two altered by hand and not kept. The
+cases and the check that caught each are given below.
 
 .. table:: Bad inputs and the checks that caught them
 
@@ -328,7 +401,69 @@ and the check that caught each are given below.
    a write to ``CTRL`` read back stale in the      back-to-back check (``regs``)
    next transfer
    a second case of 10 chunks, with no output      second case (``r2_late``)
+   ``ahb_hreadyout`` high in the first cycle of    fabric reset and ERROR in
+   an ERROR in the fabric reset                    the fabric reset
+                                                   (``fabric_reset``)
+   a response flop of the register block that      fabric reset, from the second
+   keeps its unknown start through the fabric      rising edge (``fabric_reset``)
+   reset
+   the register block of release 1.2, which        ERROR in the fabric reset
+   answers ERROR after the fabric reset and        (``fabric_reset`` and
+   OKAY in both resets                             ``both_resets``)
    ==============================================  ==============================
+
+4.2 Runs with the ERROR in the fabric reset
+-------------------------------------------
+
+The twelve runs were repeated on the RTL of commit b7a3a18, whose register
+block answers in the fabric reset, with the testbench of section 1.5. Each
+run was made in the simulator on four threads, once from an unknown start
+and once with every register started at 0, and in the sign-off bench check
+(``signoff run signoff/ebro_fec.toml --only bench -j 4``), which builds
+with Verilator 5.046. The results are given below.
+
+.. table:: Results with the ERROR in the fabric reset
+
+   ===============================================================  ================  ==============  ==============
+   Run                                                              Unknown start     Registers at 0  Sign-off build
+   ===============================================================  ================  ==============  ==============
+   ``test=workload``                                                fail              pass            pass
+   ``test=gaps,next=same_row_records,chase_ties``                   fail              pass            pass
+   ``test=high_error,next=core_reset,next_test_mode``               fail              pass            pass
+   ``test=core_reset``                                              fail              pass            pass
+   ``test=fabric_reset,case=gaps``                                  fail              pass            pass
+   ``test=both_resets,case=core_reset``                             fail              pass            pass
+   ``test=regs,case=gaps``                                          fail              pass            pass
+   ``test=handshake``                                               fail              pass            pass
+   ``test=r1_below_array,next=credit_burst,...,chase_race_reopen``  fail              pass            pass
+   ``test=r2_late,next=chase_parity,chase_hit_lane3``               fail              pass            pass
+   ``test=r3_shared_bit,next=race_lane2,...,race_traffic_eco``      fail              pass            pass
+   ``test=r4_queue_stress,next=...,queue_stress_pairs``             fail              pass            pass
+   ===============================================================  ================  ==============  ==============
+
+From an unknown start every run fails on ``dec_data`` alone, which is
+unknown in every compared output (section 7). No port, reset or AHB-Lite
+check fails there, so the fabric reset check holds from the second rising
+edge of ``ahb_hclk`` on. The sign-off check reports ``PASS bench 16 of 16
+items passed`` in 123 s. Each of the eight steps of section 1.5 in the
+``both_resets`` run prints one line, for example::
+
+   CTRL write of 0 behind 5 wait states of another subordinate, rst_n falling
+   1.3 ns ahead of ahb_hresetn: address phase F6, ERROR ends at F8,
+   ahb_hresetn low F1 to F8
+
+With the register block of release 1.2 in place of the current one, from
+registers at 0, the same step reports every transfer as below, and the
+``both_resets`` and ``fabric_reset`` runs each end with ``BENCH FAIL 8
+errors``::
+
+   ERROR 1651.870 ns: CTRL write of 0 behind 5 wait states of another
+   subordinate, rst_n falling 1.3 ns ahead of ahb_hresetn: ends OKAY with
+   00000003 after 4 wait states, ERROR in the reset expected
+
+The reset check from an unknown start (tools/README.rst, section 7) passes
+on the same RTL, with ``ahb_hreadyout`` and ``ahb_hresp`` known in all 22
+fabric cycles that it checks.
 
 5. Mutants
 ==========
@@ -530,6 +665,12 @@ document. The testbench takes the reading given with each.
   which the read-modify-write bandwidth would bind (specification 4.10).
 * The case ``workload_d4`` cannot be checked at the top, because the
   testbench may not override ``DECODERS``.
+* Whether a transfer whose address phase ends on the edge at which the
+  block leaves the fabric reset still finds the block in reset is not
+  stated. The testbench accepts the ERROR in the reset or the transfer
+  carried out on the second and third edge after ``ahb_hresetn`` rises.
+  The RTL answers ERROR on the second edge and carries the transfer out
+  on the third.
 
 7. Known weaknesses
 ===================
@@ -541,7 +682,8 @@ The weaknesses below are known.
 * Counter values are checked against the pins only for ``BEATS``. The
   others rest on the model, apart from the rules of section 2.
 * The counter window of 8 edges lets a counter that lags by up to 8 cycles
-  pass.
+  pass. For the same reason a late ``CLEAR`` in the ``both_resets``
+  steps that removes 8 beats or fewer from ``BEATS`` is not caught.
 * A core-domain read may take 2 to 24 wait states with the core running
   and up to 3 with the core in reset, against four to six and none in
   specification 3.6 and 6.2.
@@ -573,3 +715,12 @@ The weaknesses below are known.
 * Four survivors of the lane's draw and one of the Chase's draw have no
   test (section 5.1), and the lane's draw meets its bar exactly.
 * The sign-off command has made the runs only in its mutant check.
+* From an unknown start every run fails in the simulator, because
+  ``dec_data`` is unknown in every output cycle. This is a listed miss.
+  The flip queue entries of a lane have no reset, and the lane buffer's
+  merge mask shifts a zero by the column of every entry, also of an entry
+  that was never loaded. A shift by an unknown amount is unknown in a
+  four-state simulation, so the mask, the read-modify-write data and then
+  the hard-bit buffer become unknown. The hardware and the two-state
+  sign-off build are not affected, and every run passes with every
+  register started at 0 (section 4.2).
