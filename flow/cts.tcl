@@ -56,6 +56,9 @@ foreach inst [$block getInsts] {
 # Clock wires are estimated on M5, where the tree is routed, and not with
 # the platform's average of all layers.
 set_wire_rc -clock -layer M5
+if {$tree_leaf_sinks ne ""} {
+  set_cts_config -sink_clustering_size $tree_leaf_sinks
+}
 source $::env(TOOL_HOOKS)/clock_tree.tcl
 
 # --------------------------------------------------------------------------

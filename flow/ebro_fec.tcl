@@ -93,9 +93,13 @@ settings {place} {
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
+# Leaves filled to 28 sinks left the trunk with few, weak branches and put
+# the registers 100 ps later, which the reset pins' one-period bound pays
+# for (runs/035). Leaves of 15 sinks give the tree of release 1.2.
 settings {cts} {
   set memory_leaf_clock   0
   set memory_clock_cell   ""
+  set tree_leaf_sinks     15
 }
 
 # The top is timed against the partitions' views, and flat timing of the
