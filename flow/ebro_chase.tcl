@@ -84,6 +84,7 @@ settings {place} {
 settings {cts} {
   set memory_leaf_clock   0
   set memory_clock_cell   ""
+  set tree_leaf_sinks     ""
 }
 
 # The partitions' routed repair keeps no setup margin of its own.

@@ -71,6 +71,7 @@ settings {place} {
 settings {cts} {
   set memory_leaf_clock   1
   set memory_clock_cell   BUFx12f_ASAP7_75t_R
+  set tree_leaf_sinks     ""
 }
 
 # The partitions' routed repair keeps no setup margin of its own.

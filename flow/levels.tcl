@@ -33,7 +33,6 @@ settings {place} {
 # --------------------------------------------------------------------------
 settings {cts} {
   set tree_max_skew       25
-  set tree_leaf_sinks     ""
 }
 settings {cts repair} {
   set tree_max_sink_slew  50
