@@ -1199,6 +1199,17 @@ module ebro_fec_tb;
                      xfer_error_first[index], xfer_start_fabric[index] + 2));
   endtask
 
+  // A read of ID from another subordinate with `waits` wait states, and
+  // the transfer to the block behind it.
+  task automatic behind_other(input int waits, input transfer_t behind);
+    transfer_t other;
+    other             = nonseq(1'b0, ADDR_ID, 32'h0);
+    other.select      = 1'b0;
+    other.other_waits = 4'(waits);
+    xfer[0] = other;
+    xfer[1] = behind;
+  endtask
+
   // Another subordinate answers a transfer with `waits` wait states, and the
   // transfer behind it selects the block. ahb_hresetn falls in cycle
   // `fall_cycle` of the other transfer's data phase, so that the other
@@ -1210,16 +1221,11 @@ module ebro_fec_tb;
   // then carries the transfer out normally.
   task automatic reset_behind_other(input int waits, input int fall_cycle, input bit write);
     string     what;
-    transfer_t other;
     int        ended;
     bit        taken;
     what = $sformatf("%s behind %0d wait states of another subordinate, ahb_hresetn falling in cycle %0d of them",
                      caught_name(write), waits, fall_cycle);
-    other             = nonseq(1'b0, ADDR_ID, 32'h0);
-    other.select      = 1'b0;
-    other.other_waits = 4'(waits);
-    xfer[0] = other;
-    xfer[1] = caught_transfer(write);
+    behind_other(waits, caught_transfer(write));
     fork
       ahb_run(2, 1'b1);
       begin
@@ -1389,7 +1395,6 @@ module ebro_fec_tb;
   // edge is kept 0.1 ns clear of the clock edges.
   task automatic both_resets_behind_other(input int kind, input bit core_first, input int waits);
     string     what;
-    transfer_t other;
     real       delay;
     real       fall_ns;
     real       fall_offset;
@@ -1399,11 +1404,7 @@ module ebro_fec_tb;
     what = $sformatf("%s behind %0d wait states of another subordinate, %s", both_resets_name(kind), waits,
                      core_first ? "rst_n falling 1.3 ns ahead of ahb_hresetn" :
                                   "rst_n falling two fabric cycles after ahb_hresetn");
-    other             = nonseq(1'b0, ADDR_ID, 32'h0);
-    other.select      = 1'b0;
-    other.other_waits = 4'(waits);
-    xfer[0] = other;
-    xfer[1] = both_resets_transfer(kind);
+    behind_other(waits, both_resets_transfer(kind));
     fork
       ahb_run(2, 1'b1);
 
