@@ -138,3 +138,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 034-release-1.2,ebro_lane,release,26.3,0.0,11.1,0,0,8017.6,70257,report build/signoff/release-ebro_lane/report.json (run 034 section 3; SIGNOFF PASS)
 034-release-1.2,ebro_chase,release,14.3,0.0,12.2,0,0,3259.5,30616,report build/signoff/release-ebro_chase/report.json (run 034 section 3; SIGNOFF PASS)
 034-release-1.2,ebro_fec,release,88.4,0.0,12.4,0,0,3528.0,29164,report build/signoff/release-ebro_fec/report.json (run 034 section 3; SIGNOFF PASS)
+035-release-1.3-top-tree,ebro_fec,final,-10.8,-20.0,11.0,,,,,"flow report build/pnr/ebro_fec/final.out (run 035 section 1, leaves up to 29 sinks)"
+035-release-1.3-top-tree,ebro_fec,slack,-15.9,-29.3,10.3,,,,,"report of signoff --only slack,electrical (run 035 section 1, leaves up to 29 sinks)"
+035-release-1.3-top-tree,ebro_fec,final,0.0,0.0,13.7,,,,,"flow report build/pnr/ebro_fec/final.out (run 035 section 3, leaves up to 15 sinks)"
+035-release-1.3-top-tree,ebro_fec,slack,64.0,0.0,13.5,,,,,"report of signoff --only slack,electrical (run 035 section 3, leaves up to 15 sinks)"
