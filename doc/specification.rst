@@ -573,11 +573,12 @@ for one cycle, then both high), whether or not the core is in reset.
 ``ahb_hreadyout`` is then high in the second cycle although the block can
 still be in reset, and a transfer to this block whose address phase ends at
 the close of that cycle is answered in the same way if the block is still in
-reset at that edge. A transfer so answered has no effect. The two flops that
-give this response have no reset, so after power-up ``ahb_hreadyout`` and
-``ahb_hresp`` are unknown until the second rising edge of ``ahb_hclk``, and
-from then on follow the rules above, provided no transfer is presented to
-the block in the first cycle.
+reset at that edge. An address phase that ends at the edge at which the
+block leaves reset still finds it in reset. A transfer so answered has no
+effect. The two flops that give this response have no reset, so after
+power-up ``ahb_hreadyout`` and ``ahb_hresp`` are unknown until the second
+rising edge of ``ahb_hclk``, and from then on follow the rules above,
+provided no transfer is presented to the block in the first cycle.
 
 A transfer whose data phase is under way when ``ahb_hresetn`` falls ends
 after the reset with an undefined response and read data, and a write of

@@ -665,12 +665,12 @@ document. The testbench takes the reading given with each.
   which the read-modify-write bandwidth would bind (specification 4.10).
 * The case ``workload_d4`` cannot be checked at the top, because the
   testbench may not override ``DECODERS``.
-* Whether a transfer whose address phase ends on the edge at which the
-  block leaves the fabric reset still finds the block in reset is not
-  stated. The testbench accepts the ERROR in the reset or the transfer
-  carried out on the second and third edge after ``ahb_hresetn`` rises.
-  The RTL answers ERROR on the second edge and carries the transfer out
-  on the third.
+* An address phase that ends at the edge at which the block leaves the
+  fabric reset still finds the block in reset (specification 6.2). That
+  edge is the second or the third after ``ahb_hresetn`` rises, so the
+  testbench accepts the ERROR in the reset or the transfer carried out on
+  either of them. The RTL answered ERROR on the second edge and carried
+  the transfer out on the third in every run.
 
 7. Known weaknesses
 ===================
