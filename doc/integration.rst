@@ -232,7 +232,7 @@ Liberty views give that tree's delay as the clock-tree path of the pin.
 The top's tree was built with these views in place and balances each
 partition pin against that delay, so that the registers inside the
 partitions are clocked close to the top's own registers. The arrival at the registers
-from the top's ``clk`` port, as the flat timing of run 034 measured it on
+from the top's ``clk`` port, as the flat timing of run 036 measured it on
 the sign-off runs' parasitics, is given below (build/flat/final, section
 ``latency by instance``, both modes alike).
 
@@ -241,19 +241,19 @@ the sign-off runs' parasitics, is given below (build/flat/final, section
    ==========  =======  ========  =======  =======  ========  =======  =======
    Clock       Owner    SS early  SS mean  SS late  FF early  FF mean  FF late
    ==========  =======  ========  =======  =======  ========  =======  =======
-   core_clk    top      448.5     493.8    543.1    248.2     274.5    304.0
-   core_clk    u_chase  440.5     487.8    540.1    245.8     274.9    309.1
-   core_clk    u_lane0  414.9     457.3    547.4    235.4     262.1    312.5
-   core_clk    u_lane1  413.7     456.2    546.5    229.0     255.2    305.2
-   core_clk    u_lane2  413.4     455.8    546.1    228.7     254.8    304.7
-   core_clk    u_lane3  412.2     454.4    544.4    230.8     257.0    307.0
-   fabric_clk  top      220.3     240.2    260.5    119.8     134.1    150.9
+   core_clk    top      464.1     511.2    557.5    253.0     284.1    309.9
+   core_clk    u_chase  457.1     504.4    556.7    250.1     279.1    313.2
+   core_clk    u_lane0  425.5     468.3    558.9    238.1     264.9    315.4
+   core_clk    u_lane1  427.4     469.8    560.1    238.3     264.7    314.9
+   core_clk    u_lane2  427.0     469.4    559.6    237.8     264.2    314.4
+   core_clk    u_lane3  423.2     465.6    555.8    237.1     263.6    313.7
+   fabric_clk  top      137.4     154.3    168.3    70.9      79.4      86.5
    ==========  =======  ========  =======  =======  ========  =======  =======
 
-The mean arrivals of the six core_clk owners lie within 40 ps of each
+The mean arrivals of the six core_clk owners lie within 46 ps of each
 other at SS and 21 ps at FF. The lanes are clocked earliest, and the
 Chase level with the top. A parent that clocks Ebro-FEC must count the
-top's core_clk insertion delay of about 494 ps at SS and 275 ps at FF.
+top's core_clk insertion delay of about 511 ps at SS and 284 ps at FF.
 
 4.3 Flat timing
 ---------------
@@ -337,7 +337,7 @@ chain. The chains of each level and their ports at the top are given below.
    ``u_chase``     32 to 39       core_clk    320               ``scan_in[7:0]``,
                                                                 ``scan_out[7:0]``
    top             40 to 42       core_clk    1,265
-   top             43             fabric_clk  50
+   top             43             fabric_clk  52
    ==============  =============  ==========  ================  =====================
 
 The top brings all 44 chains out on ``scan_in[43:0]`` and
@@ -348,7 +348,7 @@ logic directly. ``scan_en`` and ``test_mode`` must be 0 in functional mode
 and 1 through every shift cycle. The tester must hold ``rst_n`` and
 ``ahb_hresetn`` high during shift, because with ``test_mode`` high a low
 reset would clear the chains. Every chain was flushed in simulation at every
-level (``make scan-shift``, run 034).
+level (``make scan-shift``, run 036).
 
 7. Power
 ========
@@ -367,21 +367,21 @@ each level is described in doc/floorplan.rst, section 5.
 The 3% static drop allowed on each rail is shared out as 2% for the top
 and 1% for a partition. The top's analysis draws each partition's power
 at its M6 pins. The drop of each level, and the sum of a partition's drop
-and the top's, are given below (run 034, typical corner, testbench
+and the top's, are given below (run 036, typical corner, testbench
 workload). A sum adds the partition's worst drop to the top's drop at the
 point where the top draws that partition's power (``make ir-sum``).
 
-.. table:: Static drop and power, run 034
+.. table:: Static drop and power, run 036
 
    ==============  =========  =========  ==================================
    Level           VDD        VSS        Power
    ==============  =========  =========  ==================================
    ``ebro_lane``   0.67 %     0.67 %     31.30 mW each
    ``ebro_chase``  0.35 %     0.37 %     64.70 mW
-   top grid        1.20 %     1.69 %     12.9 mW in the top's own cells
+   top grid        1.20 %     1.69 %     12.8 mW in the top's own cells
    lane + top      1.85 %     2.36 %
    Chase + top     1.56 %     1.98 %
-   whole block                           202.81 mW
+   whole block                           202.70 mW
    ==============  =========  =========  ==================================
 
 The sums add each level's worst point, which need not coincide, so they
@@ -397,7 +397,7 @@ The points below were not checked, or rest on estimates.
   stands for every corner. Their cells take a derate of 10% instead of 5%,
   and every timing, power and IR figure is an estimate.
 * The DRC deck runs on a sample of windows, a fifth of them (36 of the
-  lane's 138, 56 of the Chase's 276, 247 of the top's 1,232, run 034).
+  lane's 138, 56 of the Chase's 276, 247 of the top's 1,232, run 036).
   The other windows were not checked.
 * The flow's extraction uses the kit's rules with no cut resistance,
   because the technology LEF gives none. The sign-off's extraction sets

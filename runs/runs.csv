@@ -142,3 +142,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 035-release-1.3-top-tree,ebro_fec,slack,-15.9,-29.3,10.3,,,,,"report of signoff --only slack,electrical (run 035 section 1, leaves up to 29 sinks)"
 035-release-1.3-top-tree,ebro_fec,final,0.0,0.0,13.7,,,,,"flow report build/pnr/ebro_fec/final.out (run 035 section 3, leaves up to 15 sinks)"
 035-release-1.3-top-tree,ebro_fec,slack,64.0,0.0,13.5,,,,,"report of signoff --only slack,electrical (run 035 section 3, leaves up to 15 sinks)"
+036-release-1.3,ebro_lane,signoff,26.3,0.0,11.1,0,0,8017.6,70257,report build/signoff/ebro_lane/report.json (run 036)
+036-release-1.3,ebro_chase,signoff,14.3,0.0,12.2,0,0,3259.5,30616,report build/signoff/ebro_chase/report.json (run 036)
+036-release-1.3,ebro_fec,signoff,64.0,0.0,13.5,0,0,3565.9,29894,report build/signoff/ebro_fec/report.json (run 036)
+036-release-1.3,flat,SS func,14.3,0.0,29.5,,,,,flat report build/flat/final (run 036)
+036-release-1.3,flat,SS shift,5335.6,0.0,29.5,,,,,flat report build/flat/final (run 036)
+036-release-1.3,flat,FF func,251.3,0.0,11.1,,,,,flat report build/flat/final (run 036)
+036-release-1.3,flat,FF shift,5618.4,0.0,11.1,,,,,flat report build/flat/final (run 036)
