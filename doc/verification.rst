@@ -323,38 +323,38 @@ are not testbench matters.
 ==========
 
 The twelve runs below are those of the top's whole sign-off run of run
-034 (commit c1e5dd3), built with Verilator 5.046 by the sign-off bench
+036 (commit 55ca359), built with Verilator 5.046 by the sign-off bench
 check (``--binary --timing``), each with ``+period_ns=0.941``. Every run
 passes. The table gives the outputs compared over the cases of a run, the
 core cycles that each run prints and its time on one thread. The simulator
 was not run on this commit.
 
-.. table:: Results of run 034
+.. table:: Results of run 036
 
    ===============================================================  ======  ==========  =======  ========
    Run                                                              Result  Compared    Cycles   Time s
                                                                             outputs
    ===============================================================  ======  ==========  =======  ========
-   ``test=workload``                                                pass    480         1141     0.20
-   ``test=gaps,next=same_row_records,chase_ties``                   pass    2560        3396     0.77
-   ``test=high_error,next=core_reset,next_test_mode``               pass    1479        2529     0.56
-   ``test=core_reset``                                              pass    1294        4676     1.62
-   ``test=fabric_reset,case=gaps``                                  pass    576         2703     0.67
-   ``test=both_resets,case=core_reset``                             pass    519         1732     0.37
-   ``test=regs,case=gaps``                                          pass    576         3080     0.75
-   ``test=handshake``                                               pass    zero data   5736     1.33
+   ``test=workload``                                                pass    480         1141     0.39
+   ``test=gaps,next=same_row_records,chase_ties``                   pass    2560        3396     0.82
+   ``test=high_error,next=core_reset,next_test_mode``               pass    1479        2529     0.62
+   ``test=core_reset``                                              pass    1294        4676     1.27
+   ``test=fabric_reset,case=gaps``                                  pass    576         2634     0.69
+   ``test=both_resets,case=core_reset``                             pass    519         2865     0.60
+   ``test=regs,case=gaps``                                          pass    576         3080     0.60
+   ``test=handshake``                                               pass    zero data   5736     1.08
    ``test=r1_below_array,next=credit_burst,...,chase_race_reopen``  pass    6336        5533     1.24
-   ``test=r2_late,next=chase_parity,chase_hit_lane3``               pass    1728        2736     0.86
-   ``test=r3_shared_bit,next=race_lane2,...,race_traffic_eco``      pass    3840        4450     0.92
-   ``test=r4_queue_stress,next=...,queue_stress_pairs``             pass    4480        4331     1.12
+   ``test=r2_late,next=chase_parity,chase_hit_lane3``               pass    1728        2736     0.69
+   ``test=r3_shared_bit,next=race_lane2,...,race_traffic_eco``      pass    3840        4450     1.03
+   ``test=r4_queue_stress,next=...,queue_stress_pairs``             pass    4480        4331     1.02
    ===============================================================  ======  ==========  =======  ========
 
-The twelve runs take 10.4 s together. The workload prints
+The twelve runs take 10.1 s together. The workload prints
 ``FIGURE output_bits_per_cycle 256``, ``FIGURE cycles 1141`` and its steady
 window from 320 ns to 771 ns (``FIGURE workload_start_ns`` and
 ``FIGURE workload_end_ns``), which can serve as the window of the power
 activity. The handshake run applies 67 core resets across counter reads
-and ``CLEAR`` writes, and the fabric-reset run 12 fabric resets, 5 of which
+and ``CLEAR`` writes, and the fabric-reset run 12 fabric resets, 6 of which
 cut a counter read before its response.
 
 A Verilator build of the same RTL, with the testbench of commit 999f1d4,
