@@ -6,6 +6,88 @@
 Ebro-FEC release notes
 =======================
 
+Release 1.3
+===========
+
+What changed and why
+--------------------
+
+Release 1.3 is a new layout of every level with one repair of the register
+block. A transfer whose address phase another subordinate ends while the
+block is in its fabric reset now gets the two-cycle ERROR response at once,
+during the reset, with ``ahb_hreadyout`` high in the second cycle, and has
+no effect (doc/specification.rst, section 6.2). In release 1.2 the block
+gave that ERROR only after the reset, and only if the core was out of
+reset then. With both resets asserted, such a transfer ended OKAY with no
+effect, so a write was lost. The two flops that give the response have no
+reset and reload at every edge, so after power-up ``ahb_hreadyout`` and
+``ahb_hresp`` are known from the second rising edge of ``ahb_hclk``.
+
+The lane and the Chase are unchanged, and their layouts come out as in
+release 1.2. The top's clock tree now holds at most 15 sinks a leaf,
+because with the new flops the tree builder filled its leaves to 29 and
+the registers came 100 ps later, which the reset pins' one-period bound
+could not absorb (runs/035).
+
+The documents now state once that scan covers every flop except the four
+of the two reset synchronizers, and that this is a miss against the
+requirements' full scan.
+
+Verdicts
+--------
+
+``make signoff`` on a clean checkout of commit 55ca359 with build/ empty
+(run 036) built every level and gave SIGNOFF PASS at every level, and
+every own check passed, flat timing on the signed-off parasitics among
+them. ``make release`` on the same clone (61 minutes) then gave SIGNOFF
+PASS in the release run of every level, passed flat timing on the
+release runs' parasitics (SS func +14.3 ps, FF func hold +11.1 ps, every
+boundary row met), and collected the hand-off of 14 files at each level
+into build/handoff and checked it. Its four bad copies were refused.
+
+.. table:: Release 1.2 against release 1.3
+
+   ============================  ==================  ==================
+   Figure                        1.2 (run 034)       1.3 (run 036)
+   ============================  ==================  ==================
+   lane setup, SS                +26.3 ps            +26.3 ps
+   lane hold, FF                 +11.1 ps            +11.1 ps
+   Chase setup, SS               +14.3 ps            +14.3 ps
+   Chase hold, FF                +12.2 ps            +12.2 ps
+   top setup, SS                 +88.4 ps            +64.0 ps
+   top hold, FF                  +12.4 ps            +13.5 ps
+   flat setup, SS func           +14.3 ps            +14.3 ps
+   flat hold, FF func            +11.1 ps            +11.1 ps
+   top cells placed              29,164              29,894
+   top power, workload           202.8 mW            202.7 mW
+   top static drop               1.69%               1.69%
+   core_clk insertion, SS        494 ps              511 ps
+   ============================  ==================  ==================
+
+The lane's and the Chase's views are those of release 1.2. The top's
+layout and views are new, so a parent must take release 1.3's top views,
+and its core_clk insertion delay is about 511 ps at SS (doc/integration.rst,
+section 4.2).
+
+Still open
+----------
+
+* The Chase search covers the row's 128 real positions, not the whole
+  virtual row of the requirements (doc/specification.rst, section 10).
+* The lane's outline is frozen at release 1.0's, which the credit change
+  fills to 59.6% against the 54% at which it was sized.
+* The four flops of the two reset synchronizers are off the scan chains,
+  a miss against the requirements' full scan.
+* A transfer whose data phase is under way when ``ahb_hresetn`` falls
+  ends after the reset with an undefined response.
+* The model's self-check fails one item (``race_traffic`` at eight
+  credits), kept as a listed miss.
+* From an unknown start the testbench fails in the four-state simulator,
+  because ``dec_data`` is unknown there (doc/verification.rst, section 7).
+  The two-state sign-off build passes.
+* Sampled DRC windows, typical-only SRAM views and the partitions' Liberty
+  views from the flow's extraction stand as in release 1.0.1.
+
 Release 1.2
 ===========
 

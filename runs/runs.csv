@@ -149,3 +149,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 036-release-1.3,flat,SS shift,5335.6,0.0,29.5,,,,,flat report build/flat/final (run 036)
 036-release-1.3,flat,FF func,251.3,0.0,11.1,,,,,flat report build/flat/final (run 036)
 036-release-1.3,flat,FF shift,5618.4,0.0,11.1,,,,,flat report build/flat/final (run 036)
+036-release-1.3,ebro_lane,release,26.3,0.0,11.1,0,0,8017.6,70257,report build/signoff/release-ebro_lane/report.json (run 036 section 3; SIGNOFF PASS)
+036-release-1.3,ebro_chase,release,14.3,0.0,12.2,0,0,3259.5,30616,report build/signoff/release-ebro_chase/report.json (run 036 section 3; SIGNOFF PASS)
+036-release-1.3,ebro_fec,release,64.0,0.0,13.5,0,0,3565.9,29894,report build/signoff/release-ebro_fec/report.json (run 036 section 3; SIGNOFF PASS)

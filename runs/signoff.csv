@@ -21,19 +21,19 @@ ebro_fec,bench_held_decodes,54
 ebro_fec,bench_output_bits_per_cycle,256
 ebro_fec,bench_workload_end_ns,771
 ebro_fec,bench_workload_start_ns,320
-ebro_fec,cell_area_um2,3527.95
+ebro_fec,cell_area_um2,3565.95
 ebro_fec,core_area_um2,115720
 ebro_fec,die_area_um2,117236
 ebro_fec,excepted_endpoints,294
 ebro_fec,exceptions,11
-ebro_fec,hold_slack_ns,0.012395
+ebro_fec,hold_slack_ns,0.013508
 ebro_fec,max_delays_ns,11.441
 ebro_fec,period_ns,0.941
-ebro_fec,power_mw,202.809
-ebro_fec,setup_slack_ns,0.088389
-ebro_fec,synth_cells,9110
-ebro_fec,timed_endpoints,21613
-ebro_fec,wire_length_um,319100
+ebro_fec,power_mw,202.696
+ebro_fec,setup_slack_ns,0.064044
+ebro_fec,synth_cells,9053
+ebro_fec,timed_endpoints,21620
+ebro_fec,wire_length_um,323039
 ebro_fec_eco,bench_cycles,1141
 ebro_fec_eco,bench_held_decodes,54
 ebro_fec_eco,bench_output_bits_per_cycle,256
