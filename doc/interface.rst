@@ -109,30 +109,45 @@ requires.
 
 .. table:: Transfer outcomes
 
-   ===========================================================  ===========================================
-   Transfer                                                     Outcome
-   ===========================================================  ===========================================
-   IDLE or BUSY                                                 OKAY, no wait state
-   size other than 32 bits, or unaligned                        ERROR, no effect
-   offset 0x038 or above                                        ERROR, no effect
-   write to a read-only register                                OKAY, ignored
-   read of ``CLEAR``                                            OKAY, reads 0
-   read of ``ID``, ``CTRL``, ``STATUS``                         OKAY, no wait state
-   write of ``CTRL``                                            OKAY, no wait state
-   read of a core-domain register                               OKAY, after the handshake
-   write of ``CLEAR``                                           OKAY, after the handshake
-   either of the two above, core in reset                       OKAY, reads 0, no effect, no wait state
-   any transfer presented while the fabric is in reset          held in its address phase
-                                                                (``ahb_hreadyout`` low), then carried out
-   address phase ended by another subordinate, fabric in reset  ERROR at once, in reset, no effect
-   data phase under way when ``ahb_hresetn`` falls              ends after the reset, response and read
-                                                                data undefined; a write of ``CTRL`` or
-                                                                ``CLEAR`` may or may not take effect
-   ===========================================================  ===========================================
+   +------------------------------------------------+----------------------------------------------+
+   | Transfer                                       | Outcome                                      |
+   +================================================+==============================================+
+   | IDLE or BUSY                                   | OKAY, no wait state                          |
+   +------------------------------------------------+----------------------------------------------+
+   | size other than 32 bits, or unaligned          | ERROR, no effect                             |
+   +------------------------------------------------+----------------------------------------------+
+   | offset 0x038 or above                          | ERROR, no effect                             |
+   +------------------------------------------------+----------------------------------------------+
+   | write to a read-only register                  | OKAY, ignored                                |
+   +------------------------------------------------+----------------------------------------------+
+   | read of ``CLEAR``                              | OKAY, reads 0                                |
+   +------------------------------------------------+----------------------------------------------+
+   | read of ``ID``, ``CTRL``, ``STATUS``           | OKAY, no wait state                          |
+   +------------------------------------------------+----------------------------------------------+
+   | write of ``CTRL``                              | OKAY, no wait state                          |
+   +------------------------------------------------+----------------------------------------------+
+   | read of a core-domain register                 | OKAY, after the handshake                    |
+   +------------------------------------------------+----------------------------------------------+
+   | write of ``CLEAR``                             | OKAY, after the handshake                    |
+   +------------------------------------------------+----------------------------------------------+
+   | either of the two above, core in reset         | OKAY, reads 0, no effect, no wait state      |
+   +------------------------------------------------+----------------------------------------------+
+   | address phase ended by another subordinate, or | ERROR at once, in reset, no effect           |
+   | by the second cycle of such an ERROR, fabric   |                                              |
+   | in reset                                       |                                              |
+   +------------------------------------------------+----------------------------------------------+
+   | any other transfer presented while the fabric  | held in its address phase (``ahb_hreadyout`` |
+   | is in reset                                    | low), then carried out                       |
+   +------------------------------------------------+----------------------------------------------+
+   | data phase under way when ``ahb_hresetn``      | ends after the reset, response and read data |
+   | falls                                          | undefined; a write of ``CTRL`` or ``CLEAR``  |
+   |                                                | may or may not take effect                   |
+   +------------------------------------------------+----------------------------------------------+
 
 The fabric is in reset from the fall of ``ahb_hresetn`` until the register
 block leaves reset, two or three rising edges of ``ahb_hclk`` after the pin
-rises (doc/specification.rst, section 6.2).
+rises (doc/specification.rst, section 6.2). An address phase that ends at
+the edge at which the block leaves reset still finds it in reset.
 
 A counter takes in an event three core cycles after the cycle of the event
 (for a beat, after the edge that takes it). A read returns the count as it
