@@ -31,7 +31,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 
 ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 
-ci-layout: level-sections-fault flat-runs-fault pnr-ci equiv-place-ebro_lane signoff-early
+ci-layout: level-sections-fault layout-rules-fault flat-runs-fault pnr-ci equiv-place-ebro_lane signoff-early
 
 # The three function runs go side by side, then the layout checks; every
 # check runs even when an earlier one fails.
@@ -67,9 +67,10 @@ floorplan-picture:
 # check's bad input.
 # Every step runs, and the target fails after the last one if any failed.
 SIGNOFF_LEVELS := ebro_lane ebro_chase ebro_fec
-OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) scan-shift reset-x flat-timing \
+OWN_CHECKS     := $(addprefix pnr-check-final-,$(SIGNOFF_LEVELS)) $(addprefix layout-rules-,$(SIGNOFF_LEVELS)) \
+                  scan-shift reset-x flat-timing \
                   ir-sum pnr-check-faults sim-faults flat-runs-fault flat-timing-fault flat-verdict-fault \
-                  ir-sum-fault level-sections-fault
+                  ir-sum-fault level-sections-fault layout-rules-fault
 SIGNOFF_TIMES  := build/signoff/steps.txt
 
 # Wall time and peak memory of each step, appended to the list of steps
@@ -99,6 +100,27 @@ ir-sum-fault:
 	  echo "ir-sum: a sum of 4.6% passed"; exit 1; \
 	fi
 	@echo "ir-sum: the bad case is refused"
+
+# ----------------------------------------------------------------------------
+# Design-manual rules over the whole die
+# ----------------------------------------------------------------------------
+
+# The sign-off deck runs on sampled windows of a large die, and measures
+# the M1 to M3 gaps with a test on edge lengths that lets gaps at short
+# edges pass. flow/layout_rules.py measures V0.M1.AUX.3 and M1.S.1 to
+# M1.S.5 (M1 to M3) over every shape of each level's GDS; the report
+# lists each marker, and any marker that is not a kit cell's own fails.
+LAYOUT_RULES_JOBS ?= 8
+
+.PHONY: layout-rules-fault $(addprefix layout-rules-,$(SIGNOFF_LEVELS))
+$(addprefix layout-rules-,$(SIGNOFF_LEVELS)): layout-rules-%: $(PNR_ROOT)/%/final.stamp
+	python3 flow/layout_rules.py $(PNR_ROOT)/$*/final.gds $* $(PNR_ROOT)/$*/layout_rules.txt \
+	  --jobs $(LAYOUT_RULES_JOBS)
+
+# A layout with each kind of marker must fail with exactly those, a clean
+# one must pass, and one without cuts can't be judged.
+layout-rules-fault:
+	python3 tests/cases/layout_rules_fault.py build/rules/fault
 
 # ----------------------------------------------------------------------------
 # Level file sections
