@@ -38,6 +38,7 @@ BLOCK_LIBS      = $(foreach p,$(PARTITIONS),$(PNR_ROOT)/$(p)/abstract/$(p)_$(1).
 FLOW_COMMON     = flow/common.tcl
 
 # Flow files that only some stages read count for those stages alone.
+PNR_SHARED_pdn    := flow/pad_keepout.tcl
 PNR_SHARED_route  := flow/route_options.tcl
 PNR_SHARED_repair := flow/route_options.tcl
 PNR_SHARED_eco    := flow/route_options.tcl
