@@ -202,6 +202,18 @@ straps stand on the same lines and meet end to end at every partition
 edge. M8 and M9 pairs keep 1.0 um between the nets, the technology LEF's
 spacing for metal this wide.
 
+The M5 straps over the logic stand 0.309 um from the core's edge at every
+level. The via stacks from the rails to them land on M3 pads 90 nm wide
+and 34 nm tall, whose ends are short edges: the design manual wants 25 nm
+between such an end and the side of an M3 wire (rule M1.S.2, which M3
+follows), and the technology LEF lets the router come to 18 nm. At this
+offset the nearest track wire that the router may lay beside a pad end
+lies 30 nm from it. The Chase's straps at rail ends stand where the rows
+end, and the pads of two of them (VDD, at the west edges of the
+second and sixth banks) would have a track's wire 21 nm from their west
+ends: the grid stage keeps the router off that track over each such pad
+(flow/pad_keepout.tcl, 318 keep-outs of 18 by 34 nm).
+
 5.1 Chase bank channels
 -----------------------
 

@@ -168,8 +168,8 @@ row (1.08 um).
 2.4 Layers left to the parent
 -----------------------------
 
-The partitions route on M1 to M6 and their LEFs block M1 to M6 over the
-whole outline. Top-level signals cross the partitions on M7, which runs
+The partitions route signals on M2 to M6 and their LEFs block M1 to M6
+over the whole outline. Top-level signals cross the partitions on M7, which runs
 north to south. M8 and M9 carry only the top's power grid, and the top's
 LEF blocks M1 to M9 over the die. A parent can therefore route over the
 top only on layers above M9, and must reach the top's pins at the die

@@ -618,8 +618,8 @@ are given below.
 The keep-out blocks placement and M1 to M5. Lanes 0 and 3 lie one lane
 farther from the spine than lanes 1 and 2, and the Chase partition is three
 lanes from lane 3. Channels between partitions are at most 12 um.
-Partitions route on M1 to M6, top signals up to M7, and M8 and M9 carry
-power. The die size is derived from the first synthesis in
+Partition signals route on M2 to M6, top signals on M2 to M7, and M8 and
+M9 carry power. The die size is derived from the first synthesis in
 doc/floorplan.rst.
 
 

@@ -81,8 +81,10 @@ settings {pins} {
 # --------------------------------------------------------------------------
 # Routing and scan
 # --------------------------------------------------------------------------
+# Signals route from M2 up, M1 holding only access vias' pads inside the
+# pins (flow/route_options.tcl).
 settings {floorplan grt route repair eco} {
-  set signal_layers       M1-M7
+  set signal_layers       M2-M7
   set clock_layers        M4-M7
 }
 settings {place} {
@@ -113,8 +115,8 @@ settings {repair} {
 # ECO
 # --------------------------------------------------------------------------
 # V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl), four
-# numbers (um) a box. The routing stages keep access vias inside M1 pins
-# (flow/route_options.tcl), and this level needs none.
+# numbers (um) a box. The die-wide rule check of this layout
+# (flow/layout_rules.py) finds no such cut.
 settings {eco} {
   set eco_v0_boxes        {}
 }

@@ -56,8 +56,10 @@ settings {pins} {
 # --------------------------------------------------------------------------
 # Routing and scan
 # --------------------------------------------------------------------------
+# Signals route from M2 up, M1 holding only access vias' pads inside the
+# pins (flow/route_options.tcl).
 settings {floorplan grt route repair eco} {
-  set signal_layers       M1-M6
+  set signal_layers       M2-M6
   set clock_layers        M4-M6
 }
 settings {place} {
@@ -83,9 +85,8 @@ settings {repair} {
 # ECO
 # --------------------------------------------------------------------------
 # V0 cuts under M1 patches for the eco stage to clear (flow/eco.tcl), four
-# numbers (um) a box. The routing stages keep access vias inside M1 pins
-# (flow/route_options.tcl); the sign-off DRC of this layout still found
-# one V0.M1.AUX.3 cut near the south edge.
+# numbers (um) a box. The die-wide rule check of this layout
+# (flow/layout_rules.py) finds no such cut.
 settings {eco} {
-  set eco_v0_boxes        {87.984 1.745 88.002 1.763}
+  set eco_v0_boxes        {}
 }

@@ -26,11 +26,18 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # --------------------------------------------------------------------------
 # Partition grid, M1 to M6, pins on M6
 # --------------------------------------------------------------------------
+# The M5 straps stand 0.309 um from the core's edge, at the top too. The
+# M3 pads of the via stacks from the M2 rails are 90 nm wide and 34 nm
+# tall. At this offset the nearest M3 track wire that the router may lay
+# beside a pad end (18 nm off or more) lies 30 nm from it, where the design
+# manual's rule M1.S.2, which M3 follows, wants 25 nm; at 0.3 every VDD pad
+# had a track's wire 21 nm from its west end. pad_keepout.tcl keeps the
+# router off any track that still comes closer.
 if {$level_kind eq "partition"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.309
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   # An M6 pair along the north edge of the core, over the macros there:
   # VDD below, VSS above, inside the core.
@@ -92,7 +99,7 @@ if {$level_kind eq "top"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.309
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
   add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 4.0
@@ -119,4 +126,5 @@ if {"feed_rail_ends" in $grid_options} {
 } else {
   pdngen
 }
+source [file dirname [info script]]/pad_keepout.tcl
 save_stage pdn
