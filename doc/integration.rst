@@ -232,7 +232,7 @@ Liberty views give that tree's delay as the clock-tree path of the pin.
 The top's tree was built with these views in place and balances each
 partition pin against that delay, so that the registers inside the
 partitions are clocked close to the top's own registers. The arrival at the registers
-from the top's ``clk`` port, as the flat timing of run 036 measured it on
+from the top's ``clk`` port, as the flat timing of run 037 measured it on
 the sign-off runs' parasitics, is given below (build/flat/final, section
 ``latency by instance``, both modes alike).
 
@@ -241,19 +241,19 @@ the sign-off runs' parasitics, is given below (build/flat/final, section
    ==========  =======  ========  =======  =======  ========  =======  =======
    Clock       Owner    SS early  SS mean  SS late  FF early  FF mean  FF late
    ==========  =======  ========  =======  =======  ========  =======  =======
-   core_clk    top      464.1     511.2    557.5    253.0     284.1    309.9
-   core_clk    u_chase  457.1     504.4    556.7    250.1     279.1    313.2
-   core_clk    u_lane0  425.5     468.3    558.9    238.1     264.9    315.4
-   core_clk    u_lane1  427.4     469.8    560.1    238.3     264.7    314.9
-   core_clk    u_lane2  427.0     469.4    559.6    237.8     264.2    314.4
-   core_clk    u_lane3  423.2     465.6    555.8    237.1     263.6    313.7
-   fabric_clk  top      137.4     154.3    168.3    70.9      79.4      86.5
+   core_clk    top      454.4     501.6    565.6    237.4     272.9    311.3
+   core_clk    u_chase  459.9     501.4    546.6    251.9     278.5    312.3
+   core_clk    u_lane0  421.2     463.4    559.9    234.2     258.3    311.3
+   core_clk    u_lane1  422.8     465.5    562.5    231.9     255.9    308.8
+   core_clk    u_lane2  422.0     464.4    561.2    233.1     257.0    309.9
+   core_clk    u_lane3  422.8     465.0    561.5    235.8     259.8    312.9
+   fabric_clk  top      112.6     125.2    138.1    54.8      62.4      69.8
    ==========  =======  ========  =======  =======  ========  =======  =======
 
-The mean arrivals of the six core_clk owners lie within 46 ps of each
-other at SS and 21 ps at FF. The lanes are clocked earliest, and the
+The mean arrivals of the six core_clk owners lie within 39 ps of each
+other at SS and 23 ps at FF. The lanes are clocked earliest, and the
 Chase level with the top. A parent that clocks Ebro-FEC must count the
-top's core_clk insertion delay of about 511 ps at SS and 284 ps at FF.
+top's core_clk insertion delay of about 502 ps at SS and 273 ps at FF.
 
 4.3 Flat timing
 ---------------
@@ -348,7 +348,7 @@ logic directly. ``scan_en`` and ``test_mode`` must be 0 in functional mode
 and 1 through every shift cycle. The tester must hold ``rst_n`` and
 ``ahb_hresetn`` high during shift, because with ``test_mode`` high a low
 reset would clear the chains. Every chain was flushed in simulation at every
-level (``make scan-shift``, run 036).
+level (``make scan-shift``, run 037).
 
 7. Power
 ========
@@ -367,21 +367,21 @@ each level is described in doc/floorplan.rst, section 5.
 The 3% static drop allowed on each rail is shared out as 2% for the top
 and 1% for a partition. The top's analysis draws each partition's power
 at its M6 pins. The drop of each level, and the sum of a partition's drop
-and the top's, are given below (run 036, typical corner, testbench
+and the top's, are given below (run 037, typical corner, testbench
 workload). A sum adds the partition's worst drop to the top's drop at the
 point where the top draws that partition's power (``make ir-sum``).
 
-.. table:: Static drop and power, run 036
+.. table:: Static drop and power, run 037
 
    ==============  =========  =========  ==================================
    Level           VDD        VSS        Power
    ==============  =========  =========  ==================================
-   ``ebro_lane``   0.67 %     0.67 %     31.30 mW each
-   ``ebro_chase``  0.35 %     0.37 %     64.70 mW
-   top grid        1.20 %     1.69 %     12.8 mW in the top's own cells
-   lane + top      1.85 %     2.36 %
-   Chase + top     1.56 %     1.98 %
-   whole block                           202.70 mW
+   ``ebro_lane``   0.67 %     0.67 %     31.15 mW each
+   ``ebro_chase``  0.25 %     0.25 %     64.28 mW
+   top grid        1.20 %     1.68 %     12.6 mW in the top's own cells
+   lane + top      1.84 %     2.35 %
+   Chase + top     1.44 %     1.85 %
+   whole block                           201.50 mW
    ==============  =========  =========  ==================================
 
 The sums add each level's worst point, which need not coincide, so they
@@ -397,8 +397,11 @@ The points below were not checked, or rest on estimates.
   stands for every corner. Their cells take a derate of 10% instead of 5%,
   and every timing, power and IR figure is an estimate.
 * The DRC deck runs on a sample of windows, a fifth of them (36 of the
-  lane's 138, 56 of the Chase's 276, 247 of the top's 1,232, run 036).
-  The other windows were not checked.
+  lane's 138, 56 of the Chase's 276, 247 of the top's 1,232, run 037).
+  Over the whole die only V0.M1.AUX.3 and the M1 to M3 gaps of the design
+  manual's rules M1.S.1 to M1.S.5 were measured (flow/layout_rules.py, no
+  marker at any level); the deck's other rules were not checked in the
+  other windows.
 * The flow's extraction uses the kit's rules with no cut resistance,
   because the technology LEF gives none. The sign-off's extraction sets
   it. The delivered SPEF and the flat timing are the sign-off's; the

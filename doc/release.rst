@@ -6,6 +6,80 @@
 Ebro-FEC release notes
 =======================
 
+Release 1.4
+===========
+
+What changed and why
+--------------------
+
+Release 1.4 is a new layout of every level from release 1.3's RTL. The
+GDS of release 1.3 broke two groups of the design manual's rules in
+places that the sign-off deck does not read: a V0 cut under an M1 wire
+that the router laid across a cell's pin arm (rule V0.M1.AUX.3, the M1
+over a cut exactly as wide as the cut across the M1), M1 wire ends 18 to
+22 nm from the sides of cells' M1 and 25 nm from other ends (25 and
+31 nm wanted), and M3 signal wires 21 nm beside the ends of the
+grid's via pads, where the manual wants 25 nm from the end of an edge of
+36 nm or less to a side (M1.S.2, which M2 and M3 follow). The deck reads
+only a fifth of a large die's windows, and its M1 to M3 spacing rules let
+gaps at short edges pass.
+
+* Signals route from M2 up at every level; M1 holds only the access
+  vias' pads, inside the pins.
+* The M5 straps stand 0.309 um from the core's edge instead of 0.3, so
+  that no track wire that the router may lay comes within 25 nm of a via
+  pad's end (doc/floorplan.rst, section 5). At the Chase, the grid keeps
+  the router off one M3 track beside each pad of the two VDD straps that
+  it adds at rail ends (318 keep-outs).
+* ``make layout-rules-NAME`` measures V0.M1.AUX.3 and the M1 to M3 gaps
+  over the whole GDS of each level and is one of make signoff's own
+  checks; it finds no marker at any level.
+
+Verdicts
+--------
+
+``make signoff`` on a clean checkout of commit 30bc9ea with build/ empty
+(run 037) built every level and gave SIGNOFF PASS at every level, and
+every own check passed, the whole-die rule check and flat timing on the
+signed-off parasitics among them. ``make release`` on the same clone
+(75 minutes) then gave SIGNOFF PASS in the release run of
+every level, passed flat timing on the release runs' parasitics (SS func
++8.4 ps, FF func hold +7.3 ps, every boundary row met), and collected the
+hand-off of 14 files at each level into build/handoff and checked it. Its
+four bad copies were refused.
+
+.. table:: Release 1.3 against release 1.4
+
+   ============================  ==================  ==================
+   Figure                        1.3 (run 036)       1.4 (run 037)
+   ============================  ==================  ==================
+   lane setup, SS                +26.3 ps            +16.6 ps
+   lane hold, FF                 +11.1 ps            +12.1 ps
+   Chase setup, SS               +14.3 ps            +8.3 ps
+   Chase hold, FF                +12.2 ps            +9.9 ps
+   top setup, SS                 +64.0 ps            +31.8 ps
+   top hold, FF                  +13.5 ps            +10.0 ps
+   flat setup, SS func           +14.3 ps            +8.4 ps
+   flat hold, FF func            +11.1 ps            +7.3 ps
+   top cells placed              29,894              27,292
+   top power, workload           202.7 mW            201.5 mW
+   top static drop               1.69%               1.68%
+   core_clk insertion, SS        511 ps              502 ps
+   ============================  ==================  ==================
+
+Every level's layout and views are new, so a parent must take release
+1.4's views; the top's core_clk insertion delay is about 502 ps at SS and
+273 ps at FF (doc/integration.rst, section 4.2). Without M1 wires the
+partitions keep less setup margin than in release 1.3.
+
+Still open
+----------
+
+* The points open at release 1.3 below stand.
+* The deck's other rules are judged only in its sampled windows, and the
+  rules that the sign-off command counts as broken by stock blocks too
+  (the deck's M4 to M7 tip and run-length rules among them) nowhere.
+
 Release 1.3
 ===========
 

@@ -152,3 +152,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slack_from
 036-release-1.3,ebro_lane,release,26.3,0.0,11.1,0,0,8017.6,70257,report build/signoff/release-ebro_lane/report.json (run 036 section 3; SIGNOFF PASS)
 036-release-1.3,ebro_chase,release,14.3,0.0,12.2,0,0,3259.5,30616,report build/signoff/release-ebro_chase/report.json (run 036 section 3; SIGNOFF PASS)
 036-release-1.3,ebro_fec,release,64.0,0.0,13.5,0,0,3565.9,29894,report build/signoff/release-ebro_fec/report.json (run 036 section 3; SIGNOFF PASS)
+037-short-edge-rules,ebro_lane,signoff,16.6,0.0,12.1,0,0,7999.6,70258,report build/signoff/ebro_lane/report.json (run 037)
+037-short-edge-rules,ebro_chase,signoff,8.3,0.0,9.9,0,0,3230.5,30409,report build/signoff/ebro_chase/report.json (run 037)
+037-short-edge-rules,ebro_fec,signoff,31.8,0.0,10.0,0,0,3381.1,27292,report build/signoff/ebro_fec/report.json (run 037)
+037-short-edge-rules,flat,SS func,8.4,0.0,24.0,,,,,flat report build/flat/final (run 037)
+037-short-edge-rules,flat,SS shift,5341.3,0.0,24.0,,,,,flat report build/flat/final (run 037)
+037-short-edge-rules,flat,FF func,272.7,0.0,7.3,,,,,flat report build/flat/final (run 037)
+037-short-edge-rules,flat,FF shift,5639.5,0.0,7.3,,,,,flat report build/flat/final (run 037)
+037-short-edge-rules,ebro_lane,release,16.6,0.0,12.1,0,0,7999.6,70258,report build/signoff/release-ebro_lane/report.json (run 037 section 4; SIGNOFF PASS)
+037-short-edge-rules,ebro_chase,release,8.3,0.0,9.9,0,0,3230.5,30409,report build/signoff/release-ebro_chase/report.json (run 037 section 4; SIGNOFF PASS)
+037-short-edge-rules,ebro_fec,release,31.8,0.0,10.0,0,0,3381.1,27292,report build/signoff/release-ebro_fec/report.json (run 037 section 4; SIGNOFF PASS)
