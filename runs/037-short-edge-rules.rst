@@ -32,10 +32,11 @@ clean checkout, it found:
    ``ebro_chase``    2            387       33        1,494
    ================  ===========  ========  ========  ========
 
-None of them lies in a kit cell's own layout. Every V0.M1.AUX.3 marker
-and every M1 marker sat at an M1 wire that the router laid between two
-access vias; the M1 gaps were 18 to 22 nm from a wire's end to a cell's
-M1 (25 nm wanted) and 25 nm between ends (31 nm wanted). Every M3 marker
+None of them lies in a kit cell's own layout. The V0.M1.AUX.3 and M1
+markers that were looked at sat at M1 wires that the router laid between
+two access vias, and none is left once signals route from M2 up; the M1
+gaps were 18 to 22 nm from a wire's end to a cell's M1 (25 nm wanted) and
+25 nm between ends (31 nm wanted). Every M3 marker
 was a signal wire 21 nm beside the end of a VDD via stack's M3 pad
 (90 by 34 nm) on an M5 strap (25 nm wanted). The top's layout of
 141ba1b was not measured.
